@@ -1,0 +1,515 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of both levels. Word
+formats and the behaviour behind them are in :doc:`specification`. All
+``clk_core`` ports are sampled and driven on the rising edge. A valid/ready
+transfer takes place at an edge where both are high.
+
+Top ports (``helix_finder``)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - north
+     - APB clock
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - north
+     - APB reset, active low
+   * - ``hit0_data``, ``hit1_data``
+     - in
+     - 48
+     - clk_core
+     - west
+     - hit word
+   * - ``hit0_valid``, ``hit1_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - hit word valid
+   * - ``hit0_ready``, ``hit1_ready``
+     - out
+     - 1
+     - clk_core
+     - west
+     - lane accepts a word; driven from a flop
+   * - ``trk_data``
+     - out
+     - 32
+     - clk_core
+     - east
+     - header, track or null word
+   * - ``trk_valid``
+     - out
+     - 1
+     - clk_core
+     - east
+     - frame word valid
+   * - ``trk_sof``
+     - out
+     - 1
+     - clk_core
+     - east
+     - frame header
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - north
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - north
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - north
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - north
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - north
+     - access end and error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static in ``func``
+     - north
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 48
+     - clk_core, pclk
+     - north
+     - scan chains
+
+Hit word (``hitN_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - x, signed
+   * - 31:16
+     - y, signed
+   * - 35:32
+     - layer, 0 to 15
+   * - 46:36
+     - slice tag
+   * - 47
+     - marker: the word carries no hit, only its tag
+
+Scan chain ``scan_in[8 * e + c]`` to ``scan_out[8 * e + c]`` is chain c of
+engine ``u_eng<e>``. Chains 32 to 46 are the top's ``clk_core`` chains and
+chain 47 its ``pclk`` chain.
+
+Port budgets in ``func``, from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``hit*``
+     - 0, 5.65 ns
+     - 0, 5.65 ns
+   * - ``trk_*``
+     -
+     - 0, 3.9 ns
+   * - ``apb_*``
+     - 0, 12.5 ns on ``pclk``
+     - 0, 12.5 ns on ``pclk``
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 10 fF. ``rst_n``,
+``presetn``, ``scan_en`` and ``test_mode`` are asynchronous or static in
+``func``. In ``shift`` the scan ports have half the 40 ns period on each side.
+
+Engine ports (``quad_engine``)
+------------------------------
+
+All engine pins are on the north edge. Every port is registered within about
+50 um of its pin in the engine, and so is its partner in the top, so each side
+has half the period (4.35 ns) as its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``, ``rst_n``
+     - in
+     - 1
+     - clock and raw reset from the top's pins
+   * - ``hin_data``
+     - in
+     - 52
+     - local hit word
+   * - ``hin_valid``
+     - in
+     - 1
+     - word valid
+   * - ``hin_ready``
+     - out
+     - 1
+     - engine accepts a word; driven from a flop
+   * - ``seg_data``
+     - out
+     - 29
+     - engine segment, or the end-beat flag in bit 0
+   * - ``seg_valid``, ``seg_last``
+     - out
+     - 1
+     - beat valid and end-of-slice beat
+   * - ``seg_ready``
+     - in
+     - 1
+     - top accepts a beat
+   * - ``cfg_we``
+     - in
+     - 1
+     - configuration write strobe, one cycle
+   * - ``cfg_addr``
+     - in
+     - 5
+     - configuration address
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - configuration data
+   * - ``stat_range_drop``
+     - out
+     - 1
+     - pulse: a hit was dropped as out of range
+   * - ``stat_bin_full``
+     - out
+     - 1
+     - pulse: a hit was dropped for a full bin
+   * - ``stat_seg_drop``
+     - out
+     - 1
+     - pulse: a segment was dropped at the full segment FIFO
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains
+
+Local hit word (``hin_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 16:0
+     - local x, signed
+   * - 33:17
+     - local y, signed
+   * - 37:34
+     - layer
+   * - 49:38
+     - hit id
+   * - 50
+     - hit: the word carries a hit
+   * - 51
+     - close: the open slice closes before this word's hit
+
+A word with close set and hit clear is a close-only word. A word with both set
+closes the slice, and its hit belongs to the next slice. A word with neither
+set is never sent.
+
+Engine configuration (``cfg_addr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Bits
+     - Register
+     - Reset
+   * - 0 to 5
+     - 9:0
+     - C_k, signed, k = address
+     - 0
+   * - 8 to 13
+     - 9:0
+     - S_k, signed, k = address - 8
+     - 0
+   * - 16
+     - 15:0
+     - D_OFF
+     - 0
+   * - 17
+     - 3:0
+     - D_SHIFT
+     - 0
+   * - 18
+     - 4:0
+     - MISS_MAX
+     - 2
+   * - 19
+     - 3:0
+     - MISS_HALF
+     - 2
+
+Writes to other addresses, and to columns at or above ``N_COL``, are ignored.
+
+Registers
+---------
+
+Addresses are byte offsets on ``apb_paddr``. Configuration registers (marked
+cfg) can be written only while ``CTRL.ENABLE`` is 0. Unused bits read 0 and
+are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] ENABLE, [1] CLEAR
+     - 0
+     - ENABLE opens the lanes. Writing CLEAR as 1 clears every counter. CLEAR
+       reads 0.
+   * - 0x004
+     - STATUS
+     - RO
+     - [0] ENABLED, [1] BUSY
+     - 0
+     - BUSY is high while a lane holds part of a slice, a slice is in an
+       engine, a list is being chained or a frame is pending.
+   * - 0x008
+     - ID
+     - RO
+     - [7:0] N_COL, [31:16] 0x4846
+     - 0x4846_0004
+     - block identity and column count
+   * - 0x010
+     - OUT_LAT
+     - RW cfg
+     - [10:0]
+     - 1100
+     - frame delay after the close, in cycles
+   * - 0x014
+     - LANE_TIMEOUT
+     - RW cfg
+     - [15:0]
+     - 4096
+     - lane time-out in cycles, 0 for none
+   * - 0x018
+     - OVL_WIN
+     - RW cfg
+     - [4:0]
+     - 8
+     - overlap window in 1/256 of the larger coordinate. A value above 19 is
+       stored as 19.
+   * - 0x01C
+     - CHAIN_TOL
+     - RW cfg
+     - [7:0] TOL_ANG, [10:8] TOL_D
+     - 0x102
+     - chaining tolerances
+   * - 0x020
+     - D_OFF
+     - RW cfg
+     - [15:0]
+     - 0
+     - d-bin offset, in units of 64 of rho
+   * - 0x024
+     - D_SHIFT
+     - RW cfg
+     - [3:0]
+     - 0
+     - d-bin width, 2^D_SHIFT
+   * - 0x028
+     - MISS_MAX
+     - RW cfg
+     - [4:0]
+     - 2
+     - layers that may be missing in all
+   * - 0x02C
+     - MISS_HALF
+     - RW cfg
+     - [3:0]
+     - 2
+     - layers that may be missing in each half
+   * - 0x040 + 8k
+     - COL_CS(k)
+     - RW cfg
+     - [9:0] C_k, [25:16] S_k
+     - 0
+     - column coefficients, signed, k < N_COL
+   * - 0x044 + 8k
+     - COL_ANG(k)
+     - RW cfg
+     - [7:0] A_k
+     - 0
+     - column angle code, 256 codes a turn
+   * - 0x080
+     - CNT_HITS
+     - RO
+     - [31:0]
+     - 0
+     - hits accepted on both lanes (markers not counted)
+   * - 0x084
+     - CNT_SLICES
+     - RO
+     - [31:0]
+     - 0
+     - slices closed
+   * - 0x088
+     - CNT_RANGE_DROP
+     - RO
+     - [31:0]
+     - 0
+     - hits dropped in the engines as out of range
+   * - 0x08C
+     - CNT_BIN_FULL
+     - RO
+     - [31:0]
+     - 0
+     - hits dropped in the engines for a full bin
+   * - 0x090
+     - CNT_SEG
+     - RO
+     - [31:0]
+     - 0
+     - segments written to the segment memory
+   * - 0x094
+     - CNT_SEG_DROP
+     - RO
+     - [31:0]
+     - 0
+     - segments dropped in the engines or at a full list
+   * - 0x098
+     - CNT_CHAIN_OVF
+     - RO
+     - [31:0]
+     - 0
+     - segments lost for want of a free chain
+   * - 0x09C
+     - CNT_LATE
+     - RO
+     - [31:0]
+     - 0
+     - frames sent late
+   * - 0x0A0
+     - CNT_TIMEOUT
+     - RO
+     - [31:0]
+     - 0
+     - slices closed by a lane time-out
+   * - 0x0A4
+     - CNT_SHORT
+     - RO
+     - [31:0]
+     - 0
+     - slices held for ``SLICE_MIN``
+   * - 0x0A8
+     - CNT_STALE
+     - RO
+     - [31:0]
+     - 0
+     - words dropped from a lane in Drain
+   * - 0x0AC
+     - CNT_TRACKS
+     - RO
+     - [31:0]
+     - 0
+     - tracks sent
+
+Counters saturate at 0xFFFF_FFFF.
+
+An access ends with ``apb_pslverr`` high, and has no effect, when its address
+is not in the table (including COL registers at or above ``N_COL``), when it
+writes a read-only register, when it writes a configuration register while
+``CTRL.ENABLE`` is 1, or when the core is in reset or left it less than three
+``pclk`` cycles before the access phase.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A counter's event and CTRL.CLEAR in the same cycle
+     - The counter reads 0 afterwards. The event is not counted.
+   * - Several engines report the same event in one cycle
+     - The counter rises by the number of engines.
+   * - Write of ENABLE = 1 and a word offered on a lane
+     - The lane accepts words from the cycle after the write takes effect
+       in ``clk_core``.
+   * - Write of ENABLE = 0 while lanes carry traffic
+     - Both lanes stop accepting from the cycle after the write takes
+       effect. A slice in progress stays open. Closed slices are finished
+       and their frames sent.
+   * - Both lanes end a slice at the same edge
+     - The slice closes at that edge, subject to ``SLICE_MIN``. Neither lane
+       loses a cycle.
+   * - One lane ends a slice while the other is in reset or has sent nothing
+     - The slice closes only by the time-out.
+   * - A hit from each lane for one engine in the same cycle
+     - Both are kept. Their order into the engine is free, and so is the
+       slot that each takes in its bin.
+   * - More than four hits for one bin in a slice
+     - The first four to reach the write stage are stored. Which ones these
+       are is free when they came from both lanes.
+   * - Segments from several engines in the same cycle
+     - All are kept, in round-robin order. Each engine's list order is its
+       own emission order.
+   * - ``presetn`` during a write
+     - The write takes effect fully or not at all.

@@ -1,0 +1,521 @@
+Helix finder specification
+==========================
+
+The helix finder is the conformal-mapping track finder of the drift-chamber
+level-one trigger ASIC. It takes drift-chamber hits on two lanes, maps each hit
+into conformal space, where a circle through the beam axis becomes a straight
+line, searches the mapped hits for line segments in each quadrant, joins the
+segments of one circle across quadrants and sends one frame of tracks per time
+slice to the global trigger. It is built for IHP SG13G2 at 115 MHz and sustains
+two hits per cycle.
+
+The design has two levels. ``quad_engine`` is the quadrant engine, hardened once
+and placed four times (``u_eng0`` to ``u_eng3`` for quadrants 0 to 3).
+``helix_finder`` is the top, which holds the distributor, the segment
+collector and segment memory, chaining, the track output and the APB register
+file. Ports and registers are listed in :doc:`interface`.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - ``func``
+     - ``shift``
+   * - ``clk_core``
+     - both
+     - 8.695 ns (115.01 MHz)
+     - 40 ns
+   * - ``pclk``
+     - top
+     - 25 ns, asynchronous to ``clk_core``
+     - 40 ns
+
+8.695 ns is used rather than 8.696 ns because the latter is just below
+115 MHz. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in every
+mode. ``shift`` is the scan shift mode, with ``scan_en`` and ``test_mode`` high.
+
+``rst_n`` resets the ``clk_core`` logic and ``presetn`` the ``pclk`` logic.
+Both are active low, asserted asynchronously and released through a two-stage
+synchroniser in their own domain. Each level synchronises its own copy of
+``rst_n``, so the engines' ports are driven from the top's ``rst_n`` pin and
+not from the top's synchronised reset. In test mode (``test_mode`` high) every
+synchroniser is bypassed and the reset comes straight from its port.
+
+Data flow
+---------
+
+Each lane delivers one 48-bit hit word a cycle on a valid/ready handshake. The
+distributor assigns each hit to the quadrant that contains it and, near a
+quadrant boundary, also to the neighbouring quadrant. It sends the hit, rotated
+into the target engine's frame, over a pipelined hit bus to a FIFO above each
+engine. Each engine maps its hits, stores them by azimuth bin for the current
+time slice and, once the slice is closed, searches the stored slice for line
+segments. Segments go back to the top, where the collector writes them into the
+segment memory of their slice. Chaining then joins segments that lie on one
+line in conformal space, whichever quadrant found them, and the track output
+sends the tracks in a frame at a fixed delay after the slice closed.
+
+Time slices
+-----------
+
+A hit word carries its slice tag. Each lane sends its words in slice order and
+ends slice T with its first word whose tag differs from T. That word is either
+a hit of the next slice or, when the lane has no hit to send, a marker word.
+
+Each lane is in one of four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Behaviour
+   * - New
+     - After reset. The first accepted word sets the lane's current tag and
+       is handled as in Open.
+   * - Open (tag T)
+     - A hit with tag T is forwarded. A marker with tag T is discarded. A
+       word with another tag ends slice T for this lane. That word is held
+       and ``hitN_ready`` falls.
+   * - Ended
+     - The lane waits with its held word until slice T closes. The held word
+       is then the first word of the next slice, and the lane becomes Open
+       with the held word's tag.
+   * - Drain (tag T)
+     - After a time-out close of slice T, words with tag T are dropped and
+       counted (``CNT_STALE``). The first word with another tag makes the
+       lane Open with that tag.
+
+Slice T closes when both lanes have ended it. If one lane has ended T and the
+other has not ended it ``LANE_TIMEOUT`` cycles later, T closes with the
+lane-missing flag, and the late lane goes to Drain. ``LANE_TIMEOUT`` of 0
+disables the time-out.
+
+Closes are at least ``SLICE_MIN`` = 560 cycles apart. A slice whose lanes end
+it sooner stays open with both lanes held until the interval has passed, and
+its frame carries the short flag. Slices are never merged or mixed.
+
+The close cycle is defined at the ports. Let a(T) be the clock edge at which
+the second lane's ending word of T was accepted (valid and ready both high),
+or the first lane's edge plus ``LANE_TIMEOUT`` for a time-out. The close edge
+is then
+
+    c(T) = max(a(T), c(T-1) + SLICE_MIN)
+
+with no lower bound for the first slice after reset. The slice's tag is the
+tag of the first lane that ended it.
+
+At the close the distributor releases both held words and sends a close to
+every engine, as a flag on the next word for that engine or as a close-only
+entry where the engine gets no word. Every hit accepted before the close
+belongs to the closed slice.
+
+A lane that is held, or whose target FIFOs lack room, has ``hitN_ready`` low.
+With slices ``SLICE_MIN`` apart and hits spread in azimuth, both lanes are
+accepted every cycle, including across slice boundaries (2000 hits per 1,000
+cycles).
+
+Distributor
+-----------
+
+Quadrant q of a hit (x, y) is chosen by half-open sign tests, so that a hit on
+an axis belongs to exactly one quadrant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - Condition
+     - Local x
+     - Local y
+   * - 0
+     - x > 0 and y >= 0, or x = y = 0
+     - x
+     - y
+   * - 1
+     - x <= 0 and y > 0
+     - y
+     - -x
+   * - 2
+     - x < 0 and y <= 0
+     - -x
+     - -y
+   * - 3
+     - x >= 0 and y < 0
+     - -y
+     - x
+
+Local coordinates are 17-bit signed, so -(-32768) is exact. The same rotation
+for engine q is applied to every hit that goes to engine q, home or overlap.
+
+In the home engine's local frame (lx, ly), the hit is also copied to engine
+(q - 1) mod 4 when ly < (``OVL_WIN`` * lx) >> 8, and to engine (q + 1) mod 4
+when lx < (``OVL_WIN`` * ly) >> 8. ``OVL_WIN`` is at most ``OVL_MAX`` = 19. At
+19, a copy lies less than 1/13 of the larger coordinate from the axis, so it
+lands in the first or last eight bins of the receiving engine (see Azimuth
+bin). The hit id is the lane number in bit 11 and the hit's index among that
+lane's hits in the slice in bits 10:0 (modulo 2048).
+
+Conformal map
+-------------
+
+The engine maps each hit of local coordinates (lx, ly) as follows. Every
+quantity is an integer and every division rounds down.
+
+1. r2 = lx * lx + ly * ly, at most 2^31.
+2. If r2 = 0 the hit is dropped as out of range.
+3. e = floor(log2(r2)), 0 to 31, and the mantissa M = floor(r2 * 2^16 / 2^e),
+   in [2^16, 2^17).
+4. The reciprocal Q = floor((2^32 - 1) / M), a 16-bit value in [2^15, 2^16).
+5. U = floor(lx * Q * 2^(12 - e)) and V = floor(ly * Q * 2^(12 - e)). For
+   e > 12 this is an arithmetic right shift.
+6. If U or V lies outside [-2^23, 2^23 - 1] the hit is dropped as out of range.
+
+U approximates lx * 2^28 / r2. Hits with r below about 64 fall out of range.
+
+The map is a pipeline without stalls. The engine's input register loads a word
+at edge 0 and the hit-store macro takes the write at edge 17 at the latest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - input register
+   * - 1, 2
+     - squares lx^2 and ly^2
+   * - 3
+     - sum r2 and zero check
+   * - 4
+     - normalisation of r2 to M and e
+   * - 5 to 12
+     - reciprocal array divider, two quotient bits a cycle
+   * - 13, 14
+     - products lx * Q and ly * Q
+   * - 15
+     - scaling by 2^(12 - e), range check and packing
+   * - 16
+     - slot allocation into the SRAM input registers
+   * - 17
+     - SRAM write
+
+The azimuth bin is computed beside the map by a 7-bit divider of the same kind.
+With s = |lx| + |ly|:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Bin
+   * - lx > 0, ly >= 0
+     - 8 + floor(112 * ly / s), 8 to 119
+   * - lx > 0, ly < 0
+     - 7 - floor(112 * |ly| / s), if the quotient is at most 7
+   * - lx <= 0, ly > 0
+     - 120 + floor(112 * |lx| / s), if the quotient is at most 7
+   * - otherwise
+     - out of range
+
+The bins span the quadrant (bins 8 to 119) plus a margin of eight bins each
+side, which receives the overlap copies. A hit whose bin is out of range is
+dropped and counted with the range drops. Close words carry no coordinates and
+bypass every check.
+
+Hit store
+---------
+
+The store holds two slice buffers, each of 128 bins with four slots. It is
+built from four ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros: ``u_hs_e0`` and
+``u_hs_o0`` hold the even and odd bins of buffer 0, ``u_hs_e1`` and ``u_hs_o1``
+those of buffer 1. The address is bin[6:1] with slot[1:0].
+
+.. list-table:: Store entry (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - U, signed
+   * - 47:24
+     - V, signed
+   * - 51:48
+     - layer
+   * - 63:52
+     - hit id
+
+A fill counter for each bin and buffer (128 x 2 counters of 3 bits, in flops)
+gives the next slot. A fifth hit in a bin is dropped and counted as bin full.
+Writes go to the open buffer and reads to the closed one. A toggle, flipped at
+each close, selects the open buffer. The bit masks are tied high, the BIST
+inputs are tied off and ``A_DLY`` is tied to 1.
+
+A read takes one cycle from the macro's clock edge through the bank mux, which
+chooses the buffer for each parity, to the capture flop. Nothing else lies on
+that path.
+
+A slice closes in the engine when its close word reaches the write stage. The
+buffers swap there and the search of the closed slice starts. Because the
+search reads each slot on a fixed schedule, the intake knows when the closed
+buffer will be free. It admits a close word into the map only if the search of
+the previous slice will have read its last slot before the close reaches the
+write stage, and holds ``hin_ready`` low until then. Swaps in an engine are
+therefore at least 520 cycles apart. Slices that close ``SLICE_MIN`` apart at
+the top leave 40 cycles for differences in FIFO delay, so the engines never
+hold them.
+
+Line search
+-----------
+
+The search reads the closed buffer one slot a cycle, in bin order and slots 0
+to 3, alternating between the even and odd macros: 512 cycles a slice. A slot
+at or above the bin's fill count reads as empty. The search never stalls. The
+fill counter of each bin of the closed buffer is cleared once its last slot has
+been read.
+
+Each hit enters each angle column k (0 to ``N_COL`` - 1) once. With
+u12 = U >> 5 and v12 = V >> 5 (arithmetic shifts), each saturated to
+[-2048, 2047], the column computes
+
+    rho = u12 * C_k + v12 * S_k,      d = (rho - 64 * D_OFF) >> D_SHIFT
+
+with C_k and S_k 10-bit signed coefficients and an arithmetic shift. d is the
+d-bin when 0 <= d <= 7. Any other result is ignored, never wrapped.
+
+The window of bin b holds the slots of bins b - 2 to b + 2 (20 slots). Bins
+outside 0 to 127 are empty. For column k and d-bin j, the layer mask is the OR
+of (1 << layer) over the window's valid slots whose d-bin in column k is j. The
+window passes in (k, j) when, with n the number of layers set, n_lo those among
+layers 0 to 7 and n_hi those among layers 8 to 15:
+
+* 16 - n <= ``MISS_MAX`` (reset 2, the requirement's limit of two missing
+  layers), and
+* 8 - n_lo <= ``MISS_HALF`` and 8 - n_hi <= ``MISS_HALF`` (reset 2, the
+  per-half rule of the CLEO-III axial tracker, from the CLEO-III trigger
+  paper on tracking, section III.A, Axial Tracking).
+
+At reset values the total limit implies the per-half one. For each window and
+column, at most one segment is emitted: the passing d-bin with the most layers,
+the lowest d-bin on a tie. Windows are judged in bin order as the search
+passes, and within a window in column order.
+
+Each column keeps the d-bin of every slot of the last five bins, and the
+layers of those slots are kept once for all columns. A window is judged during
+the four cycles of a bin. A window of one neighbour on each side holds at most
+12 slots and could never show 14 layers, hence two.
+
+.. list-table:: Engine segment (``seg_data``, 29 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - window bin b
+   * - 9:7
+     - column k
+   * - 12:10
+     - d-bin j
+   * - 28:13
+     - layer mask
+
+The engine's segment output is a 16-entry FIFO. Since the search never
+stalls, a segment that finds the FIFO full is dropped and counted. One entry is
+kept for the end-of-slice beat, which is never dropped. The end beat follows
+the slice's last segment, has ``seg_last`` high, and carries in ``seg_data[0]``
+a flag that the engine dropped segments of this slice. Its other bits are 0.
+
+Segment collector and memory
+----------------------------
+
+The collector serves the four engines' segment ports in round-robin order and
+writes each segment into the segment memory of its slice. The memory is two
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros (``u_sm0``, ``u_sm1``), one slice
+each, chosen by a toggle at each list. Engine e writes its segments to
+addresses 64 * e to 64 * e + 63 in order, so the list order depends only on
+the engines' own orders and not on when the segments arrive. A 65th segment
+from one engine in a slice is dropped and sets the slice's segment-drop flag.
+
+.. list-table:: Segment memory word (32 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 28:0
+     - engine segment
+   * - 30:29
+     - engine number e
+   * - 31
+     - 0
+
+A slice's list closes when the end beats of all four engines have come, empty
+or not.
+
+Chaining
+--------
+
+Chaining reads a closed list one segment a cycle, engine 0's segments first,
+then those of engines 1, 2 and 3, each in its own order. The global angle of a
+segment is g = (A_k + 64 * e) mod 256, where A_k is column k's angle code (256
+codes a turn). The segment is compared with all 16 chain entries. It joins the
+lowest-numbered valid chain i with a circular angle distance
+min((g - G_i) mod 256, (G_i - g) mod 256) <= ``TOL_ANG`` and
+|j - D_i| <= ``TOL_D``. The chain's count then rises by one (up to 31) and the
+engine's bit is set in its engine mask. Otherwise the segment opens the
+lowest-numbered free entry with G = g, D = j, count 1, and its own engine, bin
+and engine mask. With no free entry the segment is lost and the slice's
+chain-overflow flag is set.
+
+Compare and update form a one-cycle loop, because each segment must see the
+chain that the one before it opened. Segments of different quadrants on one
+line join, which links the outgoing and returning half-turns of a curling
+track.
+
+At the end of the list, the valid entries are copied, in entry order, into the
+track output's frame buffer, and the table is cleared for the next list. If
+the frame buffer still holds a frame that has not been sent, chaining waits.
+
+Track output
+------------
+
+One frame is sent for each closed slice. It consists of a header and 16 track
+slots on 17 consecutive cycles, with ``trk_valid`` high on all of them and
+``trk_sof`` high on the header. The outputs change to the header at clock
+edge c(T) + ``OUT_LAT`` and to track slot i (0 to 15) at edge
+c(T) + ``OUT_LAT`` + 1 + i. Between frames ``trk_valid``, ``trk_sof`` and
+``trk_data`` are 0. Empty slots carry the null word 0.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - slice tag
+   * - 15:11
+     - track count, 0 to 16
+   * - 16
+     - segment drop: an engine dropped segments or a list overflowed
+   * - 17
+     - chain overflow
+   * - 18
+     - late
+   * - 19
+     - lane missing (time-out close)
+   * - 20
+     - short (held for ``SLICE_MIN``)
+   * - 31:21
+     - 0
+
+.. list-table:: Track word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - global angle G
+   * - 10:8
+     - d-bin D
+   * - 14:11
+     - engine mask
+   * - 19:15
+     - segment count
+   * - 26:20
+     - bin of the first segment
+   * - 28:27
+     - engine of the first segment
+   * - 30:29
+     - 0
+   * - 31
+     - 1
+
+If a slice's tracks are not in the frame buffer when its frame is due, the
+frame goes out on time with the late flag, a track count of 0, 16 null slots
+and the segment-drop and chain-overflow flags at 0. The tracks of that slice
+are then discarded. The reset value of ``OUT_LAT``, 1100 cycles, covers the
+worst case of distribution, map, search, collection and chaining with a
+margin (see Latency budget). Up to four frames can be pending. Because the
+latency is fixed, the track words match the reference model cycle for cycle.
+
+Latency budget
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles, worst case
+   * - release at the close, hit bus to ``u_eng3``
+     - 8
+   * - engine FIFO, full
+     - 32
+   * - engine intake and map
+     - 20
+   * - search of 512 slots and the last window
+     - 520
+   * - segment FIFO and spine back to the collector
+     - 24
+   * - collection of up to 64 queued segments
+     - 64
+   * - chaining of up to 256 segments and copy
+     - 260
+   * - total
+     - 928
+
+``OUT_LAT`` of 1100 leaves 172 cycles of margin. Values below 1000 may give
+late frames.
+
+Configuration and enable
+------------------------
+
+The APB3 interface runs on ``pclk``. The register file is in ``clk_core``, and
+every access crosses by a four-phase request and acknowledge with address and
+data held stable. ``apb_pready`` waits for the acknowledge. Configuration is
+sent to all engines over ``cfg_*``.
+
+The block starts disabled. While disabled both ``hitN_ready`` are low and no
+hit is accepted. Frames of slices already closed are still sent. Configuration
+registers can be written only while disabled. A write to one of them while
+enabled ends with ``apb_pslverr`` and changes nothing. Software disables the
+block and waits for ``STATUS.BUSY`` to fall before changing configuration, so
+that no slice is processed with a mix of old and new values.
+
+Resets of one domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - All ``clk_core`` logic, engines included, returns to reset values.
+       Slices in progress and pending frames are lost, configuration returns
+       to reset values and the block is disabled. Both ``hitN_ready`` and
+       ``trk_valid`` are low during the reset and after it until the block is
+       enabled and a frame is due. An APB access during the reset, or whose
+       access phase falls within three ``pclk`` cycles of its end, ends at
+       once with ``apb_pslverr`` and has no effect.
+   * - ``presetn`` alone
+     - The APB bridge returns to idle. The ``clk_core`` logic and its traffic
+       are unaffected. A write that the reset cuts short has taken effect
+       either fully or not at all. The bridge's outputs are low during the
+       reset. An access in the first cycle after it ends completes normally.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Scan and clock gating
+---------------------
+
+Scan is full. The flops are swapped for scan flops after the floorplan and
+chained by location after the first global placement. A chain holds at most
+800 flops. Each engine has eight chains, which stay inside it and connect to
+the top's ``scan_in`` and ``scan_out`` directly. The top's own ``clk_core``
+flops and its ``pclk`` flops have separate chains. No chain ends on the first
+stage of a synchroniser.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind one wrapper, with the test
+enable from ``scan_en``. They gate the map pipeline, the column array, the
+chaining table and the configuration registers.
