@@ -1,0 +1,192 @@
+Design review
+=============
+
+The architecture plan was reviewed before any RTL was written, by readers who
+had no part in it and were given only the requirements and the plan. Each
+finding below has its failing case, the fix taken into the specification and
+the test or run that shows it closed. Runs are named as the testbench names
+them (``helix_finder_tb +test=NAME`` at the top, ``quad_engine_tb +test=NAME``
+in the engine). The last column gives the state at the commit that the README
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 18 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - DR-01
+     - high
+     - A window of one bin each side holds at most 12 hits, so with
+       ``MISS_MAX`` = 2 no segment is ever emitted.
+     - The window is bin b and two neighbours each side (20 slots).
+     - top ``window``, engine ``window``: 14 layers over five bins give a
+       segment, 13 layers none, 14 layers over six bins none
+     - open
+   * - DR-02
+     - high
+     - The early lane's hits of slice T+1 overtake the close and mix
+       slices. A lane that stops never closes its slice.
+     - Lane state machine with the held word, skid entries, buffer toggle at
+       each close, lane time-out with the lane-missing flag.
+     - top ``skew``: skews of 1, 20 and 250 cycles and a stopped lane,
+       against the model
+     - open
+   * - DR-03
+     - high
+     - Hits of the next slice are already in the map when the swap must
+       wait, and reach the write stage with no free buffer.
+     - Admission at the map input from the fixed search schedule, close at
+       the write stage, ``SLICE_MIN`` with back-pressure and the short flag.
+     - top ``slices``, engine ``admission``: busy, short and empty slices
+       back to back, the ready pattern
+     - open
+   * - DR-04
+     - high
+     - Overlap copies fall below bin 0, (0, 500) gives bin 128, and
+       (-32768, -1) wraps when rotated in 16 bits.
+     - Bins span the quadrant plus eight margin bins each side, half-open
+       quadrant tests, 17-bit local coordinates, window capped at 19.
+     - top ``boundary``: those three hits and a track across each quadrant
+       boundary found on both sides
+     - open
+   * - DR-05
+     - high
+     - A reset of one domain alone breaks the APB crossing or leaves two
+       copies of the configuration.
+     - Register file in ``clk_core`` only, four-phase request and
+       acknowledge, core-in-reset flag ends accesses with ``apb_pslverr``,
+       configuration written only while disabled.
+     - top ``resets``: each reset alone in mid-traffic, an access in the first
+       cycle after each, an access during core reset
+     - open
+   * - DR-06
+     - high
+     - A full segment FIFO drops the end-of-slice beat, and the top's list
+       never closes.
+     - Separate end beat with a kept FIFO entry and the dropped flag, which
+       also closes an empty list.
+     - top ``flood``, engine ``segfifo``: segment flood with the port held
+       off, frame on time with the drop flag
+     - open
+   * - DR-07
+     - high
+     - The engine as first planned needs about 44,000 cells.
+     - One hit a cycle through the columns, multiplies of 12 x 10 bits,
+       per-slot d-bins of five bins instead of full masks.
+     - first synthesis, cells by unit in ``runs/``
+     - open
+   * - DR-08
+     - medium
+     - FIFOs of 16 entries do not cover the credit loop to ``u_eng3``, and
+       a burst into one quadrant stops both lanes.
+     - FIFO depth from the credit loop, one single-write FIFO per lane,
+       rotation at the FIFO exit.
+     - top ``flood`` (burst into quadrant 3), top ``workload``
+       (``hits_per_kcycle``)
+     - open
+   * - DR-09
+     - high
+     - A spine at average utilisation has no room for the segment memories
+       and the buses at its centre.
+     - Collector, segment memories, chaining and track output at the east
+       end above ``u_eng3``, spine height from that cross-section.
+     - top floorplan and global route with no overflow, congestion map
+     - open
+   * - DR-10
+     - high
+     - Hold into the SRAMs was budgeted from the wrong table, and the clock
+       skew rule pointed the wrong way.
+     - SRAM clock never later than the flops around it, hold from the slow
+       tables, a row in each channel for delay cells.
+     - engine hold at slow and fast after the clock tree, and at sign-off
+     - open
+   * - DR-11
+     - medium
+     - Configuration written while traffic runs mixes coefficients of two
+       writes within a slice.
+     - Configuration written only while disabled.
+     - top ``apb``: the refused write
+     - open
+   * - DR-12
+     - medium
+     - The d-bin wraps in three bits.
+     - A d-bin outside 0 to 7 is ignored.
+     - top ``window``, engine ``window``: rho just past each end of the range
+     - open
+   * - DR-13
+     - high
+     - The close word has x = y = 0 and would be dropped by the r2 = 0 check.
+     - Close words bypass the arithmetic checks.
+     - top ``resets``, engine ``map``: close-only words of zero coordinates
+     - open
+   * - DR-14
+     - low
+     - A 32-bit segment and a 2-bit engine number do not fit a 32-bit word.
+     - The engine segment has 29 bits.
+     - top ``tracks``: engine numbers in the track words
+     - open
+   * - DR-15
+     - medium
+     - The map's stages summed to 16 cycles without naming the write edge.
+     - Edges named, write at edge 17 at the latest, an assertion in the RTL.
+     - the RTL assertion, checked in every engine and top run
+     - open
+   * - DR-16
+     - medium
+     - Back-to-back slices need the chain table freed and a bound on the
+       frame latency.
+     - Tracks copied to a frame buffer, ``OUT_LAT`` from the worst case,
+       the late flag.
+     - top ``slices``, top ``late``
+     - open
+   * - DR-17
+     - high
+     - The engines' clock insertion delay must be balanced by the top's
+       tree.
+     - Tree balanced from the engines' timing views, flat timing across the
+       hierarchy.
+     - flat timing of the top with the engines' netlists and parasitics
+     - open
+   * - DR-18
+     - medium
+     - The CLEO-III rule allows two missing layers in each half, four in all,
+       while the requirement allows two of 16.
+     - ``MISS_MAX`` = 2 in total and ``MISS_HALF`` = 2 a half, both
+       programmable.
+     - top ``window``, engine ``window``: per-half cases
+     - open
+
+Changes after the review
+------------------------
+
+The specification changes the plan in one place. The segment list of a slice
+is kept in four regions of 64 entries, one for each engine, instead of one list
+of 256 segments in arrival order. In arrival order the list, and so the chain
+numbers and the track slots, would depend on when each engine's segments cross
+the spine, and the frame could not be predicted cycle for cycle from the
+ports. A slice still holds 256 segments, but at most 64 from one engine. This
+change, with the rest of the specification, went to a second review under the
+same rules. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 18 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - DR-19
+     - medium
+     - Segment order in a list of 256 in arrival order depends on spine
+       timing, so tracks cannot match a model cycle for cycle.
+     - Four regions of 64 entries, chaining engine by engine.
+     - top ``tracks``, ``workload``
+     - open
