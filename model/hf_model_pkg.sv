@@ -1,0 +1,857 @@
+package hf_model_pkg;
+
+  import hf_pkg::*;
+
+  // configuration as the engines and the top see it
+  typedef struct {
+    int c[N_COL];
+    int s[N_COL];
+    int d_off;
+    int d_shift;
+    int miss_max;
+    int miss_half;
+  } hf_engine_cfg_t;
+
+  typedef struct {
+    hf_engine_cfg_t eng;
+    int angle[N_COL];
+    int ovl_win;
+    int tol_ang;
+    int tol_d;
+    int out_lat;
+    int lane_timeout;
+  } hf_config_t;
+
+  function automatic hf_engine_cfg_t hf_engine_cfg_reset();
+    hf_engine_cfg_t cfg;
+    for (int k = 0; k < N_COL; k++) begin
+      cfg.c[k] = 0;
+      cfg.s[k] = 0;
+    end
+    cfg.d_off = 0;
+    cfg.d_shift = 0;
+    cfg.miss_max = MISS_MAX_RESET;
+    cfg.miss_half = MISS_HALF_RESET;
+    return cfg;
+  endfunction
+
+  function automatic hf_config_t hf_config_reset();
+    hf_config_t cfg;
+    cfg.eng = hf_engine_cfg_reset();
+    for (int k = 0; k < N_COL; k++)
+      cfg.angle[k] = 0;
+    cfg.ovl_win = OVL_WIN_RESET;
+    cfg.tol_ang = TOL_ANG_RESET;
+    cfg.tol_d = TOL_D_RESET;
+    cfg.out_lat = OUT_LAT_RESET;
+    cfg.lane_timeout = LANE_TIMEOUT_RESET;
+    return cfg;
+  endfunction
+
+  // sign extension of a field
+  function automatic int hf_sext(longint value, int width);
+    longint mask;
+    mask = (longint'(1) << width) - 1;
+    value = value & mask;
+    if (value[width-1])
+      value = value - (longint'(1) << width);
+    return int'(value);
+  endfunction
+
+  function automatic int hf_popcount(int value, int width);
+    int n;
+    n = 0;
+    for (int i = 0; i < width; i++)
+      if (value[i])
+        n++;
+    return n;
+  endfunction
+
+  // hit word fields
+  typedef struct {
+    int x;
+    int y;
+    int layer;
+    int tag;
+    bit marker;
+  } hf_word_t;
+
+  function automatic hf_word_t hf_unpack_word(logic [HIT_W-1:0] data);
+    hf_word_t word;
+    word.x = hf_sext(longint'(data[HIT_X_LSB +: 16]), 16);
+    word.y = hf_sext(longint'(data[HIT_Y_LSB +: 16]), 16);
+    word.layer = int'(data[HIT_LAYER_LSB +: 4]);
+    word.tag = int'(data[HIT_TAG_LSB +: TAG_W]);
+    word.marker = data[HIT_MARKER];
+    return word;
+  endfunction
+
+  function automatic logic [HIT_W-1:0] hf_hit_word(int x, int y, int layer, int tag);
+    logic [HIT_W-1:0] data;
+    data = '0;
+    data[HIT_X_LSB +: 16] = x[15:0];
+    data[HIT_Y_LSB +: 16] = y[15:0];
+    data[HIT_LAYER_LSB +: 4] = layer[3:0];
+    data[HIT_TAG_LSB +: TAG_W] = tag[TAG_W-1:0];
+    return data;
+  endfunction
+
+  function automatic logic [HIT_W-1:0] hf_marker_word(int tag);
+    logic [HIT_W-1:0] data;
+    data = '0;
+    data[HIT_TAG_LSB +: TAG_W] = tag[TAG_W-1:0];
+    data[HIT_MARKER] = 1'b1;
+    return data;
+  endfunction
+
+  // quadrant and rotation
+  function automatic int hf_quadrant(int x, int y);
+    if ((x > 0 && y >= 0) || (x == 0 && y == 0))
+      return 0;
+    if (x <= 0 && y > 0)
+      return 1;
+    if (x < 0 && y <= 0)
+      return 2;
+    return 3;
+  endfunction
+
+  function automatic void hf_rotate(input int engine, input int x, input int y,
+                                    output int lx, output int ly);
+    case (engine & 3)
+      0: begin lx = x;  ly = y;  end
+      1: begin lx = y;  ly = -x; end
+      2: begin lx = -x; ly = -y; end
+      default: begin lx = -y; ly = x; end
+    endcase
+  endfunction
+
+  // engines that receive a hit, home engine first
+  function automatic int hf_targets(int x, int y, int ovl_win);
+    int home;
+    int lx;
+    int ly;
+    int window;
+    int mask;
+    home = hf_quadrant(x, y);
+    hf_rotate(home, x, y, lx, ly);
+    window = (ovl_win > OVL_MAX) ? OVL_MAX : ovl_win;
+    mask = 1 << home;
+    if (ly < ((window * lx) >>> 8))
+      mask |= 1 << ((home + 3) % 4);
+    if (lx < ((window * ly) >>> 8))
+      mask |= 1 << ((home + 1) % 4);
+    return mask;
+  endfunction
+
+  function automatic int hf_hit_id(int lane, int index);
+    return (lane << 11) | (index & 11'h7ff);
+  endfunction
+
+  function automatic logic [LHIT_W-1:0] hf_local_word(int lx, int ly, int layer, int id,
+                                                     bit hit, bit close);
+    logic [LHIT_W-1:0] data;
+    data = '0;
+    data[LHIT_X_LSB +: COORD_W] = lx[COORD_W-1:0];
+    data[LHIT_Y_LSB +: COORD_W] = ly[COORD_W-1:0];
+    data[LHIT_LAYER_LSB +: 4] = layer[3:0];
+    data[LHIT_ID_LSB +: ID_W] = id[ID_W-1:0];
+    data[LHIT_HIT] = hit;
+    data[LHIT_CLOSE] = close;
+    return data;
+  endfunction
+
+  // conformal map
+  typedef struct {
+    bit     ok;
+    longint r2;
+    int     e;
+    longint m;
+    longint q;
+    longint u;
+    longint v;
+  } hf_map_t;
+
+  function automatic longint hf_scale(longint product, int e);
+    if (e <= 12)
+      return product <<< (12 - e);
+    return product >>> (e - 12);
+  endfunction
+
+  function automatic hf_map_t hf_map(int lx, int ly);
+    hf_map_t r;
+    r.ok = 1'b0;
+    r.e = 0;
+    r.m = 0;
+    r.q = 0;
+    r.u = 0;
+    r.v = 0;
+    r.r2 = longint'(lx) * longint'(lx) + longint'(ly) * longint'(ly);
+    if (r.r2 == 0)
+      return r;
+    while ((r.r2 >> (r.e + 1)) != 0)
+      r.e++;
+    if (r.e <= 16)
+      r.m = r.r2 << (16 - r.e);
+    else
+      r.m = r.r2 >> (r.e - 16);
+    r.q = 64'd4294967295 / r.m;
+    r.u = hf_scale(longint'(lx) * r.q, r.e);
+    r.v = hf_scale(longint'(ly) * r.q, r.e);
+    r.ok = (r.u >= -(64'sd1 << 23)) && (r.u <= (64'sd1 << 23) - 1) &&
+           (r.v >= -(64'sd1 << 23)) && (r.v <= (64'sd1 << 23) - 1);
+    return r;
+  endfunction
+
+  // azimuth bin, -1 when out of range
+  function automatic int hf_bin(int lx, int ly);
+    int s;
+    int quotient;
+    s = ((lx < 0) ? -lx : lx) + ((ly < 0) ? -ly : ly);
+    if (lx > 0 && ly >= 0)
+      return 8 + (112 * ly) / s;
+    if (lx > 0 && ly < 0) begin
+      quotient = (112 * (-ly)) / s;
+      return (quotient <= 7) ? 7 - quotient : -1;
+    end
+    if (lx <= 0 && ly > 0) begin
+      quotient = (112 * (-lx)) / s;
+      return (quotient <= 7) ? 120 + quotient : -1;
+    end
+    return -1;
+  endfunction
+
+  // line search arithmetic
+  function automatic int hf_u12(longint value);
+    longint t;
+    t = value >>> 5;
+    if (t > 2047)
+      return 2047;
+    if (t < -2048)
+      return -2048;
+    return int'(t);
+  endfunction
+
+  function automatic longint hf_rho(longint u, longint v, int c, int s);
+    return longint'(hf_u12(u)) * c + longint'(hf_u12(v)) * s;
+  endfunction
+
+  // d-bin 0 to 7, or -1 when outside; d_off is unsigned 16-bit
+  function automatic int hf_dbin(longint u, longint v, int c, int s, int d_off, int d_shift);
+    longint d;
+    d = (hf_rho(u, v, c, s) - 64 * longint'(d_off & 16'hffff)) >>> (d_shift & 15);
+    if (d >= 0 && d <= 7)
+      return int'(d);
+    return -1;
+  endfunction
+
+  function automatic bit hf_window_pass(int mask, int miss_max, int miss_half);
+    int n;
+    int n_lo;
+    int n_hi;
+    n_lo = hf_popcount(mask & 8'hff, 8);
+    n_hi = hf_popcount((mask >> 8) & 8'hff, 8);
+    n = n_lo + n_hi;
+    return (16 - n <= miss_max) && (8 - n_lo <= miss_half) && (8 - n_hi <= miss_half);
+  endfunction
+
+  // hit store of one engine and slice
+  typedef struct {
+    longint u;
+    longint v;
+    int     layer;
+    int     id;
+    int     lane;
+  } hf_entry_t;
+
+  function automatic logic [ENTRY_W-1:0] hf_entry_word(hf_entry_t entry);
+    logic [ENTRY_W-1:0] data;
+    data = '0;
+    data[ENT_U_LSB +: UV_W] = entry.u[UV_W-1:0];
+    data[ENT_V_LSB +: UV_W] = entry.v[UV_W-1:0];
+    data[ENT_LAYER_LSB +: 4] = entry.layer[3:0];
+    data[ENT_ID_LSB +: ID_W] = entry.id[ID_W-1:0];
+    return data;
+  endfunction
+
+  class hf_store;
+    hf_entry_t slot[N_BINS][$];
+    int arrivals[N_BINS];
+    bit from_lane[N_BINS][2];
+    int bin_full;
+    bit inexact;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int b = 0; b < N_BINS; b++) begin
+        slot[b].delete();
+        arrivals[b] = 0;
+        from_lane[b][0] = 1'b0;
+        from_lane[b][1] = 1'b0;
+      end
+      bin_full = 0;
+      inexact = 1'b0;
+    endfunction
+
+    // first four in arrival order are kept; with both lanes in an overfull
+    // bin the choice is free, so the slice is flagged as not exact
+    function bit write(int bin, hf_entry_t entry);
+      arrivals[bin]++;
+      from_lane[bin][entry.lane & 1] = 1'b1;
+      if (arrivals[bin] > N_SLOTS && from_lane[bin][0] && from_lane[bin][1])
+        inexact = 1'b1;
+      if (slot[bin].size() >= N_SLOTS) begin
+        bin_full++;
+        return 1'b0;
+      end
+      slot[bin].push_back(entry);
+      return 1'b1;
+    endfunction
+  endclass
+
+  // segments
+  typedef struct {
+    int bin;
+    int col;
+    int dbin;
+    int mask;
+  } hf_seg_t;
+
+  function automatic logic [SEG_W-1:0] hf_seg_word(hf_seg_t seg);
+    logic [SEG_W-1:0] data;
+    data = '0;
+    data[SEG_BIN_LSB +: 7] = seg.bin[6:0];
+    data[SEG_COL_LSB +: 3] = seg.col[2:0];
+    data[SEG_DBIN_LSB +: 3] = seg.dbin[2:0];
+    data[SEG_MASK_LSB +: 16] = seg.mask[15:0];
+    return data;
+  endfunction
+
+  // one window and column: the passing d-bin with most layers, lowest on a tie
+  function automatic int hf_judge_window(int masks[8], int miss_max, int miss_half);
+    int best;
+    best = -1;
+    for (int j = 0; j < 8; j++)
+      if (hf_window_pass(masks[j], miss_max, miss_half))
+        if (best < 0 || hf_popcount(masks[j], 16) > hf_popcount(masks[best], 16))
+          best = j;
+    return best;
+  endfunction
+
+  // search of a closed slice buffer, segments in emission order
+  function automatic void hf_search_slice(input hf_engine_cfg_t cfg, input hf_store store,
+                                          ref hf_seg_t segs[$]);
+    int dbin[N_BINS][N_SLOTS][N_COL];
+    int masks[8];
+    int best;
+    hf_seg_t seg;
+    segs.delete();
+    for (int b = 0; b < N_BINS; b++)
+      for (int i = 0; i < store.slot[b].size(); i++)
+        for (int k = 0; k < N_COL; k++)
+          dbin[b][i][k] = hf_dbin(store.slot[b][i].u, store.slot[b][i].v, cfg.c[k], cfg.s[k],
+                                  cfg.d_off, cfg.d_shift);
+    for (int b = 0; b < N_BINS; b++)
+      for (int k = 0; k < N_COL; k++) begin
+        for (int j = 0; j < 8; j++)
+          masks[j] = 0;
+        for (int w = b - 2; w <= b + 2; w++)
+          if (w >= 0 && w < N_BINS)
+            for (int i = 0; i < store.slot[w].size(); i++)
+              if (dbin[w][i][k] >= 0)
+                masks[dbin[w][i][k]] |= 1 << store.slot[w][i].layer;
+        best = hf_judge_window(masks, cfg.miss_max, cfg.miss_half);
+        if (best >= 0) begin
+          seg.bin = b;
+          seg.col = k;
+          seg.dbin = best;
+          seg.mask = masks[best];
+          segs.push_back(seg);
+        end
+      end
+  endfunction
+
+  // chaining
+  typedef struct {
+    hf_seg_t seg;
+    int      engine;
+  } hf_list_seg_t;
+
+  typedef struct {
+    bit valid;
+    int g;
+    int d;
+    int count;
+    int emask;
+    int bin;
+    int engine;
+  } hf_chain_t;
+
+  function automatic int hf_global_angle(int angle_code, int engine);
+    return (angle_code + 64 * engine) & 255;
+  endfunction
+
+  function automatic int hf_angle_distance(int a, int b);
+    int up;
+    int down;
+    up = (a - b) & 255;
+    down = (b - a) & 255;
+    return (up < down) ? up : down;
+  endfunction
+
+  function automatic void hf_chain(input hf_config_t cfg, input hf_list_seg_t list[$],
+                                   output hf_chain_t chains[N_CHAINS], output int overflows);
+    int g;
+    int j;
+    int hit;
+    int free;
+    overflows = 0;
+    for (int i = 0; i < N_CHAINS; i++) begin
+      chains[i].valid = 1'b0;
+      chains[i].g = 0;
+      chains[i].d = 0;
+      chains[i].count = 0;
+      chains[i].emask = 0;
+      chains[i].bin = 0;
+      chains[i].engine = 0;
+    end
+    foreach (list[n]) begin
+      g = hf_global_angle(cfg.angle[list[n].seg.col], list[n].engine);
+      j = list[n].seg.dbin;
+      hit = -1;
+      free = -1;
+      for (int i = N_CHAINS - 1; i >= 0; i--) begin
+        if (chains[i].valid && hf_angle_distance(g, chains[i].g) <= cfg.tol_ang &&
+            ((j > chains[i].d) ? j - chains[i].d : chains[i].d - j) <= cfg.tol_d)
+          hit = i;
+        if (!chains[i].valid)
+          free = i;
+      end
+      if (hit >= 0) begin
+        if (chains[hit].count < 31)
+          chains[hit].count++;
+        chains[hit].emask |= 1 << list[n].engine;
+      end else if (free >= 0) begin
+        chains[free].valid = 1'b1;
+        chains[free].g = g;
+        chains[free].d = j;
+        chains[free].count = 1;
+        chains[free].emask = 1 << list[n].engine;
+        chains[free].bin = list[n].seg.bin;
+        chains[free].engine = list[n].engine;
+      end else begin
+        overflows++;
+      end
+    end
+  endfunction
+
+  function automatic logic [TRK_W-1:0] hf_track_word(hf_chain_t chain);
+    logic [TRK_W-1:0] data;
+    data = '0;
+    data[TRK_ANGLE_LSB +: 8] = chain.g[7:0];
+    data[TRK_DBIN_LSB +: 3] = chain.d[2:0];
+    data[TRK_EMASK_LSB +: 4] = chain.emask[3:0];
+    data[TRK_COUNT_LSB +: 5] = chain.count[4:0];
+    data[TRK_BIN_LSB +: 7] = chain.bin[6:0];
+    data[TRK_ENG_LSB +: 2] = chain.engine[1:0];
+    data[TRK_VALID] = 1'b1;
+    return data;
+  endfunction
+
+  typedef struct {
+    int  tag;
+    int  count;
+    bit  seg_drop;
+    bit  chain_ovf;
+    bit  late;
+    bit  lane_missing;
+    bit  short_slice;
+  } hf_header_t;
+
+  function automatic logic [TRK_W-1:0] hf_header_word(hf_header_t header);
+    logic [TRK_W-1:0] data;
+    data = '0;
+    data[HDR_TAG_LSB +: TAG_W] = header.tag[TAG_W-1:0];
+    data[HDR_COUNT_LSB +: 5] = header.count[4:0];
+    data[HDR_SEG_DROP] = header.seg_drop;
+    data[HDR_CHAIN_OVF] = header.chain_ovf;
+    data[HDR_LATE] = header.late;
+    data[HDR_LANE_MISSING] = header.lane_missing;
+    data[HDR_SHORT] = header.short_slice;
+    return data;
+  endfunction
+
+  // late rule: every frame is late at or below this latency, none at or above the safe one
+  localparam int OUT_LAT_LATE = 300;
+  localparam int OUT_LAT_SAFE = 1000;
+
+  // counters in register order
+  localparam int CNT_HITS = 0;
+  localparam int CNT_SLICES = 1;
+  localparam int CNT_RANGE_DROP = 2;
+  localparam int CNT_BIN_FULL = 3;
+  localparam int CNT_SEG = 4;
+  localparam int CNT_SEG_DROP = 5;
+  localparam int CNT_CHAIN_OVF = 6;
+  localparam int CNT_LATE = 7;
+  localparam int CNT_TIMEOUT = 8;
+  localparam int CNT_SHORT = 9;
+  localparam int CNT_STALE = 10;
+  localparam int CNT_TRACKS = 11;
+
+  // one frame as it must leave the block
+  typedef struct {
+    longint           due;
+    int               tag;
+    logic [TRK_W-1:0] word[17];
+    logic [TRK_W-1:0] care[17];
+    bit               exact;
+    int               n_seg[N_ENG];
+    int               n_hits;
+    int               n_tracks;
+  } hf_frame_t;
+
+  // hit of the open slice, in acceptance order
+  typedef struct {
+    int     x;
+    int     y;
+    int     layer;
+    int     lane;
+    int     id;
+    longint cycle;
+  } hf_slice_hit_t;
+
+  typedef enum int {LANE_NEW, LANE_OPEN, LANE_ENDED, LANE_DRAIN} hf_lane_state_t;
+
+  typedef struct {
+    hf_word_t word;
+    longint   cycle;
+  } hf_accepted_t;
+
+  // whole block: lanes, slices and frames
+  class hf_model;
+    hf_config_t     cfg;
+    hf_lane_state_t state[2];
+    int             tag[2];
+    int             index[2];
+    hf_accepted_t   held[2];
+    hf_accepted_t   pending[2][$];
+    longint         end_edge[2];
+    bit             ended[2];
+
+    hf_slice_hit_t  hits[$];
+    bit             any_ended;
+    int             slice_tag;
+    longint         first_end;
+
+    bit             closing;
+    longint         close_ready;
+    longint         close_at;
+    bit             close_missing;
+    int             missing_lane;
+
+    bit             have_last;
+    longint         last_close;
+
+    hf_frame_t      frames[$];
+    longint         count[N_COUNTERS];
+    bit             count_known[N_COUNTERS];
+    int             n_slices;
+    int             n_tracks_total;
+    int             n_inexact;
+
+    function new();
+      cfg = hf_config_reset();
+      reset();
+    endfunction
+
+    // core reset: lanes, slices, frames and counters
+    function void reset();
+      for (int l = 0; l < 2; l++) begin
+        state[l] = LANE_NEW;
+        tag[l] = 0;
+        index[l] = 0;
+        pending[l].delete();
+        ended[l] = 1'b0;
+        end_edge[l] = 0;
+      end
+      hits.delete();
+      any_ended = 1'b0;
+      slice_tag = 0;
+      first_end = 0;
+      closing = 1'b0;
+      close_ready = 0;
+      close_at = 0;
+      close_missing = 1'b0;
+      missing_lane = 0;
+      have_last = 1'b0;
+      last_close = 0;
+      frames.delete();
+      clear_counters();
+    endfunction
+
+    function void clear_counters();
+      for (int i = 0; i < N_COUNTERS; i++) begin
+        count[i] = 0;
+        count_known[i] = 1'b1;
+      end
+    endfunction
+
+    function void bump(int index_, longint amount);
+      count[index_] += amount;
+      if (count[index_] > 64'hffff_ffff)
+        count[index_] = 64'hffff_ffff;
+    endfunction
+
+    // a word accepted on a lane at a clock edge
+    function void accept(int lane, logic [HIT_W-1:0] data, longint cycle);
+      hf_accepted_t item;
+      item.word = hf_unpack_word(data);
+      item.cycle = cycle;
+      if (!item.word.marker)
+        bump(CNT_HITS, 1);
+      pending[lane].push_back(item);
+      drain_lane(lane);
+    endfunction
+
+    // consume queued words of a lane until it is held
+    function void drain_lane(int lane);
+      hf_accepted_t item;
+      while (pending[lane].size() > 0 && state[lane] != LANE_ENDED) begin
+        item = pending[lane].pop_front();
+        take_word(lane, item);
+      end
+    endfunction
+
+    function void take_word(int lane, hf_accepted_t item);
+      hf_slice_hit_t hit;
+      if (state[lane] == LANE_NEW) begin
+        state[lane] = LANE_OPEN;
+        tag[lane] = item.word.tag;
+      end
+      if (state[lane] == LANE_DRAIN) begin
+        if (item.word.tag == tag[lane]) begin
+          bump(CNT_STALE, 1);
+          return;
+        end
+        state[lane] = LANE_OPEN;
+        tag[lane] = item.word.tag;
+      end
+      if (item.word.tag == tag[lane]) begin
+        if (!item.word.marker) begin
+          hit.x = item.word.x;
+          hit.y = item.word.y;
+          hit.layer = item.word.layer;
+          hit.lane = lane;
+          hit.id = hf_hit_id(lane, index[lane]);
+          hit.cycle = item.cycle;
+          index[lane]++;
+          hits.push_back(hit);
+        end
+        return;
+      end
+
+      // a word of another tag ends the lane's slice
+      state[lane] = LANE_ENDED;
+      held[lane] = item;
+      ended[lane] = 1'b1;
+      end_edge[lane] = item.cycle;
+      if (!any_ended) begin
+        any_ended = 1'b1;
+        slice_tag = tag[lane];
+        first_end = item.cycle;
+      end
+      if (ended[0] && ended[1] && !closing)
+        schedule_close((end_edge[0] > end_edge[1]) ? end_edge[0] : end_edge[1], 1'b0, 0);
+    endfunction
+
+    function void schedule_close(longint at, bit missing, int late_lane);
+      closing = 1'b1;
+      close_missing = missing;
+      missing_lane = late_lane;
+      close_ready = at;
+      close_at = at;
+      if (have_last && close_at < last_close + SLICE_MIN)
+        close_at = last_close + SLICE_MIN;
+    endfunction
+
+    // time-outs and closes up to and including a cycle
+    function void advance(longint cycle);
+      int late_lane;
+      for (int guard = 0; guard < 8; guard++) begin
+        if (!closing && any_ended && cfg.lane_timeout != 0 &&
+            !(ended[0] && ended[1]) && first_end + cfg.lane_timeout <= cycle) begin
+          late_lane = ended[0] ? 1 : 0;
+          schedule_close(first_end + cfg.lane_timeout, 1'b1, late_lane);
+        end
+        if (closing && close_at <= cycle)
+          do_close();
+        else
+          break;
+      end
+    endfunction
+
+    function void do_close();
+      hf_frame_t frame;
+      bit short_slice;
+      short_slice = (close_at > close_ready);
+      build_frame(frame, short_slice);
+      frames.push_back(frame);
+      bump(CNT_SLICES, 1);
+      if (close_missing)
+        bump(CNT_TIMEOUT, 1);
+      if (short_slice)
+        bump(CNT_SHORT, 1);
+      have_last = 1'b1;
+      last_close = close_at;
+      n_slices++;
+
+      // release the lanes
+      hits.delete();
+      closing = 1'b0;
+      any_ended = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        ended[l] = 1'b0;
+        index[l] = 0;
+      end
+      if (close_missing) begin
+        state[missing_lane] = LANE_DRAIN;
+        tag[missing_lane] = slice_tag;
+      end
+      for (int l = 0; l < 2; l++)
+        if (state[l] == LANE_ENDED) begin
+          state[l] = LANE_OPEN;
+          tag[l] = held[l].word.tag;
+          pending[l].push_front(held[l]);
+        end
+      for (int l = 0; l < 2; l++)
+        drain_lane(l);
+    endfunction
+
+    // map, store, search, collect and chain one closed slice
+    function void build_frame(output hf_frame_t frame, input bit short_slice);
+      hf_store store[N_ENG];
+      hf_seg_t segs[$];
+      hf_list_seg_t list[$];
+      hf_list_seg_t item;
+      hf_chain_t chains[N_CHAINS];
+      hf_header_t header;
+      hf_map_t mapped;
+      hf_entry_t entry;
+      int mask;
+      int lx;
+      int ly;
+      int bin;
+      int overflows;
+      bit drop_certain;
+      bit late;
+
+      frame.due = close_at + cfg.out_lat;
+      frame.tag = slice_tag;
+      frame.exact = 1'b1;
+      frame.n_hits = hits.size();
+      drop_certain = 1'b0;
+      late = (cfg.out_lat <= OUT_LAT_LATE);
+
+      for (int e = 0; e < N_ENG; e++)
+        store[e] = new();
+      foreach (hits[n]) begin
+        mask = hf_targets(hits[n].x, hits[n].y, cfg.ovl_win);
+        for (int e = 0; e < N_ENG; e++)
+          if (mask[e]) begin
+            hf_rotate(e, hits[n].x, hits[n].y, lx, ly);
+            mapped = hf_map(lx, ly);
+            bin = hf_bin(lx, ly);
+            if (!mapped.ok || bin < 0) begin
+              bump(CNT_RANGE_DROP, 1);
+              continue;
+            end
+            entry.u = mapped.u;
+            entry.v = mapped.v;
+            entry.layer = hits[n].layer;
+            entry.id = hits[n].id;
+            entry.lane = hits[n].lane;
+            void'(store[e].write(bin, entry));
+          end
+      end
+
+      // collection: a list holds 64 segments an engine, and the FIFO 15 for
+      // certain, so more than 15 may or may not be dropped on the way
+      for (int e = 0; e < N_ENG; e++) begin
+        bump(CNT_BIN_FULL, store[e].bin_full);
+        if (store[e].inexact)
+          frame.exact = 1'b0;
+        hf_search_slice(cfg.eng, store[e], segs);
+        frame.n_seg[e] = segs.size();
+        if (segs.size() > 15)
+          frame.exact = 1'b0;
+        if (segs.size() > 64)
+          drop_certain = 1'b1;
+        foreach (segs[n]) begin
+          item.seg = segs[n];
+          item.engine = e;
+          list.push_back(item);
+        end
+      end
+      hf_chain(cfg, list, chains, overflows);
+
+      header.tag = slice_tag;
+      header.count = 0;
+      header.seg_drop = 1'b0;
+      header.chain_ovf = 1'b0;
+      header.late = late;
+      header.lane_missing = close_missing;
+      header.short_slice = short_slice;
+      for (int i = 0; i < 16; i++) begin
+        frame.word[i + 1] = '0;
+        frame.care[i + 1] = '1;
+      end
+      if (!late) begin
+        for (int i = 0; i < N_CHAINS; i++)
+          if (chains[i].valid) begin
+            frame.word[header.count + 1] = hf_track_word(chains[i]);
+            header.count++;
+          end
+        header.chain_ovf = (overflows > 0);
+      end
+      frame.n_tracks = header.count;
+      frame.word[0] = hf_header_word(header);
+      frame.care[0] = '1;
+
+      if (frame.exact) begin
+        bump(CNT_SEG, list.size());
+        bump(CNT_CHAIN_OVF, overflows);
+      end else begin
+        count_known[CNT_SEG] = 1'b0;
+        count_known[CNT_SEG_DROP] = 1'b0;
+        count_known[CNT_CHAIN_OVF] = 1'b0;
+        n_inexact++;
+        if (!late) begin
+          count_known[CNT_TRACKS] = 1'b0;
+          frame.care[0] = '0;
+          frame.care[0][HDR_TAG_LSB +: TAG_W] = '1;
+          frame.care[0][HDR_LATE] = 1'b1;
+          frame.care[0][HDR_LANE_MISSING] = 1'b1;
+          frame.care[0][HDR_SHORT] = 1'b1;
+          frame.care[0][31:21] = '1;
+          if (drop_certain) begin
+            frame.word[0][HDR_SEG_DROP] = 1'b1;
+            frame.care[0][HDR_SEG_DROP] = 1'b1;
+          end
+          for (int i = 1; i < 17; i++)
+            frame.care[i] = '0;
+        end
+      end
+      if (late) begin
+        // chaining of a late slice may or may not run to its end
+        count_known[CNT_CHAIN_OVF] = 1'b0;
+        bump(CNT_LATE, 1);
+      end
+      bump(CNT_TRACKS, frame.n_tracks);
+      n_tracks_total += frame.n_tracks;
+    endfunction
+  endclass
+
+endpackage
