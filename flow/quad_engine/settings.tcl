@@ -1,0 +1,41 @@
+# floorplan
+set utilisation 0.53
+set aspect_ratio 1.4
+# scan flops, clock tree and repair added to the synthesized cell area before sizing the core
+set cell_growth 1.30
+set core_margin 10.0
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_banks {u_hs_e0 u_hs_e1 u_hs_o0 u_hs_o1}
+# 21 rows between facing pin edges
+set channel_rows 21
+set macro_halo 2.0
+# the placer may fill a channel to this share only, so the bank mux and capture flops find room
+set channel_density 40
+set signal_layers Metal2-Metal5
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# pin groups along the north edge, as shares of the width
+set pin_groups {
+  west   {0.04 0.40} {hin_data* hin_valid hin_ready}
+  middle {0.40 0.60} {clk_core rst_n cfg_* stat_* scan_en test_mode scan_in* scan_out*}
+  east   {0.60 0.96} {seg_*}
+}
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_width 1.8
+set sram_strap_pitch 15.0
+set sram_strap_offset 4.0
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains {clk_core {0 1 2 3 4 5 6 7}}
+set scan_max_length 800
+set scan_en_fanout 8
+set scan_en_buffer sg13g2_buf_4
