@@ -190,3 +190,87 @@ same rules. Its findings follow.
      - Four regions of 64 entries, chaining engine by engine.
      - top ``tracks``, ``workload``
      - open
+   * - DR-20
+     - high
+     - Lanes open with different tags (after reset, or a lane that resumes after a time-out) feed two slices at once.
+     - One open slice tag for the block. A word of another tag ends the slice for its lane, whatever that lane did before.
+     - top ``skew``: a stopped lane that resumes with a later tag, lanes starting with different tags
+     - open
+   * - DR-21
+     - high
+     - Clearing ENABLE in mid-slice leaves the slice open forever, so STATUS.BUSY never falls and configuration can change under it.
+     - Clearing ENABLE closes the open slice as a time-out would. Configuration writes also need BUSY low.
+     - top ``apb``: disable in mid-slice, then a configuration write
+     - open
+   * - DR-22
+     - medium
+     - The edge at which hitN_ready falls was not fixed, and a skid word behind the ending word had no defined slice.
+     - At most one word after the ending word, held in order. Ready low from then until the close.
+     - top ``skew``, ``slices``: acceptance pattern against the rule
+     - open
+   * - DR-23
+     - medium
+     - The admission rule gave swaps 513 cycles apart, not 520, and the FIFO depth ahead of a close was not stated.
+     - Admission at edge a only if a + 17 >= s + 520. Two FIFOs of 16 ahead of each engine.
+     - engine ``admission``: a close offered too early waits exactly to the stated edge
+     - open
+   * - DR-24
+     - medium
+     - u12 saturates for r below about 4096, so near hits land in wrong d-bins without being counted.
+     - Range check at 2^16 on U and V, so u12 never saturates and near hits are dropped and counted.
+     - engine ``map``: hits at r = 2000 dropped, r = 4200 kept
+     - open
+   * - DR-25
+     - medium
+     - With N_COL of 5 or 6 a window can give more segments than one FIFO write a cycle takes.
+     - The FIFO takes ceil(N_COL / 4) writes a cycle.
+     - not run: N_COL is 4 in this design
+     - open
+   * - DR-26
+     - medium
+     - Bin overflow from both lanes and segment drops in a flood make the frame unpredictable with no flag.
+     - Bin-full flag in the end beat and the header. Both cases listed as free in the interface.
+     - top ``flood``, engine ``store``
+     - open
+   * - DR-27
+     - medium
+     - A short rst_n pulse can go unseen by the bridge, and the core can carry out a write that was already ended with an error.
+     - rst_n sets the pclk flag asynchronously. The core acts on a request only after seeing it low after reset. Outcome window stated.
+     - top ``resets``: short core reset during a write, access in the first cycle after
+     - open
+   * - DR-28
+     - low
+     - The time-out boundary against SLICE_MIN was not defined.
+     - Lane-missing judged at the close edge, Drain from the close.
+     - top ``skew``: time-out shorter than SLICE_MIN
+     - open
+   * - DR-29
+     - low
+     - Ending words accepted before the close were said to belong to the closed slice.
+     - Held words belong to later slices.
+     - top ``skew``
+     - open
+   * - DR-30
+     - low
+     - D_OFF had no stated sign.
+     - D_OFF is 16-bit signed.
+     - engine ``cfg``: negative D_OFF
+     - open
+   * - DR-31
+     - low
+     - Two engine port budgets of 4.35 ns exceed the period.
+     - 4.347 ns on each side.
+     - engine and top constraints at sign-off
+     - open
+   * - DR-32
+     - low
+     - Chaining and the collector can claim one macro port in the same cycle.
+     - Chaining first, the collector waits.
+     - top ``late`` with OUT_LAT at its maximum
+     - open
+   * - DR-33
+     - low
+     - Whether stale hits count in CNT_HITS was not stated.
+     - They count in CNT_HITS and CNT_STALE.
+     - top ``skew``: counters after a time-out
+     - open

@@ -165,12 +165,133 @@ Inputs are driven by ``sg13g2_buf_4`` and outputs load 10 fF. ``rst_n``,
 ``presetn``, ``scan_en`` and ``test_mode`` are asynchronous or static in
 ``func``. In ``shift`` the scan ports have half the 40 ns period on each side.
 
+Hit lanes
+---------
+
+Each lane transfers a word at every edge where ``hitN_valid`` and
+``hitN_ready`` are both high. The edge is the word's accepting edge. A word is
+an ending word when a slice is open and the word's tag differs from the open
+slice's tag E.
+
+The block keeps at most one open slice. While none is open, the first word
+accepted on either lane sets E (lane 0 first if both arrive at one edge).
+Words are then taken in acceptance order on each lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane state
+     - Word
+     - Action
+   * - Open
+     - tag E, hit
+     - forwarded to its engines
+   * - Open
+     - tag E, marker
+     - discarded
+   * - Open
+     - other tag
+     - the lane has ended E; the word is held and the lane is Ended
+   * - Ended
+     - any
+     - held behind the ending word
+   * - Drain (D)
+     - tag D
+     - dropped and counted in ``CNT_STALE``
+   * - Drain (D)
+     - other tag
+     - taken as in Open
+
+Let e1 be the accepting edge of the first lane's ending word of E and e2 that
+of the second lane's. Slice E closes at the close edge c, the first edge that
+satisfies all of:
+
+* c >= c_prev + ``SLICE_MIN`` (``SLICE_MIN`` = 560, c_prev the previous close
+  edge; no bound for the first close after reset),
+* c >= e2, or ``LANE_TIMEOUT`` is not 0 and c >= e1 + ``LANE_TIMEOUT``.
+
+The frame of the slice carries the lane-missing flag when e2 > c, and the
+short flag when the second condition held at some edge before
+c_prev + ``SLICE_MIN``. A lane that has not ended E at a lane-missing close
+goes to Drain (E). Clearing ``CTRL.ENABLE`` forces the second condition from
+the edge at which the write takes effect in ``clk_core``, drops every held
+word (counted in ``CNT_STALE``), and leaves both lanes Open with no slice open.
+
+After a close, the next E is the tag of lane 0's first held word, else that
+of lane 1's, else none. The held words are then taken again in order as if
+accepted at edge c: a held word whose tag differs from the new E ends the new
+slice for its lane at edge c.
+
+After an ending word accepted at edge a, a lane accepts at most one more word
+(at edge a + 1) before the close, and ``hitN_ready`` is low from then until
+the close. ``hitN_ready`` is also low during ``rst_n``, while the block is
+disabled, and while the lane's engine FIFOs lack room. When both lanes end a
+slice at the same edge, at least ``SLICE_MIN`` after the previous close,
+neither lane loses a cycle.
+
+Track output
+------------
+
+For the slice closed at edge c, the outputs change to the frame header at
+edge c + ``OUT_LAT`` (with ``trk_valid`` and ``trk_sof`` high) and to track
+slot i, 0 to 15, at edge c + ``OUT_LAT`` + 1 + i (with ``trk_valid`` high and
+``trk_sof`` low). Between frames ``trk_valid``, ``trk_sof`` and ``trk_data``
+are 0. Tracks fill the slots from slot 0 in chain order, and empty slots
+carry the null word 0. The tracks and flags of a frame are those that the
+specification gives for the hits forwarded in that slice.
+
+.. list-table:: Header word (``trk_data`` with ``trk_sof``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - slice tag
+   * - 15:11
+     - track count, 0 to 16
+   * - 16
+     - segment drop: an engine dropped segments or a list overflowed
+   * - 17
+     - chain overflow
+   * - 18
+     - late
+   * - 19
+     - lane missing (time-out close)
+   * - 20
+     - short (held for ``SLICE_MIN``)
+   * - 21
+     - bin full: an engine dropped hits of this slice for a full bin
+   * - 31:22
+     - 0
+
+.. list-table:: Track word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - global angle G
+   * - 10:8
+     - d-bin D
+   * - 14:11
+     - engine mask
+   * - 19:15
+     - segment count
+   * - 26:20
+     - bin of the first segment
+   * - 28:27
+     - engine of the first segment
+   * - 30:29
+     - 0
+   * - 31
+     - 1
+
 Engine ports (``quad_engine``)
 ------------------------------
 
 All engine pins are on the north edge. Every port is registered within about
-50 um of its pin in the engine, and so is its partner in the top, so each side
-has half the period (4.35 ns) as its budget.
+50 um of its pin in the engine, and so is its partner in the top. Each side
+has just under half the period, 4.347 ns, as its budget.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +384,29 @@ Local hit word (``hin_data``):
 A word with close set and hit clear is a close-only word. A word with both set
 closes the slice, and its hit belongs to the next slice. A word with neither
 set is never sent.
+
+.. list-table:: Engine segment (``seg_data`` with ``seg_last`` low)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - window bin b
+   * - 9:7
+     - column k
+   * - 12:10
+     - d-bin j
+   * - 28:13
+     - layer mask
+
+The end-of-slice beat has ``seg_valid`` and ``seg_last`` high, ``seg_data[0]``
+set when the engine dropped segments of the slice and ``seg_data[1]`` set when
+it dropped hits of the slice for a full bin. Its other bits are 0. Every slice
+gives exactly one end beat, after its last segment.
+
+A close word is admitted into the engine at edge a only if a + 17 >= s + 520,
+where s is the edge at which the previous close reached the write stage.
+Until then ``hin_ready`` is low.
 
 Engine configuration (``cfg_addr``):
 
@@ -402,7 +546,8 @@ are ignored on write.
      - RO
      - [31:0]
      - 0
-     - hits accepted on both lanes (markers not counted)
+     - hit words accepted on both lanes, markers not counted, stale hits
+       counted
    * - 0x084
      - CNT_SLICES
      - RO
@@ -475,8 +620,13 @@ Counters saturate at 0xFFFF_FFFF.
 An access ends with ``apb_pslverr`` high, and has no effect, when its address
 is not in the table (including COL registers at or above ``N_COL``), when it
 writes a read-only register, when it writes a configuration register while
-``CTRL.ENABLE`` is 1, or when the core is in reset or left it less than three
-``pclk`` cycles before the access phase.
+``CTRL.ENABLE`` or ``STATUS.BUSY`` is 1, or when the core is in reset. Around
+the end of a core reset the outcome depends on the synchroniser: an access
+whose access phase starts at or before the first ``pclk`` edge after ``rst_n``
+rises ends with ``apb_pslverr``, one that starts at the fourth edge or later
+completes normally, and one in between may end either way, with no effect if
+it ends with ``apb_pslverr``. An access in the first ``pclk`` cycle after
+``presetn`` rises completes normally.
 
 Requests that meet
 ------------------
@@ -495,8 +645,8 @@ Requests that meet
        in ``clk_core``.
    * - Write of ENABLE = 0 while lanes carry traffic
      - Both lanes stop accepting from the cycle after the write takes
-       effect. A slice in progress stays open. Closed slices are finished
-       and their frames sent.
+       effect. The open slice closes as by a time-out, held words are
+       dropped, and closed slices are finished and their frames sent.
    * - Both lanes end a slice at the same edge
      - The slice closes at that edge, subject to ``SLICE_MIN``. Neither lane
        loses a cycle.
@@ -507,9 +657,15 @@ Requests that meet
        slot that each takes in its bin.
    * - More than four hits for one bin in a slice
      - The first four to reach the write stage are stored. Which ones these
-       are is free when they came from both lanes.
+       are is free when they came from both lanes. The frame carries the
+       bin-full flag.
    * - Segments from several engines in the same cycle
      - All are kept, in round-robin order. Each engine's list order is its
        own emission order.
    * - ``presetn`` during a write
      - The write takes effect fully or not at all.
+   * - A segment FIFO fills in a segment flood
+     - Which segments are dropped depends on the collector's phase and is
+       free. The frame carries the segment-drop flag.
+   * - Chaining reads a list while the collector writes to the same macro
+     - The read goes first and the collector waits.

@@ -63,60 +63,41 @@ Time slices
 -----------
 
 A hit word carries its slice tag. Each lane sends its words in slice order and
-ends slice T with its first word whose tag differs from T. That word is either
-a hit of the next slice or, when the lane has no hit to send, a marker word.
+ends a slice with its first word of another tag. That word is either a hit of
+the next slice or, when the lane has no hit to send, a marker word. The lane
+protocol, the close rule and the frame timing are defined at the ports in
+:doc:`interface`. This section gives their reasons and their effect inside the
+block.
 
-Each lane is in one of four states:
+The block has at most one open slice. Its tag is set by the first word
+accepted while no slice is open, and the slice is closed when both lanes have
+ended it or by the lane time-out. A lane that has ended the slice holds its
+ending word, and at most one word accepted after it, until the close. Holding
+the early lane keeps its next slice out of the engines, so slices are never
+mixed (DR-02). One tag for the block, rather than one for each lane, keeps
+lanes that resume after a time-out, or that start with different tags after
+reset, from feeding two slices at once.
 
-.. list-table::
-   :header-rows: 1
+Closes are at least ``SLICE_MIN`` = 560 cycles apart. The engines search a
+slice in 520 cycles, and the 40 cycles left cover the difference in FIFO delay
+between two closes (see Hit store). A slice whose lanes end it sooner is held
+open, with its lanes held, and its frame carries the short flag.
 
-   * - State
-     - Behaviour
-   * - New
-     - After reset. The first accepted word sets the lane's current tag and
-       is handled as in Open.
-   * - Open (tag T)
-     - A hit with tag T is forwarded. A marker with tag T is discarded. A
-       word with another tag ends slice T for this lane. That word is held
-       and ``hitN_ready`` falls.
-   * - Ended
-     - The lane waits with its held word until slice T closes. The held word
-       is then the first word of the next slice, and the lane becomes Open
-       with the held word's tag.
-   * - Drain (tag T)
-     - After a time-out close of slice T, words with tag T are dropped and
-       counted (``CNT_STALE``). The first word with another tag makes the
-       lane Open with that tag.
-
-Slice T closes when both lanes have ended it. If one lane has ended T and the
-other has not ended it ``LANE_TIMEOUT`` cycles later, T closes with the
-lane-missing flag, and the late lane goes to Drain. ``LANE_TIMEOUT`` of 0
-disables the time-out.
-
-Closes are at least ``SLICE_MIN`` = 560 cycles apart. A slice whose lanes end
-it sooner stays open with both lanes held until the interval has passed, and
-its frame carries the short flag. Slices are never merged or mixed.
-
-The close cycle is defined at the ports. Let a(T) be the clock edge at which
-the second lane's ending word of T was accepted (valid and ready both high),
-or the first lane's edge plus ``LANE_TIMEOUT`` for a time-out. The close edge
-is then
-
-    c(T) = max(a(T), c(T-1) + SLICE_MIN)
-
-with no lower bound for the first slice after reset. The slice's tag is the
-tag of the first lane that ended it.
-
-At the close the distributor releases both held words and sends a close to
+At the close the distributor releases the held words and sends a close to
 every engine, as a flag on the next word for that engine or as a close-only
-entry where the engine gets no word. Every hit accepted before the close
-belongs to the closed slice.
+entry where the engine gets no word. Every hit forwarded before the close
+belongs to the closed slice. The held words belong to later slices.
 
-A lane that is held, or whose target FIFOs lack room, has ``hitN_ready`` low.
-With slices ``SLICE_MIN`` apart and hits spread in azimuth, both lanes are
-accepted every cycle, including across slice boundaries (2000 hits per 1,000
-cycles).
+``hitN_ready`` comes from a flop beside the west pins and is decided only by
+registered state there: the lane's own state, the other lane's state and the
+credits of the engine FIFOs. When both lanes end a slice at the same edge and
+``SLICE_MIN`` has passed, neither lane loses a cycle. With slices
+``SLICE_MIN`` apart, both lanes ending together and hits spread in azimuth,
+both lanes are therefore accepted on every cycle (2000 hits per 1,000
+cycles). A lane that ends a slice before the other loses the cycles until the
+close.
+
+Disabling the block closes the open slice (see Configuration and enable).
 
 Distributor
 -----------
@@ -172,9 +153,12 @@ quantity is an integer and every division rounds down.
 4. The reciprocal Q = floor((2^32 - 1) / M), a 16-bit value in [2^15, 2^16).
 5. U = floor(lx * Q * 2^(12 - e)) and V = floor(ly * Q * 2^(12 - e)). For
    e > 12 this is an arithmetic right shift.
-6. If U or V lies outside [-2^23, 2^23 - 1] the hit is dropped as out of range.
+6. If U or V lies outside [-2^16, 2^16 - 1] the hit is dropped as out of range.
 
-U approximates lx * 2^28 / r2. Hits with r below about 64 fall out of range.
+U approximates lx * 2^28 / r2. The range is what the line search can take
+without saturation (U >> 5 in 12 bits). Hits are therefore kept from a radius
+of about 4096 units on an axis and about 2900 units on a diagonal, which is
+the inner wall of the chamber in these units, and nearer hits are dropped.
 
 The map is a pipeline without stalls. The engine's input register loads a word
 at edge 0 and the hit-store macro takes the write at edge 17 at the latest:
@@ -258,14 +242,18 @@ chooses the buffer for each parity, to the capture flop. Nothing else lies on
 that path.
 
 A slice closes in the engine when its close word reaches the write stage. The
-buffers swap there and the search of the closed slice starts. Because the
-search reads each slot on a fixed schedule, the intake knows when the closed
-buffer will be free. It admits a close word into the map only if the search of
-the previous slice will have read its last slot before the close reaches the
-write stage, and holds ``hin_ready`` low until then. Swaps in an engine are
-therefore at least 520 cycles apart. Slices that close ``SLICE_MIN`` apart at
-the top leave 40 cycles for differences in FIFO delay, so the engines never
-hold them.
+buffers swap there, at edge s, and the search reads the closed buffer at edges
+s + 1 to s + 512. Because the search runs on a fixed schedule, the intake knows
+when the closed buffer will be free. A close word is admitted into the map's
+input register at edge a only if a + 17 >= s + 520, where s is the previous
+swap. Until then the close word, and every word behind it, waits with
+``hin_ready`` low. Swaps in an engine are therefore at least 520 cycles apart.
+
+Ahead of an engine's port the top keeps one FIFO for each lane, 16 entries
+each, so at most 32 entries and the bus stages lie ahead of a close. Slices
+that close ``SLICE_MIN`` apart at the top leave 40 cycles for the difference in
+that delay between two closes, so the engines hold them only after a burst
+has filled both FIFOs.
 
 Line search
 -----------
@@ -277,12 +265,13 @@ fill counter of each bin of the closed buffer is cleared once its last slot has
 been read.
 
 Each hit enters each angle column k (0 to ``N_COL`` - 1) once. With
-u12 = U >> 5 and v12 = V >> 5 (arithmetic shifts), each saturated to
-[-2048, 2047], the column computes
+u12 = U >> 5 and v12 = V >> 5 (arithmetic shifts, 12-bit signed), the column
+computes
 
     rho = u12 * C_k + v12 * S_k,      d = (rho - 64 * D_OFF) >> D_SHIFT
 
-with C_k and S_k 10-bit signed coefficients and an arithmetic shift. d is the
+with C_k and S_k 10-bit signed coefficients, D_OFF 16-bit signed and an
+arithmetic shift. d is the
 d-bin when 0 <= d <= 7. Any other result is ignored, never wrapped.
 
 The window of bin b holds the slots of bins b - 2 to b + 2 (20 slots). Bins
@@ -307,25 +296,17 @@ layers of those slots are kept once for all columns. A window is judged during
 the four cycles of a bin. A window of one neighbour on each side holds at most
 12 slots and could never show 14 layers, hence two.
 
-.. list-table:: Engine segment (``seg_data``, 29 bits)
-   :header-rows: 1
+The segment format on the engine port is given in :doc:`interface`.
 
-   * - Bits
-     - Field
-   * - 6:0
-     - window bin b
-   * - 9:7
-     - column k
-   * - 12:10
-     - d-bin j
-   * - 28:13
-     - layer mask
-
-The engine's segment output is a 16-entry FIFO. Since the search never
-stalls, a segment that finds the FIFO full is dropped and counted. One entry is
-kept for the end-of-slice beat, which is never dropped. The end beat follows
-the slice's last segment, has ``seg_last`` high, and carries in ``seg_data[0]``
-a flag that the engine dropped segments of this slice. Its other bits are 0.
+The engine's segment output is a 16-entry FIFO, which takes up to
+ceil(``N_COL`` / 4) segments a cycle, so that every column of a window can
+write within the window's four cycles. Since the search never stalls, a
+segment that finds the FIFO full is dropped and counted. One entry is kept for
+the end-of-slice beat, which is never dropped. The end beat follows the
+slice's last segment and has ``seg_last`` high. It carries in ``seg_data[0]``
+a flag that the engine dropped segments of this slice, and in ``seg_data[1]``
+a flag that it dropped hits of this slice for a full bin. Its other bits are
+0.
 
 Segment collector and memory
 ----------------------------
@@ -351,7 +332,9 @@ from one engine in a slice is dropped and sets the slice's segment-drop flag.
      - 0
 
 A slice's list closes when the end beats of all four engines have come, empty
-or not.
+or not. Each macro has one port. When chaining reads a list while the
+collector has a segment for the same macro, the read goes first and the
+collector waits, holding back the engines through their credits.
 
 Chaining
 --------
@@ -380,56 +363,11 @@ the frame buffer still holds a frame that has not been sent, chaining waits.
 Track output
 ------------
 
-One frame is sent for each closed slice. It consists of a header and 16 track
-slots on 17 consecutive cycles, with ``trk_valid`` high on all of them and
-``trk_sof`` high on the header. The outputs change to the header at clock
-edge c(T) + ``OUT_LAT`` and to track slot i (0 to 15) at edge
-c(T) + ``OUT_LAT`` + 1 + i. Between frames ``trk_valid``, ``trk_sof`` and
-``trk_data`` are 0. Empty slots carry the null word 0.
+One frame is sent for each closed slice, a header and 16 track slots on 17
+consecutive cycles, starting a fixed ``OUT_LAT`` cycles after the close. The
+exact timing is given in :doc:`interface`.
 
-.. list-table:: Header word
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 10:0
-     - slice tag
-   * - 15:11
-     - track count, 0 to 16
-   * - 16
-     - segment drop: an engine dropped segments or a list overflowed
-   * - 17
-     - chain overflow
-   * - 18
-     - late
-   * - 19
-     - lane missing (time-out close)
-   * - 20
-     - short (held for ``SLICE_MIN``)
-   * - 31:21
-     - 0
-
-.. list-table:: Track word
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 7:0
-     - global angle G
-   * - 10:8
-     - d-bin D
-   * - 14:11
-     - engine mask
-   * - 19:15
-     - segment count
-   * - 26:20
-     - bin of the first segment
-   * - 28:27
-     - engine of the first segment
-   * - 30:29
-     - 0
-   * - 31
-     - 1
+The header and track words are given in :doc:`interface`.
 
 If a slice's tracks are not in the frame buffer when its frame is due, the
 frame goes out on time with the late flag, a track count of 0, 16 null slots
@@ -476,11 +414,12 @@ data held stable. ``apb_pready`` waits for the acknowledge. Configuration is
 sent to all engines over ``cfg_*``.
 
 The block starts disabled. While disabled both ``hitN_ready`` are low and no
-hit is accepted. Frames of slices already closed are still sent. Configuration
-registers can be written only while disabled. A write to one of them while
-enabled ends with ``apb_pslverr`` and changes nothing. Software disables the
-block and waits for ``STATUS.BUSY`` to fall before changing configuration, so
-that no slice is processed with a mix of old and new values.
+hit is accepted. Clearing ``CTRL.ENABLE`` closes the open slice, if there is
+one, as a time-out would (see :doc:`interface`), and drops the lanes' held
+words. Frames of slices already closed are still sent. Configuration registers
+can be written only while the block is disabled and idle (``STATUS.BUSY`` low).
+A write to one of them otherwise ends with ``apb_pslverr`` and changes
+nothing, so no slice is processed with a mix of old and new values (DR-11).
 
 Resets of one domain alone
 --------------------------
@@ -495,13 +434,18 @@ Resets of one domain alone
        Slices in progress and pending frames are lost, configuration returns
        to reset values and the block is disabled. Both ``hitN_ready`` and
        ``trk_valid`` are low during the reset and after it until the block is
-       enabled and a frame is due. An APB access during the reset, or whose
-       access phase falls within three ``pclk`` cycles of its end, ends at
-       once with ``apb_pslverr`` and has no effect.
+       enabled and a frame is due. The bridge learns of the reset through a
+       flag that ``rst_n`` sets asynchronously in ``pclk``, so even a short
+       pulse is seen. The outcome of an APB access around the reset is given
+       in :doc:`interface`. The register file acts on a request only after it
+       has seen the request low following its reset, so an access that ended
+       with ``apb_pslverr`` is never carried out later.
    * - ``presetn`` alone
      - The APB bridge returns to idle. The ``clk_core`` logic and its traffic
        are unaffected. A write that the reset cuts short has taken effect
-       either fully or not at all. The bridge's outputs are low during the
+       either fully or not at all. The bridge's address and data holding
+       registers have no reset, so the register file never sees a request
+       with cleared address or data. The bridge's outputs are low during the
        reset. An access in the first cycle after it ends completes normally.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -519,3 +463,32 @@ stage of a synchroniser.
 Clock gates are ``sg13g2_slgcp_1`` cells behind one wrapper, with the test
 enable from ``scan_en``. They gate the map pipeline, the column array, the
 chaining table and the configuration registers.
+
+Changes against the architecture plan
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Specification
+     - Reason
+   * - One segment list of 256 entries a slice, in arrival order
+     - Four regions of 64 entries, one for each engine
+     - The list order, and so the track slots, would depend on spine timing
+       (DR-19)
+   * - A close flag with the slice tag on the engine port
+     - A close flag alone
+     - The engine selects its buffer by a toggle and never needs the tag
+   * - ``seg_data[31:0]`` on the engine
+     - ``seg_data[28:0]``
+     - The segment has 29 bits, so the top adds the engine number in a
+       32-bit word (DR-14)
+   * - A slice tag for each lane
+     - One open slice tag for the block
+     - Lanes with different tags after reset or a time-out fed two slices
+       at once (DR-20)
+   * - U and V kept to 24 bits
+     - U and V kept to 17 bits in a 24-bit field
+     - The search takes U >> 5 in 12 bits, and larger values saturated into
+       wrong d-bins (DR-24)

@@ -22,6 +22,7 @@ package hf_pkg;
   localparam int TAG_W = 11;
   localparam int ENTRY_W = 64;
   localparam int UV_W = 24;
+  localparam int UV_RANGE_W = 17;
   localparam int SEG_W = 29;
   localparam int SMEM_W = 32;
   localparam int TRK_W = 32;
@@ -56,6 +57,10 @@ package hf_pkg;
   localparam int SEG_DBIN_LSB = 10;
   localparam int SEG_MASK_LSB = 13;
 
+  // end beat flags
+  localparam int END_SEG_DROP = 0;
+  localparam int END_BIN_FULL = 1;
+
   // segment memory word
   localparam int SMEM_ENG_LSB = 29;
 
@@ -67,6 +72,7 @@ package hf_pkg;
   localparam int HDR_LATE = 18;
   localparam int HDR_LANE_MISSING = 19;
   localparam int HDR_SHORT = 20;
+  localparam int HDR_BIN_FULL = 21;
 
   // track word
   localparam int TRK_ANGLE_LSB = 0;
