@@ -10,17 +10,11 @@ synth_run = SYN_TOP=$(1) SYN_OUT=$(2) SYN_THREADS=$(THREADS) SYN_EFFORT=$(SYNTH_
 PNR := laypnr
 pnr_run = $(PNR) -exit -no_init $(1)
 
-# pictures and reading the layout in the open tools
-VIEWER := openroad
-viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1)
-
 # equivalence
 EQUIV := eqcheck
-equiv_reference = $(SYNTH) ref --top $(1) --lib $(2) --remove-port scan_out -o $(3) $(4)
-equiv_run = cd $(1) && $(EQUIV) --config $(2)
+equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) -I rtl/common --remove-port scan_out -o $(3) $(4)
+equiv_job = sh tools/equiv_job.sh
+equiv_run = cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1
 
 # simulation
 SIM := poppy
-
-# messages of the place-and-route tool that a check must fail on
-PNR_FAIL_PATTERNS := ^\[ERROR|^Error:
