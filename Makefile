@@ -1,13 +1,13 @@
 THREADS ?= 8
 BUILD ?= build
-PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 B := $(BUILD)
 
 include tools/tools.mk
 -include $(B)/kit/kit.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth engine top test test-kit test-withdrawn ci ci-flow ci-eqcheck ci-early ci-floorplan images clean-level
+.PHONY: all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-eqcheck ci-early ci-floorplan check-floorplan-top images
 
 all: engine top
 
@@ -82,21 +82,38 @@ $(eval $(call level_flow,helix_finder,$(B)/quad_engine/quad_engine.lef $(B)/quad
 $(B)/%/synth/syncs.txt: $(B)/%/synth.v scripts/find_syncs.py
 	python3 scripts/find_syncs.py $(@D)/synth_hier.v $* > $@
 
-# the engine's abstract for the top, from its placed database for now
-ENGINE_VIEWS := $(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib
-$(B)/quad_engine/views.stamp: FORCE $(B)/quad_engine/5_detail_place.odb
-	@STAMP_TEXT="$(THREADS)" sh scripts/stamp.sh $@ flow/common/abstract.tcl $(B)/quad_engine/5_detail_place.odb constraints/quad_engine.func.sdc
+# the engine's abstract for the top, from its placed database for now; one session a corner
+quad_engine_LIBS_slow = $(quad_engine_LIBS)
+quad_engine_LIBS_typ = $(KIT_LIB_typ) $(call sram_view,$(SRAM64),sram_lib_typ)
+quad_engine_LIBS_fast = $(KIT_LIB_fast) $(call sram_view,$(SRAM64),sram_lib_fast)
+ENGINE_PLACED := $(B)/quad_engine/5_detail_place.odb
 
-$(ENGINE_VIEWS) &: $(B)/quad_engine/views.stamp
-	FLOW_LEVEL=quad_engine FLOW_IN=$(B)/quad_engine/5_detail_place.odb FLOW_OUT=$(B)/quad_engine/quad_engine \
-	FLOW_SDC=constraints/quad_engine.func.sdc FLOW_CORNER=slow FLOW_THREADS=$(THREADS) \
-	FLOW_LEFS="$(quad_engine_LEFS)" FLOW_LIBS="$(quad_engine_LIBS)" FLOW_PLATFORM=$(PLATFORM) FLOW_DONT_USE="$(DONT_USE)" \
-	$(call pnr_run,flow/common/abstract.tcl) > $(B)/quad_engine/abstract_slow.log 2>&1 || { tail -40 $(B)/quad_engine/abstract_slow.log; exit 1; }
+$(B)/quad_engine/views_%.stamp: FORCE $(ENGINE_PLACED)
+	@STAMP_TEXT="$(THREADS)" sh scripts/stamp.sh $@ flow/common/abstract.tcl $(FLOW_COMMON) $(ENGINE_PLACED) constraints/quad_engine.func.sdc $(quad_engine_LEFS) $(quad_engine_LIBS_$*)
+
+abstract_run = FLOW_LEVEL=quad_engine FLOW_IN=$(ENGINE_PLACED) FLOW_OUT=$(B)/quad_engine/quad_engine \
+	FLOW_SDC=constraints/quad_engine.func.sdc FLOW_CORNER=$(1) FLOW_THREADS=$(THREADS) \
+	FLOW_LEFS="$(quad_engine_LEFS)" FLOW_LIBS="$(quad_engine_LIBS_$(1))" FLOW_PLATFORM=$(PLATFORM) FLOW_DONT_USE="$(DONT_USE)" \
+	$(call pnr_run,flow/common/abstract.tcl) > $(B)/quad_engine/abstract_$(1).log 2>&1 || { tail -40 $(B)/quad_engine/abstract_$(1).log; exit 1; }
+
+$(B)/quad_engine/quad_engine_slow.lib $(B)/quad_engine/quad_engine.lef &: $(B)/quad_engine/views_slow.stamp
+	$(call abstract_run,slow)
+
+$(B)/quad_engine/quad_engine_typ.lib: $(B)/quad_engine/views_typ.stamp
+	$(call abstract_run,typ)
+
+$(B)/quad_engine/quad_engine_fast.lib: $(B)/quad_engine/views_fast.stamp
+	$(call abstract_run,fast)
+
+views: $(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib $(B)/quad_engine/quad_engine_typ.lib $(B)/quad_engine/quad_engine_fast.lib
 
 engine: $(B)/quad_engine/5_detail_place.odb
 top: $(B)/helix_finder/5_detail_place.odb
 
-# pictures of the placed levels
+# pictures of the placed levels, in the open layout viewer
+VIEWER := openroad
+viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1)
+
 doc/images/%_placed.png: $(B)/%/5_detail_place.odb scripts/save_image.tcl
 	@mkdir -p doc/images
 	IMAGE_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/5_detail_place.def IMAGE_OUT=$@ $(call viewer_run,scripts/save_image.tcl) > $(B)/$*/image.log 2>&1 || { tail -20 $(B)/$*/image.log; exit 1; }
@@ -114,3 +131,52 @@ test: test-kit test-withdrawn
 
 ci:
 	bash scripts/run_ci.sh
+
+# landing checks on the engine: flow through global placement and the scan stitch
+ENGINE_STITCHED := $(B)/quad_engine/4_scan_stitch.odb
+check_stage = FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_SDC=constraints/$(1).func.sdc FLOW_CHECK_GRID=$(3) \
+	FLOW_THREADS=$(THREADS) FLOW_LEFS="$($(1)_LEFS)" FLOW_LIBS="$($(1)_LIBS)" FLOW_PLATFORM=$(PLATFORM) \
+	$(call pnr_run,flow/common/check_stage.tcl)
+
+ci-flow: $(ENGINE_STITCHED)
+	$(call check_stage,quad_engine,$(B)/quad_engine/1_floorplan.odb,1) > $(B)/quad_engine/check_floorplan_db.log 2>&1 || { grep '^check:' $(B)/quad_engine/check_floorplan_db.log; exit 1; }
+	$(call check_stage,quad_engine,$(ENGINE_STITCHED),0) > $(B)/quad_engine/check_stitch_db.log 2>&1 || { grep '^check:' $(B)/quad_engine/check_stitch_db.log; exit 1; }
+	@grep -h '^check:.*faults' $(B)/quad_engine/check_floorplan_db.log $(B)/quad_engine/check_stitch_db.log
+
+# the stage check must also catch a constraint on a missing port and an unconstrained output
+test-stage-check: $(ENGINE_STITCHED)
+	@grep -v 'seg_data' constraints/quad_engine.func.sdc > $(B)/quad_engine/bad.sdc
+	@echo 'set_input_delay 1 -clock clk_core [get_ports no_such_port]' >> $(B)/quad_engine/bad.sdc
+	@FLOW_LEVEL=quad_engine FLOW_IN=$(ENGINE_STITCHED) FLOW_SDC=$(B)/quad_engine/bad.sdc FLOW_CHECK_GRID=0 \
+	FLOW_THREADS=$(THREADS) FLOW_LEFS="$(quad_engine_LEFS)" FLOW_LIBS="$(quad_engine_LIBS)" FLOW_PLATFORM=$(PLATFORM) \
+	$(call pnr_run,flow/common/check_stage.tcl) > $(B)/quad_engine/check_bad.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'matches nothing: get_ports no_such_port' $(B)/quad_engine/check_bad.log && grep -q 'seg_data' $(B)/quad_engine/check_bad.log; \
+	then echo "stage check: 1 passed, 0 failed"; else echo "stage check: 0 passed, 1 failed"; exit 1; fi
+
+# equivalence of that flow's netlist with the RTL, scan outputs removed and scan_en held low
+EQ := $(B)/quad_engine/equiv
+ci-eqcheck: $(ENGINE_STITCHED)
+	rm -rf $(EQ) && mkdir -p $(EQ)/in
+	FLOW_IN=$(ENGINE_STITCHED) FLOW_OUT=$(EQ)/in/scan.v FLOW_THREADS=$(THREADS) FLOW_LEFS="$(quad_engine_LEFS)" FLOW_LIBS="$(quad_engine_LIBS)" \
+	$(call pnr_run,flow/common/write_netlist.tcl) > $(EQ)/netlist.log 2>&1 || { tail -20 $(EQ)/netlist.log; exit 1; }
+	python3 scripts/remove_port.py $(EQ)/in/scan.v $(EQ)/in/net.v scan_out
+	$(call equiv_reference,quad_engine,$(quad_engine_LIBS),$(EQ)/in/ref.v,$(ENGINE_RTL)) > $(EQ)/reference.log 2>&1 || { tail -20 $(EQ)/reference.log; exit 1; }
+	cp -r $(B)/quad_engine/synth/stages $(EQ)/in/stages
+	$(equiv_job) in/ref.v in/net.v quad_engine in/stages $(quad_engine_LIBS) > $(EQ)/job.yaml
+	( $(call equiv_run,"$$(realpath $(EQ))") ) || { tail -30 $(EQ)/equiv.log; exit 1; }
+	@tail -3 $(EQ)/equiv.log
+
+# early sign-off of each level's constraints: the engine on its stitched layout, the top on its netlist
+ci-early: $(ENGINE_STITCHED) $(B)/helix_finder/synth.v
+	signoff run signoff/quad_engine.toml --early $(B)/quad_engine/4_scan_stitch.def
+	signoff run signoff/helix_finder.toml --early $(B)/helix_finder/synth.v
+
+# the placed engine against the floorplan and scan targets
+floorplan_args = --level $(1) --settings flow/$(1)/settings.tcl --limits signoff/$(1).limits.toml \
+	--chains $(B)/$(1)/scan_chains.tsv --syncs $(B)/$(1)/synth/syncs.txt $(foreach lef,$($(1)_LEFS),--lef $(lef))
+
+ci-floorplan: $(B)/quad_engine/5_detail_place.odb
+	sh tests/test_check_floorplan.sh $(B)/quad_engine/5_detail_place.def $(call floorplan_args,quad_engine)
+
+check-floorplan-top: $(B)/helix_finder/5_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(B)/helix_finder/5_detail_place.def $(call floorplan_args,helix_finder)

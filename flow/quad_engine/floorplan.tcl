@@ -28,11 +28,11 @@ set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $si
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 source $::env(FLOW_PLATFORM)/make_tracks.tcl
 
 # hit store: two facing pairs stacked on the south edge, from the south
@@ -68,7 +68,7 @@ set orient_of(u_hs_o0) MX
 set orient_of(u_hs_o1) R0
 foreach bank $sram_banks {
   set y [expr {$core_y + $row_of($bank) * $row_height}]
-  place_macro -macro_name [$bank_inst($bank) getName] -location [list $core_x $y] -orientation $orient_of($bank)
+  place_macro -macro_name [$bank_inst($bank) getName] -location [list $core_x $y] -orientation $orient_of($bank) -exact
   $bank_inst($bank) setPlacementStatus FIRM
 }
 set stack_top [expr {$core_y + (4 * $sram_rows + 2 * $channel_rows) * $row_height}]

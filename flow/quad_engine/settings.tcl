@@ -3,7 +3,9 @@ set utilisation 0.53
 set aspect_ratio 1.4
 # scan flops, clock tree and repair added to the synthesized cell area before sizing the core
 set cell_growth 1.30
-set core_margin 10.0
+# die margins keep the core on the site and row grid
+set core_margin_x 10.08
+set core_margin_y 11.34
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_banks {u_hs_e0 u_hs_e1 u_hs_o0 u_hs_o1}
 # 21 rows between facing pin edges

@@ -1,0 +1,3 @@
+source flow/common/libraries.tcl
+read_db $::env(FLOW_IN)
+write_verilog $::env(FLOW_OUT)

@@ -1,0 +1,131 @@
+source flow/common/libraries.tcl
+source flow/helix_finder/settings.tcl
+
+read_verilog $::env(FLOW_IN)
+link_design helix_finder
+source flow/common/timing_setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc find_instance {master_name path} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp "(^|\[./\])${path}(\[./\]|$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master_name at $path"
+  }
+  return [lindex $found 0]
+}
+
+set site [[lindex [$db getLibs] 0] findSite CoreSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set engine [$db findMaster $engine_master]
+set engine_width [expr {double([$engine getWidth]) / $dbu}]
+set engine_height [expr {double([$engine getHeight]) / $dbu}]
+set sram [$db findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+
+# top cells, without the engines and memories
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# four engines in a row, the spine across the die above them
+set engine_pitch [expr {$site_width * ceil(($engine_width + $engine_channel) / $site_width)}]
+set core_width [expr {3 * $engine_pitch + $engine_width}]
+set east_logic [expr {$east_share * $cell_area * $cell_growth / ($engine_width * $east_density)}]
+set spine_height [expr {$sram_height + 2 * $sram_halo + $wiring_band + $east_logic}]
+set spine_height [expr {$row_height * ceil($spine_height / $row_height)}]
+set core_height [expr {$engine_height + $engine_halo + $spine_height}]
+set core_height [expr {$row_height * ceil($core_height / $row_height)}]
+set core_width [expr {$site_width * ceil($core_width / $site_width)}]
+puts "floorplan: top cells [format %.0f $cell_area] um2, east logic [format %.1f $east_logic] um, spine [format %.1f $spine_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
+
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $::env(FLOW_PLATFORM)/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# engines along the south edge, u_eng0 west, all R0
+set x $core_x
+foreach name $engine_instances {
+  set inst [find_instance $engine_master $name]
+  place_macro -macro_name [$inst getName] -location [list $x $core_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $engine_pitch}]
+}
+
+# segment memories side by side against the north edge above u_eng3, pins down to the spine's logic
+set x [expr {$core_x + 3 * $engine_pitch + $engine_width - 2 * $sram_width}]
+set x [expr {$site_width * floor($x / $site_width)}]
+set y [expr {$core_top - $sram_height}]
+foreach name $sram_instances {
+  set inst [find_instance $sram_master $name]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $sram_width}]
+}
+cut_rows -halo_width_x $engine_halo -halo_width_y $engine_halo
+
+# keep the channels between engines free of cells
+set x $core_x
+foreach name [lrange $engine_instances 0 end-1] {
+  create_blockage -region [list [expr {$x + $engine_width}] $core_y [expr {$x + $engine_pitch}] [expr {$core_y + $engine_height}]]
+  set x [expr {$x + $engine_pitch}]
+}
+
+# pins: hit lanes west, track output east, the rest north
+set_routing_layers -signal $signal_layers
+foreach {edge share patterns} $pin_groups {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  if {$edge eq "north"} {
+    set span $die_width
+    set side top
+  } elseif {$edge eq "west"} {
+    set span $die_height
+    set side left
+  } else {
+    set span $die_height
+    set side right
+  }
+  # hit and track pins sit beside the spine, above the engines
+  if {$edge ne "north"} {
+    set low [expr {$core_y + $engine_height + $engine_halo}]
+    set from [expr {$low + [lindex $share 0] * ($die_height - $low)}]
+    set to [expr {$low + [lindex $share 1] * ($die_height - $low)}]
+  } else {
+    set from [expr {[lindex $share 0] * $span}]
+    set to [expr {[lindex $share 1] * $span}]
+  }
+  set_io_pin_constraint -pin_names $names -region $side:$from-$to
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+source flow/helix_finder/grid.tcl
+
+source flow/common/save.tcl

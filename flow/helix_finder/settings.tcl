@@ -1,0 +1,50 @@
+# floorplan
+# die margins keep the core on the site and row grid
+set core_margin_x 10.08
+set core_margin_y 11.34
+set engine_master quad_engine
+set engine_instances {u_eng0 u_eng1 u_eng2 u_eng3}
+set engine_channel 20.0
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_instances {u_sm0 u_sm1}
+set sram_halo 10.0
+set engine_halo 5.0
+
+# spine cross-section at its east end, above u_eng3
+# the collector, chaining, track output and the last engine FIFO take this share of the top's cells
+set east_share 0.5
+set east_density 0.5
+# scan flops, clock tree and repair added to the synthesized cell area
+set cell_growth 1.30
+# east-west hit and segment buses on Metal3 and Metal5 between the logic and the macros
+set wiring_band 60.0
+
+set signal_layers Metal2-TopMetal1
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_groups {
+  west  {0.10 0.90} {hit0_* hit1_*}
+  east  {0.10 0.90} {trk_*}
+  north {0.30 0.70} {clk_core rst_n pclk presetn apb_* scan_en test_mode scan_in* scan_out*}
+}
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+set top_strap_offset 30.0
+set sram_strap_width 1.8
+set sram_strap_pitch 15.0
+set sram_strap_offset 4.0
+
+# placement
+set place_density 0.60
+
+# scan
+set scan_chains {clk_core {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} pclk {47}}
+set scan_max_length 800
+set scan_en_fanout 8
+set scan_en_buffer sg13g2_buf_4

@@ -1,0 +1,30 @@
+#!/bin/sh
+# The floorplan check must pass the engine's placed layout and fail a copy with one bank
+# turned the wrong way and one hit pin moved to the east half.
+set -u
+def=$1
+shift
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+python3 scripts/check_floorplan.py --def "$def" "$@" > "$work/good.log" 2>&1
+if [ $? -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "FAIL the placed layout does not pass"; tail -20 "$work/good.log"; fi
+
+# u_hs_e1 mirrored, and hin_valid at the east end of the north edge
+width=$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) [0-9]* ) ;/\1/p' "$def")
+sed -e '/u_hs_e1[./][^ ]* RM_IHPSG13_1P_256x64_c2_bm_bist/s/) N ;/) FS ;/' \
+    -e "/^    - hin_valid /,/;/s/PLACED ( [0-9]* /PLACED ( $((width - 20000)) /" "$def" > "$work/bad.def"
+python3 scripts/check_floorplan.py --def "$work/bad.def" "$@" > "$work/bad.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "u_hs_e1 is FS" "$work/bad.log" && grep -q "pin hin_valid" "$work/bad.log"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "FAIL the doctored layout was not caught (exit $status)"
+  tail -20 "$work/bad.log"
+fi
+
+echo "floorplan check: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
