@@ -197,8 +197,8 @@ package hf_model_pkg;
     r.q = 64'd4294967295 / r.m;
     r.u = hf_scale(longint'(lx) * r.q, r.e);
     r.v = hf_scale(longint'(ly) * r.q, r.e);
-    r.ok = (r.u >= -(64'sd1 << 23)) && (r.u <= (64'sd1 << 23) - 1) &&
-           (r.v >= -(64'sd1 << 23)) && (r.v <= (64'sd1 << 23) - 1);
+    r.ok = (r.u >= -(64'sd1 << 16)) && (r.u <= (64'sd1 << 16) - 1) &&
+           (r.v >= -(64'sd1 << 16)) && (r.v <= (64'sd1 << 16) - 1);
     return r;
   endfunction
 
@@ -220,25 +220,19 @@ package hf_model_pkg;
     return -1;
   endfunction
 
-  // line search arithmetic
+  // line search arithmetic; the map's range keeps U >> 5 within 12 bits
   function automatic int hf_u12(longint value);
-    longint t;
-    t = value >>> 5;
-    if (t > 2047)
-      return 2047;
-    if (t < -2048)
-      return -2048;
-    return int'(t);
+    return int'(value >>> 5);
   endfunction
 
   function automatic longint hf_rho(longint u, longint v, int c, int s);
     return longint'(hf_u12(u)) * c + longint'(hf_u12(v)) * s;
   endfunction
 
-  // d-bin 0 to 7, or -1 when outside; d_off is unsigned 16-bit
+  // d-bin 0 to 7, or -1 when outside; d_off is 16-bit signed
   function automatic int hf_dbin(longint u, longint v, int c, int s, int d_off, int d_shift);
     longint d;
-    d = (hf_rho(u, v, c, s) - 64 * longint'(d_off & 16'hffff)) >>> (d_shift & 15);
+    d = (hf_rho(u, v, c, s) - 64 * longint'(hf_sext(longint'(d_off), 16))) >>> (d_shift & 15);
     if (d >= 0 && d <= 7)
       return int'(d);
     return -1;
@@ -468,6 +462,7 @@ package hf_model_pkg;
     bit  late;
     bit  lane_missing;
     bit  short_slice;
+    bit  bin_full;
   } hf_header_t;
 
   function automatic logic [TRK_W-1:0] hf_header_word(hf_header_t header);
@@ -480,6 +475,7 @@ package hf_model_pkg;
     data[HDR_LATE] = header.late;
     data[HDR_LANE_MISSING] = header.lane_missing;
     data[HDR_SHORT] = header.short_slice;
+    data[HDR_BIN_FULL] = header.bin_full;
     return data;
   endfunction
 
@@ -523,7 +519,7 @@ package hf_model_pkg;
     longint cycle;
   } hf_slice_hit_t;
 
-  typedef enum int {LANE_NEW, LANE_OPEN, LANE_ENDED, LANE_DRAIN} hf_lane_state_t;
+  typedef enum int {LANE_OPEN, LANE_ENDED, LANE_DRAIN} hf_lane_state_t;
 
   typedef struct {
     hf_word_t word;
@@ -533,27 +529,27 @@ package hf_model_pkg;
   // whole block: lanes, slices and frames
   class hf_model;
     hf_config_t     cfg;
-    hf_lane_state_t state[2];
-    int             tag[2];
-    int             index[2];
-    hf_accepted_t   held[2];
-    hf_accepted_t   pending[2][$];
-    longint         end_edge[2];
-    bit             ended[2];
 
-    hf_slice_hit_t  hits[$];
-    bit             any_ended;
+    // one open slice for the block
+    bit             open;
     int             slice_tag;
+    hf_slice_hit_t  hits[$];
+    int             index[2];
+    bit             ended[2];
+    longint         end_edge[2];
+    bit             any_ended;
     longint         first_end;
 
-    bit             closing;
-    longint         close_ready;
-    longint         close_at;
-    bit             close_missing;
-    int             missing_lane;
+    // lanes; an ended lane keeps its held words in order
+    hf_lane_state_t state[2];
+    int             drain_tag[2];
+    hf_accepted_t   held[2][$];
 
     bit             have_last;
     longint         last_close;
+    bit             forced;
+    bit             last_missing;
+    bit             last_short;
 
     hf_frame_t      frames[$];
     longint         count[N_COUNTERS];
@@ -561,6 +557,8 @@ package hf_model_pkg;
     int             n_slices;
     int             n_tracks_total;
     int             n_inexact;
+    longint         seg_emitted;
+    bit             seg_emitted_known;
 
     function new();
       cfg = hf_config_reset();
@@ -569,25 +567,24 @@ package hf_model_pkg;
 
     // core reset: lanes, slices, frames and counters
     function void reset();
+      open = 1'b0;
+      slice_tag = 0;
+      hits.delete();
+      any_ended = 1'b0;
+      first_end = 0;
       for (int l = 0; l < 2; l++) begin
-        state[l] = LANE_NEW;
-        tag[l] = 0;
+        state[l] = LANE_OPEN;
+        drain_tag[l] = 0;
+        held[l].delete();
         index[l] = 0;
-        pending[l].delete();
         ended[l] = 1'b0;
         end_edge[l] = 0;
       end
-      hits.delete();
-      any_ended = 1'b0;
-      slice_tag = 0;
-      first_end = 0;
-      closing = 1'b0;
-      close_ready = 0;
-      close_at = 0;
-      close_missing = 1'b0;
-      missing_lane = 0;
       have_last = 1'b0;
       last_close = 0;
+      forced = 1'b0;
+      last_missing = 1'b0;
+      last_short = 1'b0;
       frames.delete();
       clear_counters();
     endfunction
@@ -597,6 +594,8 @@ package hf_model_pkg;
         count[i] = 0;
         count_known[i] = 1'b1;
       end
+      seg_emitted = 0;
+      seg_emitted_known = 1'b1;
     endfunction
 
     function void bump(int index_, longint amount);
@@ -605,41 +604,33 @@ package hf_model_pkg;
         count[index_] = 64'hffff_ffff;
     endfunction
 
-    // a word accepted on a lane at a clock edge
+    // a word accepted on a lane at a clock edge; call lane 0 first
     function void accept(int lane, logic [HIT_W-1:0] data, longint cycle);
       hf_accepted_t item;
       item.word = hf_unpack_word(data);
       item.cycle = cycle;
       if (!item.word.marker)
         bump(CNT_HITS, 1);
-      pending[lane].push_back(item);
-      drain_lane(lane);
-    endfunction
-
-    // consume queued words of a lane until it is held
-    function void drain_lane(int lane);
-      hf_accepted_t item;
-      while (pending[lane].size() > 0 && state[lane] != LANE_ENDED) begin
-        item = pending[lane].pop_front();
+      if (state[lane] == LANE_ENDED)
+        held[lane].push_back(item);
+      else
         take_word(lane, item);
-      end
     endfunction
 
     function void take_word(int lane, hf_accepted_t item);
       hf_slice_hit_t hit;
-      if (state[lane] == LANE_NEW) begin
-        state[lane] = LANE_OPEN;
-        tag[lane] = item.word.tag;
-      end
       if (state[lane] == LANE_DRAIN) begin
-        if (item.word.tag == tag[lane]) begin
+        if (item.word.tag == drain_tag[lane]) begin
           bump(CNT_STALE, 1);
           return;
         end
         state[lane] = LANE_OPEN;
-        tag[lane] = item.word.tag;
       end
-      if (item.word.tag == tag[lane]) begin
+      if (!open) begin
+        open = 1'b1;
+        slice_tag = item.word.tag;
+      end
+      if (item.word.tag == slice_tag) begin
         if (!item.word.marker) begin
           hit.x = item.word.x;
           hit.y = item.word.y;
@@ -653,85 +644,126 @@ package hf_model_pkg;
         return;
       end
 
-      // a word of another tag ends the lane's slice
+      // a word of another tag ends the open slice for this lane
       state[lane] = LANE_ENDED;
-      held[lane] = item;
+      held[lane].push_back(item);
       ended[lane] = 1'b1;
       end_edge[lane] = item.cycle;
       if (!any_ended) begin
         any_ended = 1'b1;
-        slice_tag = tag[lane];
         first_end = item.cycle;
       end
-      if (ended[0] && ended[1] && !closing)
-        schedule_close((end_edge[0] > end_edge[1]) ? end_edge[0] : end_edge[1], 1'b0, 0);
     endfunction
 
-    function void schedule_close(longint at, bit missing, int late_lane);
-      closing = 1'b1;
-      close_missing = missing;
-      missing_lane = late_lane;
-      close_ready = at;
-      close_at = at;
-      if (have_last && close_at < last_close + SLICE_MIN)
-        close_at = last_close + SLICE_MIN;
+    // clearing ENABLE took effect at or before an edge: the open slice closes
+    // as by a time-out; the bench keeps the edge before c_prev + SLICE_MIN so
+    // that the close edge is exact
+    function void disable_block(longint cycle);
+      forced = 1'b1;
     endfunction
 
-    // time-outs and closes up to and including a cycle
+    function void enable_block();
+      forced = 1'b0;
+    endfunction
+
+    // earliest edge at which the second close condition holds, or -1
+    function longint ready_edge();
+      longint at;
+      at = -1;
+      if (ended[0] && ended[1])
+        at = (end_edge[0] > end_edge[1]) ? end_edge[0] : end_edge[1];
+      if (any_ended && cfg.lane_timeout != 0)
+        if (at < 0 || first_end + cfg.lane_timeout < at)
+          at = first_end + cfg.lane_timeout;
+      return at;
+    endfunction
+
+    // closes up to and including an edge; call once for every edge
     function void advance(longint cycle);
-      int late_lane;
-      for (int guard = 0; guard < 8; guard++) begin
-        if (!closing && any_ended && cfg.lane_timeout != 0 &&
-            !(ended[0] && ended[1]) && first_end + cfg.lane_timeout <= cycle) begin
-          late_lane = ended[0] ? 1 : 0;
-          schedule_close(first_end + cfg.lane_timeout, 1'b1, late_lane);
-        end
-        if (closing && close_at <= cycle)
-          do_close();
-        else
-          break;
+      longint ready;
+      longint at;
+      for (int guard = 0; guard < 4; guard++) begin
+        if (!open)
+          return;
+        ready = ready_edge();
+        if (forced && (ready < 0 || ready > cycle))
+          ready = cycle;
+        if (ready < 0)
+          return;
+        at = ready;
+        if (have_last && at < last_close + SLICE_MIN)
+          at = last_close + SLICE_MIN;
+        if (at > cycle)
+          return;
+        do_close(at, have_last && ready < last_close + SLICE_MIN);
       end
     endfunction
 
-    function void do_close();
+    function void do_close(longint at, bit short_slice);
       hf_frame_t frame;
-      bit short_slice;
-      short_slice = (close_at > close_ready);
-      build_frame(frame, short_slice);
+      bit missing;
+      int old_tag;
+      missing = !(ended[0] && ended[1] && end_edge[0] <= at && end_edge[1] <= at);
+      old_tag = slice_tag;
+      build_frame(frame, at, missing, short_slice);
       frames.push_back(frame);
       bump(CNT_SLICES, 1);
-      if (close_missing)
+      if (missing)
         bump(CNT_TIMEOUT, 1);
       if (short_slice)
         bump(CNT_SHORT, 1);
       have_last = 1'b1;
-      last_close = close_at;
+      last_close = at;
+      last_missing = missing;
+      last_short = short_slice;
       n_slices++;
 
-      // release the lanes
       hits.delete();
-      closing = 1'b0;
+      open = 1'b0;
       any_ended = 1'b0;
       for (int l = 0; l < 2; l++) begin
         ended[l] = 1'b0;
         index[l] = 0;
       end
-      if (close_missing) begin
-        state[missing_lane] = LANE_DRAIN;
-        tag[missing_lane] = slice_tag;
-      end
-      for (int l = 0; l < 2; l++)
-        if (state[l] == LANE_ENDED) begin
+
+      // a disable drops the held words and leaves both lanes open
+      if (forced) begin
+        for (int l = 0; l < 2; l++) begin
+          bump(CNT_STALE, held[l].size());
+          held[l].delete();
           state[l] = LANE_OPEN;
-          tag[l] = held[l].word.tag;
-          pending[l].push_front(held[l]);
         end
+        return;
+      end
+
       for (int l = 0; l < 2; l++)
-        drain_lane(l);
+        if (state[l] != LANE_ENDED && missing) begin
+          state[l] = LANE_DRAIN;
+          drain_tag[l] = old_tag;
+        end
+
+      // held words are taken again in order, as if accepted at the close
+      for (int l = 0; l < 2; l++) begin
+        hf_accepted_t queue[$];
+        if (state[l] != LANE_ENDED)
+          continue;
+        queue = held[l];
+        held[l].delete();
+        state[l] = LANE_OPEN;
+        foreach (queue[i]) begin
+          if (queue[i].cycle < at)
+            queue[i].cycle = at;
+          if (state[l] == LANE_ENDED)
+            held[l].push_back(queue[i]);
+          else
+            take_word(l, queue[i]);
+        end
+      end
     endfunction
 
     // map, store, search, collect and chain one closed slice
-    function void build_frame(output hf_frame_t frame, input bit short_slice);
+    function void build_frame(output hf_frame_t frame, input longint at, input bit missing,
+                              input bit short_slice);
       hf_store store[N_ENG];
       hf_seg_t segs[$];
       hf_list_seg_t list[$];
@@ -747,12 +779,14 @@ package hf_model_pkg;
       int overflows;
       bit drop_certain;
       bit late;
+      bit bin_full;
 
-      frame.due = close_at + cfg.out_lat;
+      frame.due = at + cfg.out_lat;
       frame.tag = slice_tag;
       frame.exact = 1'b1;
       frame.n_hits = hits.size();
       drop_certain = 1'b0;
+      bin_full = 1'b0;
       late = (cfg.out_lat <= OUT_LAT_LATE);
 
       for (int e = 0; e < N_ENG; e++)
@@ -781,10 +815,15 @@ package hf_model_pkg;
       // certain, so more than 15 may or may not be dropped on the way
       for (int e = 0; e < N_ENG; e++) begin
         bump(CNT_BIN_FULL, store[e].bin_full);
+        if (store[e].bin_full > 0)
+          bin_full = 1'b1;
         if (store[e].inexact)
           frame.exact = 1'b0;
         hf_search_slice(cfg.eng, store[e], segs);
         frame.n_seg[e] = segs.size();
+        seg_emitted += segs.size();
+        if (store[e].inexact)
+          seg_emitted_known = 1'b0;
         if (segs.size() > 15)
           frame.exact = 1'b0;
         if (segs.size() > 64)
@@ -802,7 +841,8 @@ package hf_model_pkg;
       header.seg_drop = 1'b0;
       header.chain_ovf = 1'b0;
       header.late = late;
-      header.lane_missing = close_missing;
+      header.lane_missing = missing;
+      header.bin_full = bin_full;
       header.short_slice = short_slice;
       for (int i = 0; i < 16; i++) begin
         frame.word[i + 1] = '0;
@@ -835,7 +875,8 @@ package hf_model_pkg;
           frame.care[0][HDR_LATE] = 1'b1;
           frame.care[0][HDR_LANE_MISSING] = 1'b1;
           frame.care[0][HDR_SHORT] = 1'b1;
-          frame.care[0][31:21] = '1;
+          frame.care[0][HDR_BIN_FULL] = 1'b1;
+          frame.care[0][31:22] = '1;
           if (drop_certain) begin
             frame.word[0][HDR_SEG_DROP] = 1'b1;
             frame.care[0][HDR_SEG_DROP] = 1'b1;
@@ -845,7 +886,9 @@ package hf_model_pkg;
         end
       end
       if (late) begin
-        // chaining of a late slice may or may not run to its end
+        // the bin-full flag of a late frame is not defined, and chaining of a
+        // late slice may or may not run to its end
+        frame.care[0][HDR_BIN_FULL] = 1'b0;
         count_known[CNT_CHAIN_OVF] = 1'b0;
         bump(CNT_LATE, 1);
       end
