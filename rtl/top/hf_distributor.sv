@@ -1,0 +1,285 @@
+module hf_distributor
+  import hf_pkg::*;
+#(
+  parameter int FIFO_DEPTH [N_ENG] = '{10, 12, 14, 16}
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // lanes
+  input  logic [HIT_W-1:0]          hit0_data,
+  input  logic                      hit0_valid,
+  output logic                      hit0_ready,
+  input  logic [HIT_W-1:0]          hit1_data,
+  input  logic                      hit1_valid,
+  output logic                      hit1_ready,
+
+  // configuration
+  input  logic                      enable,
+  input  logic [4:0]                ovl_win,
+  input  logic [15:0]               lane_timeout,
+
+  // credits returned by the engine FIFOs, lane in bit 0 and 1
+  input  logic [N_ENG-1:0][1:0]     credit,
+
+  // hit bus head
+  output logic                      bus_close,
+  output logic [TAG_W+1:0]          bus_info,
+  output logic [1:0][N_ENG-1:0]     bus_targets,
+  output logic [1:0][46:0]          bus_word,
+
+  // events
+  output logic [1:0]                stat_hits,
+  output logic [2:0]                stat_stale,
+  output logic                      stat_slice,
+  output logic                      stat_timeout,
+  output logic                      stat_short,
+  output logic                      busy
+);
+
+  // local copies of configuration; the enable steps through three flops so
+  // that a forced close comes after the last word that ready let in
+  logic        enable_ready;
+  logic        enable_seen;
+  logic        enable_close;
+  logic [4:0]  window;
+  logic [15:0] timeout;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_ready <= 1'b0;
+      enable_seen <= 1'b0;
+      enable_close <= 1'b0;
+      window <= '0;
+      timeout <= '0;
+    end else begin
+      enable_ready <= enable;
+      enable_seen <= enable_ready;
+      enable_close <= enable_seen;
+      window <= ovl_win;
+      timeout <= lane_timeout;
+    end
+  end
+
+  // lanes
+  logic [1:0]             head_valid;
+  logic [1:0][HIT_W-1:0]  head_word;
+  logic [1:0]             ended;
+  logic [1:0]             ends_now;
+  logic [1:0][15:0]       held_age;
+  logic [1:0]             forward;
+  logic [1:0][10:0]       hit_index;
+  logic [1:0][1:0]        stale;
+  logic [1:0]             accepted_hit;
+  logic [1:0]             allow;
+  logic [1:0][TAG_W-1:0]  head_tag;
+
+  logic                   open_valid;
+  logic [TAG_W-1:0]       open_tag_q;
+  logic [TAG_W-1:0]       open_tag;
+  logic                   close_now;
+  logic                   close_missing;
+  logic                   close_force;
+  logic [TAG_W-1:0]       next_tag;
+  logic [9:0]             since_close;
+
+  hf_lane u_lane0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pin_data(hit0_data),
+    .pin_valid(hit0_valid),
+    .pin_ready(hit0_ready),
+    .head_valid(head_valid[0]),
+    .head_word(head_word[0]),
+    .ended(ended[0]),
+    .ends_now(ends_now[0]),
+    .held_age(held_age[0]),
+    .open_tag(open_tag),
+    .close_now(close_now),
+    .close_missing(close_missing),
+    .close_force(close_force),
+    .next_tag(next_tag),
+    .since_close(since_close),
+    .allow(allow[0]),
+    .forward(forward[0]),
+    .hit_index(hit_index[0]),
+    .stale(stale[0]),
+    .accepted_hit(accepted_hit[0])
+  );
+
+  hf_lane u_lane1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pin_data(hit1_data),
+    .pin_valid(hit1_valid),
+    .pin_ready(hit1_ready),
+    .head_valid(head_valid[1]),
+    .head_word(head_word[1]),
+    .ended(ended[1]),
+    .ends_now(ends_now[1]),
+    .held_age(held_age[1]),
+    .open_tag(open_tag),
+    .close_now(close_now),
+    .close_missing(close_missing),
+    .close_force(close_force),
+    .next_tag(next_tag),
+    .since_close(since_close),
+    .allow(allow[1]),
+    .forward(forward[1]),
+    .hit_index(hit_index[1]),
+    .stale(stale[1]),
+    .accepted_hit(accepted_hit[1])
+  );
+
+  assign head_tag[0] = head_word[0][HIT_TAG_LSB +: TAG_W];
+  assign head_tag[1] = head_word[1][HIT_TAG_LSB +: TAG_W];
+
+  // open slice: with none open, the first word sets the tag, lane 0 first
+  always_comb begin
+    if (open_valid) begin
+      open_tag = open_tag_q;
+    end else if (head_valid[0]) begin
+      open_tag = head_tag[0];
+    end else begin
+      open_tag = head_tag[1];
+    end
+  end
+
+  // close rule
+  logic       both_ended;
+  logic       timed_out;
+  logic       force_close;
+  logic       close_cond;
+  logic       since_ok;
+  logic       room_ok;
+  logic       hold_seen;
+  logic       timeout_on;
+  logic [1:0] has_held;
+
+  assign has_held = ended | ends_now;
+  assign both_ended = has_held[0] && has_held[1];
+  assign timeout_on = (timeout != 16'd0);
+  assign timed_out = timeout_on && ((ended[0] && !has_held[1] && held_age[0] >= timeout) ||
+                                    (ended[1] && !has_held[0] && held_age[1] >= timeout));
+  assign force_close = !enable_close && open_valid;
+  assign close_cond = both_ended || timed_out || force_close;
+  assign since_ok = (since_close >= 10'(SLICE_MIN));
+  assign close_now = close_cond && since_ok && room_ok;
+  assign close_missing = close_now && !both_ended;
+  assign close_force = close_now && force_close;
+  assign next_tag = has_held[0] ? head_tag[0] : head_tag[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+      open_tag_q <= '0;
+      since_close <= 10'(SLICE_MIN);
+      hold_seen <= 1'b0;
+    end else begin
+      if (close_now) begin
+        open_valid <= !close_force && (has_held != 2'b00);
+        open_tag_q <= next_tag;
+        since_close <= 10'd1;
+        hold_seen <= 1'b0;
+      end else begin
+        open_valid <= open_valid || (head_valid != 2'b00);
+        open_tag_q <= open_tag;
+        if (!since_ok) begin
+          since_close <= since_close + 10'd1;
+        end
+        if (close_cond && !since_ok) begin
+          hold_seen <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // quadrant and overlap of each lane's word
+  logic [1:0][N_ENG-1:0] targets;
+  logic [1:0][N_ENG-1:0] lane_targets;
+
+  hf_quadrant u_quadrant0 (
+    .x(head_word[0][HIT_X_LSB +: 16]),
+    .y(head_word[0][HIT_Y_LSB +: 16]),
+    .window(window),
+    .targets(targets[0])
+  );
+
+  hf_quadrant u_quadrant1 (
+    .x(head_word[1][HIT_X_LSB +: 16]),
+    .y(head_word[1][HIT_Y_LSB +: 16]),
+    .window(window),
+    .targets(targets[1])
+  );
+
+  assign lane_targets[0] = forward[0] ? targets[0] : '0;
+  assign lane_targets[1] = forward[1] ? targets[1] : '0;
+
+  // credits of each engine FIFO; a lane needs room for the three words that
+  // ready may still let in and for one close entry
+  logic [N_ENG-1:0][1:0][4:0] free;
+  logic [N_ENG-1:0][1:0]      has_room;
+  logic [N_ENG-1:0][1:0]      not_full;
+
+  for (genvar e = 0; e < N_ENG; e++) begin : g_credit
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      logic write;
+
+      assign write = lane_targets[l][e] || close_now;
+      assign has_room[e][l] = (free[e][l] >= 5'd4);
+      assign not_full[e][l] = (free[e][l] != 5'd0);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          free[e][l] <= 5'(FIFO_DEPTH[e]);
+        end else begin
+          free[e][l] <= free[e][l] - {4'd0, write} + {4'd0, credit[e][l]};
+        end
+      end
+    end
+  end
+
+  assign room_ok = &not_full;
+  assign allow[0] = enable_ready && (has_room[0][0] && has_room[1][0] && has_room[2][0] && has_room[3][0]);
+  assign allow[1] = enable_ready && (has_room[0][1] && has_room[1][1] && has_room[2][1] && has_room[3][1]);
+
+  // bus head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_close <= 1'b0;
+      bus_info <= '0;
+      bus_targets <= '0;
+      bus_word <= '0;
+    end else begin
+      bus_close <= close_now;
+      bus_info <= {hold_seen, close_missing, open_tag};
+      bus_targets <= lane_targets;
+      bus_word[0] <= {hit_index[0], head_word[0][HIT_LAYER_LSB +: 4], head_word[0][HIT_Y_LSB +: 16], head_word[0][HIT_X_LSB +: 16]};
+      bus_word[1] <= {hit_index[1], head_word[1][HIT_LAYER_LSB +: 4], head_word[1][HIT_Y_LSB +: 16], head_word[1][HIT_X_LSB +: 16]};
+    end
+  end
+
+  // events and busy; a close stays visible here until it has reached the east end
+  logic [5:0] close_trail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_hits <= '0;
+      stat_stale <= '0;
+      stat_slice <= 1'b0;
+      stat_timeout <= 1'b0;
+      stat_short <= 1'b0;
+      close_trail <= '0;
+      busy <= 1'b0;
+    end else begin
+      stat_hits <= {1'b0, accepted_hit[0]} + {1'b0, accepted_hit[1]};
+      stat_stale <= {1'b0, stale[0]} + {1'b0, stale[1]};
+      stat_slice <= close_now;
+      stat_timeout <= close_missing;
+      stat_short <= close_now && hold_seen;
+      close_trail <= {close_trail[4:0], close_now};
+      busy <= open_valid || (close_trail != '0);
+    end
+  end
+
+endmodule
