@@ -207,10 +207,16 @@ proc buffer_tree {net loads level} {
     }
     return
   }
+  # groups as full as the fanout allows, so the tree has the fewest buffers
+  set size 1
+  while {$size * $scan_en_fanout < [llength $loads]} {
+    set size [expr {$size * $scan_en_fanout}]
+  }
+  set count [expr {int(ceil(double([llength $loads]) / $size))}]
   set groups [bisect [lmap iterm $loads {
     lassign [location [$iterm getInst]] x y
     list $iterm $x $y
-  }] $scan_en_fanout]
+  }] $count]
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $scan_en_buffer]
   foreach group $groups {

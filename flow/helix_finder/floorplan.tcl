@@ -32,25 +32,30 @@ set sram [$db findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 
-# top cells, without the engines and memories
+# top cells, without the engines and memories, and those of the units at the east end
 set cell_area 0.0
+set east_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+  if {$unit in $east_units} {
+    set east_area [expr {$east_area + $area}]
   }
 }
 
 # four engines in a row, the spine across the die above them
 set engine_pitch [expr {$site_width * ceil(($engine_width + $engine_channel) / $site_width)}]
 set core_width [expr {3 * $engine_pitch + $engine_width}]
-set east_logic [expr {$east_share * $cell_area * $cell_growth / ($engine_width * $east_density)}]
+set east_logic [expr {$east_area * $cell_growth / ($engine_width * $east_density)}]
 set spine_height [expr {$sram_height + 2 * $sram_halo + $wiring_band + $east_logic}]
 set spine_height [expr {$row_height * ceil($spine_height / $row_height)}]
 set core_height [expr {$engine_height + $engine_halo + $spine_height}]
 set core_height [expr {$row_height * ceil($core_height / $row_height)}]
 set core_width [expr {$site_width * ceil($core_width / $site_width)}]
-puts "floorplan: top cells [format %.0f $cell_area] um2, east logic [format %.1f $east_logic] um, spine [format %.1f $spine_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
+puts "floorplan: top cells [format %.0f $cell_area] um2, [format %.0f $east_area] at the east end, east logic [format %.1f $east_logic] um, spine [format %.1f $spine_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

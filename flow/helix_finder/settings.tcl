@@ -10,10 +10,9 @@ set sram_instances {u_sm0 u_sm1}
 set sram_halo 10.0
 set engine_halo 5.0
 
-# spine cross-section at its east end, above u_eng3
-# the collector, chaining, track output and the last engine FIFO take this share of the top's cells
-set east_share 0.5
-set east_density 0.5
+# spine cross-section at its east end, above u_eng3: these units stand there
+set east_units {u_collector u_chain u_track_out g_port[3]}
+set east_density 0.55
 # scan flops, clock tree and repair added to the synthesized cell area
 set cell_growth 1.30
 # east-west hit and segment buses on Metal3 and Metal5 between the logic and the macros
