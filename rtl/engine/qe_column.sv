@@ -27,14 +27,18 @@ module qe_column
 );
 
   // rho = u12 * C + v12 * S less 64 * D_OFF, then the d-bin
+  logic signed [21:0] u_product;
+  logic signed [21:0] v_product;
   logic signed [23:0] offset_rho;
   logic signed [23:0] scaled;
   logic in_range;
 
   always_ff @(posedge product_clk) begin
-    offset_rho <= u12 * $signed(coef_c) + v12 * $signed(coef_s) - 24'($signed({d_off, 6'd0}));
+    u_product <= u12 * $signed(coef_c);
+    v_product <= v12 * $signed(coef_s);
   end
 
+  assign offset_rho = 24'(u_product) + 24'(v_product) - 24'($signed({d_off, 6'd0}));
   assign scaled = offset_rho >>> d_shift;
   assign in_range = !offset_rho[23] && (scaled[23:3] == '0);
 

@@ -28,6 +28,7 @@ module qe_seg_fifo
   logic [PW-1:0] read_ptr;
   logic [PW-1:0] write_ptr;
   logic [BEAT_W-1:0] store_beat [0:STORE-1];
+  logic [BEAT_W-1:0] head;
   logic end_pending;
   logic end_dropped;
   logic end_bin_full;
@@ -67,6 +68,7 @@ module qe_seg_fifo
   logic load_output;
   logic from_store;
   logic bypass;
+  logic [CW-1:0] written;
   logic [CW-1:0] stored;
 
   always_comb begin
@@ -83,6 +85,7 @@ module qe_seg_fifo
   assign load_output = !seg_valid || pop;
   assign from_store = load_output && (store_count != '0);
   assign bypass = load_output && (store_count == '0) && (accepted != '0);
+  assign written = accepted - CW'(bypass);
 
   // store writes, one clock gate per entry
   logic [STORE-1:0] write_sel;
@@ -92,13 +95,21 @@ module qe_seg_fifo
   always_comb begin
     write_sel = '0;
     write_beat = '0;
-    for (int p = 0; p <= PUSHES; p++) begin
-      if (p < int'(accepted) - int'(bypass)) begin
+    for (int p = 0; p < PUSHES; p++) begin
+      if (p < int'(written)) begin
         for (int i = 0; i < STORE; i++) begin
           if ((int'(write_ptr) + p) % STORE == i) begin
             write_sel[i] = 1'b1;
-            write_beat[i] = ordered[p + int'(bypass)];
+            write_beat[i] = bypass ? ordered[p + 1] : ordered[p];
           end
+        end
+      end
+    end
+    if (int'(written) == PUSHES + 1) begin
+      for (int i = 0; i < STORE; i++) begin
+        if ((int'(write_ptr) + PUSHES) % STORE == i) begin
+          write_sel[i] = 1'b1;
+          write_beat[i] = ordered[PUSHES];
         end
       end
     end
@@ -122,9 +133,15 @@ module qe_seg_fifo
   end
 
   // pointers, output register and flags
-  logic [CW-1:0] written;
+  always_comb begin
+    head = store_beat[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (int'(read_ptr) == i) begin
+        head = store_beat[i];
+      end
+    end
+  end
 
-  assign written = accepted - CW'(bypass);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,7 +162,7 @@ module qe_seg_fifo
       end
       if (load_output) begin
         seg_valid <= from_store || bypass;
-        seg_last <= from_store ? store_beat[read_ptr][SEG_W] : (bypass && ordered[0][SEG_W]);
+        seg_last <= from_store ? head[SEG_W] : (bypass && ordered[0][SEG_W]);
       end
       if (slice_end) begin
         end_pending <= 1'b1;
@@ -199,7 +216,7 @@ module qe_seg_fifo
 
   always_ff @(posedge clk) begin
     if (from_store) begin
-      seg_data <= store_beat[read_ptr][SEG_W-1:0];
+      seg_data <= head[SEG_W-1:0];
     end else if (bypass) begin
       seg_data <= ordered[0][SEG_W-1:0];
     end

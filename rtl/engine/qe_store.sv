@@ -3,6 +3,7 @@ module qe_store
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               map_valid,
   input  logic               map_hit,
   input  logic               map_close,
@@ -83,23 +84,35 @@ module qe_store
   assign slot_valid = reading && ({1'b0, search_slot} < search_count);
   assign clear = reading && (search_slot == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int i = 0; i < N_BINS; i++) begin
-          fill[b][i] <= '0;
+  // one clock gate per counter; a write and a clear never meet in one buffer
+  logic [1:0][2:0] fill_next;
+
+  for (genvar b = 0; b < 2; b++) begin : g_buf
+    assign fill_next[b] = (clear && read_buf == b[0]) ? 3'd0 : write_count + 1'b1;
+
+    for (genvar i = 0; i < N_BINS; i++) begin : g_bin
+      logic select;
+      logic count_clk;
+      logic [2:0] bin_count;
+
+      assign select = (clear && read_buf == b[0] && search_bin == i[6:0]) || (write && write_buf == b[0] && map_bin == i[6:0]);
+
+      hf_clock_gate u_gate (
+        .clk(clk),
+        .enable(select),
+        .scan_en(scan_en),
+        .gclk(count_clk)
+      );
+
+      always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bin_count <= '0;
+        end else begin
+          bin_count <= fill_next[b];
         end
       end
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        for (int i = 0; i < N_BINS; i++) begin
-          if (clear && read_buf == b[0] && search_bin == i[6:0]) begin
-            fill[b][i] <= '0;
-          end else if (write && write_buf == b[0] && map_bin == i[6:0]) begin
-            fill[b][i] <= write_count + 1'b1;
-          end
-        end
-      end
+
+      assign fill[b][i] = bin_count;
     end
   end
 
@@ -152,21 +165,39 @@ module qe_store
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_sel[m]) begin
-        addr_q[m] <= {map_bin[6:1], write_count[1:0]};
-      end else if (read_sel[m]) begin
-        addr_q[m] <= {search_bin[6:1], search_slot};
-      end
+    logic addr_clk;
+    logic [7:0] addr;
+
+    hf_clock_gate u_addr_gate (
+      .clk(clk),
+      .enable(write_sel[m] || read_sel[m]),
+      .scan_en(scan_en),
+      .gclk(addr_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      addr <= write_sel[m] ? {map_bin[6:1], write_count[1:0]} : {search_bin[6:1], search_slot};
     end
+
+    assign addr_q[m] = addr;
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_din
-    always_ff @(posedge clk) begin
-      if (write && map_bin[0] == p[0]) begin
-        din_q[p] <= map_entry;
-      end
+    logic din_clk;
+    logic [ENTRY_W-1:0] din;
+
+    hf_clock_gate u_din_gate (
+      .clk(clk),
+      .enable(write && map_bin[0] == p[0]),
+      .scan_en(scan_en),
+      .gclk(din_clk)
+    );
+
+    always_ff @(posedge din_clk) begin
+      din <= map_entry;
     end
+
+    assign din_q[p] = din;
   end
 
   assign write_strobe = |wen_q;

@@ -115,6 +115,7 @@ module quad_engine
   qe_store u_store (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .map_valid(map_valid),
     .map_hit(map_hit),
     .map_close(map_close),
