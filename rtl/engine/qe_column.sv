@@ -26,21 +26,24 @@ module qe_column
   output logic [15:0]              result_mask
 );
 
-  // rho = u12 * C + v12 * S less 64 * D_OFF, then the d-bin
+  // rho = u12 * C + v12 * S less 64 * D_OFF, the offset taken into the second product
   logic signed [21:0] u_product;
-  logic signed [21:0] v_product;
+  logic signed [22:0] v_offset;
   logic signed [23:0] offset_rho;
-  logic signed [23:0] scaled;
+  logic [23:0] high_mask;
+  logic [2:0] dbin;
   logic in_range;
 
   always_ff @(posedge product_clk) begin
     u_product <= u12 * $signed(coef_c);
-    v_product <= v12 * $signed(coef_s);
+    v_offset <= v12 * $signed(coef_s) - 23'($signed({d_off, 6'd0}));
   end
 
-  assign offset_rho = 24'(u_product) + 24'(v_product) - 24'($signed({d_off, 6'd0}));
-  assign scaled = offset_rho >>> d_shift;
-  assign in_range = !offset_rho[23] && (scaled[23:3] == '0);
+  // d-bin: three bits picked at D_SHIFT, the range check in parallel from a static mask
+  assign offset_rho = 24'(u_product) + 24'(v_offset);
+  assign high_mask = ~((24'd8 << d_shift) - 1'b1);
+  assign dbin = 3'(offset_rho >> d_shift);
+  assign in_range = !offset_rho[23] && ((offset_rho & high_mask) == '0);
 
   // slots of the incoming bin and of the last five bins
   logic [2:0] incoming_valid;
@@ -60,7 +63,7 @@ module qe_column
   end
 
   always_ff @(posedge incoming_clk) begin
-    incoming_dbin <= {incoming_dbin[1:0], scaled[2:0]};
+    incoming_dbin <= {incoming_dbin[1:0], dbin};
   end
 
   always_ff @(posedge history_clk or negedge rst_n) begin
@@ -72,7 +75,7 @@ module qe_column
   end
 
   always_ff @(posedge history_clk) begin
-    history_dbin <= {history_dbin[SLOTS-5:0], incoming_dbin, scaled[2:0]};
+    history_dbin <= {history_dbin[SLOTS-5:0], incoming_dbin, dbin};
   end
 
   // two d-bins a cycle, the best kept
