@@ -42,15 +42,16 @@ module helix_finder
   // west end reaches the FIFO after e + 1 edges, leaves it one edge later at
   // the earliest, and its credit returns after e + 1 more, so 2e + 3 entries
   // are in flight at one word a cycle. Ready needs 4 free entries (three words
-  // it may still let in, one close), and 3 more absorb two lanes meeting in
-  // one engine. That gives 10, 12, 14 and 16, so 32 entries for u_eng3.
-  localparam int HIT_FIFO_DEPTH [N_ENG] = '{10, 12, 14, 16};
+  // it may still let in, one close), and 2 more absorb overlap copies of both
+  // lanes meeting in one engine. That gives 9, 11, 13 and 15, so 30 entries
+  // for u_eng3.
+  localparam int HIT_FIFO_DEPTH [N_ENG] = '{9, 11, 13, 15};
 
   // Collector queue depth: engine e's beats cross 3 - e spine stages each
   // way, so 2 (3 - e) + 3 credits keep one engine at a segment a cycle.
   localparam int SEG_QUEUE_DEPTH [N_ENG] = '{9, 7, 5, 3};
 
-  localparam int BUS_W = 1 + (TAG_W + 2) + 2 * N_ENG + 2 * 47;
+  localparam int BUS_W = 1 + (TAG_W + 2) + 2 + 2 * N_ENG + 2 * 47;
 
   // resets; the core reset is also read by the assertions
   /* verilator lint_off SYNCASYNCNET */
@@ -202,8 +203,9 @@ module helix_finder
   // distributor at the west pins
   logic [N_ENG-1:0][1:0]     credit;
   logic [N_ENG-1:0][BUS_W-1:0] bus;
-  logic                      dist_close;
+  logic                      dist_frame;
   logic [TAG_W+1:0]          dist_info;
+  logic [1:0]                dist_close;
   logic [1:0][N_ENG-1:0]     dist_targets;
   logic [1:0][46:0]          dist_word;
 
@@ -222,8 +224,9 @@ module helix_finder
     .ovl_win(ovl_win),
     .lane_timeout(lane_timeout),
     .credit(credit),
-    .bus_close(dist_close),
+    .bus_frame(dist_frame),
     .bus_info(dist_info),
+    .bus_close(dist_close),
     .bus_targets(dist_targets),
     .bus_word(dist_word),
     .stat_hits(west_events[1:0]),
@@ -234,7 +237,7 @@ module helix_finder
     .busy(west_events[8])
   );
 
-  assign bus[0] = {dist_close, dist_info, dist_targets, dist_word};
+  assign bus[0] = {dist_frame, dist_info, dist_close, dist_targets, dist_word};
 
   // hit bus stages, one beside each engine but the last
   for (genvar s = 1; s < N_ENG; s++) begin : g_bus_stage
@@ -276,7 +279,8 @@ module helix_finder
     ) u_port (
       .clk(clk_core),
       .rst_n(rst_core_n),
-      .bus_close(bus[e][BUS_W-1]),
+      .scan_en(scan_en),
+      .bus_close(bus[e][2*N_ENG+2*47 +: 2]),
       .bus_targets(bus[e][2*N_ENG+2*47-1 -: 2*N_ENG]),
       .bus_word(bus[e][2*47-1:0]),
       .credit(port_credit[e]),
@@ -448,6 +452,7 @@ module helix_finder
   ) u_collector (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .beat_valid(beat_valid_east),
     .beat(beat_east),
     .beat_taken(beat_taken),
@@ -537,17 +542,17 @@ module helix_finder
 
   // track output at the east pins; the close is taken where it enters the
   // last engine's port
-  logic             east_close;
+  logic             east_frame;
   logic [TAG_W+1:0] east_info;
 
-  assign east_close = bus[N_ENG-1][BUS_W-1];
+  assign east_frame = bus[N_ENG-1][BUS_W-1];
   assign east_info = bus[N_ENG-1][BUS_W-2 -: TAG_W + 2];
 
   hf_track_out u_track_out (
     .clk(clk_core),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
-    .close_valid(east_close),
+    .close_valid(east_frame),
     .close_info(east_info),
     .out_lat(out_lat),
     .list_closed(list_closed),

@@ -182,7 +182,7 @@ module hf_chain
     end
   end
 
-  // chain table: compare and update in one cycle
+  // chain table
   logic [N_CHAINS-1:0]      chain_valid;
   logic [N_CHAINS-1:0][7:0] chain_angle;
   logic [N_CHAINS-1:0][2:0] chain_dbin;
@@ -193,31 +193,78 @@ module hf_chain
   logic [4:0]               n_open;
   logic                     chain_ovf;
 
+  function automatic logic near(input logic [7:0] angle_a, input logic [2:0] dbin_a,
+                                input logic [7:0] angle_b, input logic [2:0] dbin_b,
+                                input logic [7:0] tol_angle, input logic [2:0] tol_dbin);
+    logic [7:0] up;
+    logic [7:0] down;
+    logic [3:0] d_diff;
+    logic [2:0] d_dist;
+    up = angle_a - angle_b;
+    down = angle_b - angle_a;
+    d_diff = {1'b0, dbin_a} - {1'b0, dbin_b};
+    d_dist = d_diff[3] ? 3'(-d_diff) : d_diff[2:0];
+    return (up <= tol_angle || down <= tol_angle) && (d_dist <= tol_dbin);
+  endfunction
+
+  // The compare against the table takes a cycle of its own, one segment
+  // ahead of the update. The one entry that the update opens meanwhile is
+  // covered by comparing the two segments with each other, so the one-cycle
+  // loop is left with the priority choice and the update.
+  logic [N_CHAINS-1:0] match_table;
+  logic                match_last;
+  logic                upd_valid;
+  logic [7:0]          upd_angle;
+  logic [2:0]          upd_dbin;
+  logic [6:0]          upd_bin;
+  logic [1:0]          upd_engine;
+  logic [N_CHAINS-1:0] upd_match;
+  logic                upd_near_last;
+  logic [N_CHAINS-1:0] opened_last;
+
+  for (genvar i = 0; i < N_CHAINS; i++) begin : g_compare
+    assign match_table[i] = chain_valid[i] &&
+                            near(seg_angle, seg_dbin, chain_angle[i], chain_dbin[i], tol_ang, tol_d);
+  end
+
+  assign match_last = near(seg_angle, seg_dbin, upd_angle, upd_dbin, tol_ang, tol_d);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+      upd_angle <= '0;
+      upd_dbin <= '0;
+      upd_bin <= '0;
+      upd_engine <= '0;
+      upd_match <= '0;
+      upd_near_last <= 1'b0;
+    end else begin
+      upd_valid <= seg_valid;
+      upd_angle <= seg_angle;
+      upd_dbin <= seg_dbin;
+      upd_bin <= seg_bin;
+      upd_engine <= seg_engine;
+      upd_match <= match_table;
+      upd_near_last <= match_last;
+    end
+  end
+
+  // compare and update
   logic [N_CHAINS-1:0] match;
   logic [N_CHAINS-1:0] join_onehot;
+  logic [N_CHAINS-1:0] open_onehot;
   logic                any_match;
   logic                open_any;
   logic                overflow;
   logic [3:0]          engine_bit;
 
-  for (genvar i = 0; i < N_CHAINS; i++) begin : g_compare
-    logic [7:0] up;
-    logic [7:0] down;
-    logic [3:0] d_diff;
-    logic [2:0] d_dist;
-
-    assign up = seg_angle - chain_angle[i];
-    assign down = chain_angle[i] - seg_angle;
-    assign d_diff = {1'b0, seg_dbin} - {1'b0, chain_dbin[i]};
-    assign d_dist = d_diff[3] ? 3'(-d_diff) : d_diff[2:0];
-    assign match[i] = chain_valid[i] && (up <= tol_ang || down <= tol_ang) && (d_dist <= tol_d);
-  end
-
+  assign match = upd_match | (upd_near_last ? opened_last : '0);
   assign join_onehot = match & (~match + 1'b1);
   assign any_match = (match != '0);
-  assign open_any = seg_valid && !any_match && !n_open[4];
-  assign overflow = seg_valid && !any_match && n_open[4];
-  assign engine_bit = 4'b0001 << seg_engine;
+  assign open_any = upd_valid && !any_match && !n_open[4];
+  assign overflow = upd_valid && !any_match && n_open[4];
+  assign engine_bit = 4'b0001 << upd_engine;
+  assign open_onehot = open_any ? (N_CHAINS'(1) << n_open[3:0]) : '0;
 
   for (genvar i = 0; i < N_CHAINS; i++) begin : g_entry
     logic open_here;
@@ -225,8 +272,8 @@ module hf_chain
     logic fields_clk;
     logic state_clk;
 
-    assign open_here = open_any && (n_open[3:0] == 4'(i));
-    assign join_here = seg_valid && join_onehot[i];
+    assign open_here = open_onehot[i];
+    assign join_here = upd_valid && join_onehot[i];
 
     hf_clock_gate u_fields_gate (
       .clk(clk),
@@ -249,10 +296,10 @@ module hf_chain
         chain_bin[i] <= '0;
         chain_engine[i] <= '0;
       end else begin
-        chain_angle[i] <= seg_angle;
-        chain_dbin[i] <= seg_dbin;
-        chain_bin[i] <= seg_bin;
-        chain_engine[i] <= seg_engine;
+        chain_angle[i] <= upd_angle;
+        chain_dbin[i] <= upd_dbin;
+        chain_bin[i] <= upd_bin;
+        chain_engine[i] <= upd_engine;
       end
     end
 
@@ -281,6 +328,7 @@ module hf_chain
     if (!rst_n) begin
       n_open <= '0;
       chain_ovf <= 1'b0;
+      opened_last <= '0;
       stat_ovf <= 1'b0;
     end else begin
       if (copy) begin
@@ -290,11 +338,12 @@ module hf_chain
         n_open <= n_open + {4'd0, open_any};
         chain_ovf <= chain_ovf || overflow;
       end
+      opened_last <= open_onehot;
       stat_ovf <= overflow;
     end
   end
 
-  assign copy_req = (state == CH_FINISH) && released && !capture_valid && !seg_valid;
+  assign copy_req = (state == CH_FINISH) && released && !capture_valid && !seg_valid && !upd_valid;
   assign n_tracks = n_open;
   assign copy_chain_ovf = chain_ovf;
   assign busy = (state != CH_IDLE);

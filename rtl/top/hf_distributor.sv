@@ -1,7 +1,7 @@
 module hf_distributor
   import hf_pkg::*;
 #(
-  parameter int FIFO_DEPTH [N_ENG] = '{10, 12, 14, 16}
+  parameter int FIFO_DEPTH [N_ENG] = '{9, 11, 13, 15}
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -22,9 +22,11 @@ module hf_distributor
   // credits returned by the engine FIFOs, lane in bit 0 and 1
   input  logic [N_ENG-1:0][1:0]     credit,
 
-  // hit bus head
-  output logic                      bus_close,
+  // hit bus head: the close edge with its frame information, and the
+  // close of each lane's FIFOs
+  output logic                      bus_frame,
   output logic [TAG_W+1:0]          bus_info,
+  output logic [1:0]                bus_close,
   output logic [1:0][N_ENG-1:0]     bus_targets,
   output logic [1:0][46:0]          bus_word,
 
@@ -68,11 +70,13 @@ module hf_distributor
   logic [1:0]             ends_now;
   logic [1:0][15:0]       held_age;
   logic [1:0]             forward;
+  logic [1:0]             lane_close;
   logic [1:0][10:0]       hit_index;
   logic [1:0][1:0]        stale;
   logic [1:0]             accepted_hit;
   logic [1:0]             allow;
   logic [1:0][TAG_W-1:0]  head_tag;
+  logic [1:0][3:0]        route;
 
   logic                   open_valid;
   logic [TAG_W-1:0]       open_tag_q;
@@ -90,7 +94,9 @@ module hf_distributor
     .pin_valid(hit0_valid),
     .pin_ready(hit0_ready),
     .head_valid(head_valid[0]),
+    .window(window),
     .head_word(head_word[0]),
+    .head_route(route[0]),
     .ended(ended[0]),
     .ends_now(ends_now[0]),
     .held_age(held_age[0]),
@@ -102,6 +108,7 @@ module hf_distributor
     .since_close(since_close),
     .allow(allow[0]),
     .forward(forward[0]),
+    .lane_close(lane_close[0]),
     .hit_index(hit_index[0]),
     .stale(stale[0]),
     .accepted_hit(accepted_hit[0])
@@ -114,7 +121,9 @@ module hf_distributor
     .pin_valid(hit1_valid),
     .pin_ready(hit1_ready),
     .head_valid(head_valid[1]),
+    .window(window),
     .head_word(head_word[1]),
+    .head_route(route[1]),
     .ended(ended[1]),
     .ends_now(ends_now[1]),
     .held_age(held_age[1]),
@@ -126,6 +135,7 @@ module hf_distributor
     .since_close(since_close),
     .allow(allow[1]),
     .forward(forward[1]),
+    .lane_close(lane_close[1]),
     .hit_index(hit_index[1]),
     .stale(stale[1]),
     .accepted_hit(accepted_hit[1])
@@ -194,29 +204,24 @@ module hf_distributor
     end
   end
 
-  // quadrant and overlap of each lane's word
-  logic [1:0][N_ENG-1:0] targets;
-  logic [1:0][N_ENG-1:0] lane_targets;
+  // engines of each lane's word, decoded after the bus head register
+  logic [1:0]      head_forward;
+  logic [1:0][3:0] head_route;
 
-  hf_quadrant u_quadrant0 (
-    .x(head_word[0][HIT_X_LSB +: 16]),
-    .y(head_word[0][HIT_Y_LSB +: 16]),
-    .window(window),
-    .targets(targets[0])
-  );
+  for (genvar l = 0; l < 2; l++) begin : g_targets
+    logic [1:0] home;
 
-  hf_quadrant u_quadrant1 (
-    .x(head_word[1][HIT_X_LSB +: 16]),
-    .y(head_word[1][HIT_Y_LSB +: 16]),
-    .window(window),
-    .targets(targets[1])
-  );
-
-  assign lane_targets[0] = forward[0] ? targets[0] : '0;
-  assign lane_targets[1] = forward[1] ? targets[1] : '0;
+    assign home = head_route[l][1:0];
+    assign bus_targets[l] = head_forward[l] ? ((4'b0001 << home) |
+                                               (head_route[l][2] ? 4'b0001 << (home - 2'd1) : 4'b0000) |
+                                               (head_route[l][3] ? 4'b0001 << (home + 2'd1) : 4'b0000))
+                                            : 4'b0000;
+  end
 
   // credits of each engine FIFO; a lane needs room for the three words that
-  // ready may still let in and for one close entry
+  // ready may still let in and for one close entry, and a close needs one
+  // free entry in every FIFO. A write is taken from the bus head, a cycle
+  // after the word was handled, and the checks count the head's write in.
   logic [N_ENG-1:0][1:0][4:0] free;
   logic [N_ENG-1:0][1:0]      has_room;
   logic [N_ENG-1:0][1:0]      not_full;
@@ -225,9 +230,9 @@ module hf_distributor
     for (genvar l = 0; l < 2; l++) begin : g_lane
       logic write;
 
-      assign write = lane_targets[l][e] || close_now;
-      assign has_room[e][l] = (free[e][l] >= 5'd4);
-      assign not_full[e][l] = (free[e][l] != 5'd0);
+      assign write = bus_targets[l][e] || bus_close[l];
+      assign has_room[e][l] = write ? (free[e][l] >= 5'd5) : (free[e][l] >= 5'd4);
+      assign not_full[e][l] = write ? (free[e][l] >= 5'd2) : (free[e][l] != 5'd0);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -246,14 +251,18 @@ module hf_distributor
   // bus head
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_close <= 1'b0;
+      bus_frame <= 1'b0;
       bus_info <= '0;
-      bus_targets <= '0;
+      bus_close <= '0;
+      head_forward <= '0;
+      head_route <= '0;
       bus_word <= '0;
     end else begin
-      bus_close <= close_now;
+      bus_frame <= close_now;
       bus_info <= {hold_seen, close_missing, open_tag};
-      bus_targets <= lane_targets;
+      bus_close <= lane_close;
+      head_forward <= forward;
+      head_route <= route;
       bus_word[0] <= {hit_index[0], head_word[0][HIT_LAYER_LSB +: 4], head_word[0][HIT_Y_LSB +: 16], head_word[0][HIT_X_LSB +: 16]};
       bus_word[1] <= {hit_index[1], head_word[1][HIT_LAYER_LSB +: 4], head_word[1][HIT_Y_LSB +: 16], head_word[1][HIT_X_LSB +: 16]};
     end

@@ -7,9 +7,10 @@ module hf_engine_port
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // hit bus
-  input  logic                  bus_close,
+  input  logic [1:0]            bus_close,
   input  logic [1:0][N_ENG-1:0] bus_targets,
   input  logic [1:0][46:0]      bus_word,
   output logic [1:0]            credit,
@@ -57,8 +58,9 @@ module hf_engine_port
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
-      .push(bus_targets[l][ENGINE] || bus_close),
-      .push_data({bus_close, bus_targets[l][ENGINE], bus_word[l]}),
+      .scan_en(scan_en),
+      .push(bus_targets[l][ENGINE] || bus_close[l]),
+      .push_data({bus_close[l], bus_targets[l][ENGINE], bus_word[l]}),
       .pop(pop[l]),
       .head_valid(head_valid[l]),
       .head_data(head[l])

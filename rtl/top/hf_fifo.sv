@@ -4,6 +4,7 @@ module hf_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -13,15 +14,36 @@ module hf_fifo #(
 
   localparam int PTR_W = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] storage [DEPTH];
   logic [PTR_W-1:0] wr_ptr;
   logic [PTR_W-1:0] rd_ptr;
   logic [PTR_W:0] count;
 
-  // storage has no reset: an entry is read only after it was written
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[wr_ptr] <= push_data;
+  // one clock gate for each row, so a row is clocked only when written;
+  // rows have no reset because a row is read only after it was written
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [DEPTH-1:0][WIDTH-1:0] row_read;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
+    logic row_clk;
+
+    hf_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && wr_ptr == PTR_W'(i)),
+      .scan_en(scan_en),
+      .gclk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      storage[i] <= push_data;
+    end
+
+    assign row_read[i] = (rd_ptr == PTR_W'(i)) ? storage[i] : '0;
+  end
+
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | row_read[i];
     end
   end
 
@@ -42,7 +64,6 @@ module hf_fifo #(
   end
 
   assign head_valid = (count != '0);
-  assign head_data = storage[rd_ptr];
 
   // credits upstream keep the queue from overflowing
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)

@@ -9,9 +9,11 @@ module hf_lane
   input  logic             pin_valid,
   output logic             pin_ready,
 
-  // word taken this cycle
+  // word taken this cycle, with the engines it goes to
+  input  logic [4:0]       window,
   output logic             head_valid,
   output logic [HIT_W-1:0] head_word,
+  output logic [3:0]       head_route,
   output logic             ended,
   output logic             ends_now,
   output logic [15:0]      held_age,
@@ -27,6 +29,7 @@ module hf_lane
 
   // results
   output logic             forward,
+  output logic             lane_close,
   output logic [10:0]      hit_index,
   output logic [1:0]       stale,
   output logic             accepted_hit
@@ -54,9 +57,38 @@ module hf_lane
 
   assign accepted_hit = in_valid && !in_word[HIT_MARKER];
 
+  // quadrant and overlap of the pin register as {next copy, previous copy,
+  // home quadrant}, kept with a held word so that the head needs only a
+  // narrow choice; the bus head decodes it into engines
+  // the window is static, and a copy for each product keeps its fanout low
+  logic [3:0]       in_route;
+  logic [4:0]       window_x;
+  logic [4:0]       window_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_x <= '0;
+      window_y <= '0;
+    end else begin
+      window_x <= window;
+      window_y <= window;
+    end
+  end
+
+  hf_quadrant u_quadrant (
+    .x(in_word[HIT_X_LSB +: 16]),
+    .y(in_word[HIT_Y_LSB +: 16]),
+    .window_x(window_x),
+    .window_y(window_y),
+    .home(in_route[1:0]),
+    .copy_prev(in_route[2]),
+    .copy_next(in_route[3])
+  );
+
   // held words: the ending word and at most one behind it
   logic [1:0]       hq_count;
   logic [HIT_W-1:0] hq_word [2];
+  logic [3:0]       hq_route [2];
   lane_state_t      state;
   logic [TAG_W-1:0] drain_tag;
   logic [10:0]      index;
@@ -65,6 +97,7 @@ module hf_lane
   assign from_hq = (hq_count != 2'd0);
   assign head_valid = from_hq || in_valid;
   assign head_word = from_hq ? hq_word[0] : in_word;
+  assign head_route = from_hq ? hq_route[0] : in_route;
   assign ended = (state == LANE_ENDED);
 
   // classification against the open slice
@@ -77,23 +110,26 @@ module hf_lane
   assign drain_match = (state == LANE_DRAIN) && (head_tag == drain_tag);
   assign ends_now = head_valid && !ended && !drain_match && (head_tag != open_tag);
 
-  // the same word after a close: held lanes take it against the next tag,
-  // and a lane missing at the close drains the closed tag first
+  // at a close a held lane takes its first held word again against the next
+  // tag, or drops it when the close is forced; a lane that has not ended the
+  // slice takes its word in the closing slice and gets its close a cycle later
   logic held_lane;
-  logic late_drain;
+  logic release_now;
+  logic drop_held;
   logic take_drop;
   logic take_match;
 
   assign held_lane = ended || ends_now;
-  assign late_drain = close_missing && !held_lane && (head_tag == open_tag);
+  assign release_now = close_now && held_lane;
+  assign drop_held = release_now && close_force;
 
   always_comb begin
-    if (close_force) begin
+    if (drop_held) begin
       take_drop = head_valid;
       take_match = 1'b0;
-    end else if (close_now) begin
-      take_drop = head_valid && late_drain;
-      take_match = head_valid && !late_drain && (head_tag == next_tag);
+    end else if (release_now) begin
+      take_drop = 1'b0;
+      take_match = head_valid && (head_tag == next_tag);
     end else begin
       take_drop = head_valid && drain_match;
       take_match = head_valid && !ended && !drain_match && (head_tag == open_tag);
@@ -114,17 +150,15 @@ module hf_lane
   always_comb begin
     state_next = state;
     drain_tag_next = drain_tag;
-    if (close_force) begin
+    if (drop_held) begin
       state_next = LANE_OPEN;
-    end else if (close_now) begin
-      if (end_here) begin
-        state_next = LANE_ENDED;
-      end else if (close_missing && !held_lane && !take_match) begin
-        state_next = LANE_DRAIN;
-        drain_tag_next = open_tag;
-      end else begin
-        state_next = LANE_OPEN;
-      end
+    end else if (release_now) begin
+      state_next = end_here ? LANE_ENDED : LANE_OPEN;
+    end else if (close_now && close_force) begin
+      state_next = LANE_OPEN;
+    end else if (close_now && close_missing) begin
+      state_next = LANE_DRAIN;
+      drain_tag_next = open_tag;
     end else if (end_here) begin
       state_next = LANE_ENDED;
     end else if (take_match) begin
@@ -141,7 +175,7 @@ module hf_lane
   assign shift = from_hq && consume;
 
   always_comb begin
-    if (close_force) begin
+    if (drop_held) begin
       hq_count_next = 2'd0;
     end else begin
       hq_count_next = hq_count - {1'b0, shift} + {1'b0, in_to_hq};
@@ -153,39 +187,60 @@ module hf_lane
       hq_count <= 2'd0;
       hq_word[0] <= '0;
       hq_word[1] <= '0;
+      hq_route[0] <= '0;
+      hq_route[1] <= '0;
     end else begin
       hq_count <= hq_count_next;
       if (shift) begin
         hq_word[0] <= (hq_count == 2'd2) ? hq_word[1] : in_word;
+        hq_route[0] <= (hq_count == 2'd2) ? hq_route[1] : in_route;
         hq_word[1] <= in_word;
+        hq_route[1] <= in_route;
       end else if (in_to_hq && hq_count == 2'd0) begin
         hq_word[0] <= in_word;
+        hq_route[0] <= in_route;
       end else if (in_to_hq) begin
         hq_word[1] <= in_word;
+        hq_route[1] <= in_route;
       end
     end
   end
 
-  // age of the ending word; a held word taken again ends at the close edge
+  // age of the ending word, read only while the lane is ended; a held word
+  // taken again ends at the close edge, one cycle before the second is taken
   logic [15:0] age_next;
 
   always_comb begin
-    if (state_next == LANE_ENDED && !ended) begin
-      age_next = (from_hq && !close_now) ? {6'd0, since_close} + 16'd1 : 16'd1;
-    end else if (state_next == LANE_ENDED && close_now) begin
-      age_next = 16'd1;
-    end else if (held_age == 16'hffff) begin
-      age_next = held_age;
+    if (ended && !close_now) begin
+      age_next = (held_age == 16'hffff) ? held_age : held_age + 16'd1;
+    end else if (from_hq && !close_now) begin
+      age_next = {6'd0, since_close} + 16'd1;
     end else begin
-      age_next = held_age + 16'd1;
+      age_next = 16'd1;
     end
   end
 
-  // hit index in the slice
-  logic [10:0] index_base;
+  // hit index in the slice; the step is prepared from the register so that
+  // only a choice follows the forward decision
+  logic [10:0] index_step;
+  logic [10:0] index_next;
+  logic        close_late;
 
-  assign index_base = (close_now || close_force) ? 11'd0 : index;
-  assign hit_index = index_base;
+  assign hit_index = release_now ? 11'd0 : index;
+  assign index_step = index + 11'd1;
+  assign lane_close = release_now || close_late;
+
+  always_comb begin
+    if (close_now && !held_lane) begin
+      index_next = 11'd0;
+    end else if (release_now) begin
+      index_next = {10'd0, forward};
+    end else if (forward) begin
+      index_next = index_step;
+    end else begin
+      index_next = index;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,17 +248,19 @@ module hf_lane
       drain_tag <= '0;
       held_age <= '0;
       index <= '0;
+      close_late <= 1'b0;
     end else begin
       state <= state_next;
       drain_tag <= drain_tag_next;
       held_age <= age_next;
-      index <= index_base + {10'd0, forward};
+      index <= index_next;
+      close_late <= close_now && !held_lane;
     end
   end
 
   // words dropped: drained stale words, or every held word at a forced close
   always_comb begin
-    if (close_force) begin
+    if (drop_held) begin
       stale = {1'b0, in_valid} + (from_hq ? hq_count : 2'd0);
     end else begin
       stale = {1'b0, take_drop};

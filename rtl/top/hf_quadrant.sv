@@ -1,8 +1,11 @@
 module hf_quadrant (
   input  logic [15:0] x,
   input  logic [15:0] y,
-  input  logic [4:0]  window,
-  output logic [3:0]  targets
+  input  logic [4:0]  window_x,
+  input  logic [4:0]  window_y,
+  output logic [1:0]  home,
+  output logic        copy_prev,
+  output logic        copy_next
 );
 
   // half-open sign tests
@@ -10,7 +13,6 @@ module hf_quadrant (
   logic x_neg;
   logic y_pos;
   logic y_neg;
-  logic [1:0] home;
 
   assign x_neg = x[15];
   assign y_neg = y[15];
@@ -31,38 +33,26 @@ module hf_quadrant (
     end
   end
 
-  // magnitudes; -32768 gives 32768, which fits 16 unsigned bits
-  logic [15:0] abs_x;
-  logic [15:0] abs_y;
+  // magnitudes as ones' complement plus the sign, so that the increment of
+  // a negation folds into the sums below instead of rippling ahead of them
+  logic [15:0] ones_x;
+  logic [15:0] ones_y;
 
-  assign abs_x = x_neg ? (~x + 16'd1) : x;
-  assign abs_y = y_neg ? (~y + 16'd1) : y;
+  assign ones_x = x ^ {16{x_neg}};
+  assign ones_y = y ^ {16{y_neg}};
 
-  // window products, shifted by 8
+  // window products of the magnitudes, shifted by 8
   logic [12:0] reach_x;
   logic [12:0] reach_y;
+  logic        y_in_x_window;
+  logic        x_in_y_window;
 
-  assign reach_x = 13'((21'(abs_x) * 21'(window)) >> 8);
-  assign reach_y = 13'((21'(abs_y) * 21'(window)) >> 8);
+  assign reach_x = 13'((21'(ones_x) * 21'(window_x) + (x_neg ? 21'(window_x) : 21'd0)) >> 8);
+  assign reach_y = 13'((21'(ones_y) * 21'(window_y) + (y_neg ? 21'(window_y) : 21'd0)) >> 8);
+  assign y_in_x_window = ({1'b0, ones_y} + 17'(y_neg)) < {4'b0000, reach_x};
+  assign x_in_y_window = ({1'b0, ones_x} + 17'(x_neg)) < {4'b0000, reach_y};
 
-  // in the home frame lx and ly are the magnitudes, swapped in odd quadrants
-  logic y_in_x_window;
-  logic x_in_y_window;
-  logic copy_prev;
-  logic copy_next;
-
-  assign y_in_x_window = (abs_y < {3'b000, reach_x});
-  assign x_in_y_window = (abs_x < {3'b000, reach_y});
   assign copy_prev = home[0] ? x_in_y_window : y_in_x_window;
   assign copy_next = home[0] ? y_in_x_window : x_in_y_window;
-
-  logic [3:0] home_mask;
-  logic [3:0] prev_mask;
-  logic [3:0] next_mask;
-
-  assign home_mask = 4'b0001 << home;
-  assign prev_mask = 4'b0001 << (home - 2'd1);
-  assign next_mask = 4'b0001 << (home + 2'd1);
-  assign targets = home_mask | (copy_prev ? prev_mask : 4'b0000) | (copy_next ? next_mask : 4'b0000);
 
 endmodule

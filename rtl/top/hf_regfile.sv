@@ -322,7 +322,7 @@ module hf_regfile
   end
 
   // counters
-  logic [N_COUNTERS-1:0][31:0] counter;
+  logic [15:0][31:0] counter;
   logic [2:0] range_sum;
   logic [2:0] bin_sum;
   logic [2:0] seg_drop_sum;
@@ -343,6 +343,9 @@ module hf_regfile
   hf_counter #(.INC_W(1)) u_cnt_short (.clk(clk), .rst_n(rst_n), .clear(clear), .inc(ev_short), .value(counter[9]));
   hf_counter #(.INC_W(3)) u_cnt_stale (.clk(clk), .rst_n(rst_n), .clear(clear), .inc(ev_stale), .value(counter[10]));
   hf_counter #(.INC_W(1)) u_cnt_tracks (.clk(clk), .rst_n(rst_n), .clear(clear), .inc(ev_track), .value(counter[11]));
+
+  // counter addresses above the last read as unmapped
+  assign counter[15:N_COUNTERS] = '0;
 
   // status
   always_ff @(posedge clk or negedge rst_n) begin

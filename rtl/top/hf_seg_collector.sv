@@ -5,6 +5,7 @@ module hf_seg_collector
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // beats from the engine ports
   input  logic [N_ENG-1:0]          beat_valid,
@@ -50,6 +51,7 @@ module hf_seg_collector
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .push(beat_valid[e]),
       .push_data(beat[e]),
       .pop(beat_taken[e]),
@@ -78,12 +80,15 @@ module hf_seg_collector
   end
 
   always_comb begin
+    logic [1:0] candidate;
     any = 1'b0;
     grant = last_grant;
-    for (int i = 1; i <= N_ENG; i++) begin
-      if (!any && eligible[2'(int'(last_grant) + i)]) begin
+    candidate = last_grant;
+    for (int i = 0; i < N_ENG; i++) begin
+      candidate = candidate + 2'd1;
+      if (!any && eligible[candidate]) begin
         any = 1'b1;
-        grant = 2'(int'(last_grant) + i);
+        grant = candidate;
       end
     end
   end
