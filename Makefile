@@ -20,10 +20,11 @@ SRAM32 := RM_IHPSG13_1P_256x32_c2_bm_bist
 sram_view = $(shell grep -h '/$(1)[_.]' $(B)/kit/$(2).list)
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-# sources
-COMMON_RTL := rtl/common/hf_pkg.sv $(filter-out rtl/common/hf_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-ENGINE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv))
-TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# sources; RTL may name a snapshot of a commit (scripts/snapshot_rtl.sh)
+RTL ?= rtl
+COMMON_RTL := $(RTL)/common/hf_pkg.sv $(filter-out $(RTL)/common/hf_pkg.sv,$(sort $(wildcard $(RTL)/common/*.sv)))
+ENGINE_RTL ?= $(COMMON_RTL) $(sort $(wildcard $(RTL)/engine/*.sv))
+TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard $(RTL)/engine/*.sv)) $(sort $(wildcard $(RTL)/top/*.sv))
 
 # views for each level
 quad_engine_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_view,$(SRAM64),sram_lef)
@@ -116,7 +117,7 @@ viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1)
 
 doc/images/%_placed.png: $(B)/%/5_detail_place.odb scripts/save_image.tcl
 	@mkdir -p doc/images
-	IMAGE_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/5_detail_place.def IMAGE_OUT=$@ $(call viewer_run,scripts/save_image.tcl) > $(B)/$*/image.log 2>&1 || { tail -20 $(B)/$*/image.log; exit 1; }
+	IMAGE_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/5_detail_place.def IMAGE_OUT=$(abspath $@) $(call viewer_run,scripts/save_image.tcl) > $(B)/$*/image.log 2>&1 || { tail -20 $(B)/$*/image.log; exit 1; }
 
 images: doc/images/quad_engine_placed.png doc/images/helix_finder_placed.png
 
@@ -138,7 +139,7 @@ check_stage = FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_SDC=constraints/$(1).func.sdc FL
 	FLOW_THREADS=$(THREADS) FLOW_LEFS="$($(1)_LEFS)" FLOW_LIBS="$($(1)_LIBS)" FLOW_PLATFORM=$(PLATFORM) \
 	$(call pnr_run,flow/common/check_stage.tcl)
 
-ci-flow: $(ENGINE_STITCHED)
+ci-flow: $(ENGINE_STITCHED) test-stage-check
 	$(call check_stage,quad_engine,$(B)/quad_engine/1_floorplan.odb,1) > $(B)/quad_engine/check_floorplan_db.log 2>&1 || { grep '^check:' $(B)/quad_engine/check_floorplan_db.log; exit 1; }
 	$(call check_stage,quad_engine,$(ENGINE_STITCHED),0) > $(B)/quad_engine/check_stitch_db.log 2>&1 || { grep '^check:' $(B)/quad_engine/check_stitch_db.log; exit 1; }
 	@grep -h '^check:.*faults' $(B)/quad_engine/check_floorplan_db.log $(B)/quad_engine/check_stitch_db.log
@@ -167,7 +168,7 @@ ci-eqcheck: $(ENGINE_STITCHED)
 	@tail -3 $(EQ)/equiv.log
 
 # early sign-off of each level's constraints: the engine on its stitched layout, the top on its netlist
-ci-early: $(ENGINE_STITCHED) $(B)/helix_finder/synth.v
+ci-early: $(ENGINE_STITCHED) $(B)/helix_finder/synth.v $(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib $(B)/quad_engine/quad_engine_typ.lib $(B)/quad_engine/quad_engine_fast.lib
 	signoff run signoff/quad_engine.toml --early $(B)/quad_engine/4_scan_stitch.def
 	signoff run signoff/helix_finder.toml --early $(B)/helix_finder/synth.v
 

@@ -6,10 +6,10 @@ set -eu
 out=${1:-build/kit}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram
-cells=$kit/sg13g2_stdcell
+
 withdrawn=RM_IHPSG13_1P_512x64_c2_bm_bist
 
-for path in "$sram/lef" "$sram/lib" "$sram/gds" "$sram/verilog" "$sram/cdl" "$cells/lef" "$cells/lib"; do
+for path in "$sram/lef" "$sram/lib" "$sram/gds" "$sram/verilog" "$sram/cdl"; do
   [ -d "$path" ] || { echo "setup_kit: $path is missing" >&2; exit 1; }
 done
 
@@ -32,14 +32,18 @@ write_list sram_gds.list "$sram"/gds/*.gds
 write_list sram_verilog.list "$sram"/verilog/*.v
 write_list sram_cdl.list "$sram"/cdl/*.cdl
 
-# views by macro name, for the flow
+# technology and standard cells as the sign-off reads them, from the open flow's copy of the kit
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
+for path in "$platform/lef/sg13g2_tech.lef" "$platform/lef/sg13g2_stdcell.lef" "$platform/gds/sg13g2_stdcell.gds"; do
+  [ -f "$path" ] || { echo "setup_kit: $path is missing" >&2; exit 1; }
+done
 {
-  echo "KIT_TECH_LEF := $cells/lef/sg13g2_tech.lef"
-  echo "KIT_CELL_LEF := $cells/lef/sg13g2_stdcell.lef"
-  echo "KIT_CELL_GDS := $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds"
-  echo "KIT_LIB_slow := $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-  echo "KIT_LIB_typ := $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-  echo "KIT_LIB_fast := $cells/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+  echo "KIT_TECH_LEF := $platform/lef/sg13g2_tech.lef"
+  echo "KIT_CELL_LEF := $platform/lef/sg13g2_stdcell.lef"
+  echo "KIT_CELL_GDS := $platform/gds/sg13g2_stdcell.gds"
+  echo "KIT_LIB_slow := $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+  echo "KIT_LIB_typ := $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+  echo "KIT_LIB_fast := $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
   echo "KIT_SRAM_LISTS := $(cd "$out" && pwd)"
 } > "$out/kit.mk.tmp"
 mv "$out/kit.mk.tmp" "$out/kit.mk"
