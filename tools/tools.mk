@@ -3,7 +3,7 @@ SYNTH := gatesyn
 SYNTH_EFFORT ?= medium
 synth_run = SYN_TOP=$(1) SYN_OUT=$(2) SYN_THREADS=$(THREADS) SYN_EFFORT=$(SYNTH_EFFORT) \
   SYN_LIBS="$(3)" SYN_LEF="$(4)" SYN_RTL="$(5)" SYN_SDC=$(6) SYN_BLACKBOX="$(7)" \
-  SYN_INCLUDE="rtl/common" SYN_DONT_USE="$(DONT_USE)" \
+  SYN_INCLUDE="$(RTL)/common" SYN_DONT_USE="$(DONT_USE)" \
   $(SYNTH) tools/synth.tcl
 
 # place and route; a stage script reads its inputs from FLOW_* variables
@@ -12,7 +12,7 @@ pnr_run = $(PNR) -exit -no_init $(1)
 
 # equivalence
 EQUIV := eqcheck
-equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) -I rtl/common --remove-port scan_out -o $(3) $(4)
+equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) -I $(RTL)/common --remove-port scan_out -o $(3) $(4)
 equiv_job = sh tools/equiv_job.sh
 equiv_run = cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1
 
