@@ -282,9 +282,10 @@ module hf_chain
       .gclk(fields_clk)
     );
 
+    // also open during reset, so that the valid bits clear without a reset edge
     hf_clock_gate u_state_gate (
       .clk(clk),
-      .enable(open_here || join_here || copy),
+      .enable(open_here || join_here || copy || !rst_n),
       .scan_en(scan_en),
       .gclk(state_clk)
     );

@@ -41,9 +41,19 @@ module hf_lane
     LANE_DRAIN
   } lane_state_t;
 
-  // pin register, loaded at every edge
+  // pin register, loaded at every edge; below its sign bit each coordinate
+  // is kept as the ones' complement of its magnitude, which takes the
+  // negation out of the quadrant arithmetic
   logic             in_valid;
   logic [HIT_W-1:0] in_word;
+
+  function automatic logic [HIT_W-1:0] fold(input logic [HIT_W-1:0] word);
+    logic [HIT_W-1:0] folded;
+    folded = word;
+    folded[HIT_X_LSB +: 15] = word[HIT_X_LSB +: 15] ^ {15{word[HIT_X_LSB + 15]}};
+    folded[HIT_Y_LSB +: 15] = word[HIT_Y_LSB +: 15] ^ {15{word[HIT_Y_LSB + 15]}};
+    return folded;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,7 +61,7 @@ module hf_lane
       in_word <= '0;
     end else begin
       in_valid <= pin_valid && pin_ready;
-      in_word <= pin_data;
+      in_word <= fold(pin_data);
     end
   end
 
@@ -76,8 +86,10 @@ module hf_lane
   end
 
   hf_quadrant u_quadrant (
-    .x(in_word[HIT_X_LSB +: 16]),
-    .y(in_word[HIT_Y_LSB +: 16]),
+    .x_sign(in_word[HIT_X_LSB + 15]),
+    .x_ones(in_word[HIT_X_LSB +: 15]),
+    .y_sign(in_word[HIT_Y_LSB + 15]),
+    .y_ones(in_word[HIT_Y_LSB +: 15]),
     .window_x(window_x),
     .window_y(window_y),
     .home(in_route[1:0]),
@@ -96,7 +108,10 @@ module hf_lane
 
   assign from_hq = (hq_count != 2'd0);
   assign head_valid = from_hq || in_valid;
-  assign head_word = from_hq ? hq_word[0] : in_word;
+  logic [HIT_W-1:0] head_folded;
+
+  assign head_folded = from_hq ? hq_word[0] : in_word;
+  assign head_word = fold(head_folded);
   assign head_route = from_hq ? hq_route[0] : in_route;
   assign ended = (state == LANE_ENDED);
 

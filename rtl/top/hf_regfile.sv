@@ -149,10 +149,12 @@ module hf_regfile
   assign config_enable[6] = config_write && is_miss_max;
   assign config_enable[7] = config_write && is_miss_half;
 
+  // gates are also open during reset, so that a reset without a falling
+  // edge, as at the start of a simulation, still loads the reset values
   for (genvar r = 0; r < 8; r++) begin : g_config_gate
     hf_clock_gate u_gate (
       .clk(clk),
-      .enable(config_enable[r]),
+      .enable(config_enable[r] || !rst_n),
       .scan_en(scan_en),
       .gclk(config_clk[r])
     );
@@ -232,14 +234,14 @@ module hf_regfile
 
     hf_clock_gate u_cs_gate (
       .clk(clk),
-      .enable(config_write && is_col_cs && column == 3'(k)),
+      .enable((config_write && is_col_cs && column == 3'(k)) || !rst_n),
       .scan_en(scan_en),
       .gclk(cs_clk)
     );
 
     hf_clock_gate u_ang_gate (
       .clk(clk),
-      .enable(config_write && is_col_ang && column == 3'(k)),
+      .enable((config_write && is_col_ang && column == 3'(k)) || !rst_n),
       .scan_en(scan_en),
       .gclk(ang_clk)
     );
