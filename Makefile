@@ -69,11 +69,11 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
 endef
 
 define level_flow
-$(call pnr_stage,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$(B)/$(1)/synth.v,flow/$(1)/grid.tcl $(2))
+$(call pnr_stage,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$(B)/$(1)/synth.v,flow/$(1)/grid.tcl flow/common/adopt_buffers.tcl $(2))
 $(call pnr_stage,$(1),2_scan_swap,flow/common/scan_swap.tcl,$(B)/$(1)/1_floorplan.odb,)
 $(call pnr_stage,$(1),3_global_place,flow/common/global_place.tcl,$(B)/$(1)/2_scan_swap.odb,)
 $(call pnr_stage,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(B)/$(1)/3_global_place.odb,$(B)/$(1)/synth/syncs.txt)
-$(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_scan_stitch.odb,)
+$(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_scan_stitch.odb,flow/common/adopt_buffers.tcl flow/common/report.tcl)
 endef
 
 $(eval $(call level_flow,quad_engine,))

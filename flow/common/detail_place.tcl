@@ -5,6 +5,7 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+source flow/common/adopt_buffers.tcl
 detailed_placement
 check_placement
 

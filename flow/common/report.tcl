@@ -37,3 +37,9 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
 report_design_area > $reports.area.rpt
+
+# paths out of the memories, which have their own budget after clock-to-output
+set memory_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == output"]
+if {[llength $memory_outputs]} {
+  report_checks -path_delay max -through $memory_outputs -group_path_count 3 -fields {fanout capacitance slew} -digits 3 > $reports.memory.rpt
+}

@@ -29,8 +29,12 @@ foreach inst [$block getInsts] {
         dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
       }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
     dict for {pin net} $pins {
       [$scan_flop findITerm $pin] connect $net
     }

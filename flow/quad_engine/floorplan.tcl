@@ -75,16 +75,71 @@ set stack_top [expr {$core_y + (4 * $sram_rows + 2 * $channel_rows) * $row_heigh
 puts "floorplan: hit-store stack [format %.2f $sram_width] x [format %.2f [expr {$stack_top - $core_y}]] um"
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# channels: one row kept free for the hold cells of the SRAM inputs, the rest filled sparingly
-foreach {lower upper} {u_hs_e0 u_hs_e1 u_hs_o0 u_hs_o1} {
+# the cells from each pair's DOUT pins to the first flops: bank mux and capture flops
+proc read_cone {macros} {
+  set cone {}
+  set pending {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet] 0
+      }
+    }
+  }
+  while {[llength $pending]} {
+    lassign $pending net depth
+    set pending [lrange $pending 2 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $cone $inst]} continue
+      dict set cone $inst 1
+      if {[[$inst getMaster] isSequential] || $depth >= 3} continue
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && [llength [$next getITerms]] <= 5} {
+          lappend pending $next [expr {$depth + 1}]
+        }
+      }
+    }
+  }
+  # and the flops that steer the mux, such as the buffer select
+  foreach inst [dict keys $cone] {
+    if {[[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        set driver [$source getInst]
+        if {[$source isOutputSignal] && [[$driver getMaster] isSequential] && ![[$driver getMaster] isBlock]} {
+          dict set cone $driver 1
+        }
+      }
+    }
+  }
+  dict keys $cone
+}
+
+# channels: one row kept free for the hold cells of the SRAM inputs, and the rest fenced for the read cone
+foreach {lower upper channel} {u_hs_e0 u_hs_e1 even_channel u_hs_o0 u_hs_o1 odd_channel} {
   set bottom [expr {$core_y + ($row_of($lower) + $sram_rows) * $row_height}]
   set top [expr {$core_y + $row_of($upper) * $row_height}]
   set middle [expr {$core_y + ($row_of($lower) + $sram_rows + $channel_rows / 2) * $row_height}]
   set right [expr {$core_x + $sram_width}]
   create_blockage -region [list $core_x $middle $right [expr {$middle + $row_height}]]
-  create_blockage -region [list $core_x $bottom $right $middle] -max_density $channel_density
-  create_blockage -region [list $core_x [expr {$middle + $row_height}] $right $top] -max_density $channel_density
+
+  set region [odb::dbRegion_create $block $channel]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($core_x * $dbu)}] [expr {round(($bottom + $macro_halo) * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($middle * $dbu)}]
+  odb::dbBox_create $region [expr {round($core_x * $dbu)}] [expr {round(($middle + $row_height) * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round(($top - $macro_halo) * $dbu)}]
+  set group [odb::dbGroup_create $region $channel]
+  set cone [read_cone [list $bank_inst($lower) $bank_inst($upper)]]
+  foreach inst $cone {
+    $group addInst $inst
+  }
 }
+source flow/common/adopt_buffers.tcl
 
 # pins on the north edge
 set_routing_layers -signal $signal_layers

@@ -11,8 +11,6 @@ set sram_banks {u_hs_e0 u_hs_e1 u_hs_o0 u_hs_o1}
 # 21 rows between facing pin edges
 set channel_rows 21
 set macro_halo 2.0
-# the placer may fill a channel to this share only, so the bank mux and capture flops find room
-set channel_density 40
 set signal_layers Metal2-Metal5
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
