@@ -1,0 +1,105 @@
+Placement of both levels and the engine's read path
+===================================================
+
+Runs p1 to p5 of ``runs.csv`` took both levels from synthesis to detailed
+placement at 8.695 ns, at the slow corner with 5% derates, 0.26 ns setup
+uncertainty, scan flops and the RTL's clock gates. Clocks are ideal, so hold
+figures are not yet meaningful. Each run is ``make RTL=build/snapshot/COMMIT/rtl``
+on the committed RTL named in the table.
+
+Cell views
+----------
+
+Run p1 used the kit's own technology and cell LEF and Liberty (release 0.1.4).
+The sign-off reads the open flow's copy of the kit (release 0.1.3), and rejected
+the placed DEF because the two technology LEFs name different via rules::
+
+    [WARNING ODB-0167] error: cannot file VIA GENERATE rule in technology (viaTop1Array).
+    [ERROR ODB-0421] DEF parser returns an error!
+
+From p2 on, the flow reads the technology and cell views that the sign-off
+reads. The SRAM views still come from the kit's lists, which are identical for
+the macros that both hold, and only the kit holds the 256x32 macro.
+
+Read path
+---------
+
+In p2 the placer left the bank mux and capture flops outside the channels.
+Only 36 cells stood in the even channel and 45 in the odd one, and the capture
+flops sat at the channel mouths or beyond, against the plan, which puts each
+bank-mux bit between the two DOUT pins of its bit.
+
+The cells from each pair's DOUT pins to the first flops, and the flops that
+steer the mux, were then fenced into their channel (an exclusive region, with
+the hold-cell row outside it). In p3 repair's buffers on the select net were
+not members, legalisation pushed them above the stack, and the select net
+crossed 200 um of channel through five ``sg13g2_buf_1`` stages::
+
+    -0.916  u_store.read_sel_odd  ->  u_store.read_odd[23]   (12 levels)
+
+p4 added the buffers whose loads all lie in a fenced group to that group
+before legalisation, but the scan swap recreated the flops outside their
+group, which made it worse (-1.292 ns). p5 keeps the group across the swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Engine WNS (ns)
+     - Cells in the channels
+     - Memory read slack (ns)
+   * - p2
+     - +0.764
+     - 36, 45
+     - not reported
+   * - p5
+     - +0.967
+     - 110, 104
+     - +2.352
+
+The read path of p5 is 5.446 ns from the clock to ``A_DOUT[29]`` of
+``u_hs_o1``, then an ``a22oi`` and an inverter of the bank mux, 0.28 ns in all,
+into ``read_odd[12]``.
+
+Worst paths of p5
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slack (ns)
+     - Logic levels
+     - Startpoint
+     - Endpoint
+   * - quad_engine
+     - +0.967
+     - 47
+     - ``u_map.g_bin_sum[10].sum[1]``
+     - ``u_map.g_bin_div[11].g_step.g_carry.remainder[13]``
+   * - quad_engine
+     - +0.975
+     - 32
+     - ``u_search.history_layer[26]``
+     - ``u_search.g_col[0].u_column.result_mask[0]``
+   * - helix_finder
+     - +1.577
+     - 27
+     - ``u_collector.g_queue[0].u_queue.rd_ptr[2]``
+     - ``u_collector.sm_din[13]``
+   * - helix_finder
+     - +1.631
+     - 32
+     - ``u_distributor.u_lane1.in_word[42]``
+     - ``u_distributor.u_lane1.index[10]``
+
+Every path meets at placement, so no RTL change is asked for. The top is timed
+with the engine's abstract, written from the placed engine with ideal clocks,
+so its slack leaves out paths inside the engines.
+
+Not checked
+-----------
+
+Clock tree, hold, routing, congestion after global routing and the fast corner
+were not run. Worst hold at placement is -0.53 ns in the engine, mostly into
+the SRAM inputs, which the hold rows in the channels are kept for.

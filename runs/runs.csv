@@ -1,0 +1,9 @@
+run,level,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilisation_pct,note
+p1,quad_engine,8dd5f6c,detail placement,0.397,0,-0.538,0.099 (placement),,526695,50.9,kit's own cell views; worst path from u_hs_o0 to its capture flop
+p1,helix_finder,8dd5f6c,detail placement,0.988,0,-0.327,0.098 (placement),,932043,72.3,engine abstract from p1's placed engine
+p2,quad_engine,575e582,detail placement,0.764,0,-0.416,0.093 (placement),,524986,50.8,cell views as sign-off reads them; 36 and 45 cells in the two channels
+p2,helix_finder,575e582,detail placement,1.443,0,-0.153,0.098 (placement),,803741,74.1,
+p3,quad_engine,575e582,detail placement,-0.916,0,-0.521,,,,51.1,read cone fenced without its select buffers
+p4,quad_engine,575e582,detail placement,-1.292,0,-0.546,,,,51.0,fence members lost in the scan swap
+p5,quad_engine,575e582,detail placement,0.967,0,-0.532,0.093 (placement),,529732,51.1,read cone and its buffers fenced; memory read slack +2.352
+p5,helix_finder,575e582,detail placement,1.577,0,-0.089,0.098 (placement),,804207,74.1,engine abstract from p5's placed engine
