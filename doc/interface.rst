@@ -213,7 +213,8 @@ satisfies all of:
 The frame of the slice carries the lane-missing flag when e2 > c, and the
 short flag when the second condition held at some edge before
 c_prev + ``SLICE_MIN``. A lane that has not ended E at a lane-missing close
-goes to Drain (E). Clearing ``CTRL.ENABLE`` forces the second condition from
+goes to Drain (E). A word accepted at edge c itself is taken before the
+close. Clearing ``CTRL.ENABLE`` forces the second condition from
 the edge at which the write takes effect in ``clk_core``, drops every held
 word (counted in ``CNT_STALE``), and leaves both lanes Open with no slice open.
 
@@ -236,7 +237,8 @@ For the slice closed at edge c, the outputs change to the frame header at
 edge c + ``OUT_LAT`` (with ``trk_valid`` and ``trk_sof`` high) and to track
 slot i, 0 to 15, at edge c + ``OUT_LAT`` + 1 + i (with ``trk_valid`` high and
 ``trk_sof`` low). Between frames ``trk_valid``, ``trk_sof`` and ``trk_data``
-are 0. Tracks fill the slots from slot 0 in chain order, and empty slots
+are 0. ``OUT_LAT`` values below 6 act as 6. Tracks fill the slots from slot 0
+in chain order, and empty slots
 carry the null word 0. The tracks and flags of a frame are those that the
 specification gives for the hits forwarded in that slice.
 

@@ -249,11 +249,14 @@ input register at edge a only if a + 17 >= s + 520, where s is the previous
 swap. Until then the close word, and every word behind it, waits with
 ``hin_ready`` low. Swaps in an engine are therefore at least 520 cycles apart.
 
-Ahead of an engine's port the top keeps one FIFO for each lane, 16 entries
-each, so at most 32 entries and the bus stages lie ahead of a close. Slices
-that close ``SLICE_MIN`` apart at the top leave 40 cycles for the difference in
-that delay between two closes, so the engines hold them only after a burst
-has filled both FIFOs.
+Ahead of an engine's port the top keeps one FIFO for each lane. Its depth is
+set by the credit loop to that engine: a credit is out for 2e + 3 cycles for
+engine e, ready needs four free entries (three words that may still arrive
+and a close), and two more take the overlap copies of both lanes. The depths
+are 9, 11, 13 and 15 entries for engines 0 to 3, so at most 30 entries and
+the bus stages lie ahead of a close. Slices that close ``SLICE_MIN`` apart at
+the top leave 40 cycles for the difference in that delay between two closes,
+so the engines hold them only after a burst has filled both FIFOs.
 
 Line search
 -----------
@@ -462,7 +465,12 @@ stage of a synchroniser.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind one wrapper, with the test
 enable from ``scan_en``. They gate the map pipeline, the column array, the
-chaining table and the configuration registers.
+chaining table and the configuration registers, and in place of load
+multiplexers also each row of the hit FIFOs, the fill counters, the SRAM
+input registers, the segment FIFO and the frame buffer. A gate is held open
+while its domain is in reset, so that registers behind it take their reset
+values in simulation, where an asynchronous reset that starts at time zero
+gives no edge.
 
 Changes against the architecture plan
 -------------------------------------
