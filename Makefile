@@ -169,8 +169,10 @@ ci-eqcheck: $(ENGINE_STITCHED)
 
 # early sign-off of each level's constraints: the engine on its stitched layout, the top on its netlist
 ci-early: $(ENGINE_STITCHED) $(B)/helix_finder/synth.v $(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib $(B)/quad_engine/quad_engine_typ.lib $(B)/quad_engine/quad_engine_fast.lib
-	signoff run signoff/quad_engine.toml --early $(B)/quad_engine/4_scan_stitch.def
-	signoff run signoff/helix_finder.toml --early $(B)/helix_finder/synth.v
+	status=0; \
+	signoff run signoff/quad_engine.toml --early $(B)/quad_engine/4_scan_stitch.def || status=1; \
+	signoff run signoff/helix_finder.toml --early $(B)/helix_finder/synth.v || status=1; \
+	exit $$status
 
 # the placed engine against the floorplan and scan targets
 floorplan_args = --level $(1) --settings flow/$(1)/settings.tcl --limits signoff/$(1).limits.toml \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed level and the flow's settings to the floorplan and scan targets."""
 import argparse
+import fnmatch
 import re
 import sys
 import tomllib
@@ -238,6 +239,23 @@ def check_top(args, checker, die, components, pins, blockages, rows, units, sett
             outline = box(memory, sizes)
             checker.check(outline[0] >= east_engine[0] - 0.01 and outline[2] <= east_engine[2] + 0.01, "segment memory not above u_eng3")
             checker.check(outline[1] >= east_engine[3], "segment memory not in the spine")
+        # spine units over their engines, as the settings keep them, the first match deciding
+        text = open(args.settings).read()
+        groups = re.findall(r"^\s+(u_eng\d)\s+\{([\d.]+)\s+([\d.]+)\}\s+\{([^}]*)\}", text, re.M)
+        checker.check(len(groups) == 4, f"{len(groups)} spine groups in the settings")
+        kept = {group[0]: [] for group in groups}
+        for name, component in components.items():
+            for engine_name, _, _, patterns in groups:
+                if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns.split()):
+                    kept[engine_name].append(component)
+                    break
+        for engine_name, low, high, _ in groups:
+            engine = components[find(components, settings["engine_master"], engine_name)[0]]
+            outline = box(engine, sizes)
+            west = outline[0] + float(low) * (outline[2] - outline[0])
+            east = outline[0] + float(high) * (outline[2] - outline[0])
+            outside = [c for c in kept[engine_name] if not (west - 0.01 <= c["x"] <= east + 0.01 and c["y"] >= outline[3])]
+            checker.check(kept[engine_name] and not outside, f"{len(outside)} of {len(kept[engine_name])} cells kept above {engine_name} lie elsewhere")
     width, height = die[2] - die[0], die[3] - die[1]
     for name, pin in pins.items():
         if pin["use"] in ("POWER", "GROUND"):

@@ -15,4 +15,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1600 $::env(IMAGE_OUT)
+# about 2 um a pixel, so that cells show at both levels
+set die [[ord::get_db_block] getDieArea]
+set width [expr {min(3200, max(1600, [$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] / 2))}]
+save_image -width [expr {int($width)}] $::env(IMAGE_OUT)

@@ -97,6 +97,35 @@ foreach name [lrange $engine_instances 0 end-1] {
   set x [expr {$x + $engine_pitch}]
 }
 
+# spine regions above the engines
+set spine_bottom [expr {$core_y + $engine_height + $engine_halo}]
+set spine_top [expr {[$core yMax] - round($free_band * $dbu)}]
+foreach {engine_name span patterns} $spine_units {
+  set engine_box [[find_instance $engine_master $engine_name] getBBox]
+  set west [expr {[$engine_box xMin] + round([lindex $span 0] * [$engine_box dx])}]
+  set east [expr {[$engine_box xMin] + round([lindex $span 1] * [$engine_box dx])}]
+  set region [odb::dbRegion_create $block spine_$engine_name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $west [expr {round($spine_bottom * $dbu)}] $east $spine_top
+  set spine_group($engine_name) [odb::dbGroup_create $region spine_$engine_name]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set kept 0
+  foreach {engine_name span patterns} $spine_units {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        $spine_group($engine_name) addInst $inst
+        set kept 1
+        break
+      }
+    }
+    if {$kept} break
+  }
+}
+source flow/common/adopt_buffers.tcl
+
 # pins: hit lanes west, track output east, the rest north
 set_routing_layers -signal $signal_layers
 foreach {edge share patterns} $pin_groups {

@@ -18,6 +18,19 @@ set cell_growth 1.30
 # east-west hit and segment buses on Metal3 and Metal5 between the logic and the macros
 set wiring_band 60.0
 
+# cells kept in the spine above each engine, over a share of its width, by instance path, the
+# first match deciding; each engine's far-east pipe stages stand by the collector, and FIFOs
+# held over the west halves alone left the bus stages too far from them; the register file, the APB
+# bridge and the bus stages are left to the placer, with a band along the north edge outside
+# every region, because the placer keeps other cells out of them
+set free_band 80.0
+set spine_units {
+  u_eng3 {0.0 1.0} {g_port*.g_far_east.* u_collector.* u_chain.* u_track_out.* g_port?3?.*}
+  u_eng0 {0.0 1.0} {u_distributor.* g_port?0?.*}
+  u_eng1 {0.0 1.0} {g_port?1?.*}
+  u_eng2 {0.0 1.0} {g_port?2?.*}
+}
+
 set signal_layers Metal2-TopMetal1
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
