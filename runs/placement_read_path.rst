@@ -103,3 +103,39 @@ Not checked
 Clock tree, hold, routing, congestion after global routing and the fast corner
 were not run. Worst hold at placement is -0.53 ns in the engine, mostly into
 the SRAM inputs, which the hold rows in the channels are kept for.
+
+Spine of the top
+----------------
+
+In p5 the placer gathered the spine's logic in the middle of the die, away
+from the east end where the plan puts the collector, chaining and the track
+output, and the engine FIFOs did not stand above their engines. Runs p6 to p8
+kept groups of cells in regions over the engines, by instance path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Regions
+     - Top WNS (ns)
+   * - p5
+     - none
+     - +1.577
+   * - p6
+     - the whole spine, four regions
+     - stopped: the other cells found no room (GPL-0301, 284%)
+   * - p7
+     - FIFOs over the west halves of their engines, an 80 um band free
+     - -0.864, from ``g_bus_stage[3]`` to the FIFO of ``u_eng3``
+   * - p8
+     - each engine's full width, an 80 um band free
+     - +0.786 (+1.060 on functional paths)
+
+The worst paths of p8 run between the scan ports on the north edge and the
+first or last flop of a chain, which the functional mode still times through
+the scan data pins. The east-end block above ``u_eng3`` also holds each
+engine's far-east pipe stages, which the RTL places by the collector.
+
+An inclusive region was also tried in the engine's channels. It let 169 and 161
+cells into them, the input registers among them, and gave +0.914 ns against
++0.967 ns with the exclusive fence, which stays.

@@ -7,3 +7,6 @@ p3,quad_engine,575e582,detail placement,-0.916,0,-0.521,,,,51.1,read cone fenced
 p4,quad_engine,575e582,detail placement,-1.292,0,-0.546,,,,51.0,fence members lost in the scan swap
 p5,quad_engine,575e582,detail placement,0.967,0,-0.532,0.093 (placement),,529732,51.1,read cone and its buffers fenced; memory read slack +2.352
 p5,helix_finder,575e582,detail placement,1.577,0,-0.089,0.098 (placement),,804207,74.1,engine abstract from p5's placed engine
+p6,helix_finder,575e582,global placement,,,,,,,,regions over the whole spine: the placer found no room for the other cells (GPL-0301 at 284%)
+p7,helix_finder,575e582,detail placement,-0.864,,-0.352,0.095 (placement),,,74.2,FIFO regions over the engines' west halves; bus stage 3 to FIFO 3 failed
+p8,helix_finder,575e582,detail placement,0.786,0,-0.446,0.096 (placement),,807706,74.2,regions over each engine's full width below an 80 um free band; functional WNS +1.060
