@@ -9,7 +9,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-eqcheck ci-early ci-floorplan check-floorplan-top images cells-by-unit
 
-all: engine top
+all: engine top views images
 
 # technology set-up
 $(B)/kit/kit.mk: scripts/setup_kit.sh
@@ -72,8 +72,8 @@ define level_flow
 $(call pnr_stage,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$(B)/$(1)/synth.v,flow/$(1)/grid.tcl flow/common/adopt_buffers.tcl $(2))
 $(call pnr_stage,$(1),2_scan_swap,flow/common/scan_swap.tcl,$(B)/$(1)/1_floorplan.odb,)
 $(call pnr_stage,$(1),3_global_place,flow/common/global_place.tcl,$(B)/$(1)/2_scan_swap.odb,)
-$(call pnr_stage,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(B)/$(1)/3_global_place.odb,$(B)/$(1)/synth/syncs.txt)
-$(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_scan_stitch.odb,flow/common/adopt_buffers.tcl flow/common/report.tcl)
+$(call pnr_stage,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(B)/$(1)/3_global_place.odb,$(B)/$(1)/synth/syncs.txt flow/common/buffer_tree.tcl)
+$(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_scan_stitch.odb,flow/common/adopt_buffers.tcl flow/common/report.tcl flow/common/buffer_tree.tcl)
 endef
 
 $(eval $(call level_flow,quad_engine,))

@@ -241,8 +241,8 @@ def check_top(args, checker, die, components, pins, blockages, rows, units, sett
             checker.check(outline[1] >= east_engine[3], "segment memory not in the spine")
         # spine units over their engines, as the settings keep them, the first match deciding
         text = open(args.settings).read()
-        groups = re.findall(r"^\s+(u_eng\d)\s+\{([\d.]+)\s+([\d.]+)\}\s+\{([^}]*)\}", text, re.M)
-        checker.check(len(groups) == 4, f"{len(groups)} spine groups in the settings")
+        groups = re.findall(r"^\s+(u_eng\d|free)\s+\{([\d.]+)\s+([\d.]+)\}\s+\{([^}]*)\}", text, re.M)
+        checker.check(len([group for group in groups if group[0] != "free"]) == 4, f"{len(groups)} spine groups in the settings")
         kept = {group[0]: [] for group in groups}
         for name, component in components.items():
             for engine_name, _, _, patterns in groups:
@@ -250,6 +250,8 @@ def check_top(args, checker, die, components, pins, blockages, rows, units, sett
                     kept[engine_name].append(component)
                     break
         for engine_name, low, high, _ in groups:
+            if engine_name == "free":
+                continue
             engine = components[find(components, settings["engine_master"], engine_name)[0]]
             outline = box(engine, sizes)
             west = outline[0] + float(low) * (outline[2] - outline[0])

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/$::env(FLOW_LEVEL)/settings.tcl
+source flow/common/buffer_tree.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -36,28 +37,6 @@ proc clock_source {inst} {
     }
   }
   return ""
-}
-
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  list $x $y
-}
-
-# splits units into count groups of nearly equal size, cutting across the longer side each time
-proc bisect {units count} {
-  if {$count <= 1} {
-    return [list $units]
-  }
-  set xs [lmap unit $units {lindex $unit 1}]
-  set ys [lmap unit $units {lindex $unit 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $units]
-  set first_count [expr {$count / 2}]
-  set cut [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
-  concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-    [bisect [lrange $sorted $cut end] [expr {$count - $first_count}]]
 }
 
 # nearest neighbour order from the unit closest to the start point
@@ -148,8 +127,15 @@ dict for {clock units} $units_by_clock {
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
       error "scan stitch: no ports for chain $chain"
     }
-    set start [[$in_port getBBox] xMin]
-    set ordered [order_units $group [list $start [[$in_port getBBox] yMin]]]
+    # where the chain's pins follow it, it starts under the north edge above its flops
+    set die [$block getDieArea]
+    if {$scan_pins_follow_chains} {
+      set xs [lmap unit $group {lindex $unit 1}]
+      set start [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [$die yMax]]
+    } else {
+      set start [list [[$in_port getBBox] xMin] [[$in_port getBBox] yMin]]
+    }
+    set ordered [order_units $group $start]
 
     set in_net [$in_port getNet]
     if {$in_net eq "NULL"} {
@@ -194,89 +180,26 @@ dict for {clock units} $units_by_clock {
     }
     $out_port connect $previous
     puts "scan stitch: chain $chain on $clock, $position flops"
+
+    # pins on the north edge above the first and last flops
+    if {$scan_pins_follow_chains} {
+      set dbu [$block getDbUnitsPerMicron]
+      set top [expr {double([$die yMax]) / $dbu}]
+      set first [lindex [lindex [lindex $ordered 0] 0] 0]
+      set last [lindex [lindex [lindex $ordered end] 0] end]
+      foreach {port inst} [list "scan_in\[$chain\]" $first "scan_out\[$chain\]" $last] {
+        set x [expr {double([lindex [location $inst] 0]) / $dbu}]
+        place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $top] -force_to_die_boundary
+      }
+    }
   }
 }
 close $report
 
 # scan_en as a tree of buffers by location
-proc buffer_tree {net loads level} {
-  global scan_en_fanout scan_en_buffer
-  if {[llength $loads] <= $scan_en_fanout} {
-    foreach iterm $loads {
-      $iterm connect $net
-    }
-    return
-  }
-  # groups as full as the fanout allows, so the tree has the fewest buffers
-  set size 1
-  while {$size * $scan_en_fanout < [llength $loads]} {
-    set size [expr {$size * $scan_en_fanout}]
-  }
-  set count [expr {int(ceil(double([llength $loads]) / $size))}]
-  set groups [bisect [lmap iterm $loads {
-    lassign [location [$iterm getInst]] x y
-    list $iterm $x $y
-  }] $count]
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $scan_en_buffer]
-  foreach group $groups {
-    if {![llength $group]} continue
-    set xs [lmap unit $group {lindex $unit 1}]
-    set ys [lmap unit $group {lindex $unit 2}]
-    set count [llength $group]
-    set name "scan_en_buffer_${level}_[incr ::scan_en_buffers]"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / $count)}] [expr {int([tcl::mathop::+ {*}$ys] / $count)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set branch [odb::dbNet_create $block "${name}_net"]
-    [$buffer findITerm X] connect $branch
-    buffer_tree $branch [lmap unit $group {lindex $unit 0}] [expr {$level + 1}]
-  }
-}
-set scan_en_buffers 0
 set scan_en [[$block findBTerm scan_en] getNet]
-
-# buffers and inverter pairs that placement put on scan_en give way, and their loads join the new tree
-set loads {}
-set pending [list $scan_en 0]
-set old_buffers {}
-while {[llength $pending]} {
-  lassign $pending net inverted
-  set pending [lrange $pending 2 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
-      lappend pending [[$inst findITerm X] getNet] $inverted
-      lappend old_buffers $inst
-    } elseif {[string match sg13g2_inv_* $master]} {
-      lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
-      lappend old_buffers $inst
-    } elseif {$inverted} {
-      error "scan stitch: [$inst getName] reads scan_en inverted"
-    } else {
-      lappend loads $iterm
-    }
-  }
-}
-foreach iterm $loads {
-  $iterm disconnect
-}
-foreach inst $old_buffers {
-  set output [$inst findITerm X]
-  if {$output eq "NULL"} {
-    set output [$inst findITerm Y]
-  }
-  set net [$output getNet]
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL" && $net ne $scan_en} {
-    odb::dbNet_destroy $net
-  }
-}
-buffer_tree $scan_en $loads 0
-puts "scan stitch: scan_en drives [llength $loads] pins through $scan_en_buffers buffers, [llength $old_buffers] placement buffers removed"
+lassign [rebuild_tree $scan_en $scan_en_fanout $scan_en_buffer scan_en_buffer] loads buffers removed
+puts "scan stitch: scan_en drives $loads pins through $buffers buffers, $removed placement buffers removed"
 global_connect
 
 source flow/common/save.tcl

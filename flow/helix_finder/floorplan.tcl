@@ -99,8 +99,9 @@ foreach name [lrange $engine_instances 0 end-1] {
 
 # spine regions above the engines
 set spine_bottom [expr {$core_y + $engine_height + $engine_halo}]
-set spine_top [expr {[$core yMax] - round($free_band * $dbu)}]
+set spine_top [expr {[$core yMax] - round($free_share * $spine_height * $dbu)}]
 foreach {engine_name span patterns} $spine_units {
+  if {$engine_name eq "free"} continue
   set engine_box [[find_instance $engine_master $engine_name] getBBox]
   set west [expr {[$engine_box xMin] + round([lindex $span 0] * [$engine_box dx])}]
   set east [expr {[$engine_box xMin] + round([lindex $span 1] * [$engine_box dx])}]
@@ -116,7 +117,9 @@ foreach inst [$block getInsts] {
   foreach {engine_name span patterns} $spine_units {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
-        $spine_group($engine_name) addInst $inst
+        if {$engine_name ne "free"} {
+          $spine_group($engine_name) addInst $inst
+        }
         set kept 1
         break
       }

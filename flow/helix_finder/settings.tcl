@@ -19,13 +19,13 @@ set cell_growth 1.30
 set wiring_band 60.0
 
 # cells kept in the spine above each engine, over a share of its width, by instance path, the
-# first match deciding; each engine's far-east pipe stages stand by the collector, and FIFOs
-# held over the west halves alone left the bus stages too far from them; the register file, the APB
-# bridge and the bus stages are left to the placer, with a band along the north edge outside
-# every region, because the placer keeps other cells out of them
-set free_band 80.0
+# first match deciding; the entry free keeps its cells out of every region
+# the placer keeps all other cells out of the regions, repair's buffers too, so the regions
+# stop short of the north edge by a share of the spine's height, where those cells can stand
+set free_share 0.4
 set spine_units {
-  u_eng3 {0.0 1.0} {g_port*.g_far_east.* u_collector.* u_chain.* u_track_out.* g_port?3?.*}
+  free {0.0 1.0} {g_port*.g_far_east.*}
+  u_eng3 {0.0 1.0} {u_collector.* u_chain.* u_track_out.* g_port?3?.*}
   u_eng0 {0.0 1.0} {u_distributor.* g_port?0?.*}
   u_eng1 {0.0 1.0} {g_port?1?.*}
   u_eng2 {0.0 1.0} {g_port?2?.*}
@@ -53,10 +53,16 @@ set sram_strap_pitch 15.0
 set sram_strap_offset 4.0
 
 # placement
+# synchronised resets with this many loads get a tree by location before repair
+set reset_tree_least 64
+set reset_tree_fanout 8
+set reset_tree_buffer sg13g2_buf_8
 set place_density 0.60
 
 # scan
 set scan_chains {clk_core {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} pclk {47}}
 set scan_max_length 800
+# the top places its own chains' pins above their ends once they are stitched
+set scan_pins_follow_chains 1
 set scan_en_fanout 8
 set scan_en_buffer sg13g2_buf_4

@@ -32,10 +32,15 @@ set sram_strap_pitch 15.0
 set sram_strap_offset 4.0
 
 # placement
+# synchronised resets with this many loads get a tree by location before repair
+set reset_tree_least 64
+set reset_tree_fanout 8
+set reset_tree_buffer sg13g2_buf_8
 set place_density 0.62
 
 # scan
 set scan_chains {clk_core {0 1 2 3 4 5 6 7}}
 set scan_max_length 800
+set scan_pins_follow_chains 0
 set scan_en_fanout 8
 set scan_en_buffer sg13g2_buf_4

@@ -1,0 +1,137 @@
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+# splits units into count groups of nearly equal size, cutting across the longer side each time
+proc bisect {units count} {
+  if {$count <= 1} {
+    return [list $units]
+  }
+  set xs [lmap unit $units {lindex $unit 1}]
+  set ys [lmap unit $units {lindex $unit 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $units]
+  set first_count [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
+  concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+    [bisect [lrange $sorted $cut end] [expr {$count - $first_count}]]
+}
+
+# a tree of buffers under net, by location, with at most fanout loads on each net
+proc buffer_tree {net loads fanout master prefix} {
+  if {[llength $loads] <= $fanout} {
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    return 0
+  }
+  # groups as full as the fanout allows, so the tree has the fewest buffers
+  set size 1
+  while {$size * $fanout < [llength $loads]} {
+    set size [expr {$size * $fanout}]
+  }
+  set count [expr {int(ceil(double([llength $loads]) / $size))}]
+  set groups [bisect [lmap iterm $loads {
+    lassign [location [$iterm getInst]] x y
+    list $iterm $x $y
+  }] $count]
+  set block [ord::get_db_block]
+  set added 0
+  foreach group $groups {
+    if {![llength $group]} continue
+    set xs [lmap unit $group {lindex $unit 1}]
+    set ys [lmap unit $group {lindex $unit 2}]
+    set members [llength $group]
+    set name "${prefix}_[incr ::tree_buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / $members)}] [expr {int([tcl::mathop::+ {*}$ys] / $members)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set branch [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm X] connect $branch
+    incr added [expr {1 + [buffer_tree $branch [lmap unit $group {lindex $unit 0}] $fanout $master $prefix]}]
+  }
+  return $added
+}
+
+# the buffers and inverter pairs that hang under net give way to a new tree by location;
+# an inverter that is not followed by inverters alone stays, as a load of the tree;
+# returns the loads, the new buffers and the removed ones
+proc rebuild_tree {root fanout buffer prefix} {
+  set loads {}
+  set pending [list $root]
+  set old_buffers {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+        lappend old_buffers $inst
+        continue
+      }
+      if {[string match sg13g2_inv_* $master]} {
+        set pair 1
+        set seconds {}
+        foreach next [[[$inst findITerm Y] getNet] getITerms] {
+          if {![$next isInputSignal]} continue
+          if {[string match sg13g2_inv_* [[[$next getInst] getMaster] getName]]} {
+            lappend seconds [$next getInst]
+          } else {
+            set pair 0
+          }
+        }
+        if {$pair && [llength $seconds]} {
+          lappend old_buffers $inst {*}$seconds
+          foreach second $seconds {
+            lappend pending [[$second findITerm Y] getNet]
+          }
+          continue
+        }
+      }
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $old_buffers {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    set net [$output getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && $net ne $root} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set added [buffer_tree $root $loads $fanout [[ord::get_db] findMaster $buffer] $prefix]
+  list [llength $loads] $added [llength $old_buffers]
+}
+
+# the net at the root of the buffers and inverters that drive an input pin
+proc tree_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set tree_buffers 0
