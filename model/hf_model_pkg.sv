@@ -481,6 +481,7 @@ package hf_model_pkg;
 
   // late rule: every frame is late at or below this latency, none at or above the safe one
   localparam int OUT_LAT_LATE = 300;
+  localparam int OUT_LAT_MIN = 6;
   localparam int OUT_LAT_SAFE = 1000;
 
   // counters in register order
@@ -548,6 +549,7 @@ package hf_model_pkg;
     bit             have_last;
     longint         last_close;
     bit             forced;
+    longint         forced_from;
     bit             last_missing;
     bit             last_short;
 
@@ -583,6 +585,7 @@ package hf_model_pkg;
       have_last = 1'b0;
       last_close = 0;
       forced = 1'b0;
+      forced_from = 0;
       last_missing = 1'b0;
       last_short = 1'b0;
       frames.delete();
@@ -660,6 +663,7 @@ package hf_model_pkg;
     // that the close edge is exact
     function void disable_block(longint cycle);
       forced = 1'b1;
+      forced_from = cycle;
     endfunction
 
     function void enable_block();
@@ -686,8 +690,8 @@ package hf_model_pkg;
         if (!open)
           return;
         ready = ready_edge();
-        if (forced && (ready < 0 || ready > cycle))
-          ready = cycle;
+        if (forced && (ready < 0 || ready > forced_from))
+          ready = forced_from;
         if (ready < 0)
           return;
         at = ready;
@@ -781,7 +785,7 @@ package hf_model_pkg;
       bit late;
       bit bin_full;
 
-      frame.due = at + cfg.out_lat;
+      frame.due = at + ((cfg.out_lat < OUT_LAT_MIN) ? OUT_LAT_MIN : cfg.out_lat);
       frame.tag = slice_tag;
       frame.exact = 1'b1;
       frame.n_hits = hits.size();
