@@ -139,3 +139,42 @@ engine's far-east pipe stages, which the RTL places by the collector.
 An inclusive region was also tried in the engine's channels. It let 169 and 161
 cells into them, the input registers among them, and gave +0.914 ns against
 +0.967 ns with the exclusive fence, which stays.
+
+Resets and scan ports at the top
+--------------------------------
+
+With the RTL of b7b1a60 the top missed by 0.48 ns on the recovery path from
+``u_core_reset.stage2`` to ``g_bus_stage[2]``: 35 buffers of placement's
+repair, mostly ``sg13g2_buf_1``, some driving 0.13 pF with 0.85 ns slews.
+From p9 the synchronised resets, like ``scan_en``, are rebuilt before repair as
+trees of ``sg13g2_buf_8`` by location, eight loads a net. The placer also keeps
+repair's buffers out of the spine regions, so these now stop short of the
+north edge by 40% of the spine's height, and the free share holds the register
+file, the bridge, the bus stages and the buffers.
+
+The functional mode times the scan data pins, because the cells' setup checks
+on them carry no condition on the scan enable. Chains of the top that ran from
+pins in the middle of the north edge to the far ends of the spine then missed
+by up to 1.9 ns. The stitch now places each top chain's pins on the north edge
+above its first and last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top WNS (ns)
+     - Worst path
+   * - p9 before the reset trees
+     - -0.480
+     - ``u_core_reset.stage2`` to ``g_bus_stage[2].u_stage.stage[0][82]``, recovery
+   * - p9 with pins in the middle
+     - -1.888
+     - ``scan_in[45]`` to ``u_distributor.window[4]``
+   * - p9
+     - +0.210
+     - ``g_port[0].g_far_east.u_beat_credit_pipe.stage[2]`` to ``g_port[0].u_port.seg_ready``
+
+The worst path of p9 is the segment credit's return to the FIFO of
+``u_eng0``: the last of three pipe stages over about 4.8 mm, then 12 levels of
+credit logic into ``seg_ready``. A further pipe stage, or the credit count
+taken from a register beside the port, would give it room.

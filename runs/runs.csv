@@ -10,3 +10,5 @@ p5,helix_finder,575e582,detail placement,1.577,0,-0.089,0.098 (placement),,80420
 p6,helix_finder,575e582,global placement,,,,,,,,regions over the whole spine: the placer found no room for the other cells (GPL-0301 at 284%)
 p7,helix_finder,575e582,detail placement,-0.864,,-0.352,0.095 (placement),,,74.2,FIFO regions over the engines' west halves; bus stage 3 to FIFO 3 failed
 p8,helix_finder,575e582,detail placement,0.786,0,-0.446,0.096 (placement),,807706,74.2,regions over each engine's full width below an 80 um free band; functional WNS +1.060
+p9,quad_engine,8dd5f6c,detail placement,0.988,0,-0.525,0.093 (placement),,534744,51.4,resets and scan_en as trees by location; memory read slack +2.352
+p9,helix_finder,b7b1a60,detail placement,0.210,0,-0.331,0.098 (placement),,821513,74.3,reset trees; chain pins above their ends; regions below a free 40% of the spine

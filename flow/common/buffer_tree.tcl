@@ -57,48 +57,35 @@ proc buffer_tree {net loads fanout master prefix} {
   return $added
 }
 
-# the buffers and inverter pairs that hang under net give way to a new tree by location;
-# an inverter that is not followed by inverters alone stays, as a load of the tree;
+# the buffers and inverters that hang under net give way to a new tree by location; loads
+# that read the net inverted get one inverter of their own, with its own tree;
 # returns the loads, the new buffers and the removed ones
 proc rebuild_tree {root fanout buffer prefix} {
   set loads {}
-  set pending [list $root]
+  set inverted_loads {}
+  set pending [list $root 0]
   set old_buffers {}
   while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    lassign $pending net inverted
+    set pending [lrange $pending 2 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master]} {
-        lappend pending [[$inst findITerm X] getNet]
+        lappend pending [[$inst findITerm X] getNet] $inverted
         lappend old_buffers $inst
-        continue
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+        lappend old_buffers $inst
+      } elseif {$inverted} {
+        lappend inverted_loads $iterm
+      } else {
+        lappend loads $iterm
       }
-      if {[string match sg13g2_inv_* $master]} {
-        set pair 1
-        set seconds {}
-        foreach next [[[$inst findITerm Y] getNet] getITerms] {
-          if {![$next isInputSignal]} continue
-          if {[string match sg13g2_inv_* [[[$next getInst] getMaster] getName]]} {
-            lappend seconds [$next getInst]
-          } else {
-            set pair 0
-          }
-        }
-        if {$pair && [llength $seconds]} {
-          lappend old_buffers $inst {*}$seconds
-          foreach second $seconds {
-            lappend pending [[$second findITerm Y] getNet]
-          }
-          continue
-        }
-      }
-      lappend loads $iterm
     }
   }
-  foreach iterm $loads {
+  foreach iterm [concat $loads $inverted_loads] {
     $iterm disconnect
   }
   foreach inst $old_buffers {
@@ -113,7 +100,20 @@ proc rebuild_tree {root fanout buffer prefix} {
     }
   }
   set added [buffer_tree $root $loads $fanout [[ord::get_db] findMaster $buffer] $prefix]
-  list [llength $loads] $added [llength $old_buffers]
+  if {[llength $inverted_loads]} {
+    set block [ord::get_db_block]
+    set xs [lmap iterm $inverted_loads {lindex [location [$iterm getInst]] 0}]
+    set ys [lmap iterm $inverted_loads {lindex [location [$iterm getInst]] 1}]
+    set name "${prefix}_[incr ::tree_buffers]"
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster [string map {buf inv} $buffer]] $name]
+    $inverter setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $root
+    set branch [odb::dbNet_create $block "${name}_net"]
+    [$inverter findITerm Y] connect $branch
+    incr added [expr {1 + [buffer_tree $branch $inverted_loads $fanout [[ord::get_db] findMaster $buffer] $prefix]}]
+  }
+  list [expr {[llength $loads] + [llength $inverted_loads]}] $added [llength $old_buffers]
 }
 
 # the net at the root of the buffers and inverters that drive an input pin
