@@ -7,7 +7,7 @@ include tools/tools.mk
 -include $(B)/kit/kit.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-eqcheck ci-early ci-floorplan check-floorplan-top images cells-by-unit
+.PHONY: check-withdrawn all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-eqcheck ci-early ci-floorplan check-floorplan-top images cells-by-unit
 
 all: engine top views images
 
@@ -139,10 +139,14 @@ check_stage = FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_SDC=constraints/$(1).func.sdc FL
 	FLOW_THREADS=$(THREADS) FLOW_LEFS="$($(1)_LEFS)" FLOW_LIBS="$($(1)_LIBS)" FLOW_PLATFORM=$(PLATFORM) \
 	$(call pnr_run,flow/common/check_stage.tcl)
 
-ci-flow: $(ENGINE_STITCHED) test-stage-check
+ci-flow: $(ENGINE_STITCHED) test-stage-check check-withdrawn
 	$(call check_stage,quad_engine,$(B)/quad_engine/1_floorplan.odb,1) > $(B)/quad_engine/check_floorplan_db.log 2>&1 || { grep '^check:' $(B)/quad_engine/check_floorplan_db.log; exit 1; }
 	$(call check_stage,quad_engine,$(ENGINE_STITCHED),0) > $(B)/quad_engine/check_stitch_db.log 2>&1 || { grep '^check:' $(B)/quad_engine/check_stitch_db.log; exit 1; }
 	@grep -h '^check:.*faults' $(B)/quad_engine/check_floorplan_db.log $(B)/quad_engine/check_stitch_db.log
+
+# no netlist, layout or GDS that the flow wrote may hold the withdrawn memory
+check-withdrawn: $(ENGINE_STITCHED)
+	python3 scripts/check_withdrawn.py $(wildcard $(B)/*/synth.v $(B)/*/*.def $(B)/*/*.gds $(B)/*/equiv/in/*.v)
 
 # the stage check must also catch a constraint on a missing port and an unconstrained output
 test-stage-check: $(ENGINE_STITCHED)
