@@ -1,5 +1,5 @@
 set period 8.695
-set port_budget 4.35
+set port_budget 4.347
 
 # clk_core
 create_clock -name clk_core -period $period [get_ports clk_core]

@@ -28,3 +28,19 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset from the top's pin, released by the engine's own synchroniser"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.347]
+output_ns = [0.0, 4.347]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
