@@ -36,6 +36,8 @@ module qe_config
   end
 
   // one clock gate per register
+  // the gates stay open in reset so the registers load their reset values
+  // even where the reset gives no edge, as in a simulation that starts in reset
   logic [N_REGS-1:0] select;
   logic [N_REGS-1:0] reg_clk;
 
@@ -52,7 +54,7 @@ module qe_config
   for (genvar r = 0; r < N_REGS; r++) begin : g_gate
     hf_clock_gate u_gate (
       .clk(clk),
-      .enable(select[r]),
+      .enable(select[r] || !rst_n),
       .scan_en(scan_en),
       .gclk(reg_clk[r])
     );

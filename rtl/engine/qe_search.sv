@@ -103,14 +103,14 @@ module qe_search
 
   hf_clock_gate u_incoming_gate (
     .clk(clk),
-    .enable(on4),
+    .enable(on4 || !rst_n),
     .scan_en(scan_en),
     .gclk(incoming_clk)
   );
 
   hf_clock_gate u_history_gate (
     .clk(clk),
-    .enable(bin_end4),
+    .enable(bin_end4 || !rst_n),
     .scan_en(scan_en),
     .gclk(history_clk)
   );

@@ -99,7 +99,7 @@ module qe_store
 
       hf_clock_gate u_gate (
         .clk(clk),
-        .enable(select),
+        .enable(select || !rst_n),
         .scan_en(scan_en),
         .gclk(count_clk)
       );

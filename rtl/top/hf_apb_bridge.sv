@@ -69,7 +69,9 @@ module hf_apb_bridge (
   bridge_state_t state;
   logic          setup;
 
-  assign setup = psel && !penable && (state == BR_IDLE);
+  // an access phase seen in idle is one whose setup phase fell in the last
+  // edges of presetn's synchroniser; it is served like a setup phase
+  assign setup = psel && (state == BR_IDLE);
 
   always_ff @(posedge pclk) begin
     if (setup) begin
