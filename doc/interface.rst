@@ -480,7 +480,7 @@ are ignored on write.
      - ID
      - RO
      - [7:0] N_COL, [31:16] 0x4846
-     - 0x4846_0004
+     - 0x4846_0003
      - block identity and column count
    * - 0x010
      - OUT_LAT

@@ -472,6 +472,37 @@ while its domain is in reset, so that registers behind it take their reset
 values in simulation, where an asynchronous reset that starts at time zero
 gives no edge.
 
+Size and column count
+---------------------
+
+The number of angle columns, ``N_COL``, moves the engine's size most and
+leaves the throughput unchanged, because every hit passes all columns in the
+one cycle of its slot. The plan put the engine at 18,000 cells with four
+columns. The first synthesis of the complete engine (slow corner, 8.695 ns,
+commit 918b80e and later, counted by ``make cells-by-unit``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_COL``
+     - Engine cells
+     - Search unit
+   * - 3
+     - 24,121
+     - about 7,900
+   * - 4
+     - 26,623
+     - 10,545
+
+Each column adds about 2,500 cells. ``N_COL`` is set to 3, the setting
+nearest the estimate, with columns at 0, 45 and 90 degrees of the engine's
+frame, so that a circle centred on a quadrant boundary is seen in column 2 of
+one engine and column 0 of the next. The engine stays 34% over the estimate.
+The map (about 8,600 cells, two 17-bit dividers and two 17 x 16 products
+pipelined over 17 edges) and the store (about 4,200 cells, most of them the
+768 fill-counter flops and the SRAM input registers) were larger than the
+plan allowed.
+
 Changes against the architecture plan
 -------------------------------------
 

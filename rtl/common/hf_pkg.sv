@@ -1,7 +1,7 @@
 package hf_pkg;
 
   // sizes
-  localparam int N_COL = 4;
+  localparam int N_COL = 3;
   localparam int N_ENG = 4;
   localparam int N_BINS = 128;
   localparam int N_SLOTS = 4;
