@@ -478,21 +478,24 @@ Size and column count
 The number of angle columns, ``N_COL``, moves the engine's size most and
 leaves the throughput unchanged, because every hit passes all columns in the
 one cycle of its slot. The plan put the engine at 18,000 cells with four
-columns. The first synthesis of the complete engine (slow corner, 8.695 ns,
-commit 918b80e and later, counted by ``make cells-by-unit``) gave:
+columns. Synthesis of the complete engine at the slow corner and 8.695 ns,
+counted by ``make cells-by-unit``, gave:
 
 .. list-table::
    :header-rows: 1
 
    * - ``N_COL``
+     - RTL commit
      - Engine cells
      - Search unit
-   * - 3
-     - 24,121
-     - about 7,900
    * - 4
-     - 26,623
+     - 8dd5f6c
+     - 26,619
      - 10,545
+   * - 3
+     - 5e0c873
+     - 24,046
+     - 7,989
 
 Each column adds about 2,500 cells. ``N_COL`` is set to 3, the setting
 nearest the estimate, with columns at 0, 45 and 90 degrees of the engine's
