@@ -13,7 +13,8 @@ The design has two levels. ``quad_engine`` is the quadrant engine, hardened once
 and placed four times (``u_eng0`` to ``u_eng3`` for quadrants 0 to 3).
 ``helix_finder`` is the top, which holds the distributor, the segment
 collector and segment memory, chaining, the track output and the APB register
-file. Ports and registers are listed in :doc:`interface`.
+file. Ports and registers are listed in :doc:`interface`, and the floorplan,
+clocking and power plan in :doc:`floorplan`.
 
 Clocks, resets and modes
 ------------------------
