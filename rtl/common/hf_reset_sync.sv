@@ -18,7 +18,13 @@ module hf_reset_sync (
     end
   end
 
-  // test mode takes the reset straight from the port
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // test mode takes the reset straight from the port; a kit multiplexer keeps
+  // synthesis from building the select of gates that could pulse the clear
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_n),
+    .S(test_mode),
+    .X(rst_n_sync)
+  );
 
 endmodule
