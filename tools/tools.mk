@@ -8,7 +8,7 @@ synth_run = SYN_TOP=$(1) SYN_OUT=$(2) SYN_THREADS=$(THREADS) SYN_EFFORT=$(SYNTH_
 
 # place and route; a stage script reads its inputs from FLOW_* variables
 PNR := laypnr
-pnr_run = $(PNR) -exit -no_init $(1)
+pnr_run = FLOW_HOOKS=tools/hooks $(PNR) -exit -no_init $(1)
 
 # equivalence
 EQUIV := eqcheck
