@@ -31,6 +31,8 @@ quad_engine_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_view,$(SRAM64),sr
 quad_engine_LIBS = $(KIT_LIB_slow) $(call sram_view,$(SRAM64),sram_lib_slow)
 helix_finder_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_view,$(SRAM32),sram_lef) $(B)/quad_engine/quad_engine.lef
 helix_finder_LIBS = $(KIT_LIB_slow) $(call sram_view,$(SRAM32),sram_lib_slow) $(B)/quad_engine/quad_engine_slow.lib
+quad_engine_FAST_LIBS = $(KIT_LIB_fast) $(call sram_view,$(SRAM64),sram_lib_fast)
+helix_finder_FAST_LIBS = $(KIT_LIB_fast) $(call sram_view,$(SRAM32),sram_lib_fast) $(B)/quad_engine/quad_engine_fast.lib
 helix_finder_SYNTH_LIBS = $(KIT_LIB_slow) $(call sram_view,$(SRAM32),sram_lib_slow)
 helix_finder_SYNTH_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call sram_view,$(SRAM32),sram_lef)
 
@@ -54,16 +56,18 @@ $(B)/helix_finder/synth.v: $(B)/helix_finder/synth.stamp
 synth: $(B)/quad_engine/synth.v $(B)/helix_finder/synth.v
 
 # layout stages: level, stage, script, input, extra inputs
-FLOW_COMMON := flow/common/libraries.tcl flow/common/open.tcl flow/common/timing_setup.tcl flow/common/save.tcl
+FLOW_COMMON := flow/common/libraries.tcl flow/common/open.tcl flow/common/timing_setup.tcl flow/common/save.tcl $(wildcard tools/hooks/*.tcl)
+# a sixth argument loads the fast corner too, and the shift mode's constraints
 define pnr_stage
 $(B)/$(1)/$(2).stamp: FORCE $(4) $(5)
 	@mkdir -p $(B)/$(1)
-	@STAMP_TEXT="$(THREADS) $(DONT_USE)" sh scripts/stamp.sh $$@ $(3) $(4) $(5) $(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_LEFS) $$($(1)_LIBS)
+	@STAMP_TEXT="$(THREADS) $(DONT_USE)" sh scripts/stamp.sh $$@ $(3) $(4) $(5) $(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_LEFS) $$($(1)_LIBS) $(if $(6),constraints/$(1).shift.sdc $$($(1)_FAST_LIBS))
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
 	FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$(B)/$(1)/$(2) FLOW_SDC=constraints/$(1).func.sdc \
 	FLOW_THREADS=$(THREADS) FLOW_LEFS="$$($(1)_LEFS)" FLOW_LIBS="$$($(1)_LIBS)" FLOW_PLATFORM=$(PLATFORM) \
 	FLOW_DONT_USE="$(DONT_USE)" FLOW_BUILD=$(B)/$(1) \
+	$(if $(6),FLOW_FAST_LIBS="$$($(1)_FAST_LIBS)" FLOW_SHIFT_SDC=constraints/$(1).shift.sdc) \
 	$$(call pnr_run,$(3)) > $(B)/$(1)/$(2).log 2>&1 || { tail -40 $(B)/$(1)/$(2).log; exit 1; }
 	@test -s $$@
 endef
@@ -74,6 +78,12 @@ $(call pnr_stage,$(1),2_scan_swap,flow/common/scan_swap.tcl,$(B)/$(1)/1_floorpla
 $(call pnr_stage,$(1),3_global_place,flow/common/global_place.tcl,$(B)/$(1)/2_scan_swap.odb,)
 $(call pnr_stage,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(B)/$(1)/3_global_place.odb,$(B)/$(1)/synth/syncs.txt flow/common/buffer_tree.tcl)
 $(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_scan_stitch.odb,flow/common/adopt_buffers.tcl flow/common/report.tcl flow/common/buffer_tree.tcl)
+$(call pnr_stage,$(1),6_clock_tree,flow/common/clock_tree.tcl,$(B)/$(1)/5_detail_place.odb,flow/common/report.tcl flow/common/sram_clock.tcl tools/hooks/clock_tree_args.tcl,mc)
+$(call pnr_stage,$(1),7_shift_hold,flow/common/shift_hold.tcl,$(B)/$(1)/6_clock_tree.odb,,mc)
+$(call pnr_stage,$(1),8_global_route,flow/common/global_route.tcl,$(B)/$(1)/7_shift_hold.odb,flow/common/report.tcl $(wildcard flow/$(1)/antenna_cells.tcl),mc)
+$(call pnr_stage,$(1),9_detail_route,flow/common/detail_route.tcl,$(B)/$(1)/8_global_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
+$(call pnr_stage,$(1),10_antenna,flow/common/antenna.tcl,$(B)/$(1)/9_detail_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
+$(call pnr_stage,$(1),final,flow/common/fill.tcl,$(B)/$(1)/10_antenna.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
 endef
 
 $(eval $(call level_flow,quad_engine,))
@@ -83,16 +93,17 @@ $(eval $(call level_flow,helix_finder,$(B)/quad_engine/quad_engine.lef $(B)/quad
 $(B)/%/synth/syncs.txt: $(B)/%/synth.v scripts/find_syncs.py
 	python3 scripts/find_syncs.py $(@D)/synth_hier.v $* > $@
 
-# the engine's abstract for the top, from its placed database for now; one session a corner
+# the engine's abstract for the top, from its routed database, one session a corner; the
+# landing checks take it from the placed database instead (ENGINE_VIEWS_FROM)
 quad_engine_LIBS_slow = $(quad_engine_LIBS)
 quad_engine_LIBS_typ = $(KIT_LIB_typ) $(call sram_view,$(SRAM64),sram_lib_typ)
 quad_engine_LIBS_fast = $(KIT_LIB_fast) $(call sram_view,$(SRAM64),sram_lib_fast)
-ENGINE_PLACED := $(B)/quad_engine/5_detail_place.odb
+ENGINE_VIEWS_FROM ?= $(B)/quad_engine/final.odb
 
-$(B)/quad_engine/views_%.stamp: FORCE $(ENGINE_PLACED)
-	@STAMP_TEXT="$(THREADS)" sh scripts/stamp.sh $@ flow/common/abstract.tcl $(FLOW_COMMON) $(ENGINE_PLACED) constraints/quad_engine.func.sdc $(quad_engine_LEFS) $(quad_engine_LIBS_$*)
+$(B)/quad_engine/views_%.stamp: FORCE $(ENGINE_VIEWS_FROM)
+	@STAMP_TEXT="$(THREADS)" sh scripts/stamp.sh $@ flow/common/abstract.tcl $(FLOW_COMMON) $(ENGINE_VIEWS_FROM) constraints/quad_engine.func.sdc $(quad_engine_LEFS) $(quad_engine_LIBS_$*)
 
-abstract_run = FLOW_LEVEL=quad_engine FLOW_IN=$(ENGINE_PLACED) FLOW_OUT=$(B)/quad_engine/quad_engine \
+abstract_run = FLOW_LEVEL=quad_engine FLOW_IN=$(ENGINE_VIEWS_FROM) FLOW_OUT=$(B)/quad_engine/quad_engine \
 	FLOW_SDC=constraints/quad_engine.func.sdc FLOW_CORNER=$(1) FLOW_THREADS=$(THREADS) \
 	FLOW_LEFS="$(quad_engine_LEFS)" FLOW_LIBS="$(quad_engine_LIBS_$(1))" FLOW_PLATFORM=$(PLATFORM) FLOW_DONT_USE="$(DONT_USE)" \
 	$(call pnr_run,flow/common/abstract.tcl) > $(B)/quad_engine/abstract_$(1).log 2>&1 || { tail -40 $(B)/quad_engine/abstract_$(1).log; exit 1; }
@@ -108,8 +119,22 @@ $(B)/quad_engine/quad_engine_fast.lib: $(B)/quad_engine/views_fast.stamp
 
 views: $(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib $(B)/quad_engine/quad_engine_typ.lib $(B)/quad_engine/quad_engine_fast.lib
 
-engine: $(B)/quad_engine/5_detail_place.odb
-top: $(B)/helix_finder/5_detail_place.odb
+# layouts in GDS, each cell's and macro's own layout merged by the open layout tool
+GDS_ALLOW_EMPTY := ^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+quad_engine_GDS = $(call sram_view,$(SRAM64),sram_gds) $(KIT_CELL_GDS)
+helix_finder_GDS = $(B)/quad_engine/final.gds $(call sram_view,$(SRAM32),sram_gds) $(KIT_CELL_GDS)
+
+define level_gds
+$(B)/$(1)/final.gds: $(B)/$(1)/final.odb scripts/def_to_gds.py $$($(1)_GDS)
+	python3 scripts/def_to_gds.py --def $(B)/$(1)/final.def --tech $(PLATFORM)/sg13g2.lyt \
+	  $$(foreach lef,$$($(1)_LEFS),--lef $$(lef)) $$(foreach gds,$$($(1)_GDS),--gds $$(gds)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ > $(B)/$(1)/gds.log 2>&1 || { tail -20 $(B)/$(1)/gds.log; exit 1; }
+endef
+$(eval $(call level_gds,quad_engine))
+$(eval $(call level_gds,helix_finder))
+
+engine: $(B)/quad_engine/final.gds
+top: $(B)/helix_finder/final.gds
 
 # pictures of the placed levels, in the open layout viewer
 VIEWER := openroad
@@ -119,7 +144,11 @@ doc/images/%_placed.png: $(B)/%/5_detail_place.odb scripts/save_image.tcl
 	@mkdir -p doc/images
 	IMAGE_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/5_detail_place.def IMAGE_OUT=$(abspath $@) $(call viewer_run,scripts/save_image.tcl) > $(B)/$*/image.log 2>&1 || { tail -20 $(B)/$*/image.log; exit 1; }
 
-images: doc/images/quad_engine_placed.png doc/images/helix_finder_placed.png
+doc/images/%_routed.png: $(B)/%/final.odb scripts/save_image.tcl
+	@mkdir -p doc/images
+	IMAGE_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/final.def IMAGE_OUT=$(abspath $@) $(call viewer_run,scripts/save_image.tcl) > $(B)/$*/image_routed.log 2>&1 || { tail -20 $(B)/$*/image_routed.log; exit 1; }
+
+images: doc/images/quad_engine_routed.png doc/images/helix_finder_routed.png
 
 # tests and checks
 test-kit:
@@ -172,7 +201,9 @@ ci-eqcheck: $(ENGINE_STITCHED)
 	@tail -3 $(EQ)/equiv.log
 
 # early sign-off of each level's constraints: the engine on its stitched layout, the top on its netlist
-ci-early: $(ENGINE_STITCHED) $(B)/helix_finder/synth.v $(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib $(B)/quad_engine/quad_engine_typ.lib $(B)/quad_engine/quad_engine_fast.lib
+# the top's early run reads engine views from the placed engine, so that it needs no routing
+ci-early: $(ENGINE_STITCHED) $(B)/helix_finder/synth.v
+	$(MAKE) ENGINE_VIEWS_FROM=$(B)/quad_engine/5_detail_place.odb views
 	status=0; \
 	signoff run signoff/quad_engine.toml --early $(B)/quad_engine/4_scan_stitch.def || status=1; \
 	signoff run signoff/helix_finder.toml --early $(B)/helix_finder/synth.v || status=1; \

@@ -31,6 +31,12 @@ puts $out "utilisation_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area
 puts $out "setup_wns_ns [format %.3f [worst_slack -max]]"
 puts $out "setup_tns_ns [format %.3f [total_negative_slack -max]]"
 puts $out "hold_wns_ns [format %.3f [worst_slack -min]]"
+if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+  foreach corner {slow fast} {
+    puts $out "setup_wns_${corner}_ns [format %.3f [worst_slack -max -corner $corner]]"
+    puts $out "hold_wns_${corner}_ns [format %.3f [worst_slack -min -corner $corner]]"
+  }
+}
 close $out
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 > $reports.setup.rpt

@@ -44,3 +44,28 @@ set scan_max_length 800
 set scan_pins_follow_chains 0
 set scan_en_fanout 8
 set scan_en_buffer sg13g2_buf_4
+
+# clock tree
+# Liberty's fanout limit of 8 holds on clock nets too
+set cts_cluster_size 8
+set cts_max_skew 0.2
+# the channel rows kept free at placement take the SRAM inputs' hold cells
+set hold_rows 1
+
+# repair from the clock tree on
+set setup_margin 0.05
+# the SRAMs' hold tables ask up to 1.1 ns at the slow corner
+set hold_margin 0.1
+set shift_hold_margin 0.05
+# each SRAM's clock leads the registers on its pins by this much at the slow corner, and never by more than the maximum
+set sram_clock_lead 0.1
+set sram_clock_lead_max 1.0
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+set route_top_layer Metal5
+set antenna_rounds 3
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,36 @@
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+set_routing_layers -signal $signal_layers
+
+# capacity held back by layer, so that detailed routing finds room on Metal2 and Metal3
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# protection for the hardened blocks' pins, whose views carry no antenna figures
+if {[file exists flow/$::env(FLOW_LEVEL)/antenna_cells.tcl]} {
+  source flow/$::env(FLOW_LEVEL)/antenna_cells.tcl
+}
+
+global_route -congestion_report_file $::env(FLOW_OUT).congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the routes, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -global_routing
+source flow/common/report.tcl
+source flow/common/save.tcl
