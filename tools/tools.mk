@@ -18,3 +18,6 @@ equiv_run = cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1
 
 # simulation
 SIM := poppy
+# four-state netlist simulation with the kit's cell models, without their timing: top, files
+netlist_sim_cmd = $(SIM) sim -nospecify --top
+netlist_sim = $(netlist_sim_cmd) $(1) $(2)
