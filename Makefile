@@ -7,7 +7,7 @@ include tools/tools.mk
 -include $(B)/kit/kit.mk
 
 .DELETE_ON_ERROR:
-.PHONY: check-withdrawn all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-eqcheck ci-early ci-floorplan check-floorplan-top images cells-by-unit
+.PHONY: signoff project-checks flat-timing withdrawn-final check-withdrawn all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-eqcheck ci-early ci-floorplan check-floorplan-top images cells-by-unit
 
 all: engine top views images
 
@@ -229,3 +229,67 @@ cells-by-unit: $(B)/quad_engine/synth.v $(B)/helix_finder/synth.v
 	  python3 scripts/cells_by_unit.py --netlist $(B)/quad_engine/synth.v --top quad_engine --title quad_engine $(foreach lib,$(quad_engine_LIBS),--lib $(lib)); \
 	  python3 scripts/cells_by_unit.py --netlist $(B)/helix_finder/synth.v --top helix_finder --title helix_finder $(foreach lib,$(helix_finder_SYNTH_LIBS),--lib $(lib)); \
 	} > runs/cells_by_unit.rst
+
+# checks of the final layouts that sign-off leaves to the project
+KIT_MODELS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_CORE_MODEL = $(call sram_view,RM_IHPSG13_1P_core_behavioral_bm_bist,sram_verilog)
+quad_engine_MODELS = $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v $(SRAM_CORE_MODEL) $(call sram_view,$(SRAM64),sram_verilog)
+helix_finder_MODELS = $(quad_engine_MODELS) $(call sram_view,$(SRAM32),sram_verilog) $(B)/quad_engine/final.v
+ENGINES := u_eng0 u_eng1 u_eng2 u_eng3
+helix_finder_FLUSH_BLOCKS = $(foreach index,0 1 2 3,--block $(B)/quad_engine/scan_chains.tsv:$(shell expr $(index) \* 8))
+helix_finder_CHAIN_BLOCKS = $(foreach index,0 1 2 3,--block u_eng$(index):$(shell expr $(index) \* 8):8)
+quad_engine_RESETS = --reset rst_n --clock clk_core:8.695
+helix_finder_RESETS = --reset rst_n --reset presetn --clock clk_core:8.695 --clock pclk:25.0
+
+scan-flush-%: $(B)/%/final.odb
+	python3 scripts/scan_flush.py --netlist $(B)/$*/final.v --top $* --chains $(B)/$*/scan_chains.tsv $($*_FLUSH_BLOCKS) --out $(B)/$*/scan_flush_tb.sv
+	$(call netlist_sim,scan_flush_tb,$($*_MODELS) $(B)/$*/final.v $(B)/$*/scan_flush_tb.sv) > $(B)/$*/scan_flush.log 2>&1 || { tail -20 $(B)/$*/scan_flush.log; exit 1; }
+	@grep 'scan flush:' $(B)/$*/scan_flush.log | tail -1
+
+chains-%: $(B)/%/final.odb
+	python3 scripts/check_chains.py --netlist $(B)/$*/final.v --top $* --chains $(B)/$*/scan_chains.tsv --syncs $(B)/$*/synth/syncs.txt $($*_CHAIN_BLOCKS) > $(B)/$*/chains.log 2>&1 || { grep check_chains: $(B)/$*/chains.log | tail -20; exit 1; }
+	@tail -1 $(B)/$*/chains.log
+
+reset-sim-%: $(B)/%/final.odb
+	python3 scripts/reset_sim.py --netlist $(B)/$*/final.v --top $* $($*_RESETS) --out $(B)/$*/reset_sim_tb.sv
+	$(call netlist_sim,reset_sim_tb,$($*_MODELS) $(B)/$*/final.v $(B)/$*/reset_sim_tb.sv) > $(B)/$*/reset_sim.log 2>&1 || { tail -20 $(B)/$*/reset_sim.log; exit 1; }
+	@grep 'reset sim:' $(B)/$*/reset_sim.log | tail -1
+
+# parasitics of each routed level, for flat timing
+$(B)/%/final.spef: $(B)/%/final.odb flow/common/write_spef.tcl
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_THREADS=$(THREADS) FLOW_LEFS="$($*_LEFS)" FLOW_LIBS="$($*_LIBS)" FLOW_PLATFORM=$(PLATFORM) \
+	$(call pnr_run,flow/common/write_spef.tcl) > $(B)/$*/spef.log 2>&1 || { tail -20 $(B)/$*/spef.log; exit 1; }
+
+FLAT_SLOW_LIBS = $(KIT_LIB_slow) $(call sram_view,$(SRAM32),sram_lib_slow) $(call sram_view,$(SRAM64),sram_lib_slow)
+FLAT_FAST_LIBS = $(KIT_LIB_fast) $(call sram_view,$(SRAM32),sram_lib_fast) $(call sram_view,$(SRAM64),sram_lib_fast)
+flat_run = FLAT_MODE=$(1) FLAT_SDC=constraints/helix_finder.$(1).sdc FLAT_OUT=$(B)/flat/$(1) FLOW_THREADS=$(THREADS) \
+	FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
+	FLAT_TOP_NETLIST=$(B)/helix_finder/final.v FLAT_ENGINE_NETLIST=$(B)/quad_engine/final.v \
+	FLAT_TOP_SPEF=$(B)/helix_finder/final.spef FLAT_ENGINE_SPEF=$(B)/quad_engine/final.spef \
+	$(call pnr_run,flow/helix_finder/flat_timing.tcl) > $(B)/flat/$(1).log 2>&1
+
+flat-timing: $(B)/helix_finder/final.spef $(B)/quad_engine/final.spef
+	@mkdir -p $(B)/flat
+	status=0; \
+	for mode in func shift; do \
+	  $(call flat_run,$$mode) || status=1; \
+	  grep -h 'flat timing' $(B)/flat/$$mode.log || { tail -5 $(B)/flat/$$mode.log; status=1; }; \
+	done; exit $$status
+
+withdrawn-final: $(B)/quad_engine/final.gds $(B)/helix_finder/final.gds
+	python3 scripts/check_withdrawn.py $(foreach level,quad_engine helix_finder,$(B)/$(level)/final.v $(B)/$(level)/final.def $(B)/$(level)/final.gds)
+
+project-checks: test-layout-checks scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
+
+# both levels rebuilt to GDS, then the sign-off of each, one after the other, and the project's own checks
+SIGNOFF_OUT := $(B)/signoff
+signoff: engine top views images
+	status=0; \
+	signoff run signoff/quad_engine.toml --out $(SIGNOFF_OUT)/quad_engine || status=1; \
+	signoff run signoff/helix_finder.toml --out $(SIGNOFF_OUT)/helix_finder || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
+
+# the checks above fail on bad inputs
+test-layout-checks: $(B)/quad_engine/final.odb
+	NETLIST_SIM="$(call netlist_sim_cmd)" MODELS="$(quad_engine_MODELS)" sh tests/test_layout_checks.sh $(B)/quad_engine
