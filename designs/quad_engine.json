@@ -48,7 +48,9 @@
       "+test=cfg",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

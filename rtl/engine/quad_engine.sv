@@ -181,10 +181,16 @@ module quad_engine
     .stat_seg_drop(stat_seg_drop)
   );
 
-  // map depth: a hit loaded into the input register at edge 0 is written at edge 17 or dropped
+  // map depth: a hit loaded into the input register at edge 0 is written at edge 17 or dropped,
+  // unless a reset has emptied the map since
   /* verilator lint_off TICKCOUNT */
   map_depth : assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    $past(in_valid && in_word[LHIT_HIT], 16) |-> (write_strobe && write_id == $past(in_word[LHIT_ID_LSB +: ID_W], 16)) || stat_range_drop || stat_bin_full);
+    $past(in_valid && in_word[LHIT_HIT], 16)
+    && &{$past(rst_core_n, 1), $past(rst_core_n, 2), $past(rst_core_n, 3), $past(rst_core_n, 4),
+         $past(rst_core_n, 5), $past(rst_core_n, 6), $past(rst_core_n, 7), $past(rst_core_n, 8),
+         $past(rst_core_n, 9), $past(rst_core_n, 10), $past(rst_core_n, 11), $past(rst_core_n, 12),
+         $past(rst_core_n, 13), $past(rst_core_n, 14), $past(rst_core_n, 15), $past(rst_core_n, 16)}
+    |-> (write_strobe && write_id == $past(in_word[LHIT_ID_LSB +: ID_W], 16)) || stat_range_drop || stat_bin_full);
   /* verilator lint_on TICKCOUNT */
 
 endmodule
