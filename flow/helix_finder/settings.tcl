@@ -88,3 +88,6 @@ set antenna_rounds 3
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# at the top the router left some 380 same-net Metal1 markers at the scan flops' SCD pins,
+# which vias kept inside the Metal1 pins avoid
+set route_pin_access {-via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1}

@@ -69,3 +69,4 @@ set antenna_rounds 3
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_pin_access {}
