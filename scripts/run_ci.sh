@@ -26,7 +26,7 @@ signoff_step() {
   local level=$1
   local groups=$2
   shift 2
-  signoff run "signoff/$level.toml" --only "$groups" --out "build/ci/signoff_$level" "$@"
+  signoff run "signoff/$level.toml" --only "$groups" --out "build/ci/signoff_$level" -j 8 "$@"
 }
 
 step lock signoff lock
