@@ -9,6 +9,9 @@ if {$hold_rows} {
   }
 }
 
+source flow/common/port_buffers.tcl
+detailed_placement
+
 set cts_args [list -sink_clustering_size $cts_cluster_size]
 flow_hook clock_tree_args
 clock_tree_synthesis {*}$cts_args
@@ -20,7 +23,7 @@ read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -64,6 +64,23 @@ proc order_units {units start} {
   return $ordered
 }
 
+# whether a pin other than port lies within two tracks of x on the north edge
+proc pin_taken {block port x pitch} {
+  set dbu [$block getDbUnitsPerMicron]
+  set top [[$block getDieArea] yMax]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $port} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == $top && abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) < 2 * $pitch} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc net_of {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -189,6 +206,11 @@ dict for {clock units} $units_by_clock {
       set last [lindex [lindex [lindex $ordered end] 0] end]
       foreach {port inst} [list "scan_in\[$chain\]" $first "scan_out\[$chain\]" $last] {
         set x [expr {double([lindex [location $inst] 0]) / $dbu}]
+        # the next free track along the edge, where another pin already stands there
+        set pitch [expr {double([[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]) / $dbu}]
+        while {[pin_taken $block $port $x $pitch]} {
+          set x [expr {$x + 2 * $pitch}]
+        }
         place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $top] -force_to_die_boundary
       }
     }

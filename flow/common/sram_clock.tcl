@@ -74,8 +74,13 @@ proc arrival {pin} {
 
 estimate_parasitics -placement
 set block [ord::get_db_block]
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock] || [$macro findITerm A_CLK] eq "NULL"} continue
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm A_CLK] ne "NULL"} {
+    lappend memories $inst
+  }
+}
+foreach macro $memories {
   set name [$macro getName]
   set registers [neighbour_clock_pins $macro]
   set arrivals [lmap pin $registers {arrival $pin}]

@@ -74,9 +74,13 @@ set cts_max_skew 0.2
 set hold_rows 0
 
 # repair from the clock tree on
+# sign-off read slews up to 20% over the SRAM inputs' limit where repair had left them just under it
+set slew_margin 25
+set port_buffer_cell sg13g2_buf_4
 set setup_margin 0.05
 set hold_margin 0.05
 set shift_hold_margin 0.05
+set shift_setup_margin 0.05
 set sram_clock_lead 0.1
 set sram_clock_lead_max 1.0
 

@@ -53,10 +53,16 @@ set cts_max_skew 0.2
 set hold_rows 1
 
 # repair from the clock tree on
+# sign-off read slews up to 20% over the SRAM inputs' limit where repair had left them just under it
+set slew_margin 25
+set port_buffer_cell sg13g2_buf_4
 set setup_margin 0.05
 # the SRAMs' hold tables ask up to 1.1 ns at the slow corner
 set hold_margin 0.1
 set shift_hold_margin 0.05
+# in test mode rst_n runs from the top's pin through the bypass to every flop within one clk_core
+# period; the engine keeps 4 ns of it for the top's distribution, as slack on the shift paths
+set shift_setup_margin 4.0
 # each SRAM's clock leads the registers on its pins by this much at the slow corner, and never by more than the maximum
 set sram_clock_lead 0.1
 set sram_clock_lead_max 1.0

@@ -1,0 +1,47 @@
+# a buffer at each switching port that meets logic directly, beside its pin
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set clock_ports [lmap clock [all_clocks] {get_property [get_property $clock sources] name}]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+  set buffered 1
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+  } else {
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+        set buffered 1
+      }
+    }
+  }
+  if {$buffered} continue
+
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_[incr added]"]
+  set inner [odb::dbNet_create $block "port_buffer_${added}_net"]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+}
+puts "port buffers: $added added"
+global_connect
