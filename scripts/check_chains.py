@@ -39,8 +39,15 @@ for match in re.finditer(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", body, re.S | r
         continue
     name = clean(name)
     connections = {}
-    for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\[\d+\])?)\s*\)", pins):
-        connections[pin.group(1)] = clean(pin.group(2))
+    for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]+(?:\[\d+\])?)\s*\)", pins):
+        value = pin.group(2).strip()
+        if value.startswith("{"):
+            # a bus in concatenation order, its highest bit first
+            bits = [clean(bit) for bit in re.findall(r"\\\S+\s|[^,\s{}]+", value[1:-1])]
+            for index, bit in enumerate(reversed(bits)):
+                connections[f"{pin.group(1)}[{index}]"] = bit
+        else:
+            connections[pin.group(1)] = clean(value)
     instances[name] = (cell, connections)
     for pin, net in connections.items():
         loads[net].append((name, pin))
