@@ -356,7 +356,12 @@ and engine mask. With no free entry the segment is lost and the slice's
 chain-overflow flag is set.
 
 Compare and update form a one-cycle loop, because each segment must see the
-chain that the one before it opened. Segments of different quadrants on one
+chain that the one before it opened. To shorten that loop, the compare against
+the table is made a cycle ahead of the update, and the segment is also
+compared with the segment before it. Since an entry's angle and d-bin never
+change once it is open, the entry that the previous segment opens is the only
+change the early compare can miss, and the second compare covers it. The loop
+that remains holds the priority choice and the update. Segments of different quadrants on one
 line join, which links the outgoing and returning half-turns of a curling
 track.
 
