@@ -9,7 +9,7 @@ for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
   detailed_placement
   global_connect
-  detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
+  detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
   set antennas [check_antennas]
   puts "antenna round [expr {$round + 1}]: $antennas nets left"
 }

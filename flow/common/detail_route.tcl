@@ -3,7 +3,7 @@ source flow/common/open.tcl
 source flow/$::env(FLOW_LEVEL)/settings.tcl
 set_routing_layers -signal $signal_layers
 
-detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
+detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
 flow_hook detail_route
 source flow/common/save.tcl
 

@@ -36,11 +36,16 @@ foreach bterm [$block getBTerms] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
+    # repair would otherwise move critical loads back onto the port
+    $net setDoNotTouch 1
   } else {
+    # the net keeps the port's name in the netlist, so it gives it up with the port
+    $net rename "port_driver_${added}_net"
     $bterm disconnect
     $bterm connect $inner
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
+    $inner setDoNotTouch 1
   }
 }
 puts "port buffers: $added added"

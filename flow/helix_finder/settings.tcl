@@ -76,15 +76,21 @@ set hold_rows 0
 # repair from the clock tree on
 # sign-off read slews up to 20% over the SRAM inputs' limit where repair had left them just under it
 set slew_margin 25
+# sign-off's slow corner takes 12% more wire capacitance than the extraction here
+set cap_margin 15
 set port_buffer_cell sg13g2_buf_4
 set setup_margin 0.05
-set hold_margin 0.05
+# flat timing takes the port budgets from the mean clock of the engines' registers too, about
+# 0.1 ns earlier than the top's own, so ports' hold paths need that much more here
+set hold_margin 0.2
 set shift_hold_margin 0.05
 set shift_setup_margin 0.05
 set sram_clock_lead 0.1
 set sram_clock_lead_max 1.0
 
 # routing
+# signals from Metal2 up, Metal1 only inside cells' pins: a Metal1 wire along an SRAM's edge broke M1.e
+set route_bottom_layer Metal2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 10
 set route_top_layer TopMetal1

@@ -10,7 +10,9 @@ set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_banks {u_hs_e0 u_hs_e1 u_hs_o0 u_hs_o1}
 # 21 rows between facing pin edges
 set channel_rows 21
-set macro_halo 2.0
+# rows start a full row off each SRAM edge: at 2 um a row with its n-well at the bottom left
+# 1.57 um of p-well to the SRAM's n-well, under the 1.8 um of NW.b1
+set macro_halo 2.5
 set signal_layers Metal2-Metal5
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
@@ -55,6 +57,8 @@ set hold_rows 1
 # repair from the clock tree on
 # sign-off read slews up to 20% over the SRAM inputs' limit where repair had left them just under it
 set slew_margin 25
+# sign-off's slow corner takes 12% more wire capacitance than the extraction here
+set cap_margin 15
 set port_buffer_cell sg13g2_buf_4
 set setup_margin 0.05
 # the SRAMs' hold tables ask up to 1.1 ns at the slow corner
@@ -68,6 +72,8 @@ set sram_clock_lead 0.1
 set sram_clock_lead_max 1.0
 
 # routing
+# signals from Metal2 up, Metal1 only inside cells' pins: a Metal1 wire along an SRAM's edge broke M1.e
+set route_bottom_layer Metal2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 10
 set route_top_layer Metal5
