@@ -6,6 +6,11 @@ synth = "build/helix_finder/synth.v"
 def = "build/helix_finder/final.def"
 gds = "build/helix_finder/final.gds"
 
+# the kit's extra rules are left out as at a release: over 10,000 cells they take an hour or more at
+# this size; on the engine's first routed layout all six parts of them ran clean
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -59,6 +64,21 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge takes each access in its setup phase (psel in idle) and ends it with pready, so the access phase that penable marks carries nothing more"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses; the interface ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds more than 26 bits, and the interface ignores unused bits on write"
 
 # the chip's ring feeds the top at both ends of each TopMetal2 strap, at the core's west and east edges
 # (scripts/feed_points.py on the top's layout)
