@@ -80,7 +80,7 @@ $(call pnr_stage,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(B)/$(1)/3_glob
 $(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_scan_stitch.odb,flow/common/adopt_buffers.tcl flow/common/report.tcl flow/common/buffer_tree.tcl)
 $(call pnr_stage,$(1),6_clock_tree,flow/common/clock_tree.tcl,$(B)/$(1)/5_detail_place.odb,flow/common/report.tcl flow/common/sram_clock.tcl flow/common/port_buffers.tcl tools/hooks/clock_tree_args.tcl,mc)
 $(call pnr_stage,$(1),7_shift_repair,flow/common/shift_repair.tcl,$(B)/$(1)/6_clock_tree.odb,,mc)
-$(call pnr_stage,$(1),8_global_route,flow/common/global_route.tcl,$(B)/$(1)/7_shift_repair.odb,flow/common/report.tcl $(wildcard flow/$(1)/antenna_cells.tcl),mc)
+$(call pnr_stage,$(1),8_global_route,flow/common/global_route.tcl,$(B)/$(1)/7_shift_repair.odb,flow/common/report.tcl flow/common/sram_inputs.tcl $(wildcard flow/$(1)/antenna_cells.tcl),mc)
 $(call pnr_stage,$(1),9_detail_route,flow/common/detail_route.tcl,$(B)/$(1)/8_global_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
 $(call pnr_stage,$(1),10_antenna,flow/common/antenna.tcl,$(B)/$(1)/9_detail_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
 $(call pnr_stage,$(1),final,flow/common/fill.tcl,$(B)/$(1)/10_antenna.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)

@@ -8,6 +8,9 @@ foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+source flow/common/sram_inputs.tcl
+detailed_placement
+
 # protection for the hardened blocks' pins, whose views carry no antenna figures
 if {[file exists flow/$::env(FLOW_LEVEL)/antenna_cells.tcl]} {
   source flow/$::env(FLOW_LEVEL)/antenna_cells.tcl

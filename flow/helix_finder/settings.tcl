@@ -89,6 +89,9 @@ set sram_clock_lead 0.1
 set sram_clock_lead_max 1.0
 
 # routing
+# SRAM inputs driven from farther than this get a buffer beside their pins
+set sram_input_reach 150
+set sram_input_buffer sg13g2_buf_4
 # signals from Metal2 up, Metal1 only inside cells' pins: a Metal1 wire along an SRAM's edge broke M1.e
 set route_bottom_layer Metal2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
