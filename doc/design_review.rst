@@ -26,7 +26,7 @@ names.
      - The window is bin b and two neighbours each side (20 slots).
      - top ``window``, engine ``window``: 14 layers over five bins give a
        segment, 13 layers none, 14 layers over six bins none
-     - open
+     - closed
    * - DR-02
      - high
      - The early lane's hits of slice T+1 overtake the close and mix
@@ -35,7 +35,7 @@ names.
        each close, lane time-out with the lane-missing flag.
      - top ``skew``: skews of 1, 20 and 250 cycles and a stopped lane,
        against the model
-     - open
+     - closed
    * - DR-03
      - high
      - Hits of the next slice are already in the map when the swap must
@@ -44,7 +44,7 @@ names.
        the write stage, ``SLICE_MIN`` with back-pressure and the short flag.
      - top ``slices``, engine ``admission``: busy, short and empty slices
        back to back, the ready pattern
-     - open
+     - closed
    * - DR-04
      - high
      - Overlap copies fall below bin 0, (0, 500) gives bin 128, and
@@ -53,7 +53,7 @@ names.
        quadrant tests, 17-bit local coordinates, window capped at 19.
      - top ``boundary``: those three hits and a track across each quadrant
        boundary found on both sides
-     - open
+     - closed
    * - DR-05
      - high
      - A reset of one domain alone breaks the APB crossing or leaves two
@@ -63,7 +63,7 @@ names.
        configuration written only while disabled.
      - top ``resets``: each reset alone in mid-traffic, an access in the first
        cycle after each, an access during core reset
-     - open
+     - closed
    * - DR-06
      - high
      - A full segment FIFO drops the end-of-slice beat, and the top's list
@@ -72,14 +72,14 @@ names.
        also closes an empty list.
      - top ``flood``, engine ``segfifo``: segment flood with the port held
        off, frame on time with the drop flag
-     - open
+     - closed
    * - DR-07
      - high
      - The engine as first planned needs about 44,000 cells.
      - One hit a cycle through the columns, multiplies of 12 x 10 bits,
        per-slot d-bins of five bins instead of full masks.
-     - first synthesis, cells by unit in ``runs/``
-     - open
+     - first synthesis counted by unit (``runs/cells_by_unit.rst``): 26,619 cells at four columns, 24,046 at three, so ``N_COL`` = 3; the engine stays 34% over the estimate and inside its 36,000-cell ceiling
+     - closed
    * - DR-08
      - medium
      - FIFOs of 16 entries do not cover the credit loop to ``u_eng3``, and
@@ -88,7 +88,7 @@ names.
        rotation at the FIFO exit.
      - top ``flood`` (burst into quadrant 3), top ``workload``
        (``hits_per_kcycle``)
-     - open
+     - closed
    * - DR-09
      - high
      - A spine at average utilisation has no room for the segment memories
@@ -103,39 +103,39 @@ names.
        skew rule pointed the wrong way.
      - SRAM clock never later than the flops around it, hold from the slow
        tables, a row in each channel for delay cells.
-     - engine hold at slow and fast after the clock tree, and at sign-off
-     - open
+     - engine hold at every corner after the tree, and the engine sign-off run (SIGNOFF PASS, hold +0.088 ns at the fast corner, ``runs/signoff_quad_engine.txt``)
+     - closed
    * - DR-11
      - medium
      - Configuration written while traffic runs mixes coefficients of two
        writes within a slice.
      - Configuration written only while disabled.
      - top ``apb``: the refused write
-     - open
+     - closed
    * - DR-12
      - medium
      - The d-bin wraps in three bits.
      - A d-bin outside 0 to 7 is ignored.
      - top ``window``, engine ``window``: rho just past each end of the range
-     - open
+     - closed
    * - DR-13
      - high
      - The close word has x = y = 0 and would be dropped by the r2 = 0 check.
      - Close words bypass the arithmetic checks.
      - top ``resets``, engine ``map``: close-only words of zero coordinates
-     - open
+     - closed
    * - DR-14
      - low
      - A 32-bit segment and a 2-bit engine number do not fit a 32-bit word.
      - The engine segment has 29 bits.
      - top ``tracks``: engine numbers in the track words
-     - open
+     - closed
    * - DR-15
      - medium
      - The map's stages summed to 16 cycles without naming the write edge.
      - Edges named, write at edge 17 at the latest, an assertion in the RTL.
      - the RTL assertion, checked in every engine and top run
-     - open
+     - closed
    * - DR-16
      - medium
      - Back-to-back slices need the chain table freed and a bound on the
@@ -143,7 +143,7 @@ names.
      - Tracks copied to a frame buffer, ``OUT_LAT`` from the worst case,
        the late flag.
      - top ``slices``, top ``late``
-     - open
+     - closed
    * - DR-17
      - high
      - The engines' clock insertion delay must be balanced by the top's
@@ -159,7 +159,7 @@ names.
      - ``MISS_MAX`` = 2 in total and ``MISS_HALF`` = 2 a half, both
        programmable.
      - top ``window``, engine ``window``: per-half cases
-     - open
+     - closed
 
 Changes after the review
 ------------------------
@@ -189,88 +189,88 @@ same rules. Its findings follow.
        timing, so tracks cannot match a model cycle for cycle.
      - Four regions of 64 entries, chaining engine by engine.
      - top ``tracks``, ``workload``
-     - open
+     - closed
    * - DR-20
      - high
      - Lanes open with different tags (after reset, or a lane that resumes after a time-out) feed two slices at once.
      - One open slice tag for the block. A word of another tag ends the slice for its lane, whatever that lane did before.
      - top ``skew``: a stopped lane that resumes with a later tag, lanes starting with different tags
-     - open
+     - closed
    * - DR-21
      - high
      - Clearing ENABLE in mid-slice leaves the slice open forever, so STATUS.BUSY never falls and configuration can change under it.
      - Clearing ENABLE closes the open slice as a time-out would. Configuration writes also need BUSY low.
      - top ``apb``: disable in mid-slice, then a configuration write
-     - open
+     - closed
    * - DR-22
      - medium
      - The edge at which hitN_ready falls was not fixed, and a skid word behind the ending word had no defined slice.
      - At most one word after the ending word, held in order. Ready low from then until the close.
      - top ``skew``, ``slices``: acceptance pattern against the rule
-     - open
+     - closed
    * - DR-23
      - medium
      - The admission rule gave swaps 513 cycles apart, not 520, and the FIFO depth ahead of a close was not stated.
      - Admission at edge a only if a + 17 >= s + 520. Two FIFOs of 16 ahead of each engine.
      - engine ``admission``: a close offered too early waits exactly to the stated edge
-     - open
+     - closed
    * - DR-24
      - medium
      - u12 saturates for r below about 4096, so near hits land in wrong d-bins without being counted.
      - Range check at 2^16 on U and V, so u12 never saturates and near hits are dropped and counted.
      - engine ``map``: hits at r = 2000 dropped, r = 4200 kept
-     - open
+     - closed
    * - DR-25
      - medium
      - With N_COL of 5 or 6 a window can give more segments than one FIFO write a cycle takes.
      - The FIFO takes ceil(N_COL / 4) writes a cycle.
-     - not run: N_COL is 4 in this design
+     - top bench at ``N_COL`` of 5 and 6 on copies of the RTL in the four-state simulator only; not under sign-off, since this design has three columns
      - open
    * - DR-26
      - medium
      - Bin overflow from both lanes and segment drops in a flood make the frame unpredictable with no flag.
      - Bin-full flag in the end beat and the header. Both cases listed as free in the interface.
      - top ``flood``, engine ``store``
-     - open
+     - closed
    * - DR-27
      - medium
      - A short rst_n pulse can go unseen by the bridge, and the core can carry out a write that was already ended with an error.
      - rst_n sets the pclk flag asynchronously. The core acts on a request only after seeing it low after reset. Outcome window stated.
      - top ``resets``: short core reset during a write, access in the first cycle after
-     - open
+     - closed
    * - DR-28
      - low
      - The time-out boundary against SLICE_MIN was not defined.
      - Lane-missing judged at the close edge, Drain from the close.
      - top ``skew``: time-out shorter than SLICE_MIN
-     - open
+     - closed
    * - DR-29
      - low
      - Ending words accepted before the close were said to belong to the closed slice.
      - Held words belong to later slices.
      - top ``skew``
-     - open
+     - closed
    * - DR-30
      - low
      - D_OFF had no stated sign.
      - D_OFF is 16-bit signed.
      - engine ``cfg``: negative D_OFF
-     - open
+     - closed
    * - DR-31
      - low
      - Two engine port budgets of 4.35 ns exceed the period.
      - 4.347 ns on each side.
-     - engine and top constraints at sign-off
-     - open
+     - engine constraints at 4.347 ns, held by the sdc check of the engine sign-off run
+     - closed
    * - DR-32
      - low
      - Chaining and the collector can claim one macro port in the same cycle.
      - Chaining first, the collector waits.
      - top ``late`` with OUT_LAT at its maximum
-     - open
+     - closed
    * - DR-33
      - low
      - Whether stale hits count in CNT_HITS was not stated.
      - They count in CNT_HITS and CNT_STALE.
      - top ``skew``: counters after a time-out
-     - open
+     - closed
