@@ -87,7 +87,7 @@ $(call pnr_stage,$(1),final,flow/common/fill.tcl,$(B)/$(1)/10_antenna.odb,flow/c
 endef
 
 $(eval $(call level_flow,quad_engine,))
-$(eval $(call level_flow,helix_finder,$(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib))
+$(eval $(call level_flow,helix_finder,$(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib $(B)/quad_engine/quad_engine_typ.lib $(B)/quad_engine/quad_engine_fast.lib))
 
 # synchroniser stages, for the chain ends
 $(B)/%/synth/syncs.txt: $(B)/%/synth.v scripts/find_syncs.py

@@ -57,5 +57,8 @@ if len(layout.top_cells()) != 1:
     print(f"def_to_gds: {len(layout.top_cells())} top cells: {names}", file=sys.stderr)
     sys.exit(1)
 
-layout.write(args.out)
+# no time stamps, so that the same layout always streams to the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"def_to_gds: {top.name} with {layout.cells()} cells written to {args.out}")

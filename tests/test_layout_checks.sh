@@ -45,8 +45,8 @@ expect 0 chains_good python3 scripts/check_chains.py --netlist "$netlist" --top 
 expect 1 chains_short python3 scripts/check_chains.py --netlist "$netlist" --top quad_engine --chains "$work/short.tsv" --syncs "$syncs"
 expect 1 chains_bound python3 scripts/check_chains.py --netlist "$netlist" --top quad_engine --chains "$chains" --syncs "$syncs" --max 100
 
-# hin_ready cut from the buffer that drives it
-sed 's/\.X(hin_ready));/.X(hin_ready_cut));/' "$netlist" > "$work/cut.v"
+# hin_ready cut from the buffer that drives it, whether the port or an assignment names its net
+sed -e 's/\.X(hin_ready));/.X(hin_ready_cut));/' -e 's/^ *assign hin_ready = .*;/ assign hin_ready = hin_ready_cut;/' "$netlist" > "$work/cut.v"
 reset_sim() {
   python3 scripts/reset_sim.py --netlist "$1" --top quad_engine --reset rst_n --clock clk_core:8.695 --out "$work/reset_tb.sv" &&
   $NETLIST_SIM reset_sim_tb $models "$1" "$work/reset_tb.sv"

@@ -12,7 +12,7 @@ proc add_diode {net x y} {
 foreach engine [$block getInsts] {
   if {[[$engine getMaster] getName] ne $engine_master} continue
   foreach iterm [$engine getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y

@@ -34,10 +34,16 @@ set spine_units {
 set signal_layers Metal2-TopMetal1
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
+# each engine's eight chains have their pins over the engine's own scan pins (the middle fifth of
+# its north edge, at the present outline); the top's own chains move above their ends at the stitch
 set pin_groups {
   west  {0.10 0.90} {hit0_* hit1_*}
   east  {0.10 0.90} {trk_*}
-  north {0.30 0.70} {clk_core rst_n pclk presetn apb_* scan_en test_mode scan_in* scan_out*}
+  north {0.30 0.70} {clk_core rst_n pclk presetn apb_* scan_en test_mode {scan_in\[3[2-9]\]} {scan_in\[4?\]} {scan_out\[3[2-9]\]} {scan_out\[4?\]}}
+  north {0.10 0.15} {{scan_in\[[0-7]\]} {scan_out\[[0-7]\]}}
+  north {0.35 0.40} {{scan_in\[[89]\]} {scan_in\[1[0-5]\]} {scan_out\[[89]\]} {scan_out\[1[0-5]\]}}
+  north {0.60 0.65} {{scan_in\[1[6-9]\]} {scan_in\[2[0-3]\]} {scan_out\[1[6-9]\]} {scan_out\[2[0-3]\]}}
+  north {0.85 0.90} {{scan_in\[2[4-9]\]} {scan_in\[3[01]\]} {scan_out\[2[4-9]\]} {scan_out\[3[01]\]}}
 }
 
 # power grid
@@ -84,7 +90,8 @@ set setup_margin 0.05
 # 0.1 ns earlier than the top's own, so ports' hold paths need that much more here
 set hold_margin 0.2
 set shift_hold_margin 0.05
-set shift_setup_margin 0.05
+# later functional repair does not see the test-mode reset paths, so shift repair leaves them room
+set shift_setup_margin 1.0
 set sram_clock_lead 0.1
 set sram_clock_lead_max 1.0
 
