@@ -38,6 +38,29 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and chained after the first global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_eng0.rst_n", "u_eng1.rst_n", "u_eng2.rst_n", "u_eng3.rst_n"]
+modes = ["func"]
+reason = "each engine releases rst_n through its own synchroniser, which the engine's own sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req", "u_regfile.ack"]
+reason = "four-phase request and acknowledge of the APB bridge, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.req_addr", "u_bridge.req_wdata", "u_bridge.req_write"]
+reason = "address, data and direction are held from before req rises until ack returns, and read after the synchronised req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.ack_rdata", "u_regfile.ack_err"]
+to = ["u_bridge.prdata", "u_bridge.pslverr"]
+reason = "read data and error are held while ack is up, and taken by the bridge after the synchronised ack"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
