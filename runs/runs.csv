@@ -12,3 +12,12 @@ p7,helix_finder,575e582,detail placement,-0.864,,-0.352,0.095 (placement),,,74.2
 p8,helix_finder,575e582,detail placement,0.786,0,-0.446,0.096 (placement),,807706,74.2,regions over each engine's full width below an 80 um free band; functional WNS +1.060
 p9,quad_engine,8dd5f6c,detail placement,0.988,0,-0.525,0.093 (placement),,534744,51.4,resets and scan_en as trees by location; memory read slack +2.352
 p9,helix_finder,b7b1a60,detail placement,0.210,0,-0.331,0.098 (placement),,821513,74.3,reset trees; chain pins above their ends; regions below a free 40% of the spine
+r1,quad_engine,f7c5858,final,1.080,0,0.036,0 (global route),0,515651,52.5,first route; sign-off: SRAM DIN slew 0.713 ns against 0.595; 12 ports without a buffer; M1.e and NW.b1 at u_hs_o0's top edge
+r2,helix_finder,f7c5858,detail route,,,,0 (global route),380,,,stopped after eight iterations; same-net Metal1 markers at scan flops' SCD pins
+r3,helix_finder,f7c5858,final,0.452,0,0.038,0 (global route),0,904239,74.4,vias kept inside Metal1 pins; flat shift setup -2.532 on rst_n in test mode
+r4,quad_engine,12ce4b0,final,0.630,0,0.028,0 (global route),0,519359,52.7,port buffers; shift-mode setup repair keeps 4 ns of the reset bound for the top
+r5,helix_finder,12ce4b0,final,0.543,0,0.010,0 (global route),0,891945,74.3,flat func hold -0.092 at scan_in ports; 83 loops through output port buffers
+r6,quad_engine,12ce4b0,final,0.799,0,0.130,0 (global route),0,526270,53.1,signals from Metal2; SRAM halo 2.5 um; sign-off: DRC clean; DIN slew 0.712 ns on channel-long nets
+r7,quad_engine,12ce4b0,final,0.797,0,0.115,0 (global route),0,525880,53.1,buffers beside SRAM inputs driven from over 150 um; SIGNOFF PASS
+r8,helix_finder,12ce4b0,final,0.181,0,0.200,0 (global route),0,983481,75.1,top hold margin 0.2 ns; stale typical and fast engine views; one antenna net on a kept port net
+r9,helix_finder,12ce4b0,final,0.775,0,0.200,0 (global route),0,963679,75.0,every corner's engine view; diodes at engine clock pins; engine chain pins over their engines; sign-off in runs/signoff_helix_finder.txt
