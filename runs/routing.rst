@@ -178,6 +178,26 @@ Sign-off figures are in ``runs/signoff_quad_engine.txt`` and
 ``runs/signoff_helix_finder.txt``, and the project's own checks in
 ``runs/project_checks.txt``.
 
+Sign-off of both levels
+-----------------------
+
+The engine passed in full on the layout of r7 (28 checks, SIGNOFF PASS),
+with the kit's main DRC rules clean, LVS clean, setup +0.717 ns at slow and
+hold +0.088 ns at fast, 23.1 mW and 0.07% of static drop fed at its 280 and
+315 crossings with the top's TopMetal2 straps. The top, on r9, passed 27
+checks, levels among them, and failed two, now listed in ``signoff/pending``::
+
+    FAIL  antenna      0 of 1 items passed
+        fail nets: 1 nets break an antenna rule: clknet_leaf_0_clk_core on Metal4 at u_eng2/clk_core (ratio 226.31, at most 200.00)
+    FAIL  clocks       15 of 16 items passed
+        fail port_skew/func/slow_1p08V_125C/clk_core: 0.50608 ns (at most 0.5), u_chain.chain_count[52]$_DFFE_PN0P_/CLK at 3.027, mean 2.521
+    SIGNOFF FAIL helix_finder (not signed off): 27 passed; failed: antenna, clocks; open: mutants
+
+The top's setup slack is +0.647 ns at slow and hold +0.151 ns at fast, power
+129 mW (92.6 mW of it in the engines), and static drop 0.78% fed only at both
+ends of each TopMetal2 strap. That run was not repeated with the new pending
+rows, so no OPEN verdict was seen for the top.
+
 Clock balance across the hierarchy
 ----------------------------------
 
