@@ -148,7 +148,11 @@ doc/images/%_routed.png: $(B)/%/final.odb scripts/save_image.tcl
 	@mkdir -p doc/images
 	IMAGE_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/final.def IMAGE_OUT=$(abspath $@) $(call viewer_run,scripts/save_image.tcl) > $(B)/$*/image_routed.log 2>&1 || { tail -20 $(B)/$*/image_routed.log; exit 1; }
 
-images: doc/images/quad_engine_routed.png doc/images/helix_finder_routed.png
+# the README's picture, a reduced copy of the routed top
+doc/images/helix_finder_small.png: doc/images/helix_finder_routed.png
+	convert $< -resize 900x $@
+
+images: doc/images/quad_engine_routed.png doc/images/helix_finder_routed.png doc/images/helix_finder_small.png
 
 # tests and checks
 test-kit:

@@ -95,8 +95,8 @@ names.
        and the buses at its centre.
      - Collector, segment memories, chaining and track output at the east
        end above ``u_eng3``, spine height from that cross-section.
-     - top floorplan and global route with no overflow, congestion map
-     - open
+     - top floorplan and routing with no overflow and no router violations (run r9, ``runs/routing.rst``), routed picture ``doc/images/helix_finder_routed.png``; no separate congestion map is committed
+     - closed
    * - DR-10
      - high
      - Hold into the SRAMs was budgeted from the wrong table, and the clock
@@ -150,8 +150,8 @@ names.
        tree.
      - Tree balanced from the engines' timing views, flat timing across the
        hierarchy.
-     - flat timing of the top with the engines' netlists and parasitics
-     - open
+     - flat timing of the top with the four engines' final netlists and parasitics: paths across the engine edge +1.670 ns setup at slow and +0.214 ns hold at fast (``runs/project_checks.txt``)
+     - closed
    * - DR-18
      - medium
      - The CLEO-III rule allows two missing layers in each half, four in all,

@@ -30,8 +30,8 @@ signoff_step() {
 }
 
 step lock signoff lock
-step engine_bench signoff_step quad_engine lock,design,bench,mutants
-step top_bench signoff_step helix_finder lock,design,bench,mutants
+step engine_bench signoff_step quad_engine lock,design,bench,coverage,mutants
+step top_bench signoff_step helix_finder lock,design,bench,coverage,mutants
 step kit_setup make test-kit
 step withdrawn make test-withdrawn
 step engine_flow make ci-flow
