@@ -1,7 +1,7 @@
 #!/bin/sh
 # writes the equivalence job: reference, netlist, libraries and hints, in functional mode
-# test_mode is held low with scan_en, because the reset bypass mux of the synchronisers is built
-# of gates (MAP-008) and may pulse where the RTL mux cannot while test_mode switches
+# test_mode is held low with scan_en: with it free the check ends without an answer on
+# registers whose clear the reset bypass drives
 set -eu
 reference=$1
 netlist=$2
