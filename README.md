@@ -22,7 +22,7 @@ sign-off command's full runs excerpted in `runs/signoff_quad_engine.txt` and
 
 | Target | Limit | Engine | Top |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | not signed off (see below) |
+| sign-off verdict | SIGNOFF PASS | PASS | OPEN, not signed off (see below) |
 | clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.717 ns | +0.647 ns |
 | hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.088 ns | +0.151 ns |
 | scan shift, 40 ns, slow corner | slack >= 0 | +4.081 ns | +0.219 ns |
@@ -41,9 +41,9 @@ sign-off command's full runs excerpted in `runs/signoff_quad_engine.txt` and
 ## State
 
 The engine is signed off: its full run gives SIGNOFF PASS. The top is not
-signed off. Its full run passes 27 checks, among them DRC, LVS, IR, slack,
-crossings and the levels check, and misses three, each listed in
-`signoff/pending` with its figure:
+signed off. Its full run at commit 3a6af85 gives SIGNOFF OPEN: 27 checks pass,
+among them DRC, LVS, IR, slack, crossings and the levels check, and three are
+open, each listed in `signoff/pending` with its figure:
 
 * `antenna`: one net, the clock into `u_eng2`, has a Metal4 antenna ratio of
   226 against 200, because the engine's abstract gives its clock pin no gate
@@ -69,7 +69,7 @@ report, a review or a failing test.
 | mutants | engine 29 of 30 and 19 of 20; top 25 of 30 and 15 of 20 | open at the top |
 | flow, synthesis to GDS, both levels | done, no router violations, no overflow | `runs/routing.rst` |
 | engine sign-off | SIGNOFF PASS | `runs/signoff_quad_engine.txt` |
-| top sign-off | antenna and port skew open | `runs/signoff_helix_finder.txt` |
+| top sign-off | SIGNOFF OPEN: antenna, port skew and mutants open | `runs/signoff_helix_finder.txt` |
 | project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro | pass | `runs/project_checks.txt` |
 | kit's extra DRC rules | left out at both levels as at a release (over an hour at the top), run clean on the first engine layout only | `signoff/*.toml` |
 | `make signoff` from a clean checkout in one go | not run end to end; the figures come from the stages rebuilt by content stamps | |
