@@ -7,7 +7,7 @@ include tools/tools.mk
 -include $(B)/kit/kit.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff project-checks flat-timing withdrawn-final check-withdrawn all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-eqcheck ci-early ci-floorplan check-floorplan-top images cells-by-unit
+.PHONY: signoff project-checks flat-timing withdrawn-final check-withdrawn all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-equiv ci-early ci-floorplan check-floorplan-top images cells-by-unit
 
 all: engine top views images
 
@@ -193,7 +193,7 @@ test-stage-check: $(ENGINE_STITCHED)
 
 # equivalence of that flow's netlist with the RTL, scan outputs removed and scan_en held low
 EQ := $(B)/quad_engine/equiv
-ci-eqcheck: $(ENGINE_STITCHED)
+ci-equiv: $(ENGINE_STITCHED)
 	rm -rf $(EQ) && mkdir -p $(EQ)/in
 	FLOW_IN=$(ENGINE_STITCHED) FLOW_OUT=$(EQ)/in/scan.v FLOW_THREADS=$(THREADS) FLOW_LEFS="$(quad_engine_LEFS)" FLOW_LIBS="$(quad_engine_LIBS)" \
 	$(call pnr_run,flow/common/write_netlist.tcl) > $(EQ)/netlist.log 2>&1 || { tail -20 $(EQ)/netlist.log; exit 1; }

@@ -35,7 +35,7 @@ step top_bench signoff_step helix_finder lock,design,bench,coverage,mutants
 step kit_setup make test-kit
 step withdrawn make test-withdrawn
 step engine_flow make ci-flow
-step engine_eqcheck make ci-eqcheck
+step engine_equiv make ci-equiv
 step floorplan make ci-floorplan
 step early make ci-early
 
