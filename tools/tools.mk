@@ -21,3 +21,6 @@ SIM := poppy
 # four-state netlist simulation with the kit's cell models, without their timing: top, files
 netlist_sim_cmd = $(SIM) sim -nospecify --top
 netlist_sim = $(netlist_sim_cmd) $(1) $(2)
+# RTL simulation of a bench with the kit's cell and SRAM models: top, files and plusargs
+rtl_sim_cmd = $(SIM) sim -DFUNCTIONAL -nospecify --top
+rtl_sim = $(rtl_sim_cmd) $(1) $(2)
