@@ -163,6 +163,16 @@ test-withdrawn:
 
 test: test-kit test-withdrawn
 
+# curling tracks on the engine's RTL and the reference model; passes only when they are found
+# (CURL_ARGS=+synthetic puts each curling track's layers within five bins)
+.PHONY: curl-check
+CURL_ARGS ?=
+curl-check: $(B)/kit/kit.mk
+	@mkdir -p $(B)/curl
+	@$(call rtl_sim,quad_engine_curl_tb,$(quad_engine_MODELS) $(ENGINE_RTL) model/hf_model_pkg.sv tb/quad_engine_curl_tb.sv $(CURL_ARGS)) > $(B)/curl/check.log 2>&1; \
+	status=$$?; grep '^curl' $(B)/curl/check.log || tail -20 $(B)/curl/check.log; \
+	[ $$status -eq 0 ] && grep -q '^curl check: PASS' $(B)/curl/check.log
+
 ci:
 	bash scripts/run_ci.sh
 
