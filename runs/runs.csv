@@ -21,3 +21,8 @@ r6,quad_engine,12ce4b0,final,0.799,0,0.130,0 (global route),0,526270,53.1,signal
 r7,quad_engine,12ce4b0,final,0.797,0,0.115,0 (global route),0,525880,53.1,buffers beside SRAM inputs driven from over 150 um; SIGNOFF PASS
 r8,helix_finder,12ce4b0,final,0.181,0,0.200,0 (global route),0,983481,75.1,top hold margin 0.2 ns; stale typical and fast engine views; one antenna net on a kept port net
 r9,helix_finder,12ce4b0,final,0.775,0,0.200,0 (global route),0,963679,75.0,every corner's engine view; diodes at engine clock pins; engine chain pins over their engines; sign-off in runs/signoff_helix_finder.txt
+r10a,helix_finder,12ce4b0,global route,,,,,,,,stopped by the diode check at a 25 um bound: engine_diode_109 26.84 um from its gate's pin; load diodes placed at the gates' origins
+r10b,helix_finder,12ce4b0,final,,,,,,,,diodes on the site nearest their pin and in that site's fence; farthest 24.21 um; chains start and end on ungated registers; not signed off
+r10c,helix_finder,12ce4b0,final,0.855,0,0.200,,,966447,75.0,diode bound 40 um; sign-off: antenna 0 nets; port skew 0.217 ns at mean 2.931; pclk fanout 11; shift recovery -0.158 ns on rst_n
+r10d,helix_finder,12ce4b0,final,0.690,0,0.200,,,961031,74.9,inverters in the top's tree; clock nets over fanout 8 split by location; sign-off: port skew 0.261 ns; shift recovery -0.285 ns on rst_n
+r10e,helix_finder,12ce4b0,final,1.237,0,0.200,0 (global route),0,955537,74.9,core reset synchroniser under rst_n; sign-off antenna clocks and timing pass but for the two pending rows they close; see r10_top_antenna_skew.rst

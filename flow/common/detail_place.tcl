@@ -3,9 +3,31 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 
 set_routing_layers -signal $signal_layers
 
+set block [ord::get_db_block]
+
+# a reset synchroniser stands under its pin where a level asks for it, since in test mode the pin
+# drives every register through the synchroniser's bypass within one period
+if {[info exists reset_syncs_under_pins]} {
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach {port pattern} $reset_syncs_under_pins {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {[$core yMax] - $row_height}]
+      incr moved
+    }
+    if {$moved == 0} {
+      error "reset synchroniser: nothing matches $pattern"
+    }
+    puts "reset synchroniser: $moved cells of $pattern under $port"
+  }
+}
+
 # the synchronised resets as trees by location, in place of placement's buffer chains
 source flow/common/buffer_tree.tcl
-set block [ord::get_db_block]
 set reset_loads {}
 foreach inst [$block getInsts] {
   set pin [$inst findITerm RESET_B]

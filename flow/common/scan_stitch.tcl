@@ -39,6 +39,72 @@ proc clock_source {inst} {
   return ""
 }
 
+# whether a register's clock passes a clock gate on its way from the port
+proc gated_clock {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm CLK] ne "NULL"} {
+      return 1
+    }
+    set iterm [$cell findITerm A]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc unit_gated {unit} {
+  foreach inst [lindex $unit 0] {
+    if {[gated_clock $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the ungated unit nearest the chain's first or last unit takes its place at that end
+proc ungated_end {units end} {
+  set target [lindex $units $end]
+  if {![unit_gated $target]} {
+    return $units
+  }
+  set best -1
+  set best_distance -1
+  for {set index 1} {$index < [llength $units] - 1} {incr index} {
+    set unit [lindex $units $index]
+    if {[unit_gated $unit]} continue
+    set distance [expr {abs([lindex $unit 1] - [lindex $target 1]) + abs([lindex $unit 2] - [lindex $target 2])}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    return $units
+  }
+  set unit [lindex $units $best]
+  set units [lreplace $units $best $best]
+  if {$end eq "end"} {
+    return [linsert $units end $unit]
+  }
+  return [linsert $units 0 $unit]
+}
+
 # nearest neighbour order from the unit closest to the start point
 proc order_units {units start} {
   set ordered {}
@@ -153,6 +219,16 @@ dict for {clock units} $units_by_clock {
       set start [list [[$in_port getBBox] xMin] [[$in_port getBBox] yMin]]
     }
     set ordered [order_units $group $start]
+    # both ends are port registers: behind a clock gate, a branch's own tree can clock them far
+    # from the others, so where a level asks for it the chain starts and ends on ungated registers
+    if {[info exists scan_ends_ungated] && $scan_ends_ungated} {
+      set ordered [ungated_end [ungated_end $ordered end] 0]
+      foreach end {0 end} {
+        if {[unit_gated [lindex $ordered $end]]} {
+          puts "scan stitch: chain $chain has no ungated register for its [expr {$end eq 0 ? "start" : "end"}]"
+        }
+      }
+    }
 
     set in_net [$in_port getNet]
     if {$in_net eq "NULL"} {

@@ -64,12 +64,18 @@ set reset_tree_least 64
 set reset_tree_fanout 8
 set reset_tree_buffer sg13g2_buf_8
 set place_density 0.60
+# the core reset's synchroniser and bypass under rst_n: placed 330 um east of the pin, the test-mode
+# paths from rst_n ran there and back before turning west
+set reset_syncs_under_pins {rst_n u_core_reset.*}
 
 # scan
 set scan_chains {clk_core {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} pclk {47}}
 set scan_max_length 800
 # the top places its own chains' pins above their ends once they are stitched
 set scan_pins_follow_chains 1
+# chains start and end on registers without a clock gate, since a gated branch of the chaining
+# table clocked a chain's last register 0.51 ns after the mean of the port registers
+set scan_ends_ungated 1
 set scan_en_fanout 8
 set scan_en_buffer sg13g2_buf_4
 
@@ -77,6 +83,10 @@ set scan_en_buffer sg13g2_buf_4
 # Liberty's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
 set cts_max_skew 0.2
+# inverters too: kept to buffers alone, the tree put the registers about 0.3 ns later, which the
+# test-mode reset paths from rst_n pay for
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set cts_fanout_buffer sg13g2_buf_8
 set hold_rows 0
 
 # repair from the clock tree on
@@ -103,6 +113,10 @@ set sram_input_buffer sg13g2_buf_4
 set route_bottom_layer Metal2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 10
+# farthest a diode may stand from the engine pin or gate it protects: 40 um of 0.2 um wire is a ratio
+# of 82 on the kit's smallest gate (0.0975 um2), against 200. A diode's site lies about 10 um from
+# an engine pin, beyond the halo, and legalisation in the pin's fence moves it a few rows at most
+set diode_reach 40.0
 set route_top_layer TopMetal1
 set antenna_rounds 3
 
