@@ -64,11 +64,13 @@ module hf_distributor
   end
 
   // lanes
-  logic [1:0]             head_valid;
   logic [1:0][HIT_W-1:0]  head_word;
   logic [1:0]             ended;
   logic [1:0]             ends_now;
   logic [1:0][15:0]       held_age;
+  logic [1:0]             head_valid;
+  logic [1:0]             cross_take;
+  logic [1:0]             cross_stale;
   logic [1:0]             forward;
   logic [1:0]             lane_close;
   logic [1:0][10:0]       hit_index;
@@ -78,13 +80,11 @@ module hf_distributor
   logic [1:0][TAG_W-1:0]  head_tag;
   logic [1:0][3:0]        route;
 
-  logic                   open_valid;
-  logic [TAG_W-1:0]       open_tag_q;
-  logic [TAG_W-1:0]       open_tag;
+  logic                   slice_open;
+  logic [TAG_W-1:0]       slice_tag;
   logic                   close_now;
   logic                   close_missing;
   logic                   close_force;
-  logic [TAG_W-1:0]       next_tag;
   logic [9:0]             since_close;
 
   hf_lane u_lane0 (
@@ -93,18 +93,19 @@ module hf_distributor
     .pin_data(hit0_data),
     .pin_valid(hit0_valid),
     .pin_ready(hit0_ready),
-    .head_valid(head_valid[0]),
     .window(window),
+    .head_valid(head_valid[0]),
     .head_word(head_word[0]),
     .head_route(route[0]),
     .ended(ended[0]),
     .ends_now(ends_now[0]),
     .held_age(held_age[0]),
-    .open_tag(open_tag),
+    .slice_open(slice_open),
+    .slice_tag(slice_tag),
+    .cross_take(cross_take[0]),
+    .cross_stale(cross_stale[0]),
     .close_now(close_now),
-    .close_missing(close_missing),
     .close_force(close_force),
-    .next_tag(next_tag),
     .since_close(since_close),
     .allow(allow[0]),
     .forward(forward[0]),
@@ -120,18 +121,19 @@ module hf_distributor
     .pin_data(hit1_data),
     .pin_valid(hit1_valid),
     .pin_ready(hit1_ready),
-    .head_valid(head_valid[1]),
     .window(window),
+    .head_valid(head_valid[1]),
     .head_word(head_word[1]),
     .head_route(route[1]),
     .ended(ended[1]),
     .ends_now(ends_now[1]),
     .held_age(held_age[1]),
-    .open_tag(open_tag),
+    .slice_open(slice_open),
+    .slice_tag(slice_tag),
+    .cross_take(cross_take[1]),
+    .cross_stale(cross_stale[1]),
     .close_now(close_now),
-    .close_missing(close_missing),
     .close_force(close_force),
-    .next_tag(next_tag),
     .since_close(since_close),
     .allow(allow[1]),
     .forward(forward[1]),
@@ -144,16 +146,27 @@ module hf_distributor
   assign head_tag[0] = head_word[0][HIT_TAG_LSB +: TAG_W];
   assign head_tag[1] = head_word[1][HIT_TAG_LSB +: TAG_W];
 
-  // open slice: with none open, the first word sets the tag, lane 0 first
-  always_comb begin
-    if (open_valid) begin
-      open_tag = open_tag_q;
-    end else if (head_valid[0]) begin
-      open_tag = head_tag[0];
-    end else begin
-      open_tag = head_tag[1];
-    end
-  end
+  // choice between the lanes' words, for the first word of a slice when none
+  // is open and for the held words at a close: the older tag, lane 0's when
+  // equal. Tags exactly 1024 apart are each older than the other and count
+  // as equal here, so lane 0's is taken and lane 1's is then stale.
+  logic [1:0]       candidate;
+  logic [1:0]       has_held;
+  logic [TAG_W-1:0] cross_delta;
+  logic             cross_half;
+  logic             pick_lane1;
+  logic [TAG_W-1:0] next_tag;
+
+  assign has_held = ended | ends_now;
+  assign candidate = slice_open ? has_held : head_valid;
+  assign cross_delta = head_tag[1] - head_tag[0];
+  assign cross_half = (cross_delta == 11'h400);
+  assign pick_lane1 = candidate[1] && (!candidate[0] || (cross_delta[TAG_W-1] && !cross_half));
+  assign cross_take[0] = !pick_lane1;
+  assign cross_stale[0] = 1'b0;
+  assign cross_take[1] = pick_lane1 || (head_tag[1] == head_tag[0]);
+  assign cross_stale[1] = !pick_lane1 && cross_half;
+  assign next_tag = pick_lane1 ? head_tag[1] : head_tag[0];
 
   // close rule
   logic       both_ended;
@@ -164,36 +177,37 @@ module hf_distributor
   logic       room_ok;
   logic       hold_seen;
   logic       timeout_on;
-  logic [1:0] has_held;
 
-  assign has_held = ended | ends_now;
   assign both_ended = has_held[0] && has_held[1];
   assign timeout_on = (timeout != 16'd0);
   assign timed_out = timeout_on && ((ended[0] && !has_held[1] && held_age[0] >= timeout) ||
                                     (ended[1] && !has_held[0] && held_age[1] >= timeout));
-  assign force_close = !enable_close && open_valid;
+  assign force_close = !enable_close && slice_open;
   assign close_cond = both_ended || timed_out || force_close;
   assign since_ok = (since_close >= 10'(SLICE_MIN));
   assign close_now = close_cond && since_ok && room_ok;
   assign close_missing = close_now && !both_ended;
   assign close_force = close_now && force_close;
-  assign next_tag = has_held[0] ? head_tag[0] : head_tag[1];
 
+  // open slice; a close that is not forced always finds a held word, which
+  // gives the next slice's tag, so no tag need be kept between slices
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_valid <= 1'b0;
-      open_tag_q <= '0;
+      slice_open <= 1'b0;
+      slice_tag <= '0;
       since_close <= 10'(SLICE_MIN);
       hold_seen <= 1'b0;
     end else begin
       if (close_now) begin
-        open_valid <= !close_force && (has_held != 2'b00);
-        open_tag_q <= next_tag;
+        slice_open <= !close_force;
+        slice_tag <= next_tag;
         since_close <= 10'd1;
         hold_seen <= 1'b0;
       end else begin
-        open_valid <= open_valid || (head_valid != 2'b00);
-        open_tag_q <= open_tag;
+        slice_open <= slice_open || (head_valid != 2'b00);
+        if (!slice_open && head_valid != 2'b00) begin
+          slice_tag <= next_tag;
+        end
         if (!since_ok) begin
           since_close <= since_close + 10'd1;
         end
@@ -259,7 +273,7 @@ module hf_distributor
       bus_word <= '0;
     end else begin
       bus_frame <= close_now;
-      bus_info <= {hold_seen, close_missing, open_tag};
+      bus_info <= {hold_seen, close_missing, slice_tag};
       bus_close <= lane_close;
       head_forward <= forward;
       head_route <= route;
@@ -287,8 +301,11 @@ module hf_distributor
       stat_timeout <= close_missing;
       stat_short <= close_now && hold_seen;
       close_trail <= {close_trail[4:0], close_now};
-      busy <= open_valid || (close_trail != '0);
+      busy <= slice_open || (close_trail != '0);
     end
   end
+
+  held_at_close: assert property (@(posedge clk) disable iff (!rst_n)
+    close_now && !close_force |-> has_held != 2'b00);
 
 endmodule

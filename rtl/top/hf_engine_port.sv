@@ -45,26 +45,61 @@ module hf_engine_port
 );
 
   localparam int ENTRY_BITS = 49;
+  localparam int MARK_W = $clog2(FIFO_DEPTH + 1);
 
-  // one FIFO for each lane; entry is {close, hit, word}
+  // one FIFO for each lane; entry is {close, hit, word}. A lane 1 entry also
+  // holds the count of lane 0 pushes up to and including its own cycle, so
+  // that the merge keeps the order of the hit bus: of two words pushed in one
+  // cycle, lane 0's goes first.
+  logic [1:0]                 push;
   logic [1:0]                 head_valid;
   logic [1:0][ENTRY_BITS-1:0] head;
   logic [1:0]                 pop;
+  logic [MARK_W-1:0]          lead_pushed;
+  logic [MARK_W-1:0]          lead_popped;
+  logic [MARK_W-1:0]          push_mark;
+  logic [MARK_W-1:0]          head_mark;
 
-  for (genvar l = 0; l < 2; l++) begin : g_lane
-    hf_fifo #(
-      .WIDTH(ENTRY_BITS),
-      .DEPTH(FIFO_DEPTH)
-    ) u_fifo (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .push(bus_targets[l][ENGINE] || bus_close[l]),
-      .push_data({bus_close[l], bus_targets[l][ENGINE], bus_word[l]}),
-      .pop(pop[l]),
-      .head_valid(head_valid[l]),
-      .head_data(head[l])
-    );
+  assign push[0] = bus_targets[0][ENGINE] || bus_close[0];
+  assign push[1] = bus_targets[1][ENGINE] || bus_close[1];
+  assign push_mark = lead_pushed + MARK_W'(push[0]);
+
+  hf_fifo #(
+    .WIDTH(ENTRY_BITS),
+    .DEPTH(FIFO_DEPTH)
+  ) u_fifo0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(push[0]),
+    .push_data({bus_close[0], bus_targets[0][ENGINE], bus_word[0]}),
+    .pop(pop[0]),
+    .head_valid(head_valid[0]),
+    .head_data(head[0])
+  );
+
+  hf_fifo #(
+    .WIDTH(MARK_W + ENTRY_BITS),
+    .DEPTH(FIFO_DEPTH)
+  ) u_fifo1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(push[1]),
+    .push_data({push_mark, bus_close[1], bus_targets[1][ENGINE], bus_word[1]}),
+    .pop(pop[1]),
+    .head_valid(head_valid[1]),
+    .head_data({head_mark, head[1]})
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_pushed <= '0;
+      lead_popped <= '0;
+    end else begin
+      lead_pushed <= push_mark;
+      lead_popped <= lead_popped + MARK_W'(pop[0]);
+    end
   end
 
   // rotation into this engine's frame, 17-bit signed
@@ -93,24 +128,37 @@ module hf_engine_port
     end
   end
 
-  // merge: a close waits for the close of the other lane, then leaves once,
-  // with a hit of either lane
+  // lane 0 entries still ahead of lane 1's head; every one of them is in
+  // lane 0's FIFO, so the count never reaches 2^MARK_W
+  logic [MARK_W-1:0] lead_ahead;
+  logic              lead_first;
+
+  assign lead_ahead = head_mark - lead_popped;
+  assign lead_first = (lead_ahead != '0);
+
+  // merge in bus order. A close waits for the close of the other lane and
+  // then leaves once, with the oldest next-slice hit when that hit is at the
+  // head of a FIFO. That holds for the older close's own hit, and for the
+  // younger close's hit when no lane 0 entry lies between the two closes;
+  // otherwise the close leaves alone.
   logic [1:0] at_close;
   logic [1:0] plain;
   logic [1:0] has_hit;
-  logic       close_taken;
+  logic [1:0] close_taken;
   logic       load;
   logic       both_plain;
   logic       both_close;
-  logic       prefer;
+  logic       close_pick;
+  logic       close_hit;
   logic       pick;
   logic       emit;
   logic       emit_close;
+  logic       emit_hit;
 
   assign has_hit[0] = head[0][47];
   assign has_hit[1] = head[1][47];
-  assign at_close[0] = head_valid[0] && head[0][48];
-  assign at_close[1] = head_valid[1] && head[1][48] && !close_taken;
+  assign at_close[0] = head_valid[0] && head[0][48] && !close_taken[0];
+  assign at_close[1] = head_valid[1] && head[1][48] && !close_taken[1];
   assign plain[0] = head_valid[0] && !at_close[0];
   assign plain[1] = head_valid[1] && !at_close[1];
   assign both_plain = plain[0] && plain[1];
@@ -118,38 +166,47 @@ module hf_engine_port
   assign load = !hin_valid || hin_ready;
 
   always_comb begin
+    if (lead_first) begin
+      close_pick = !has_hit[0];
+      close_hit = has_hit[0] || (has_hit[1] && lead_ahead == MARK_W'(1));
+    end else begin
+      close_pick = has_hit[1] || !has_hit[0];
+      close_hit = has_hit[0] || has_hit[1];
+    end
+  end
+
+  always_comb begin
     if (both_plain) begin
-      pick = prefer;
+      pick = !lead_first;
     end else if (plain[0] || plain[1]) begin
       pick = plain[1];
     end else begin
-      pick = !has_hit[0];
+      pick = close_pick;
     end
   end
 
   assign emit_close = both_close;
   assign emit = load && (plain[0] || plain[1] || both_close);
-  assign pop[0] = emit && (pick == 1'b0 || emit_close);
-  assign pop[1] = emit && (pick == 1'b1 || (emit_close && !(has_hit[0] && has_hit[1])));
+  assign emit_hit = !emit_close || close_hit;
+  assign pop[0] = emit && ((pick == 1'b0 && emit_hit) || (emit_close && !has_hit[0]));
+  assign pop[1] = emit && ((pick == 1'b1 && emit_hit) || (emit_close && !has_hit[1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefer <= 1'b0;
-      close_taken <= 1'b0;
+      close_taken <= '0;
       hin_valid <= 1'b0;
       hin_data <= '0;
     end else begin
-      if (emit && both_plain) begin
-        prefer <= !pick;
-      end
-      if (pop[1]) begin
-        close_taken <= 1'b0;
-      end else if (emit && emit_close) begin
-        close_taken <= 1'b1;
+      for (int l = 0; l < 2; l++) begin
+        if (pop[l]) begin
+          close_taken[l] <= 1'b0;
+        end else if (emit && emit_close) begin
+          close_taken[l] <= 1'b1;
+        end
       end
       hin_valid <= emit || (hin_valid && !hin_ready);
       if (emit) begin
-        hin_data <= {emit_close, has_hit[pick], pick, head[pick][46:32], local_y[pick], local_x[pick]};
+        hin_data <= {emit_close, emit_hit, pick, head[pick][46:32], local_y[pick], local_x[pick]};
       end
     end
   end
@@ -200,5 +257,12 @@ module hf_engine_port
       stat <= {stat_seg_drop, stat_bin_full, stat_range_drop};
     end
   end
+
+  // lane 1's head waits only for lane 0 entries that are in the FIFO, and a
+  // close left behind by the other lane's close always carries a hit
+  lead_in_fifo: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid[1] |-> lead_ahead <= MARK_W'(lead_pushed - lead_popped));
+  taken_has_hit: assert property (@(posedge clk) disable iff (!rst_n)
+    (close_taken & ~(head_valid & has_hit)) == 2'b00);
 
 endmodule

@@ -19,11 +19,12 @@ module hf_lane
   output logic [15:0]      held_age,
 
   // block slice state for this cycle
-  input  logic [TAG_W-1:0] open_tag,
+  input  logic             slice_open,
+  input  logic [TAG_W-1:0] slice_tag,
+  input  logic             cross_take,
+  input  logic             cross_stale,
   input  logic             close_now,
-  input  logic             close_missing,
   input  logic             close_force,
-  input  logic [TAG_W-1:0] next_tag,
   input  logic [9:0]       since_close,
   input  logic             allow,
 
@@ -34,12 +35,6 @@ module hf_lane
   output logic [1:0]       stale,
   output logic             accepted_hit
 );
-
-  typedef enum logic [1:0] {
-    LANE_OPEN,
-    LANE_ENDED,
-    LANE_DRAIN
-  } lane_state_t;
 
   // pin register, loaded at every edge; below its sign bit each coordinate
   // is kept as the ones' complement of its magnitude, which takes the
@@ -101,8 +96,6 @@ module hf_lane
   logic [1:0]       hq_count;
   logic [HIT_W-1:0] hq_word [2];
   logic [3:0]       hq_route [2];
-  lane_state_t      state;
-  logic [TAG_W-1:0] drain_tag;
   logic [10:0]      index;
   logic             from_hq;
 
@@ -113,26 +106,31 @@ module hf_lane
   assign head_folded = from_hq ? hq_word[0] : in_word;
   assign head_word = fold(head_folded);
   assign head_route = from_hq ? hq_route[0] : in_route;
-  assign ended = (state == LANE_ENDED);
 
-  // classification against the open slice
+  // head tag against the open slice's, modulo 2048: the difference has its
+  // top bit set when the head is older
   logic [TAG_W-1:0] head_tag;
+  logic [TAG_W-1:0] tag_delta;
+  logic             tag_equal;
+  logic             tag_older;
   logic             head_marker;
-  logic             drain_match;
 
   assign head_tag = head_word[HIT_TAG_LSB +: TAG_W];
   assign head_marker = head_word[HIT_MARKER];
-  assign drain_match = (state == LANE_DRAIN) && (head_tag == drain_tag);
-  assign ends_now = head_valid && !ended && !drain_match && (head_tag != open_tag);
+  assign tag_delta = head_tag - slice_tag;
+  assign tag_equal = (head_tag == slice_tag);
+  assign tag_older = tag_delta[TAG_W-1];
+  assign ends_now = head_valid && !ended && slice_open && !tag_equal && !tag_older;
 
   // at a close a held lane takes its first held word again against the next
   // tag, or drops it when the close is forced; a lane that has not ended the
-  // slice takes its word in the closing slice and gets its close a cycle later
+  // slice takes its word in the closing slice and gets its close a cycle
+  // later. With no slice open the distributor chooses between the lanes.
   logic held_lane;
   logic release_now;
   logic drop_held;
-  logic take_drop;
-  logic take_match;
+  logic take;
+  logic drop;
 
   assign held_lane = ended || ends_now;
   assign release_now = close_now && held_lane;
@@ -140,46 +138,31 @@ module hf_lane
 
   always_comb begin
     if (drop_held) begin
-      take_drop = head_valid;
-      take_match = 1'b0;
+      take = 1'b0;
+      drop = head_valid;
     end else if (release_now) begin
-      take_drop = 1'b0;
-      take_match = head_valid && (head_tag == next_tag);
+      take = cross_take;
+      drop = cross_stale;
+    end else if (ended) begin
+      take = 1'b0;
+      drop = 1'b0;
+    end else if (slice_open) begin
+      take = head_valid && tag_equal;
+      drop = head_valid && tag_older;
     end else begin
-      take_drop = head_valid && drain_match;
-      take_match = head_valid && !ended && !drain_match && (head_tag == open_tag);
+      take = head_valid && cross_take;
+      drop = head_valid && cross_stale;
     end
   end
 
   logic consume;
   logic end_here;
+  logic ended_next;
 
-  assign consume = take_drop || take_match;
+  assign consume = take || drop;
   assign end_here = head_valid && !consume && !(ended && !close_now);
-  assign forward = take_match && !head_marker;
-
-  // next lane state
-  lane_state_t state_next;
-  logic [TAG_W-1:0] drain_tag_next;
-
-  always_comb begin
-    state_next = state;
-    drain_tag_next = drain_tag;
-    if (drop_held) begin
-      state_next = LANE_OPEN;
-    end else if (release_now) begin
-      state_next = end_here ? LANE_ENDED : LANE_OPEN;
-    end else if (close_now && close_force) begin
-      state_next = LANE_OPEN;
-    end else if (close_now && close_missing) begin
-      state_next = LANE_DRAIN;
-      drain_tag_next = open_tag;
-    end else if (end_here) begin
-      state_next = LANE_ENDED;
-    end else if (take_match) begin
-      state_next = LANE_OPEN;
-    end
-  end
+  assign forward = take && !head_marker;
+  assign ended_next = end_here || (ended && !close_now);
 
   // queue of held words
   logic in_to_hq;
@@ -259,26 +242,24 @@ module hf_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= LANE_OPEN;
-      drain_tag <= '0;
+      ended <= 1'b0;
       held_age <= '0;
       index <= '0;
       close_late <= 1'b0;
     end else begin
-      state <= state_next;
-      drain_tag <= drain_tag_next;
+      ended <= ended_next;
       held_age <= age_next;
       index <= index_next;
       close_late <= close_now && !held_lane;
     end
   end
 
-  // words dropped: drained stale words, or every held word at a forced close
+  // words dropped: stale words, or every held word at a forced close
   always_comb begin
     if (drop_held) begin
       stale = {1'b0, in_valid} + (from_hq ? hq_count : 2'd0);
     end else begin
-      stale = {1'b0, take_drop};
+      stale = {1'b0, drop};
     end
   end
 
@@ -287,11 +268,14 @@ module hf_lane
     if (!rst_n) begin
       pin_ready <= 1'b0;
     end else begin
-      pin_ready <= allow && (state_next != LANE_ENDED) && (hq_count_next == 2'd0);
+      pin_ready <= allow && !ended_next && (hq_count_next == 2'd0);
     end
   end
 
   hq_fits: assert property (@(posedge clk) disable iff (!rst_n)
     !(in_to_hq && !shift && hq_count == 2'd2));
+
+  held_newer: assert property (@(posedge clk) disable iff (!rst_n)
+    ended |-> slice_open && !tag_equal && !tag_older);
 
 endmodule
