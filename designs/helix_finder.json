@@ -69,12 +69,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=tracks",
+      "+test=tracks,segment_queue",
       "+test=boundary",
       "+test=window",
-      "+test=skew",
-      "+test=slices",
-      "+test=flood",
+      "+test=skew,timeout_resume",
+      "+test=slices,early_close",
+      "+test=flood,bin_order",
       "+test=resets",
       "+test=apb",
       "+test=late",

@@ -104,6 +104,19 @@ package hf_model_pkg;
     return data;
   endfunction
 
+  // slice tags modulo 2048: a is newer than b when (a - b) mod 2048 is 1 to
+  // 1023. Tags 1024 apart are each older than the other; where the block
+  // chooses between two lanes, lane 1's tag wins only when lane 0's is newer.
+  function automatic bit hf_tag_newer(int a, int b);
+    int d;
+    d = (a - b) & ((1 << TAG_W) - 1);
+    return d >= 1 && d < (1 << (TAG_W - 1));
+  endfunction
+
+  function automatic bit hf_tag_older(int a, int b);
+    return ((a ^ b) & ((1 << TAG_W) - 1)) != 0 && !hf_tag_newer(a, b);
+  endfunction
+
   // quadrant and rotation
   function automatic int hf_quadrant(int x, int y);
     if ((x > 0 && y >= 0) || (x == 0 && y == 0))
@@ -272,7 +285,6 @@ package hf_model_pkg;
     int arrivals[N_BINS];
     bit from_lane[N_BINS][2];
     int bin_full;
-    bit inexact;
 
     function new();
       clear();
@@ -286,22 +298,28 @@ package hf_model_pkg;
         from_lane[b][1] = 1'b0;
       end
       bin_full = 0;
-      inexact = 1'b0;
     endfunction
 
-    // first four in arrival order are kept; with both lanes in an overfull
-    // bin the choice is free, so the slice is flagged as not exact
+    // the first four in the engine's order are kept
     function bit write(int bin, hf_entry_t entry);
       arrivals[bin]++;
       from_lane[bin][entry.lane & 1] = 1'b1;
-      if (arrivals[bin] > N_SLOTS && from_lane[bin][0] && from_lane[bin][1])
-        inexact = 1'b1;
       if (slot[bin].size() >= N_SLOTS) begin
         bin_full++;
         return 1'b0;
       end
       slot[bin].push_back(entry);
       return 1'b1;
+    endfunction
+
+    // bins that overflowed with hits of both lanes
+    function int mixed_bins();
+      int n;
+      n = 0;
+      for (int b = 0; b < N_BINS; b++)
+        if (arrivals[b] > N_SLOTS && from_lane[b][0] && from_lane[b][1])
+          n++;
+      return n;
     endfunction
   endclass
 
@@ -505,12 +523,15 @@ package hf_model_pkg;
     logic [TRK_W-1:0] word[17];
     logic [TRK_W-1:0] care[17];
     bit               exact;
+    bit               exact_unless_dropped;
     int               n_seg[N_ENG];
     int               n_hits;
     int               n_tracks;
+    int               mixed_bins;
   } hf_frame_t;
 
-  // hit of the open slice, in acceptance order
+  // hit of the open slice; take is the cycle in which its lane took it,
+  // which orders it on the hit bus
   typedef struct {
     int     x;
     int     y;
@@ -518,13 +539,16 @@ package hf_model_pkg;
     int     lane;
     int     id;
     longint cycle;
+    longint take;
   } hf_slice_hit_t;
 
-  typedef enum int {LANE_OPEN, LANE_ENDED, LANE_DRAIN} hf_lane_state_t;
+  typedef enum int {LANE_OPEN, LANE_ENDED} hf_lane_state_t;
 
+  // cycle is the accepting edge, or the close edge for a held word taken again
   typedef struct {
     hf_word_t word;
     longint   cycle;
+    longint   take;
   } hf_accepted_t;
 
   // whole block: lanes, slices and frames
@@ -543,7 +567,6 @@ package hf_model_pkg;
 
     // lanes; an ended lane keeps its held words in order
     hf_lane_state_t state[2];
-    int             drain_tag[2];
     hf_accepted_t   held[2][$];
 
     bit             have_last;
@@ -576,7 +599,6 @@ package hf_model_pkg;
       first_end = 0;
       for (int l = 0; l < 2; l++) begin
         state[l] = LANE_OPEN;
-        drain_tag[l] = 0;
         held[l].delete();
         index[l] = 0;
         ended[l] = 1'b0;
@@ -607,27 +629,47 @@ package hf_model_pkg;
         count[index_] = 64'hffff_ffff;
     endfunction
 
-    // a word accepted on a lane at a clock edge; call lane 0 first
-    function void accept(int lane, logic [HIT_W-1:0] data, longint cycle);
-      hf_accepted_t item;
-      item.word = hf_unpack_word(data);
-      item.cycle = cycle;
-      if (!item.word.marker)
-        bump(CNT_HITS, 1);
-      if (state[lane] == LANE_ENDED)
-        held[lane].push_back(item);
-      else
-        take_word(lane, item);
+    // with no slice open there is no last tag to compare with: a close that
+    // the disable does not force always opens the next slice from a held word
+    function bit stale(int tag);
+      return open && hf_tag_older(tag, slice_tag);
+    endfunction
+
+    // the words accepted on both lanes at one clock edge
+    function void accept_edge(bit valid[2], logic [HIT_W-1:0] data[2], longint cycle);
+      hf_accepted_t item[2];
+      bit           take[2];
+      for (int l = 0; l < 2; l++) begin
+        take[l] = 1'b0;
+        if (!valid[l])
+          continue;
+        item[l].word = hf_unpack_word(data[l]);
+        item[l].cycle = cycle;
+        item[l].take = cycle;
+        if (!item[l].word.marker)
+          bump(CNT_HITS, 1);
+        if (state[l] == LANE_ENDED)
+          held[l].push_back(item[l]);
+        else
+          take[l] = 1'b1;
+      end
+
+      // with no slice open, the older of two tags at one edge opens it
+      if (!open && take[0] && take[1]) begin
+        open = 1'b1;
+        slice_tag = hf_tag_newer(item[0].word.tag, item[1].word.tag) ? item[1].word.tag
+                                                                     : item[0].word.tag;
+      end
+      for (int l = 0; l < 2; l++)
+        if (take[l])
+          take_word(l, item[l]);
     endfunction
 
     function void take_word(int lane, hf_accepted_t item);
       hf_slice_hit_t hit;
-      if (state[lane] == LANE_DRAIN) begin
-        if (item.word.tag == drain_tag[lane]) begin
-          bump(CNT_STALE, 1);
-          return;
-        end
-        state[lane] = LANE_OPEN;
+      if (stale(item.word.tag)) begin
+        bump(CNT_STALE, 1);
+        return;
       end
       if (!open) begin
         open = 1'b1;
@@ -641,13 +683,14 @@ package hf_model_pkg;
           hit.lane = lane;
           hit.id = hf_hit_id(lane, index[lane]);
           hit.cycle = item.cycle;
+          hit.take = item.take;
           index[lane]++;
           hits.push_back(hit);
         end
         return;
       end
 
-      // a word of another tag ends the open slice for this lane
+      // a newer tag ends the open slice for this lane
       state[lane] = LANE_ENDED;
       held[lane].push_back(item);
       ended[lane] = 1'b1;
@@ -706,9 +749,9 @@ package hf_model_pkg;
     function void do_close(longint at, bit short_slice);
       hf_frame_t frame;
       bit missing;
-      int old_tag;
+      bit next_open;
+      int next_tag;
       missing = !(ended[0] && ended[1] && end_edge[0] <= at && end_edge[1] <= at);
-      old_tag = slice_tag;
       build_frame(frame, at, missing, short_slice);
       frames.push_back(frame);
       bump(CNT_SLICES, 1);
@@ -740,23 +783,29 @@ package hf_model_pkg;
         return;
       end
 
+      // the next slice is the older of the first held tags, lane 0's on a tie
+      next_open = 1'b0;
+      next_tag = 0;
       for (int l = 0; l < 2; l++)
-        if (state[l] != LANE_ENDED && missing) begin
-          state[l] = LANE_DRAIN;
-          drain_tag[l] = old_tag;
+        if (held[l].size() > 0 && (!next_open || hf_tag_newer(next_tag, held[l][0].word.tag))) begin
+          next_open = 1'b1;
+          next_tag = held[l][0].word.tag;
         end
+      if (next_open) begin
+        open = 1'b1;
+        slice_tag = next_tag;
+      end
 
-      // held words are taken again in order, as if accepted at the close
+      // held words are taken again in order, the first at the close and the
+      // next a cycle later; one that ends the new slice ends it at the close
       for (int l = 0; l < 2; l++) begin
         hf_accepted_t queue[$];
-        if (state[l] != LANE_ENDED)
-          continue;
         queue = held[l];
         held[l].delete();
         state[l] = LANE_OPEN;
         foreach (queue[i]) begin
-          if (queue[i].cycle < at)
-            queue[i].cycle = at;
+          queue[i].cycle = at;
+          queue[i].take = at + i;
           if (state[l] == LANE_ENDED)
             held[l].push_back(queue[i]);
           else
@@ -765,10 +814,26 @@ package hf_model_pkg;
       end
     endfunction
 
+    // hits of the slice in hit-bus order: the cycle in which their lane took
+    // them, lane 0 first within a cycle
+    function void bus_order(ref hf_slice_hit_t ordered[$]);
+      hf_slice_hit_t lane_hits[2][$];
+      ordered.delete();
+      foreach (hits[n])
+        lane_hits[hits[n].lane].push_back(hits[n]);
+      while (lane_hits[0].size() > 0 || lane_hits[1].size() > 0)
+        if (lane_hits[1].size() == 0 ||
+            (lane_hits[0].size() > 0 && lane_hits[0][0].take <= lane_hits[1][0].take))
+          ordered.push_back(lane_hits[0].pop_front());
+        else
+          ordered.push_back(lane_hits[1].pop_front());
+    endfunction
+
     // map, store, search, collect and chain one closed slice
     function void build_frame(output hf_frame_t frame, input longint at, input bit missing,
                               input bit short_slice);
       hf_store store[N_ENG];
+      hf_slice_hit_t ordered[$];
       hf_seg_t segs[$];
       hf_list_seg_t list[$];
       hf_list_seg_t item;
@@ -789,17 +854,19 @@ package hf_model_pkg;
       frame.tag = slice_tag;
       frame.exact = 1'b1;
       frame.n_hits = hits.size();
+      frame.mixed_bins = 0;
       drop_certain = 1'b0;
       bin_full = 1'b0;
       late = (cfg.out_lat <= OUT_LAT_LATE);
 
       for (int e = 0; e < N_ENG; e++)
         store[e] = new();
-      foreach (hits[n]) begin
-        mask = hf_targets(hits[n].x, hits[n].y, cfg.ovl_win);
+      bus_order(ordered);
+      foreach (ordered[n]) begin
+        mask = hf_targets(ordered[n].x, ordered[n].y, cfg.ovl_win);
         for (int e = 0; e < N_ENG; e++)
           if (mask[e]) begin
-            hf_rotate(e, hits[n].x, hits[n].y, lx, ly);
+            hf_rotate(e, ordered[n].x, ordered[n].y, lx, ly);
             mapped = hf_map(lx, ly);
             bin = hf_bin(lx, ly);
             if (!mapped.ok || bin < 0) begin
@@ -808,9 +875,9 @@ package hf_model_pkg;
             end
             entry.u = mapped.u;
             entry.v = mapped.v;
-            entry.layer = hits[n].layer;
-            entry.id = hits[n].id;
-            entry.lane = hits[n].lane;
+            entry.layer = ordered[n].layer;
+            entry.id = ordered[n].id;
+            entry.lane = ordered[n].lane;
             void'(store[e].write(bin, entry));
           end
       end
@@ -821,13 +888,10 @@ package hf_model_pkg;
         bump(CNT_BIN_FULL, store[e].bin_full);
         if (store[e].bin_full > 0)
           bin_full = 1'b1;
-        if (store[e].inexact)
-          frame.exact = 1'b0;
+        frame.mixed_bins += store[e].mixed_bins();
         hf_search_slice(cfg.eng, store[e], segs);
         frame.n_seg[e] = segs.size();
         seg_emitted += segs.size();
-        if (store[e].inexact)
-          seg_emitted_known = 1'b0;
         if (segs.size() > 15)
           frame.exact = 1'b0;
         if (segs.size() > 64)
@@ -863,6 +927,10 @@ package hf_model_pkg;
       frame.n_tracks = header.count;
       frame.word[0] = hf_header_word(header);
       frame.care[0] = '1;
+
+      // a frame whose segment drops are free is exact when no segment was
+      // dropped, which its header shows
+      frame.exact_unless_dropped = !frame.exact && !late && !drop_certain;
 
       if (frame.exact) begin
         bump(CNT_SEG, list.size());
