@@ -241,7 +241,7 @@ same rules. Its findings follow.
    * - DR-28
      - low
      - The time-out boundary against SLICE_MIN was not defined.
-     - Lane-missing judged at the close edge, Drain from the close.
+     - Lane-missing judged at the close edge. Later words of the closed slice are stale (DR-35).
      - top ``skew``: time-out shorter than SLICE_MIN
      - closed
    * - DR-29
@@ -274,3 +274,39 @@ same rules. Its findings follow.
      - They count in CNT_HITS and CNT_STALE.
      - top ``skew``: counters after a time-out
      - closed
+   * - DR-34
+     - high
+     - A curling track's 14 inner layers span 36 to 58 degrees of azimuth (37 to 62 bins), and a window covers five bins, so no curling track gives a segment. Tracks that place 14 hits in adjacent bins pass every other test.
+     - None in this design. A window of about 60 degrees with an overlap of the same width needs an accumulator for every column, d-bin and window position and more intake and store than an engine has. The specification states the acceptance (Track acceptance).
+     - ``make curl-check``: 0 of 4 curling tracks found, on the engine's RTL and on the model
+     - open
+   * - DR-35
+     - high
+     - Hits of a slice that a time-out has closed arrive after the close. The case as first put, one silent slice, was already handled, since the lane drained the closed tag. A lane silent through two time-out closes that then resumed with its oldest hits was held for ever, because its drain tag had moved on and every old word ended the next slice.
+     - Tags compared modulo 2048. A word older than the open slice is stale, dropped and counted, and never ends or opens a slice. After a close the older held tag opens the next slice.
+     - top ``timeout_resume``: the case, two silent slices, tags across the wrap
+     - closed
+   * - DR-36
+     - medium
+     - Slices whose lanes end them 10 or 100 cycles after the previous close would get overlapping frames or late tracks if the spacing acted only in the engine.
+     - Already in the plan. The distributor holds the close to ``SLICE_MIN`` after the previous one, and ``OUT_LAT`` counts from the held close.
+     - top ``early_close``: closes held to 560 cycles, headers exactly ``OUT_LAT`` later, no overlap, no late flag, short flag set
+     - closed
+   * - DR-37
+     - high
+     - Which four hits a bin keeps, and so whether a segment is emitted, depended on the round-robin merge of an engine's two lane FIFOs, which the model cannot know from the ports. The bench left such frames out of the exact comparison.
+     - Segment order was already fixed by the engines' own regions in the segment memory (DR-19). The lane FIFOs are now merged in hit-bus order, lane 0 first in a cycle, and the model compares every such frame exactly. Which segments a full segment FIFO drops in a flood of more than 15 from one engine still depends on the collector's phase (DR-26).
+     - top ``bin_order``, and the workload and random runs with no frame left out for bin overfill
+     - closed
+   * - DR-38
+     - medium
+     - Balancing the top's tree to the engines' insertion delay would leave ``hitN_ready`` about 0.5 ns late against 5.65 ns if the budget counted from the clock port.
+     - Already in the plan. Port budgets count from the mean clock arrival at the port registers, as sign-off times them, and the chip's tree delivers ``clk_core`` early by the block's insertion delay (integration notes). The ready flops sit at the mean and within the port-skew limit.
+     - sign-off timing and clocks of the top: ``hit0_ready`` and ``hit1_ready`` setup slack, port skew
+     - closed
+   * - DR-39
+     - medium
+     - A straight track puts its 16 hits into one to three bins, and a bin keeps four, so tracks straighter than about 18 times the chamber's outer radius lose layers as bin full and give no segment.
+     - None in this design, for the same reason as DR-34.
+     - ``make curl-check``: missed at D = 800,000 and 1,600,000
+     - open

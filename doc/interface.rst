@@ -169,13 +169,18 @@ Hit lanes
 ---------
 
 Each lane transfers a word at every edge where ``hitN_valid`` and
-``hitN_ready`` are both high. The edge is the word's accepting edge. A word is
-an ending word when a slice is open and the word's tag differs from the open
-slice's tag E.
+``hitN_ready`` are both high. The edge is the word's accepting edge.
 
-The block keeps at most one open slice. While none is open, the first word
-accepted on either lane sets E (lane 0 first if both arrive at one edge).
-Words are then taken in acceptance order on each lane:
+Slice tags are compared modulo 2048. Tag a is newer than tag b when
+(a - b) mod 2048 lies in 1 to 1023, and older when it lies in 1024 to 2047,
+so that two tags 1024 apart are each older than the other. The
+block keeps at most one open slice, of tag E. A word, hit or marker, is stale
+when a slice is open and its tag is older than E. A slice is open from the
+first word after reset or after ``CTRL.ENABLE`` is set, and again right after
+every close that the disable does not force, since such a close always
+leaves a held word. While no slice is open, the first word accepted sets E.
+When both lanes offer one at the same edge, the older tag sets E, lane 0's
+when the tags are equal or 1024 apart. Words are then taken in acceptance order on each lane:
 
 .. list-table::
    :header-rows: 1
@@ -190,17 +195,18 @@ Words are then taken in acceptance order on each lane:
      - tag E, marker
      - discarded
    * - Open
-     - other tag
+     - stale
+     - dropped and counted in ``CNT_STALE``, the lane stays Open
+   * - Open
+     - tag newer than E
      - the lane has ended E; the word is held and the lane is Ended
    * - Ended
      - any
      - held behind the ending word
-   * - Drain (D)
-     - tag D
-     - dropped and counted in ``CNT_STALE``
-   * - Drain (D)
-     - other tag
-     - taken as in Open
+
+A stale word never opens, ends or joins a slice. A lane that resumes after a
+time-out with words of a slice that has already closed therefore loses those
+words and nothing else, however many slices it missed.
 
 Let e1 be the accepting edge of the first lane's ending word of E and e2 that
 of the second lane's. Slice E closes at the close edge c, the first edge that
@@ -212,16 +218,18 @@ satisfies all of:
 
 The frame of the slice carries the lane-missing flag when e2 > c, and the
 short flag when the second condition held at some edge before
-c_prev + ``SLICE_MIN``. A lane that has not ended E at a lane-missing close
-goes to Drain (E). A word accepted at edge c itself is taken before the
+c_prev + ``SLICE_MIN``. A word accepted at edge c itself is taken before the
 close. Clearing ``CTRL.ENABLE`` forces the second condition from
 the edge at which the write takes effect in ``clk_core``, drops every held
 word (counted in ``CNT_STALE``), and leaves both lanes Open with no slice open.
 
-After a close, the next E is the tag of lane 0's first held word, else that
-of lane 1's, else none. The held words are then taken again in order as if
-accepted at edge c: a held word whose tag differs from the new E ends the new
-slice for its lane at edge c.
+After a close, the next E is the older of the two lanes' first held tags
+(lane 0's when they are equal or 1024 apart, or when only lane 0 holds a
+word), else none. The held words are then taken again, the ending word at
+edge c and the word held behind it at edge c + 1. A held word older than the
+new E is stale, and one newer ends the new slice for its lane, so that both
+stay held until the next close. The lane's time-out then counts from edge c,
+whichever of the two words ends the slice.
 
 After an ending word accepted at edge a, a lane accepts at most one more word
 (at edge a + 1) before the close, and ``hitN_ready`` is low from then until
@@ -229,6 +237,19 @@ the close. ``hitN_ready`` is also low during ``rst_n``, while the block is
 disabled, and while the lane's engine FIFOs lack room. When both lanes end a
 slice at the same edge, at least ``SLICE_MIN`` after the previous close,
 neither lane loses a cycle.
+
+Order into the engines
+----------------------
+
+Each engine receives the hits that go to it, home or overlap copy, of one
+slice, then that slice's close, then the hits of the next slice. Within a
+slice, hits are ordered by the edge at which they were taken, and of two hits
+taken at the same edge, lane 0's goes first. A word is taken at its accepting
+edge unless it is held. Held words are taken at c and c + 1 as above. The
+close of a slice follows every hit of that slice from both lanes, including a
+hit that a lane with no held word accepts at c itself. Stale words and markers
+are never sent to an engine. An engine stores the first four hits of a bin in
+this order and drops the others.
 
 Track output
 ------------
@@ -609,7 +630,8 @@ are ignored on write.
      - RO
      - [31:0]
      - 0
-     - words dropped from a lane in Drain
+     - stale words dropped, hits and markers, and held words dropped when
+       the block is disabled
    * - 0x0AC
      - CNT_TRACKS
      - RO
@@ -655,12 +677,11 @@ Requests that meet
    * - One lane ends a slice while the other is in reset or has sent nothing
      - The slice closes only by the time-out.
    * - A hit from each lane for one engine in the same cycle
-     - Both are kept. Their order into the engine is free, and so is the
-       slot that each takes in its bin.
+     - Both are kept, lane 0's first into the engine (see Order into the
+       engines).
    * - More than four hits for one bin in a slice
-     - The first four to reach the write stage are stored. Which ones these
-       are is free when they came from both lanes. The frame carries the
-       bin-full flag.
+     - The first four in the engine's order are stored and the others are
+       dropped. The frame carries the bin-full flag.
    * - Segments from several engines in the same cycle
      - All are kept, in round-robin order. Each engine's list order is its
        own emission order.

@@ -79,6 +79,15 @@ mixed (DR-02). One tag for the block, rather than one for each lane, keeps
 lanes that resume after a time-out, or that start with different tags after
 reset, from feeding two slices at once.
 
+Tags are compared modulo 2048, and a word whose tag is older than the open
+slice is stale. Every close that the disable does not force leaves a held
+word, so a slice is open again at once. A stale word is dropped and counted,
+and it never ends or opens a slice. A lane that was silent through one or more
+time-out closes and then resumes with its old hits therefore loses exactly
+those hits (DR-35). After a close the next slice is the older of the two
+lanes' held tags, so a lane that skipped a slice cannot make the other lane's
+words of that slice stale.
+
 Closes are at least ``SLICE_MIN`` = 560 cycles apart. The engines search a
 slice in 520 cycles, and the 40 cycles left cover the difference in FIFO delay
 between two closes (see Hit store). A slice whose lanes end it sooner is held
@@ -259,6 +268,16 @@ the bus stages lie ahead of a close. Slices that close ``SLICE_MIN`` apart at
 the top leave 40 cycles for the difference in that delay between two closes,
 so the engines hold them only after a burst has filled both FIFOs.
 
+The two lane FIFOs of an engine are merged in the order of the hit bus, lane
+0's word first when both lanes push in one cycle. Each lane 1 entry carries a
+4-bit count of lane 0's pushes up to its own cycle, and the port counts lane
+0's pops. Lane 0's head leaves first while that count is behind the mark of
+lane 1's head. The lane 0 entries ahead of lane 1's head are all still in lane
+0's FIFO, at most 15 of them, so the 4-bit count cannot wrap. A close still
+waits for both lanes' close entries. Which four hits a bin keeps is then fixed
+by the order in which the lanes took them, and the reference model predicts it
+from the ports (DR-37).
+
 Line search
 -----------
 
@@ -311,6 +330,31 @@ slice's last segment and has ``seg_last`` high. It carries in ``seg_data[0]``
 a flag that the engine dropped segments of this slice, and in ``seg_data[1]``
 a flag that it dropped hits of this slice for a full bin. Its other bits are
 0.
+
+Track acceptance
+----------------
+
+A window of five bins finds a track only when 14 of its layers lie within five
+bins. A bin is 0.51 degrees wide on the quadrant's axes and 1.02 degrees on
+its diagonal, so five bins cover 2.6 to 5.1 degrees. A circle of diameter D
+through the beam axis meets radius r at azimuth asin(r / D) from its starting
+direction. With 16 layers between a radius R and 2R, the 14 inner layers span
+asin(1.87R / D) - asin(R / D), which is about 5 degrees at D = 5 x 2R and 2.5
+degrees at D = 10 x 2R. A bin keeps four hits, so a track whose layers fall
+into three bins or fewer loses hits as bin full. Tracks are therefore found
+only for diameters between about 5 and 18 times the chamber's outer radius.
+
+A track that curls inside the chamber has D of 2R or less. Its 14 inner
+layers span 36 to 58 degrees (37 to 62 bins), so no window holds them and no
+segment is emitted. The finder as specified does not find the curling tracks
+that the trigger is meant for, and it loses straight tracks too. ``make
+curl-check`` shows both on the engine's RTL and on the reference model, with
+the chamber taken as 16 layers at radii 15,000 + 1,000 L hit units. Both are
+open items (DR-34, DR-39). Finding curling tracks needs a window of about 60
+degrees of azimuth, an overlap between engines of the same width and an
+accumulator for every column, d-bin and window position over that span. This
+changes the engine's intake rate, store capacity and size well beyond the
+current architecture, and it was not done.
 
 Segment collector and memory
 ----------------------------

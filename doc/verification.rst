@@ -27,7 +27,8 @@ noise hits.
      - both lanes offered a hit every cycle, slices 560 cycles apart, tracks
        among noise; prints ``FIGURE hits_per_kcycle`` (2000) and checks that
        both lanes were accepted on every cycle of the window; gives the
-       activity for power
+       activity for power; bins filled from both lanes, every frame compared
+       exactly
    * - ``tracks``
      - segments in one quadrant, curling tracks whose half-turns fall in two
        quadrants and chain, engine numbers in the track words (DR-14, DR-19)
@@ -62,6 +63,21 @@ noise hits.
        pending at the longest latency (DR-16, DR-32)
    * - ``random`` (seeds 1 and 2)
      - random mixes of the above
+   * - ``segment_queue`` (in the ``tracks`` run)
+     - every engine queues segments behind the collector without a drop, so
+       the frames are compared exactly
+   * - ``timeout_resume`` (in the ``skew`` run)
+     - hits of a slice closed by a time-out, after one and after two silent
+       slices, tags across the wrap and 1024 apart, the older held tag opening
+       the next slice; ``CNT_STALE``, close edges and lane-missing flags from
+       the ports, and lane 1 accepted within a bound once it resumes (DR-35)
+   * - ``early_close`` (in the ``slices`` run)
+     - a slice ended 10 and 100 cycles after a busy slice's close: close held
+       to exactly 560 cycles, header exactly ``OUT_LAT`` later, no overlap,
+       no late flag, short flag set, checked at the ports (DR-36)
+   * - ``bin_order`` (in the ``flood`` run)
+     - seven hits for one bin from both lanes in three layouts, where the four
+       stored decide a 14-layer segment (DR-37)
 
 Engine testbench
 ----------------
@@ -95,13 +111,55 @@ Figures are from the sign-off command's runs named in each row.
      - ``--only coverage,mutants`` at commit 12ce4b0, and the engine's full
        sign-off run
    * - top
-     - 12 of 12 runs pass, 30 s in all
-     - 98.6%, 97.1%
-     - 25 of 30, 15 of 20
-     - ``--only bench,mutants`` at commit a3287c5
+     - 12 of 12 runs pass (16 items), 27.8 s in all
+     - 98.7%, 97.5%
+     - 26 of 30, 17 of 20
+     - ``--only design,bench,coverage,mutants`` on the RTL of the tag and
+       merge rules (DR-35, DR-37)
 
-The top misses the bar of 26 mutants over all modules by one. It stands in
-``signoff/pending``.
+Four tests share a run with an older one, since the sign-off command takes at
+most 12 runs a bench. Each new check was seen to fail on a bad input: the RTL
+from before the rule changes fails ``timeout_resume`` and ``bin_order``, a copy
+with ``SLICE_MIN`` - 1 fails ``early_close``, and a model that keeps the old
+overfill freedom fails the exactness check of ``workload`` and ``random``.
+Frames are compared exactly except where an engine drops segments in a flood of
+more than 15 in one slice, since which segments the full FIFO drops depends on
+the collector's phase (DR-26).
+
+Curling tracks
+--------------
+
+``make curl-check`` (``tb/quad_engine_curl_tb.sv``) runs the engine's RTL and
+the reference model on tracks of a chamber of 16 layers at radii 15,000 +
+1,000 L hit units, one track a slice, with a column set exactly on the track's
+line normal. It fails today, and the failure is listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Diameter D
+     - Span of layers 0 to 13
+     - Bins
+     - RTL and model
+   * - 28,000 to 31,000 (curling)
+     - 57.6 to 35.7 degrees
+     - 62 to 37
+     - not found
+   * - 40,000 to 100,000
+     - 22.4 to 7.6 degrees
+     - 24 to 8
+     - not found
+   * - 200,000 and 400,000
+     - 3.8 and 1.9 degrees
+     - 4
+     - found
+   * - 800,000 and 1,600,000
+     - 0.9 and 0.5 degrees
+     - 3 and 2
+     - not found, 12 and 8 of 16 hits kept in full bins
+
+The check passes its found path on 14 layers placed within five bins
+(``CURL_ARGS=+synthetic``), and fails as broken when no stiff track is found.
 
 Surviving mutants
 -----------------
@@ -116,46 +174,41 @@ draw.
      - Mutant
      - Finding
    * - top
-     - hit index in ``hf_lane`` (two mutants)
+     - hit index in ``hf_lane``
      - The hit id goes into the hit store only, and no port shows it.
    * - top
-     - upper bytes of three 32-bit counters
+     - upper bytes of 32-bit counters (three mutants)
      - They change only after 2^16 or more events, beyond the bench's time.
    * - top
-     - intake hold path of an engine
-     - The hold after a burst that fills both FIFOs was not reached from the
-       top's ports.
+     - room check of one engine FIFO (``hf_distributor``)
+     - It lets ``hit1_ready`` rise early. The FIFO keeps draining, since an
+       engine never holds its intake under traffic from the top's ports, so
+       the reserve takes the extra words and nothing is lost. The interface
+       does not pin ready's timing in a throttled burst.
    * - top
      - bridge capture while busy (``hf_apb_bridge``)
      - It changes an output only if address or data change while ``psel`` is
        high outside the setup phase, which APB3 forbids.
    * - top
-     - ``release_now`` in the drop of held words (``hf_lane``)
-     - No input changes an output: at a forced close, ready has already
-       fallen, so a lane that has not ended the slice holds no word.
-   * - top
-     - room check of one engine FIFO (``hf_distributor``)
-     - It only lets ready rise a cycle earlier in a burst, which depends on
-       credits that the ports do not pin.
-   * - top
-     - entry 1 of engine 0's segment FIFO
-     - Reachable only in a segment flood behind a long list, where the frame
-       is not predictable exactly. Not caught.
-   * - engine
-     - bit 25 of the segment FIFO's pointer arithmetic
-     - The sum never reaches that bit.
-   * - engine
-     - read enable of one hit-store macro stuck high
-     - It changes the macro's output only in cycles whose read data no
-       capture flop takes.
+     - intake hold path of an engine (``qe_intake``)
+     - It needs two closes less than 520 cycles apart at an engine. Closes
+       are 560 apart at the top and the FIFO delay differs by about 34 cycles
+       at most, so the ports cannot reach it.
 
 What is not checked
 -------------------
 
 * Hit ids and the low five bits of U and V never reach a port.
-* Frames whose content the interface leaves free (a bin filled from both
-  lanes beyond four hits, segments dropped in a flood) are compared in their
-  header, timing and counts, not in their track words.
+* Frames in which an engine dropped segments in a flood are compared in
+  their header, timing and counts, not in their track words, since which
+  segments the full FIFO drops is left free.
+* The cycle at which a lane takes its second held word changes no port
+  value, so no test sees it.
+* ``bin_order`` tells the bus order from the old alternating merge in one of
+  its three layouts only, because the credit loop keeps each lane FIFO's
+  backlog to a few entries.
+* Curling tracks are not found, and ``make curl-check`` fails (see Curling
+  tracks).
 * ``OUT_LAT`` between 300 and 1000 cycles, where lateness depends on the load,
   is compared only in tag and flags.
 * APB accesses in the window around the end of a core reset where either
