@@ -293,7 +293,7 @@ flat-timing: $(B)/helix_finder/final.spef $(B)/quad_engine/final.spef
 withdrawn-final: $(B)/quad_engine/final.gds $(B)/helix_finder/final.gds
 	python3 scripts/check_withdrawn.py $(foreach level,quad_engine helix_finder,$(B)/$(level)/final.v $(B)/$(level)/final.def $(B)/$(level)/final.gds)
 
-project-checks: test-layout-checks scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
+project-checks: curl-check test-layout-checks scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
 
 # both levels rebuilt to GDS, then the sign-off of each, one after the other, and the project's own checks
 SIGNOFF_OUT := $(B)/signoff

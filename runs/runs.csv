@@ -26,3 +26,4 @@ r10b,helix_finder,12ce4b0,final,,,,,,,,diodes on the site nearest their pin and 
 r10c,helix_finder,12ce4b0,final,0.855,0,0.200,,,966447,75.0,diode bound 40 um; sign-off: antenna 0 nets; port skew 0.217 ns at mean 2.931; pclk fanout 11; shift recovery -0.158 ns on rst_n
 r10d,helix_finder,12ce4b0,final,0.690,0,0.200,,,961031,74.9,inverters in the top's tree; clock nets over fanout 8 split by location; sign-off: port skew 0.261 ns; shift recovery -0.285 ns on rst_n
 r10e,helix_finder,12ce4b0,final,1.237,0,0.200,0 (global route),0,955537,74.9,core reset synchroniser under rst_n; sign-off antenna clocks and timing pass but for the two pending rows they close; see r10_top_antenna_skew.rst
+r11,helix_finder,39303af,final,0.422,0,0.200,0 (global route),0,979491,74.9,RTL of the tag and merge rules (27632 cells after synthesis); sign-off groups other than bench: all pass, setup +0.092 ns on hit1_data[15] into the lane register, hold +0.104 ns, port skew within 0.5 ns
