@@ -42,7 +42,13 @@ Clocks and resets
 ``clk_core`` and ``pclk`` enter on the north edge. They are asynchronous to
 each other, and the block contains every synchroniser it needs. The chip's
 clock tree must deliver ``clk_core`` with the insertion delay the block's
-Liberty states. ``rst_n`` and ``presetn`` are asynchronous, active low, and
+Liberty states. The port budgets of the interface count from the mean clock
+arrival at the block's port registers, which is 2.81 ns after the
+``clk_core`` pin at the slow corner in run r11, as sign-off times them. The
+chip's tree must therefore deliver ``clk_core`` to the pin that much earlier
+than to the link receivers' flops and the global trigger's input flops. The
+ready flops of the hit lanes sit at that mean, so balancing the top's tree to
+the engines costs their budget nothing (DR-38). ``rst_n`` and ``presetn`` are asynchronous, active low, and
 may be asserted and released in any order. Each is synchronised inside the
 block.
 

@@ -210,11 +210,10 @@ span 1.83 (the segment memories' clock pins) to 3.13 ns.
 What is open
 ------------
 
-* ``helix_finder`` antenna: ``clknet_leaf_0_clk_core`` at ``u_eng2/clk_core``
-  has a Metal4 ratio of 226 against 200. The engine's abstract gives the pin no
-  gate area, so the router's repair does not see it, and the diode beside the
-  pin joins the net only above Metal4.
-* ``helix_finder`` clocks: ``u_chain.chain_count[52]`` is clocked 0.506 ns after
-  the mean of the top's port registers, against 0.5 ns.
+* Both misses of r9 at the top, the antenna at ``u_eng2/clk_core`` and the
+  port skew of ``u_chain.chain_count[52]``, were closed in runs r10a to r10e
+  (``r10_top_antenna_skew.rst``). The first reading of the antenna miss above
+  was wrong: the diode had been moved 355 um away by legalisation, out of the
+  engine's fence.
 * The kit's extra DRC rules were left out of both sign-off runs (as at a
   release). They ran clean on the engine's first routed layout only.
