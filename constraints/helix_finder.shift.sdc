@@ -69,6 +69,10 @@ set_input_delay {*}$apb 0 [get_ports presetn]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the bound above stands in for the timing of the asynchronous resets, which have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
+# the engines' views are of the functional mode and hide their own test-mode reset paths, which take
+# up to 2.93 ns behind their rst_n pins at the slow corner (flat timing of run r12), so the top's share of
+# the bound ends at those pins with about 0.8 ns to spare
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_eng*/rst_n]
 
 # clock crossings
 # the chains never cross clocks, but the synchronisers and the clock-gate enables still see
