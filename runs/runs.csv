@@ -27,3 +27,7 @@ r10c,helix_finder,12ce4b0,final,0.855,0,0.200,,,966447,75.0,diode bound 40 um; s
 r10d,helix_finder,12ce4b0,final,0.690,0,0.200,,,961031,74.9,inverters in the top's tree; clock nets over fanout 8 split by location; sign-off: port skew 0.261 ns; shift recovery -0.285 ns on rst_n
 r10e,helix_finder,12ce4b0,final,1.237,0,0.200,0 (global route),0,955537,74.9,core reset synchroniser under rst_n; sign-off antenna clocks and timing pass but for the two pending rows they close; see r10_top_antenna_skew.rst
 r11,helix_finder,39303af,final,0.422,0,0.200,0 (global route),0,979491,74.9,RTL of the tag and merge rules (27632 cells after synthesis); sign-off groups other than bench: all pass, setup +0.092 ns on hit1_data[15] into the lane register, hold +0.104 ns, port skew within 0.5 ns
+r12,quad_engine,39f428f,final,0.797,0,0.115,0 (global route),0,525880,53.1,make signoff from a clean checkout; engine rebuilt equal to r7; SIGNOFF PASS (28 checks)
+r12,helix_finder,39f428f,final,0.422,0,0.200,0 (global route),0,979491,74.9,make signoff from a clean checkout; equal to r11; SIGNOFF FAIL on record only (synth_cells and excepted_endpoints moved with the RTL); flat shift setup -0.737 ns on rst_n to u_eng0; curl-check fails as listed
+r13,helix_finder,be94f64,final,0.255,0,0.200,0 (global route),0,983664,75.0,shift budget of 5.0 ns from rst_n to the engines' rst_n pins; flat shift setup +0.717 ns
+r14,helix_finder,be94f64,final,0.320,0,0.200,0 (global route),0,985158,75.0,setup repair margin 0.3 ns and shift 1.3 ns at the top; sign-off slack: func setup +0.126 ns (hit1_data[15] into the lane register) against +0.018 in r13, shift recovery on rst_n +0.115 against +0.015; flat func +0.372, shift +0.713

@@ -95,13 +95,13 @@ set slew_margin 25
 # sign-off's slow corner takes 12% more wire capacitance than the extraction here
 set cap_margin 15
 set port_buffer_cell sg13g2_buf_4
-set setup_margin 0.05
+set setup_margin 0.3
 # flat timing takes the port budgets from the mean clock of the engines' registers too, about
 # 0.1 ns earlier than the top's own, so ports' hold paths need that much more here
 set hold_margin 0.2
 set shift_hold_margin 0.05
 # later functional repair does not see the test-mode reset paths, so shift repair leaves them room
-set shift_setup_margin 1.0
+set shift_setup_margin 1.3
 set sram_clock_lead 0.1
 set sram_clock_lead_max 1.0
 
