@@ -302,7 +302,7 @@ same rules. Its findings follow.
      - medium
      - Balancing the top's tree to the engines' insertion delay would leave ``hitN_ready`` about 0.5 ns late against 5.65 ns if the budget counted from the clock port.
      - Already in the plan. Port budgets count from the mean clock arrival at the port registers, as sign-off times them, and the chip's tree delivers ``clk_core`` early by the block's insertion delay (integration notes). The ready flops sit at the mean and within the port-skew limit.
-     - sign-off timing and clocks of the top: ``hit0_ready`` and ``hit1_ready`` setup slack, port skew
+     - sign-off timing and clocks of the top in run r15: ``hit0_ready`` +1.708 ns and ``hit1_ready`` +1.771 ns of setup slack at slow, port registers within 0.370 ns of their mean of 2.616 ns
      - closed
    * - DR-39
      - medium

@@ -43,8 +43,8 @@ Clocks and resets
 each other, and the block contains every synchroniser it needs. The chip's
 clock tree must deliver ``clk_core`` with the insertion delay the block's
 Liberty states. The port budgets of the interface count from the mean clock
-arrival at the block's port registers, which is 2.81 ns after the
-``clk_core`` pin at the slow corner in run r11, as sign-off times them. The
+arrival at the block's port registers, which is 2.62 ns after the
+``clk_core`` pin at the slow corner in run r15, as sign-off times them. The
 chip's tree must therefore deliver ``clk_core`` to the pin that much earlier
 than to the link receivers' flops and the global trigger's input flops. The
 ready flops of the hit lanes sit at that mean, so balancing the top's tree to

@@ -108,14 +108,14 @@ Figures are from the sign-off command's runs named in each row.
      - 12 of 12 runs pass
      - 98.9%, 97.3%
      - 29 of 30, 19 of 20
-     - ``--only coverage,mutants`` at commit 12ce4b0, and the engine's full
-       sign-off run
+     - full run in ``make signoff`` from a clean checkout of commit
+       800de8e (run r15)
    * - top
      - 12 of 12 runs pass (16 items), 27.8 s in all
      - 98.7%, 97.5%
      - 26 of 30, 17 of 20
-     - ``--only design,bench,coverage,mutants`` on the RTL of the tag and
-       merge rules (DR-35, DR-37)
+     - full run in ``make signoff`` from a clean checkout of commit
+       800de8e (run r15)
 
 Four tests share a run with an older one, since the sign-off command takes at
 most 12 runs a bench. Each new check was seen to fail on a bad input: the RTL

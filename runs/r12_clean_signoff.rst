@@ -97,3 +97,17 @@ up from 0.05 and 1.0, on the same netlist and floorplan.
    * - cell area
      - 983,664 um2
      - 985,158 um2
+
+Second clean run (r15)
+----------------------
+
+Run r15 was ``make THREADS=8 signoff`` in a fresh clone of commit 800de8e, the
+same way as r12. The engine came out equal to r7 and the top equal to r14.
+Both levels gave SIGNOFF PASS, the top's ``record`` included::
+
+    SIGNOFF PASS quad_engine: 28 passed
+    SIGNOFF PASS helix_finder: 30 passed
+
+The project checks passed, flat timing at +0.372 ns (``func``) and +0.713 ns
+(``shift``), except ``curl-check``, which fails as listed in
+``signoff/pending``, so ``make signoff`` still ends in an error.

@@ -31,3 +31,5 @@ r12,quad_engine,39f428f,final,0.797,0,0.115,0 (global route),0,525880,53.1,make 
 r12,helix_finder,39f428f,final,0.422,0,0.200,0 (global route),0,979491,74.9,make signoff from a clean checkout; equal to r11; SIGNOFF FAIL on record only (synth_cells and excepted_endpoints moved with the RTL); flat shift setup -0.737 ns on rst_n to u_eng0; curl-check fails as listed
 r13,helix_finder,be94f64,final,0.255,0,0.200,0 (global route),0,983664,75.0,shift budget of 5.0 ns from rst_n to the engines' rst_n pins; flat shift setup +0.717 ns
 r14,helix_finder,be94f64,final,0.320,0,0.200,0 (global route),0,985158,75.0,setup repair margin 0.3 ns and shift 1.3 ns at the top; sign-off slack: func setup +0.126 ns (hit1_data[15] into the lane register) against +0.018 in r13, shift recovery on rst_n +0.115 against +0.015; flat func +0.372, shift +0.713
+r15,quad_engine,800de8e,final,0.797,0,0.115,0 (global route),0,525880,53.1,make signoff from a clean checkout; equal to r7; SIGNOFF PASS (28 checks)
+r15,helix_finder,800de8e,final,0.320,0,0.200,0 (global route),0,985158,75.0,make signoff from a clean checkout; equal to r14; SIGNOFF PASS (30 checks); project checks pass but curl-check, which is listed
