@@ -292,19 +292,19 @@ specification gives for the hits forwarded in that slice.
 
    * - Bits
      - Field
-   * - 7:0
-     - global angle G
-   * - 10:8
-     - d-bin D
-   * - 14:11
+   * - 10:0
+     - global angle G of the chain's first segment, in quarter-bins
+   * - 13:11
+     - pair J of the chain's first segment
+   * - 17:14
      - engine mask
-   * - 19:15
-     - segment count
-   * - 26:20
-     - bin of the first segment
-   * - 28:27
+   * - 22:18
+     - segment count, up to 31
+   * - 23
+     - bend sign, 1 for negative
+   * - 25:24
      - engine of the first segment
-   * - 30:29
+   * - 30:26
      - 0
    * - 31
      - 1
@@ -418,7 +418,7 @@ set is never sent.
    * - 9:7
      - column k
    * - 12:10
-     - d-bin j
+     - pair j (the lower d-bin of the pair)
    * - 28:13
      - layer mask
 
@@ -443,19 +443,19 @@ Engine configuration (``cfg_addr``):
    * - 0 to 5
      - 9:0
      - C_k, signed, k = address
-     - 0
+     - 55, 36, 55, 36
    * - 8 to 13
      - 9:0
      - S_k, signed, k = address - 8
-     - 0
+     - 508, 510, -508, -510
    * - 16
      - 15:0
      - D_OFF
-     - 0
+     - 531
    * - 17
      - 3:0
      - D_SHIFT
-     - 0
+     - 13
    * - 18
      - 4:0
      - MISS_MAX
@@ -501,7 +501,7 @@ are ignored on write.
      - ID
      - RO
      - [7:0] N_COL, [31:16] 0x4846
-     - 0x4846_0003
+     - 0x4846_0004
      - block identity and column count
    * - 0x010
      - OUT_LAT
@@ -519,26 +519,28 @@ are ignored on write.
      - OVL_WIN
      - RW cfg
      - [4:0]
-     - 8
+     - 19
      - overlap window in 1/256 of the larger coordinate. A value above 19 is
        stored as 19.
    * - 0x01C
      - CHAIN_TOL
      - RW cfg
-     - [7:0] TOL_ANG, [10:8] TOL_D
-     - 0x102
-     - chaining tolerances
+     - [7:0] TOL_ANG, [15:8] TOL_D, [21:16] SLOPE
+     - 0x16_7020
+     - chaining tolerances: angle in quarter-bins, d-bin in 1/64 of a d-bin,
+       slope in 1/64 of a d-bin a quarter-bin (TOL_ANG 32, TOL_D 112,
+       SLOPE 22)
    * - 0x020
      - D_OFF
      - RW cfg
      - [15:0]
-     - 0
-     - d-bin offset, in units of 64 of rho
+     - 531
+     - d-bin offset, signed, in units of 64 of rho
    * - 0x024
      - D_SHIFT
      - RW cfg
      - [3:0]
-     - 0
+     - 13
      - d-bin width, 2^D_SHIFT
    * - 0x028
      - MISS_MAX
@@ -556,14 +558,15 @@ are ignored on write.
      - COL_CS(k)
      - RW cfg
      - [9:0] C_k, [25:16] S_k
-     - 0
+     - see below
      - column coefficients, signed, k < N_COL
    * - 0x044 + 8k
      - COL_ANG(k)
      - RW cfg
-     - [7:0] A_k
-     - 0
-     - column angle code, 256 codes a turn
+     - [10:0] A_k
+     - see below
+     - column angle, signed, in quarter-bins (1792 a turn); its sign is the
+       column's bend sign
    * - 0x080
      - CNT_HITS
      - RO
@@ -640,6 +643,33 @@ are ignored on write.
      - tracks sent
 
 Counters saturate at 0xFFFF_FFFF.
+
+The column registers reset to the recommended setting of the specification's
+Line search, and the engines' own copies reset to the same values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - COL_ANG(k)
+     - C_k
+     - S_k
+   * - 0
+     - 417
+     - 55
+     - 508
+   * - 1
+     - 428
+     - 36
+     - 510
+   * - 2
+     - -417 (0x65F)
+     - 55
+     - -508
+   * - 3
+     - -428 (0x654)
+     - 36
+     - -510
 
 An access ends with ``apb_pslverr`` high, and has no effect, when its address
 is not in the table (including COL registers at or above ``N_COL``), when it

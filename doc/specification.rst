@@ -197,27 +197,65 @@ at edge 0 and the hit-store macro takes the write at edge 17 at the latest:
    * - 17
      - SRAM write
 
-The azimuth bin is computed beside the map by a 7-bit divider of the same kind.
-With s = |lx| + |ly|:
+The azimuth bin is of equal angle. A bin is 90/112 degrees (pi/224 rad), so that
+the quadrant takes bins 8 to 119 and a margin of eight bins on each side takes
+the overlap copies. The bin is computed beside the map by a divider of the same
+kind as the reciprocal's. For a >= 0 and s > 0 it forms
+
+    p = floor(4096 * a / s),      k(a, s) = number of m in 1 to 56 with p >= T_m
+
+where the threshold T_m is the value of p at the angle m * pi/224 from the
+nearer axis, rounded up:
+
+    T_m = ceil(4096 * tan(m * pi/224) / (1 + tan(m * pi/224))), m = 1 to 55,
+    and T_56 = 2048.
+
+.. list-table:: Thresholds T_m
+   :header-rows: 1
+
+   * - m
+     - T_m
+   * - 1 to 10
+     - 57, 112, 166, 218, 269, 319, 368, 415, 462, 507
+   * - 11 to 20
+     - 552, 595, 638, 680, 721, 762, 801, 840, 879, 917
+   * - 21 to 30
+     - 954, 990, 1027, 1062, 1097, 1132, 1166, 1200, 1234, 1267
+   * - 31 to 40
+     - 1299, 1332, 1364, 1396, 1427, 1458, 1489, 1520, 1551, 1581
+   * - 41 to 50
+     - 1611, 1641, 1671, 1701, 1730, 1759, 1789, 1818, 1847, 1876
+   * - 51 to 56
+     - 1905, 1933, 1962, 1991, 2020, 2048
+
+The bin follows from the region of the local coordinates:
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Bin
-   * - lx > 0, ly >= 0
-     - 8 + floor(112 * ly / s), 8 to 119
+   * - lx > 0, 0 <= ly <= lx
+     - 8 + k(ly, lx + ly), 8 to 64
+   * - lx > 0, ly > lx
+     - 119 - k(lx, lx + ly), 64 to 119
    * - lx > 0, ly < 0
-     - 7 - floor(112 * |ly| / s), if the quotient is at most 7
+     - 7 - k(|ly|, lx + |ly|), if k is at most 7
    * - lx <= 0, ly > 0
-     - 120 + floor(112 * |lx| / s), if the quotient is at most 7
+     - 120 + k(|lx|, |lx| + ly), if k is at most 7
    * - otherwise
      - out of range
 
-The bins span the quadrant (bins 8 to 119) plus a margin of eight bins each
-side, which receives the overlap copies. A hit whose bin is out of range is
+A hit at exactly 45 degrees is in bin 64. Because the rotation into a
+neighbouring engine's frame is exact, an overlap copy lands in the bin that
+covers the same azimuth in its home engine. A hit whose bin is out of range is
 dropped and counted with the range drops. Close words carry no coordinates and
 bypass every check.
+
+The quotient p has 13 bits and is retired two bits a cycle. It is formed
+beside the reciprocal, and k and the region rule take the following edges, so
+the bin reaches the slot allocation at edge 16 and the schedule above is
+unchanged.
 
 Hit store
 ---------
@@ -287,21 +325,57 @@ at or above the bin's fill count reads as empty. The search never stalls. The
 fill counter of each bin of the closed buffer is cleared once its last slot has
 been read.
 
-Each hit enters each angle column k (0 to ``N_COL`` - 1) once. With
-u12 = U >> 5 and v12 = V >> 5 (arithmetic shifts, 12-bit signed), the column
-computes
-
-    rho = u12 * C_k + v12 * S_k,      d = (rho - 64 * D_OFF) >> D_SHIFT
-
-with C_k and S_k 10-bit signed coefficients, D_OFF 16-bit signed and an
-arithmetic shift. d is the
-d-bin when 0 <= d <= 7. Any other result is ignored, never wrapped.
-
 The window of bin b holds the slots of bins b - 2 to b + 2 (20 slots). Bins
-outside 0 to 127 are empty. For column k and d-bin j, the layer mask is the OR
-of (1 << layer) over the window's valid slots whose d-bin in column k is j. The
-window passes in (k, j) when, with n the number of layers set, n_lo those among
-layers 0 to 7 and n_hi those among layers 8 to 15:
+outside 0 to 127 are empty. The angle columns are relative to the window's own
+bin. In the window of bin b, column k (0 to ``N_COL`` - 1) stands for the line
+normal at the angle P(b) + A_k, where P(b) = (b - 8 + 1/2) * pi/224 is the
+azimuth of the centre of bin b in the engine's frame and A_k is the column's
+programmed angle. A hit's line distance in that column is
+rho = U cos(P(b) + A_k) + V sin(P(b) + A_k).
+
+A hit lies in five windows. Its line distance is computed once for each column
+at the angle of its own bin h, with its derivative along the column angle, and
+each window corrects it to its own bin to first order. Every step is an integer
+operation, and >>> is an arithmetic shift (a division rounded down):
+
+1. Rotation into the frame of bin h, once for each hit:
+
+       u = (U * cP(h) + V * sP(h)) >>> 13        (14 bits, signed)
+       w = (V * cP(h) - U * sP(h)) >>> 13        (8 bits, signed)
+
+   with cP(h) = round(1023 * cos P(h)) and sP(h) = round(1023 * sin P(h)),
+   11-bit signed constants. u is the hit's distance along the centre of its
+   bin and w its offset across it, in units of 8 of U. A hit lies within half a
+   bin of P(h), so |w| is at most 64 and the 8 bits never overflow.
+
+2. For each column k, with C_k and S_k its 10-bit signed coefficients
+   (about 511 cos A_k and 511 sin A_k):
+
+       rho = u * C_k + w * S_k
+       t = w * C_k - u * S_k
+       q = (t * 919) >>> 16
+       x = rho - 64 * D_OFF
+
+   t is the derivative of rho with respect to the column angle, and q is t
+   times one bin (919/65536 = 0.014023 rad against pi/224 = 0.014025).
+
+3. For each window b = h + o, o = -2 to 2, with 0 <= b <= 127:
+
+       d(b) = (x + o * q) >>> D_SHIFT
+
+   d(b) is the hit's d-bin in window b when 0 <= d(b) <= 7. Any other result
+   is ignored, never wrapped.
+
+Over two bins the error of the first-order step is under 40 units of rho,
+below 0.5% of a d-bin at the recommended width.
+
+For window b, column k and pair j (0 to 6), the layer mask is the OR of
+(1 << layer) over the window's valid slots whose d-bin in window b and column
+k is j or j + 1. At the recommended width a pair of adjacent d-bins always
+holds the hits of a track whose normal lies within about 0.9 degrees of the
+column's angle (see Track acceptance). The window passes in (k, j) when, with n the
+number of layers set, n_lo those among layers 0 to 7 and n_hi those among
+layers 8 to 15:
 
 * 16 - n <= ``MISS_MAX`` (reset 2, the requirement's limit of two missing
   layers), and
@@ -310,14 +384,51 @@ layers 0 to 7 and n_hi those among layers 8 to 15:
   paper on tracking, section III.A, Axial Tracking).
 
 At reset values the total limit implies the per-half one. For each window and
-column, at most one segment is emitted: the passing d-bin with the most layers,
-the lowest d-bin on a tie. Windows are judged in bin order as the search
-passes, and within a window in column order.
+column, at most one segment is emitted: the passing pair with the most layers,
+the lowest j on a tie. The segment carries j as its d-bin. Windows are judged
+in bin order as the search passes, and within a window in column order.
 
-Each column keeps the d-bin of every slot of the last five bins, and the
-layers of those slots are kept once for all columns. A window is judged during
-the four cycles of a bin. A window of one neighbour on each side holds at most
-12 slots and could never show 14 layers, hence two.
+Each column keeps, for every slot of the last five bins, its d-bins for the
+windows still to be judged. A slot that was read a bins before the judged
+window's last bin uses its d-bin of offset o = a - 2, so the values under
+judgement stay fixed while the next bin is read. The layers of those slots are
+kept once for all columns. A window is judged during the four cycles of the
+bin after its last bin, two pairs a cycle. A window of one neighbour on each
+side holds at most 12 slots and could never show 14 layers, hence two.
+
+.. list-table:: Recommended column setting (reset values)
+   :header-rows: 1
+
+   * - k
+     - ``COL_ANG``, quarter-bins
+     - Angle
+     - C_k
+     - S_k
+   * - 0
+     - 417
+     - 83.77 degrees
+     - 55
+     - 508
+   * - 1
+     - 428
+     - 85.98 degrees
+     - 36
+     - 510
+   * - 2
+     - -417
+     - -83.77 degrees
+     - 55
+     - -508
+   * - 3
+     - -428
+     - -85.98 degrees
+     - 36
+     - -510
+
+C_k and S_k are round(511 cos A_k) and round(511 sin A_k). The recommended
+d-bin setting is ``D_OFF`` = 531 and ``D_SHIFT`` = 13, a d-bin of 8192 units
+of rho with the eight d-bins covering rho from 33,984 to 99,519. Columns 0 and
+1 find tracks of one bend sign and columns 2 and 3 those of the other.
 
 The segment format on the engine port is given in :doc:`interface`.
 
@@ -334,27 +445,57 @@ a flag that it dropped hits of this slice for a full bin. Its other bits are
 Track acceptance
 ----------------
 
-A window of five bins finds a track only when 14 of its layers lie within five
-bins. A bin is 0.51 degrees wide on the quadrant's axes and 1.02 degrees on
-its diagonal, so five bins cover 2.6 to 5.1 degrees. A circle of diameter D
-through the beam axis meets radius r at azimuth asin(r / D) from its starting
-direction. With 16 layers between a radius R and 2R, the 14 inner layers span
-asin(1.87R / D) - asin(R / D), which is about 5 degrees at D = 5 x 2R and 2.5
-degrees at D = 10 x 2R. A bin keeps four hits, so a track whose layers fall
-into three bins or fewer loses hits as bin full. Tracks are therefore found
-only for diameters between about 5 and 18 times the chamber's outer radius.
+The figures below take the chamber as 16 layers at radii r_L = 15,000 +
+1,000 L hit units (L = 0 to 15), an outer radius R of 30,000, and the
+recommended setting. A track is a circle of diameter D through the beam axis.
+It crosses layer L only when r_L <= D, at the azimuth acos(r_L / D) from its
+line normal, on one side or the other by its bend sign.
 
-A track that curls inside the chamber has D of 2R or less. Its 14 inner
-layers span 36 to 58 degrees (37 to 62 bins), so no window holds them and no
-segment is emitted. The finder as specified does not find the curling tracks
-that the trigger is meant for, and it loses straight tracks too. ``make
-curl-check`` shows both on the engine's RTL and on the reference model, with
-the chamber taken as 16 layers at radii 15,000 + 1,000 L hit units. Both are
-open items (DR-34, DR-39). Finding curling tracks needs a window of about 60
-degrees of azimuth, an overlap between engines of the same width and an
-accumulator for every column, d-bin and window position over that span. This
-changes the engine's intake rate, store capacity and size well beyond the
-current architecture, and it was not done.
+A track is found when 14 of its layers lie within the five bins of a window,
+when no bin of the track holds more than four of its hits, and when a column
+holds it:
+
+* Window. Consecutive layers lie about 1000 / D rad apart, 0.34 bins at
+  D = 210,000. The 14 inner layers then span 4.4 bins, and of the three sets of
+  14 consecutive layers one always lies within five bins. Below about 205,000
+  none does at some azimuths.
+* Bin capacity. A bin of pi/224 rad holds 14 D / 1,000,000 layers of the
+  track, 4.6 at D = 330,000. A fifth hit in a bin is dropped, and two such
+  losses use up ``MISS_MAX``. Above about 330,000 tracks are lost (DR-39).
+* Columns. The normal lies acos(r_L / D) from each hit, 81.8 to 87.3 degrees
+  over the band's layers and diameters, of either sign, and the centre of a
+  window that holds the track lies within about two bins of the track's
+  middle.
+  At one column's angle the track's hits have rho within a few hundred units
+  of each other. Each degree of error between the normal and the column spreads
+  rho over the 14 layers by about 9,260 units, so a pair of d-bins of 8192
+  always holds the track within about 0.9 degrees of the column's angle.
+  Columns at 83.77 and 85.98 degrees, together with the 0.80-degree step
+  between adjacent windows, hold every track of the band. Three columns would
+  leave one bend sign with a single column.
+* d-bins. rho at the normal is about 1.715 x 10^10 / D, from 81,700 at
+  D = 210,000 to 53,600 at 320,000, and a column's error moves it by up to
+  about 8,300. The recommended d-bins cover 33,984 to 99,519.
+
+``scripts/band_scan.py`` follows the integer steps of the map and the search
+above on tracks at random azimuths over the quadrant and random bend signs,
+3,000 for each D in steps of 5,000. Every track from D = 205,000 to 330,000
+gave a segment, and at 335,000 66 of 3,000 were lost (``runs/band_scan.txt``).
+The stated band is D = 210,000 to 320,000 hit units, 7.0 to 10.7 times the
+outer radius. The top's acceptance run checks it on the RTL (see
+:doc:`verification`).
+
+The finder does not find curling tracks (DR-34). The first cause is the
+requirement's rule of at most two missing layers of 16. A track of D below
+28,000 turns back before the 14th layer, so no window of any width holds 14
+layers. D = 24,000, for example, crosses only layers 0 to 9. Only D from 28,000
+to 30,000 reaches 14 layers, and those layers spread over 39 to 57 degrees,
+about 48 to 72 bins. A search of that span would need a correction for each of
+some 60 windows for every hit, or an accumulator for each window, column and
+d-bin over the span, which is beyond the engine's intake rate and size.
+``make curl-check`` shows this on the engine's RTL and on the reference model,
+with tracks below and within that range (LS-4). Tracks straighter than about
+330,000 are lost to full bins (DR-39). Both stay open.
 
 Segment collector and memory
 ----------------------------
@@ -388,15 +529,40 @@ Chaining
 --------
 
 Chaining reads a closed list one segment a cycle, engine 0's segments first,
-then those of engines 1, 2 and 3, each in its own order. The global angle of a
-segment is g = (A_k + 64 * e) mod 256, where A_k is column k's angle code (256
-codes a turn). The segment is compared with all 16 chain entries. It joins the
-lowest-numbered valid chain i with a circular angle distance
-min((g - G_i) mod 256, (G_i - g) mod 256) <= ``TOL_ANG`` and
-|j - D_i| <= ``TOL_D``. The chain's count then rises by one (up to 31) and the
-engine's bit is set in its engine mask. Otherwise the segment opens the
-lowest-numbered free entry with G = g, D = j, count 1, and its own engine, bin
-and engine mask. With no free entry the segment is lost and the slice's
+then those of engines 1, 2 and 3, each in its own order. Angles at the top are
+in quarter-bins, 1792 a turn. The global angle of a segment of engine e, window
+b and column k is
+
+    G = (448 * e + 4 * (b - 8) + 2 + A_k) mod 1792
+
+where A_k is column k's angle code ``COL_ANG`` (signed). The column's bend sign
+c is +1 when A_k >= 0 and -1 otherwise.
+
+One track gives segments in adjacent windows and in both columns of its bend
+sign, and through the overlap copies in two engines. Their d-bins differ,
+because a column at an angle delta from the track's normal sees the track's
+rho moved by about -c * delta times the mean of 1/r over its layers. The
+compare therefore brings the d-bins to a common angle. With dG the circular
+difference (G - G_i) mod 1792, taken in -895 to 896, a segment of pair j
+matches chain entry i when
+
+* its bend sign equals the entry's, and
+* |dG| <= ``TOL_ANG``, and
+* |64 * (j - J_i) + c * ``SLOPE`` * dG| <= ``TOL_D``.
+
+``SLOPE`` is that shift in 1/64 of a d-bin for each quarter-bin. In the
+chamber of Track acceptance the mean of 1/r over a track's layers is about
+4.6 x 10^-5, which at the recommended d-bin is 0.34 d-bins a quarter-bin, so
+``SLOPE`` = 22. The reset values are ``TOL_ANG`` = 32, ``TOL_D`` = 112 and
+``SLOPE`` = 22. With them ``scripts/band_scan.py`` gave exactly one chain for
+every track it found, and with ``SLOPE`` = 0 most tracks gave two or three
+(LS-3).
+
+The segment joins the lowest-numbered valid entry that it matches. The
+chain's count then rises by one (up to 31) and the engine's bit is set in its
+engine mask. Otherwise the segment opens the lowest-numbered free entry with
+G_i = G, J_i = j, its bend sign, count 1, and its own engine as first engine
+and in the engine mask. With no free entry the segment is lost and the slice's
 chain-overflow flag is set.
 
 Compare and update form a one-cycle loop, because each segment must see the
@@ -405,9 +571,12 @@ the table is made a cycle ahead of the update, and the segment is also
 compared with the segment before it. Since an entry's angle and d-bin never
 change once it is open, the entry that the previous segment opens is the only
 change the early compare can miss, and the second compare covers it. The loop
-that remains holds the priority choice and the update. Segments of different quadrants on one
-line join, which links the outgoing and returning half-turns of a curling
-track.
+that remains holds the priority choice and the update.
+
+Segments of one track from two engines, through the overlap copies, join in
+the same way. The joining of a curling track's outgoing and returning
+half-turns, which the requirements name, does not arise, since curling tracks
+are not found (see Track acceptance).
 
 At the end of the list, the valid entries are copied, in entry order, into the
 track output's frame buffer, and the table is cleared for the next list. If
@@ -582,5 +751,15 @@ Changes against the architecture plan
        at once (DR-20)
    * - U and V kept to 24 bits
      - U and V kept to 17 bits in a 24-bit field
-     - The search takes U >> 5 in 12 bits, and larger values saturated into
-       wrong d-bins (DR-24)
+     - Larger values saturated into wrong d-bins (DR-24). The search's
+       rotation takes U and V at 17 bits
+   * - Line distance in the window's own frame, computed for every window
+     - Computed once at the hit's own bin with its derivative, corrected to
+       each window to first order
+     - The plan's own approach, stated here as exact integer steps so that
+       the model follows the RTL bit for bit
+   * - Bins of equal angle from the pseudo-angle divider's quotient and a
+       threshold table
+     - A 13-bit quotient a / (|lx| + |ly|) and 56 thresholds
+     - The thresholds need about 1/4096 of resolution to place 0.8-degree
+       bins near the diagonal
