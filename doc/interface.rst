@@ -528,8 +528,8 @@ are ignored on write.
      - [7:0] TOL_ANG, [15:8] TOL_D, [21:16] SLOPE
      - 0x16_7020
      - chaining tolerances: angle in quarter-bins, d-bin in 1/64 of a d-bin,
-       slope in 1/64 of a d-bin a quarter-bin (TOL_ANG 32, TOL_D 112,
-       SLOPE 22)
+       slope in 1/64 of a d-bin a quarter-bin, all three unsigned
+       (TOL_ANG 32, TOL_D 112, SLOPE 22)
    * - 0x020
      - D_OFF
      - RW cfg

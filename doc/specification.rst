@@ -165,10 +165,10 @@ quantity is an integer and every division rounds down.
    e > 12 this is an arithmetic right shift.
 6. If U or V lies outside [-2^16, 2^16 - 1] the hit is dropped as out of range.
 
-U approximates lx * 2^28 / r2. The range is what the line search can take
-without saturation (U >> 5 in 12 bits). Hits are therefore kept from a radius
-of about 4096 units on an axis and about 2900 units on a diagonal, which is
-the inner wall of the chamber in these units, and nearer hits are dropped.
+U approximates lx * 2^28 / r2. Hits are kept from a radius of about 4096
+units on an axis and about 2900 units on a diagonal, and nearer hits are
+dropped. The chamber's innermost layer, at 15,000 units (see Track
+acceptance), lies well outside that limit.
 
 The map is a pipeline without stalls. The engine's input register loads a word
 at edge 0 and the hit-store macro takes the write at edge 17 at the latest:
@@ -252,7 +252,8 @@ covers the same azimuth in its home engine. A hit whose bin is out of range is
 dropped and counted with the range drops. Close words carry no coordinates and
 bypass every check.
 
-The quotient p has 13 bits and is retired two bits a cycle. It is formed
+For every hit that reaches a region rule p is at most 4095, so the quotient
+has 12 bits, retired two bits a cycle. It is formed
 beside the reciprocal, and k and the region rule take the following edges, so
 the bin reaches the slot allocation at edge 16 and the schedule above is
 unchanged.
@@ -340,13 +341,15 @@ operation, and >>> is an arithmetic shift (a division rounded down):
 
 1. Rotation into the frame of bin h, once for each hit:
 
-       u = (U * cP(h) + V * sP(h)) >>> 13        (14 bits, signed)
+       u = (U * cP(h) + V * sP(h)) >>> 13        (15 bits, signed)
        w = (V * cP(h) - U * sP(h)) >>> 13        (8 bits, signed)
 
    with cP(h) = round(1023 * cos P(h)) and sP(h) = round(1023 * sin P(h)),
    11-bit signed constants. u is the hit's distance along the centre of its
-   bin and w its offset across it, in units of 8 of U. A hit lies within half a
-   bin of P(h), so |w| is at most 64 and the 8 bits never overflow.
+   bin and w its offset across it, in units of 8 of U. u is positive and at
+   most 11,567 (a hit near the diagonal at the map's inner limit, where the
+   length of (U, V) reaches 92,682). A hit lies within 0.54 bins of P(h), so
+   |w| is at most 84 and neither value overflows.
 
 2. For each column k, with C_k and S_k its 10-bit signed coefficients
    (about 511 cos A_k and 511 sin A_k):
@@ -357,17 +360,18 @@ operation, and >>> is an arithmetic shift (a division rounded down):
        x = rho - 64 * D_OFF
 
    t is the derivative of rho with respect to the column angle, and q is t
-   times one bin (919/65536 = 0.014023 rad against pi/224 = 0.014025).
+   times one bin (919/65536 = 0.014023 rad against pi/224 = 0.014025). rho,
+   t and x have 25 bits, signed, and q has 19.
 
 3. For each window b = h + o, o = -2 to 2, with 0 <= b <= 127:
 
        d(b) = (x + o * q) >>> D_SHIFT
 
    d(b) is the hit's d-bin in window b when 0 <= d(b) <= 7. Any other result
-   is ignored, never wrapped.
+   is ignored, never wrapped. x + o * q has 26 bits, signed.
 
-Over two bins the error of the first-order step is under 40 units of rho,
-below 0.5% of a d-bin at the recommended width.
+Over two bins the error of the first-order step is under 60 units of rho,
+below 0.75% of a d-bin at the recommended width.
 
 For window b, column k and pair j (0 to 6), the layer mask is the OR of
 (1 << layer) over the window's valid slots whose d-bin in window b and column
@@ -393,8 +397,13 @@ windows still to be judged. A slot that was read a bins before the judged
 window's last bin uses its d-bin of offset o = a - 2, so the values under
 judgement stay fixed while the next bin is read. The layers of those slots are
 kept once for all columns. A window is judged during the four cycles of the
-bin after its last bin, two pairs a cycle. A window of one neighbour on each
-side holds at most 12 slots and could never show 14 layers, hence two.
+bin after its last bin, two pairs a cycle, counted from the cycle in which
+that bin's d-bins are complete. The last windows of a slice (126 and 127, whose
+bins 128 and 129 are empty) are judged in the same way, in the cycles that
+bins 128 to 130 would take after the slice's last read. All four columns end a window in
+the same cycle, and their segments enter the segment FIFO one a cycle in
+column order over the next four cycles. A window of one neighbour on each side
+holds at most 12 slots and could never show 14 layers, hence two.
 
 .. list-table:: Recommended column setting (reset values)
    :header-rows: 1
@@ -428,7 +437,10 @@ side holds at most 12 slots and could never show 14 layers, hence two.
 C_k and S_k are round(511 cos A_k) and round(511 sin A_k). The recommended
 d-bin setting is ``D_OFF`` = 531 and ``D_SHIFT`` = 13, a d-bin of 8192 units
 of rho with the eight d-bins covering rho from 33,984 to 99,519. Columns 0 and
-1 find tracks of one bend sign and columns 2 and 3 those of the other.
+1 find tracks of one bend sign and columns 2 and 3 those of the other. The
+engines take only C_k and S_k, and chaining takes the column's angle and bend
+sign from ``COL_ANG``, so software must program the three registers of a
+column to agree.
 
 The segment format on the engine port is given in :doc:`interface`.
 
@@ -482,8 +494,25 @@ above on tracks at random azimuths over the quadrant and random bend signs,
 3,000 for each D in steps of 5,000. Every track from D = 205,000 to 330,000
 gave a segment, and at 335,000 66 of 3,000 were lost (``runs/band_scan.txt``).
 The stated band is D = 210,000 to 320,000 hit units, 7.0 to 10.7 times the
-outer radius. The top's acceptance run checks it on the RTL (see
-:doc:`verification`).
+outer radius, for tracks with a hit on every layer. The top's acceptance run
+checks it on the RTL (see :doc:`verification`).
+
+A track that lacks hits finds the window's five bins too narrow. Its remaining
+14 or 15 layers can span 16 layers' worth of azimuth, 5.1 bins at D = 210,000,
+and each missing layer uses up part of ``MISS_MAX``, which the full bins at
+large D also draw on. With one layer missing at random the same scan lost
+tracks below 255,000 and above 305,000 (762 of 3,000 at 215,000, 162 at
+315,000), and with two missing no diameter was found every time (32 of 3,000
+lost at 285,000, 2,731 at 215,000). This stays open (DR-41). A window of seven
+bins would hold such tracks, at the cost of 28 slots and seven d-bins a slot
+and column. The figures assume exact hit positions. A hit's tangential error
+moves its rho by about 76 units per unit of error at the innermost layer, so
+errors of a few tens of units already lose a few percent of tracks at the
+band's edges.
+
+Two tracks of the same bend sign whose normals lie within about 3 degrees of
+each other share bins, overfill them and give at most one track. The frame's
+bin-full flag marks the loss.
 
 The finder does not find curling tracks (DR-34). The first cause is the
 requirement's rule of at most two missing layers of 16. A track of D below
@@ -535,8 +564,9 @@ b and column k is
 
     G = (448 * e + 4 * (b - 8) + 2 + A_k) mod 1792
 
-where A_k is column k's angle code ``COL_ANG`` (signed). The column's bend sign
-c is +1 when A_k >= 0 and -1 otherwise.
+where A_k is column k's angle code ``COL_ANG`` (signed) and mod gives a
+result in 0 to 1791 for negative arguments too. The column's bend sign c is +1
+when A_k >= 0 and -1 otherwise.
 
 One track gives segments in adjacent windows and in both columns of its bend
 sign, and through the overlap copies in two engines. Their d-bins differ,
@@ -555,8 +585,17 @@ chamber of Track acceptance the mean of 1/r over a track's layers is about
 4.6 x 10^-5, which at the recommended d-bin is 0.34 d-bins a quarter-bin, so
 ``SLOPE`` = 22. The reset values are ``TOL_ANG`` = 32, ``TOL_D`` = 112 and
 ``SLOPE`` = 22. With them ``scripts/band_scan.py`` gave exactly one chain for
-every track it found, and with ``SLOPE`` = 0 most tracks gave two or three
-(LS-3).
+every track it found (LS-3). With ``SLOPE`` = 0, a separate run of the same
+steps split about 5% of the tracks at 210,000 and every track at 260,000 into
+two or three chains.
+
+A track word reports its chain's first segment: G is that column's angle, not
+the track's normal, and J is that column's pair. The normal lies within about
+two degrees of G.
+
+Segments of one track from two engines agree in their bins exactly, but the
+map rounds a negative coordinate down, so the rotated copy's U or V can differ
+by one unit and its pair by one d-bin. ``TOL_D`` covers this.
 
 The segment joins the lowest-numbered valid entry that it matches. The
 chain's count then rises by one (up to 31) and the engine's bit is set in its

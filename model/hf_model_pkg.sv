@@ -18,18 +18,31 @@ package hf_model_pkg;
     int ovl_win;
     int tol_ang;
     int tol_d;
+    int slope;
     int out_lat;
     int lane_timeout;
   } hf_config_t;
 
+  // recommended setting for the chamber, which is also the reset setting
+  localparam int RESET_COLUMNS = 4;
+  localparam int RESET_C[RESET_COLUMNS] = '{55, 36, 55, 36};
+  localparam int RESET_S[RESET_COLUMNS] = '{508, 510, -508, -510};
+  localparam int RESET_COL_ANG[RESET_COLUMNS] = '{417, 428, -417, -428};
+  localparam int RESET_D_OFF = 531;
+  localparam int RESET_D_SHIFT = 13;
+  localparam int RESET_OVL_WIN = 19;
+  localparam int RESET_TOL_ANG = 32;
+  localparam int RESET_TOL_D = 112;
+  localparam int RESET_SLOPE = 22;
+
   function automatic hf_engine_cfg_t hf_engine_cfg_reset();
     hf_engine_cfg_t cfg;
     for (int k = 0; k < N_COL; k++) begin
-      cfg.c[k] = 0;
-      cfg.s[k] = 0;
+      cfg.c[k] = (k < RESET_COLUMNS) ? RESET_C[k] : 0;
+      cfg.s[k] = (k < RESET_COLUMNS) ? RESET_S[k] : 0;
     end
-    cfg.d_off = 0;
-    cfg.d_shift = 0;
+    cfg.d_off = RESET_D_OFF;
+    cfg.d_shift = RESET_D_SHIFT;
     cfg.miss_max = MISS_MAX_RESET;
     cfg.miss_half = MISS_HALF_RESET;
     return cfg;
@@ -39,10 +52,11 @@ package hf_model_pkg;
     hf_config_t cfg;
     cfg.eng = hf_engine_cfg_reset();
     for (int k = 0; k < N_COL; k++)
-      cfg.angle[k] = 0;
-    cfg.ovl_win = OVL_WIN_RESET;
-    cfg.tol_ang = TOL_ANG_RESET;
-    cfg.tol_d = TOL_D_RESET;
+      cfg.angle[k] = (k < RESET_COLUMNS) ? RESET_COL_ANG[k] : 0;
+    cfg.ovl_win = RESET_OVL_WIN;
+    cfg.tol_ang = RESET_TOL_ANG;
+    cfg.tol_d = RESET_TOL_D;
+    cfg.slope = RESET_SLOPE;
     cfg.out_lat = OUT_LAT_RESET;
     cfg.lane_timeout = LANE_TIMEOUT_RESET;
     return cfg;
@@ -215,40 +229,137 @@ package hf_model_pkg;
     return r;
   endfunction
 
+  // azimuth thresholds and the bin-frame rotation, built from their
+  // definitions at first use and checked against the listed thresholds
+  localparam real BIN_WIDTH = 3.14159265358979323846 / 224.0;
+  localparam int N_THRESHOLDS = 56;
+  localparam int LISTED_THRESHOLD[1:N_THRESHOLDS] = '{
+    57, 112, 166, 218, 269, 319, 368, 415, 462, 507, 552, 595, 638, 680, 721, 762, 801, 840, 879,
+    917, 954, 990, 1027, 1062, 1097, 1132, 1166, 1200, 1234, 1267, 1299, 1332, 1364, 1396, 1427,
+    1458, 1489, 1520, 1551, 1581, 1611, 1641, 1671, 1701, 1730, 1759, 1789, 1818, 1847, 1876, 1905,
+    1933, 1962, 1991, 2020, 2048};
+
+  bit hf_tables_built = 1'b0;
+  int hf_threshold[1:N_THRESHOLDS];
+  int hf_rot_c[N_BINS];
+  int hf_rot_s[N_BINS];
+
+  function automatic void hf_build_tables();
+    real t;
+    real angle;
+    if (hf_tables_built)
+      return;
+
+    // T[56] is 45 degrees exactly
+    for (int m = 1; m < N_THRESHOLDS; m++) begin
+      t = $tan(m * BIN_WIDTH);
+      hf_threshold[m] = int'($ceil(4096.0 * t / (1.0 + t)));
+    end
+    hf_threshold[N_THRESHOLDS] = 2048;
+    for (int m = 1; m <= N_THRESHOLDS; m++)
+      if (hf_threshold[m] != LISTED_THRESHOLD[m])
+        $error("azimuth threshold T[%0d] is %0d by its definition and %0d in the list", m,
+               hf_threshold[m], LISTED_THRESHOLD[m]);
+
+    // a real cast to int rounds to the nearest
+    for (int h = 0; h < N_BINS; h++) begin
+      angle = (h - 8 + 0.5) * BIN_WIDTH;
+      hf_rot_c[h] = int'(1023.0 * $cos(angle));
+      hf_rot_s[h] = int'(1023.0 * $sin(angle));
+    end
+    hf_tables_built = 1'b1;
+  endfunction
+
+  function automatic int hf_bin_threshold(int m);
+    hf_build_tables();
+    return hf_threshold[m];
+  endfunction
+
+  function automatic int hf_rot_cos(int bin);
+    hf_build_tables();
+    return hf_rot_c[bin];
+  endfunction
+
+  function automatic int hf_rot_sin(int bin);
+    hf_build_tables();
+    return hf_rot_s[bin];
+  endfunction
+
+  // thresholds passed by floor(4096 * a / s)
+  function automatic int hf_bin_count(longint a, longint s);
+    longint p;
+    int k;
+    hf_build_tables();
+    p = (4096 * a) / s;
+    k = 0;
+    for (int m = 1; m <= N_THRESHOLDS; m++)
+      if (p >= hf_threshold[m])
+        k++;
+    return k;
+  endfunction
+
   // azimuth bin, -1 when out of range
   function automatic int hf_bin(int lx, int ly);
-    int s;
-    int quotient;
-    s = ((lx < 0) ? -lx : lx) + ((ly < 0) ? -ly : ly);
+    int k;
     if (lx > 0 && ly >= 0)
-      return 8 + (112 * ly) / s;
+      return (ly <= lx) ? 8 + hf_bin_count(ly, lx + ly) : 119 - hf_bin_count(lx, lx + ly);
     if (lx > 0 && ly < 0) begin
-      quotient = (112 * (-ly)) / s;
-      return (quotient <= 7) ? 7 - quotient : -1;
+      k = hf_bin_count(-ly, lx - ly);
+      return (k <= 7) ? 7 - k : -1;
     end
     if (lx <= 0 && ly > 0) begin
-      quotient = (112 * (-lx)) / s;
-      return (quotient <= 7) ? 120 + quotient : -1;
+      k = hf_bin_count(-lx, ly - lx);
+      return (k <= 7) ? 120 + k : -1;
     end
     return -1;
   endfunction
 
-  // line search arithmetic; the map's range keeps U >> 5 within 12 bits
-  function automatic int hf_u12(longint value);
-    return int'(value >>> 5);
+  // hit in the frame of its bin, u along P(bin) and w across it
+  function automatic void hf_bin_frame(input longint u_map, input longint v_map, input int bin,
+                                       output int u, output int w);
+    longint c;
+    longint s;
+    c = hf_rot_cos(bin);
+    s = hf_rot_sin(bin);
+    u = int'((u_map * c + v_map * s) >>> 13);
+    w = int'((v_map * c - u_map * s) >>> 13);
+    if (w < -128 || w > 127)
+      $error("bin-frame w of %0d does not fit 8 bits, (U, V) = (%0d, %0d) in bin %0d", w, u_map,
+             v_map, bin);
   endfunction
 
-  function automatic longint hf_rho(longint u, longint v, int c, int s);
-    return longint'(hf_u12(u)) * c + longint'(hf_u12(v)) * s;
+  // column arithmetic on bin-frame coordinates
+  function automatic longint hf_column_rho(int u, int w, int c, int s);
+    return longint'(u) * c + longint'(w) * s;
   endfunction
 
-  // d-bin 0 to 7, or -1 when outside; d_off is 16-bit signed
-  function automatic int hf_dbin(longint u, longint v, int c, int s, int d_off, int d_shift);
+  // derivative of rho with respect to the column angle
+  function automatic longint hf_column_slope(int u, int w, int c, int s);
+    return longint'(w) * c - longint'(u) * s;
+  endfunction
+
+  // d-bin 0 to 7 in the window offset bins away, or -1 when outside; 919 / 65536 is one bin in
+  // radians and d_off is 16-bit signed
+  function automatic int hf_window_dbin(int u, int w, int offset, int c, int s, int d_off,
+                                        int d_shift);
+    longint x;
+    longint q;
     longint d;
-    d = (hf_rho(u, v, c, s) - 64 * longint'(hf_sext(longint'(d_off), 16))) >>> (d_shift & 15);
+    x = hf_column_rho(u, w, c, s) - 64 * longint'(hf_sext(longint'(d_off), 16));
+    q = (hf_column_slope(u, w, c, s) * 919) >>> 16;
+    d = (x + offset * q) >>> (d_shift & 15);
     if (d >= 0 && d <= 7)
       return int'(d);
     return -1;
+  endfunction
+
+  // the same from a store entry of a bin
+  function automatic int hf_dbin(longint u_map, longint v_map, int bin, int offset, int c, int s,
+                                 int d_off, int d_shift);
+    int u;
+    int w;
+    hf_bin_frame(u_map, v_map, bin, u, w);
+    return hf_window_dbin(u, w, offset, c, s, d_off, d_shift);
   endfunction
 
   function automatic bit hf_window_pass(int mask, int miss_max, int miss_half);
@@ -341,45 +452,66 @@ package hf_model_pkg;
     return data;
   endfunction
 
-  // one window and column: the passing d-bin with most layers, lowest on a tie
-  function automatic int hf_judge_window(int masks[8], int miss_max, int miss_half);
+  // one window and column: the passing pair of d-bins j and j + 1 with most layers, the lowest j
+  // on a tie; masks are those of single d-bins
+  function automatic int hf_judge_window(input int masks[8], input int miss_max, input int miss_half,
+                                         output int mask);
     int best;
+    int pair;
     best = -1;
-    for (int j = 0; j < 8; j++)
-      if (hf_window_pass(masks[j], miss_max, miss_half))
-        if (best < 0 || hf_popcount(masks[j], 16) > hf_popcount(masks[best], 16))
+    mask = 0;
+    for (int j = 0; j < 7; j++) begin
+      pair = masks[j] | masks[j + 1];
+      if (hf_window_pass(pair, miss_max, miss_half))
+        if (best < 0 || hf_popcount(pair, 16) > hf_popcount(mask, 16)) begin
           best = j;
+          mask = pair;
+        end
+    end
     return best;
   endfunction
 
   // search of a closed slice buffer, segments in emission order
   function automatic void hf_search_slice(input hf_engine_cfg_t cfg, input hf_store store,
                                           ref hf_seg_t segs[$]);
-    int dbin[N_BINS][N_SLOTS][N_COL];
+    int dbin[N_BINS][N_SLOTS][N_COL][5];
     int masks[8];
+    int mask;
     int best;
+    int u;
+    int w;
+    int d;
     hf_seg_t seg;
     segs.delete();
-    for (int b = 0; b < N_BINS; b++)
-      for (int i = 0; i < store.slot[b].size(); i++)
+
+    // d-bins of each slot for the windows of offsets -2 to 2
+    for (int h = 0; h < N_BINS; h++)
+      for (int i = 0; i < store.slot[h].size(); i++) begin
+        hf_bin_frame(store.slot[h][i].u, store.slot[h][i].v, h, u, w);
         for (int k = 0; k < N_COL; k++)
-          dbin[b][i][k] = hf_dbin(store.slot[b][i].u, store.slot[b][i].v, cfg.c[k], cfg.s[k],
-                                  cfg.d_off, cfg.d_shift);
+          for (int o = -2; o <= 2; o++)
+            dbin[h][i][k][o + 2] = hf_window_dbin(u, w, o, cfg.c[k], cfg.s[k], cfg.d_off,
+                                                  cfg.d_shift);
+      end
+
+    // windows in bin order, columns in order
     for (int b = 0; b < N_BINS; b++)
       for (int k = 0; k < N_COL; k++) begin
         for (int j = 0; j < 8; j++)
           masks[j] = 0;
-        for (int w = b - 2; w <= b + 2; w++)
-          if (w >= 0 && w < N_BINS)
-            for (int i = 0; i < store.slot[w].size(); i++)
-              if (dbin[w][i][k] >= 0)
-                masks[dbin[w][i][k]] |= 1 << store.slot[w][i].layer;
-        best = hf_judge_window(masks, cfg.miss_max, cfg.miss_half);
+        for (int h = b - 2; h <= b + 2; h++)
+          if (h >= 0 && h < N_BINS)
+            for (int i = 0; i < store.slot[h].size(); i++) begin
+              d = dbin[h][i][k][b - h + 2];
+              if (d >= 0)
+                masks[d] |= 1 << store.slot[h][i].layer;
+            end
+        best = hf_judge_window(masks, cfg.miss_max, cfg.miss_half, mask);
         if (best >= 0) begin
           seg.bin = b;
           seg.col = k;
           seg.dbin = best;
-          seg.mask = masks[best];
+          seg.mask = mask;
           segs.push_back(seg);
         end
       end
@@ -394,49 +526,74 @@ package hf_model_pkg;
   typedef struct {
     bit valid;
     int g;
-    int d;
+    int j;
+    int bend;
     int count;
     int emask;
-    int bin;
     int engine;
   } hf_chain_t;
 
-  function automatic int hf_global_angle(int angle_code, int engine);
-    return (angle_code + 64 * engine) & 255;
+  // angles in quarter-bins, 1792 a turn; column angle codes are 11-bit signed
+  localparam int ANGLE_TURN = 1792;
+
+  function automatic int hf_bend(int angle_code);
+    return (hf_sext(longint'(angle_code), 11) >= 0) ? 1 : -1;
   endfunction
 
-  function automatic int hf_angle_distance(int a, int b);
-    int up;
-    int down;
-    up = (a - b) & 255;
-    down = (b - a) & 255;
-    return (up < down) ? up : down;
+  function automatic int hf_global_angle(int angle_code, int engine, int bin);
+    int g;
+    g = (448 * engine + 4 * (bin - 8) + 2 + hf_sext(longint'(angle_code), 11)) % ANGLE_TURN;
+    return (g < 0) ? g + ANGLE_TURN : g;
+  endfunction
+
+  // a - b taken in -895 to 896
+  function automatic int hf_angle_difference(int a, int b);
+    int d;
+    d = (a - b) % ANGLE_TURN;
+    if (d < 0)
+      d += ANGLE_TURN;
+    return (d > ANGLE_TURN / 2) ? d - ANGLE_TURN : d;
+  endfunction
+
+  // pairs compared at a common angle: a track's pair moves by SLOPE / 64 d-bin a quarter-bin,
+  // with the sign of its bend
+  function automatic bit hf_chain_match(hf_config_t cfg, hf_chain_t chain, int g, int j, int bend);
+    int dg;
+    longint spread;
+    if (!chain.valid || bend != chain.bend)
+      return 1'b0;
+    dg = hf_angle_difference(g, chain.g);
+    spread = 64 * longint'(j - chain.j) + longint'(bend) * (cfg.slope & 63) * dg;
+    if (spread < 0)
+      spread = -spread;
+    return ((dg < 0) ? -dg : dg) <= (cfg.tol_ang & 255) && spread <= (cfg.tol_d & 255);
   endfunction
 
   function automatic void hf_chain(input hf_config_t cfg, input hf_list_seg_t list[$],
                                    output hf_chain_t chains[N_CHAINS], output int overflows);
     int g;
     int j;
+    int bend;
     int hit;
     int free;
     overflows = 0;
     for (int i = 0; i < N_CHAINS; i++) begin
       chains[i].valid = 1'b0;
       chains[i].g = 0;
-      chains[i].d = 0;
+      chains[i].j = 0;
+      chains[i].bend = 1;
       chains[i].count = 0;
       chains[i].emask = 0;
-      chains[i].bin = 0;
       chains[i].engine = 0;
     end
     foreach (list[n]) begin
-      g = hf_global_angle(cfg.angle[list[n].seg.col], list[n].engine);
+      g = hf_global_angle(cfg.angle[list[n].seg.col], list[n].engine, list[n].seg.bin);
       j = list[n].seg.dbin;
+      bend = hf_bend(cfg.angle[list[n].seg.col]);
       hit = -1;
       free = -1;
       for (int i = N_CHAINS - 1; i >= 0; i--) begin
-        if (chains[i].valid && hf_angle_distance(g, chains[i].g) <= cfg.tol_ang &&
-            ((j > chains[i].d) ? j - chains[i].d : chains[i].d - j) <= cfg.tol_d)
+        if (hf_chain_match(cfg, chains[i], g, j, bend))
           hit = i;
         if (!chains[i].valid)
           free = i;
@@ -448,10 +605,10 @@ package hf_model_pkg;
       end else if (free >= 0) begin
         chains[free].valid = 1'b1;
         chains[free].g = g;
-        chains[free].d = j;
+        chains[free].j = j;
+        chains[free].bend = bend;
         chains[free].count = 1;
         chains[free].emask = 1 << list[n].engine;
-        chains[free].bin = list[n].seg.bin;
         chains[free].engine = list[n].engine;
       end else begin
         overflows++;
@@ -462,14 +619,45 @@ package hf_model_pkg;
   function automatic logic [TRK_W-1:0] hf_track_word(hf_chain_t chain);
     logic [TRK_W-1:0] data;
     data = '0;
-    data[TRK_ANGLE_LSB +: 8] = chain.g[7:0];
-    data[TRK_DBIN_LSB +: 3] = chain.d[2:0];
-    data[TRK_EMASK_LSB +: 4] = chain.emask[3:0];
-    data[TRK_COUNT_LSB +: 5] = chain.count[4:0];
-    data[TRK_BIN_LSB +: 7] = chain.bin[6:0];
-    data[TRK_ENG_LSB +: 2] = chain.engine[1:0];
-    data[TRK_VALID] = 1'b1;
+    data[10:0] = chain.g[10:0];
+    data[13:11] = chain.j[2:0];
+    data[17:14] = chain.emask[3:0];
+    data[22:18] = chain.count[4:0];
+    data[23] = (chain.bend < 0);
+    data[25:24] = chain.engine[1:0];
+    data[31] = 1'b1;
     return data;
+  endfunction
+
+  // chamber of the benches: layer L at radius 15000 + 1000 L
+  localparam int CHAMBER_LAYERS = 16;
+  localparam int CHAMBER_RADIUS_FIRST = 15000;
+  localparam int CHAMBER_RADIUS_STEP = 1000;
+
+  typedef struct {
+    int layer;
+    int x;
+    int y;
+  } hf_track_hit_t;
+
+  // hits of a circle through the beam axis, of diameter D, centre direction phi_c (radians) and
+  // bend sign +1 or -1, on the layers that it reaches
+  function automatic void hf_track_hits(input real diameter, input real phi_c, input int bend,
+                                        ref hf_track_hit_t hits[$]);
+    real radius;
+    real phi;
+    hf_track_hit_t hit;
+    hits.delete();
+    for (int layer = 0; layer < CHAMBER_LAYERS; layer++) begin
+      radius = CHAMBER_RADIUS_FIRST + CHAMBER_RADIUS_STEP * layer;
+      if (radius > diameter)
+        continue;
+      phi = phi_c - ((bend < 0) ? -1.0 : 1.0) * $acos(radius / diameter);
+      hit.layer = layer;
+      hit.x = int'(radius * $cos(phi));
+      hit.y = int'(radius * $sin(phi));
+      hits.push_back(hit);
+    end
   endfunction
 
   typedef struct {

@@ -63,11 +63,11 @@ def bin_of(lx, ly):
     return None
 
 
-def track_hits(diameter, normal, sign):
+def track_hits(diameter, normal, sign, missing=()):
     hits = []
     for layer in range(LAYERS):
         r = 15000 + 1000 * layer
-        if r <= diameter:
+        if r <= diameter and layer not in missing:
             phi = normal - sign * math.acos(r / diameter)
             hits.append((layer, round(r * math.cos(phi)), round(r * math.sin(phi))))
     return hits
@@ -90,7 +90,7 @@ def segments(hits):
         for layer, u_map, v_map in slots:
             u = (u_map * cp + v_map * sp) >> 13
             w = (v_map * cp - u_map * sp) >> 13
-            assert -128 <= w <= 127
+            assert 0 <= u < 2**14 and -128 <= w <= 127
             for k, (c, s) in enumerate(COLUMNS):
                 rho = u * c + w * s
                 t = w * c - u * s
@@ -136,14 +136,15 @@ def chains(found):
 
 
 def scan(job):
-    diameter, count = job
+    diameter, count, missing_layers = job
     rng = random.Random(diameter)
     lost = 0
     split = 0
     for _ in range(count):
         sign = rng.choice((1, -1))
         middle = rng.uniform(0, math.pi / 2)
-        found = segments(track_hits(diameter, middle + sign * math.acos(22000 / diameter), sign))
+        missing = rng.sample(range(LAYERS), missing_layers)
+        found = segments(track_hits(diameter, middle + sign * math.acos(22000 / diameter), sign, missing))
         if not found:
             lost += 1
         elif chains(found) != 1:
@@ -158,11 +159,13 @@ def main():
     parser.add_argument("--step", type=int, default=5000)
     parser.add_argument("--tracks", type=int, default=3000)
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--missing", type=int, default=0, help="layers without a hit, chosen at random")
     args = parser.parse_args()
 
-    jobs = [(d, args.tracks) for d in range(args.first, args.last + 1, args.step)]
+    jobs = [(d, args.tracks, args.missing) for d in range(args.first, args.last + 1, args.step)]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(scan, jobs)
+    print(f"missing layers {args.missing}")
     print("diameter  tracks  lost  more_than_one_chain")
     for diameter, count, lost, split in results:
         print(f"{diameter:8d}  {count:6d}  {lost:4d}  {split:4d}")
