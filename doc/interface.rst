@@ -427,7 +427,7 @@ set when the engine dropped segments of the slice and ``seg_data[1]`` set when
 it dropped hits of the slice for a full bin. Its other bits are 0. Every slice
 gives exactly one end beat, after its last segment.
 
-A close word is admitted into the engine at edge a only if a + 17 >= s + 520,
+A close word is admitted into the engine at edge a only if a + 17 >= s + 524,
 where s is the edge at which the previous close reached the write stage.
 Until then ``hin_ready`` is low.
 

@@ -89,7 +89,7 @@ lanes' held tags, so a lane that skipped a slice cannot make the other lane's
 words of that slice stale.
 
 Closes are at least ``SLICE_MIN`` = 560 cycles apart. The engines search a
-slice in 520 cycles, and the 40 cycles left cover the difference in FIFO delay
+slice in 524 cycles, and the 36 cycles left cover the difference in FIFO delay
 between two closes (see Hit store). A slice whose lanes end it sooner is held
 open, with its lanes held, and its frame carries the short flag.
 
@@ -294,9 +294,9 @@ A slice closes in the engine when its close word reaches the write stage. The
 buffers swap there, at edge s, and the search reads the closed buffer at edges
 s + 1 to s + 512. Because the search runs on a fixed schedule, the intake knows
 when the closed buffer will be free. A close word is admitted into the map's
-input register at edge a only if a + 17 >= s + 520, where s is the previous
+input register at edge a only if a + 17 >= s + 524, where s is the previous
 swap. Until then the close word, and every word behind it, waits with
-``hin_ready`` low. Swaps in an engine are therefore at least 520 cycles apart.
+``hin_ready`` low. Swaps in an engine are therefore at least 524 cycles apart.
 
 Ahead of an engine's port the top keeps one FIFO for each lane. Its depth is
 set by the credit loop to that engine: a credit is out for 2e + 3 cycles for
@@ -304,7 +304,7 @@ engine e, ready needs four free entries (three words that may still arrive
 and a close), and two more take the overlap copies of both lanes. The depths
 are 9, 11, 13 and 15 entries for engines 0 to 3, so at most 30 entries and
 the bus stages lie ahead of a close. Slices that close ``SLICE_MIN`` apart at
-the top leave 40 cycles for the difference in that delay between two closes,
+the top leave 36 cycles for the difference in that delay between two closes,
 so the engines hold them only after a burst has filled both FIFOs.
 
 The two lane FIFOs of an engine are merged in the order of the hit bus, lane
@@ -326,7 +326,7 @@ at or above the bin's fill count reads as empty. The search never stalls. The
 fill counter of each bin of the closed buffer is cleared once its last slot has
 been read.
 
-The window of bin b holds the slots of bins b - 2 to b + 2 (20 slots). Bins
+The window of bin b holds the slots of bins b - 3 to b + 3 (28 slots). Bins
 outside 0 to 127 are empty. The angle columns are relative to the window's own
 bin. In the window of bin b, column k (0 to ``N_COL`` - 1) stands for the line
 normal at the angle P(b) + A_k, where P(b) = (b - 8 + 1/2) * pi/224 is the
@@ -334,7 +334,7 @@ azimuth of the centre of bin b in the engine's frame and A_k is the column's
 programmed angle. A hit's line distance in that column is
 rho = U cos(P(b) + A_k) + V sin(P(b) + A_k).
 
-A hit lies in five windows. Its line distance is computed once for each column
+A hit lies in seven windows. Its line distance is computed once for each column
 at the angle of its own bin h, with its derivative along the column angle, and
 each window corrects it to its own bin to first order. Every step is an integer
 operation, and >>> is an arithmetic shift (a division rounded down):
@@ -363,15 +363,15 @@ operation, and >>> is an arithmetic shift (a division rounded down):
    times one bin (919/65536 = 0.014023 rad against pi/224 = 0.014025). rho,
    t and x have 25 bits, signed, and q has 19.
 
-3. For each window b = h + o, o = -2 to 2, with 0 <= b <= 127:
+3. For each window b = h + o, o = -3 to 3, with 0 <= b <= 127:
 
        d(b) = (x + o * q) >>> D_SHIFT
 
    d(b) is the hit's d-bin in window b when 0 <= d(b) <= 7. Any other result
    is ignored, never wrapped. x + o * q has 26 bits, signed.
 
-Over two bins the error of the first-order step is under 60 units of rho,
-below 0.75% of a d-bin at the recommended width.
+Over three bins the error of the first-order step is under 130 units of rho,
+below 1.6% of a d-bin at the recommended width.
 
 For window b, column k and pair j (0 to 6), the layer mask is the OR of
 (1 << layer) over the window's valid slots whose d-bin in window b and column
@@ -392,18 +392,21 @@ column, at most one segment is emitted: the passing pair with the most layers,
 the lowest j on a tie. The segment carries j as its d-bin. Windows are judged
 in bin order as the search passes, and within a window in column order.
 
-Each column keeps, for every slot of the last five bins, its d-bins for the
+Each column keeps, for every slot of the last seven bins, its d-bins for the
 windows still to be judged. A slot that was read a bins before the judged
-window's last bin uses its d-bin of offset o = a - 2, so the values under
+window's last bin uses its d-bin of offset o = a - 3, so the values under
 judgement stay fixed while the next bin is read. The layers of those slots are
 kept once for all columns. A window is judged during the four cycles of the
 bin after its last bin, two pairs a cycle, counted from the cycle in which
-that bin's d-bins are complete. The last windows of a slice (126 and 127, whose
-bins 128 and 129 are empty) are judged in the same way, in the cycles that
-bins 128 to 130 would take after the slice's last read. All four columns end a window in
+that bin's d-bins are complete. The last windows of a slice (125 to 127, whose
+bins 128 to 130 are empty) are judged in the same way. Bins 128 to 130 of one
+slice are bins -3 to -1 of the next, so the search of a slice takes 524
+cycles before the next slice's first read. All four columns end a window in
 the same cycle, and their segments enter the segment FIFO one a cycle in
 column order over the next four cycles. A window of one neighbour on each side
-holds at most 12 slots and could never show 14 layers, hence two.
+holds at most 12 slots and could never show 14 layers. A window of two on each
+side holds a complete track of the band but loses most tracks with a missing
+layer (DR-41), hence three.
 
 .. list-table:: Recommended column setting (reset values)
    :header-rows: 1
@@ -463,52 +466,62 @@ recommended setting. A track is a circle of diameter D through the beam axis.
 It crosses layer L only when r_L <= D, at the azimuth acos(r_L / D) from its
 line normal, on one side or the other by its bend sign.
 
-A track is found when 14 of its layers lie within the five bins of a window,
-when no bin of the track holds more than four of its hits, and when a column
-holds it:
+A track is found when at least 14 of its layers lie within the seven bins of a
+window and pass the missing-layer rules, when no bin of the track holds more
+than four of its hits, and when a column holds it:
 
 * Window. Consecutive layers lie about 1000 / D rad apart, 0.34 bins at
-  D = 210,000. The 14 inner layers then span 4.4 bins, and of the three sets of
-  14 consecutive layers one always lies within five bins. Below about 205,000
-  none does at some azimuths.
+  D = 210,000. A complete track's 16 layers then span 5.1 bins, and a track
+  that lacks one or two layers can need all of that span for its remaining
+  14. Seven bins hold such tracks down to about 195,000. A window of five bins
+  holds complete tracks only (DR-41).
 * Bin capacity. A bin of pi/224 rad holds 14 D / 1,000,000 layers of the
-  track, 4.6 at D = 330,000. A fifth hit in a bin is dropped, and two such
-  losses use up ``MISS_MAX``. Above about 330,000 tracks are lost (DR-39).
+  track, 4.6 at D = 330,000. A fifth hit in a bin is dropped, and every such
+  loss uses up part of ``MISS_MAX``, as a missing layer does. Complete tracks
+  are lost above about 330,000 (DR-39), and tracks with two missing layers
+  above about 275,000.
 * Columns. The normal lies acos(r_L / D) from each hit, 81.8 to 87.3 degrees
   over the band's layers and diameters, of either sign, and the centre of a
-  window that holds the track lies within about two bins of the track's
-  middle.
-  At one column's angle the track's hits have rho within a few hundred units
-  of each other. Each degree of error between the normal and the column spreads
-  rho over the 14 layers by about 9,260 units, so a pair of d-bins of 8192
-  always holds the track within about 0.9 degrees of the column's angle.
+  window that holds the track lies within about three bins of the track's
+  middle. At one column's angle the track's hits have rho within a few hundred
+  units of each other. Each degree of error between the normal and the column
+  spreads rho over the 14 layers by about 9,260 units, so a pair of d-bins of
+  8192 always holds the track within about 0.9 degrees of the column's angle.
   Columns at 83.77 and 85.98 degrees, together with the 0.80-degree step
   between adjacent windows, hold every track of the band. Three columns would
   leave one bend sign with a single column.
-* d-bins. rho at the normal is about 1.715 x 10^10 / D, from 81,700 at
-  D = 210,000 to 53,600 at 320,000, and a column's error moves it by up to
+* d-bins. rho at the normal is about 1.715 x 10^10 / D, from 85,800 at
+  D = 200,000 to 53,600 at 320,000, and a column's error moves it by up to
   about 8,300. The recommended d-bins cover 33,984 to 99,519.
 
 ``scripts/band_scan.py`` follows the integer steps of the map and the search
 above on tracks at random azimuths over the quadrant and random bend signs,
-3,000 for each D in steps of 5,000. Every track from D = 205,000 to 330,000
-gave a segment, and at 335,000 66 of 3,000 were lost (``runs/band_scan.txt``).
-The stated band is D = 210,000 to 320,000 hit units, 7.0 to 10.7 times the
-outer radius, for tracks with a hit on every layer. The top's acceptance run
-checks it on the RTL (see :doc:`verification`).
+3,000 for each D in steps of 5,000, with 0, 1 or 2 layers chosen at random
+left without a hit (``runs/band_scan.txt``):
 
-A track that lacks hits finds the window's five bins too narrow. Its remaining
-14 or 15 layers can span 16 layers' worth of azimuth, 5.1 bins at D = 210,000,
-and each missing layer uses up part of ``MISS_MAX``, which the full bins at
-large D also draw on. With one layer missing at random the same scan lost
-tracks below 255,000 and above 305,000 (762 of 3,000 at 215,000, 162 at
-315,000), and with two missing no diameter was found every time (32 of 3,000
-lost at 285,000, 2,731 at 215,000). This stays open (DR-41). A window of seven
-bins would hold such tracks, at the cost of 28 slots and seven d-bins a slot
-and column. The figures assume exact hit positions. A hit's tangential error
-moves its rho by about 76 units per unit of error at the innermost layer, so
-errors of a few tens of units already lose a few percent of tracks at the
-band's edges.
+.. list-table::
+   :header-rows: 1
+
+   * - Layers without a hit
+     - Every track found
+     - Lost at the next step below and above
+   * - 0
+     - 175,000 to 330,000
+     - 1 of 3,000 at 170,000, 66 at 335,000
+   * - 1
+     - 185,000 to 285,000, and 295,000 to 305,000
+     - 9 at 180,000, 6 at 290,000, 16 at 310,000
+   * - 2
+     - 195,000 to 275,000
+     - 3 at 190,000, 1 at 280,000
+
+The stated band is D = 200,000 to 270,000 hit units, 6.7 to 9.0 times the
+outer radius, for tracks with at most two layers without a hit, the
+requirement's rule. Complete tracks are found from 180,000 to 320,000. The
+top's acceptance run checks the band on the RTL (see :doc:`verification`).
+The figures assume exact hit positions. A hit's tangential error moves its
+rho by about 76 units per unit of error at the innermost layer, so errors of
+a few tens of units already lose a few percent of tracks at the band's edges.
 
 Two tracks of the same bend sign whose normals lie within about 3 degrees of
 each other share bins, overfill them and give at most one track. The frame's
@@ -797,6 +810,11 @@ Changes against the architecture plan
        each window to first order
      - The plan's own approach, stated here as exact integer steps so that
        the model follows the RTL bit for bit
+   * - A window of bin b and two neighbours on each side (20 slots)
+     - Three neighbours on each side (28 slots), 524 cycles a slice
+     - With two on each side a track that lacks one or two layers often no
+       longer fits, so the requirement's rule of two missing layers held
+       only for complete tracks (DR-41)
    * - Bins of equal angle from the pseudo-angle divider's quotient and a
        threshold table
      - A 13-bit quotient a / (|lx| + |ly|) and 56 thresholds

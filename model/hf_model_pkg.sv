@@ -35,6 +35,9 @@ package hf_model_pkg;
   localparam int RESET_TOL_D = 112;
   localparam int RESET_SLOPE = 22;
 
+  // a window holds its own bin and this many on each side
+  localparam int WINDOW_HALF = 3;
+
   function automatic hf_engine_cfg_t hf_engine_cfg_reset();
     hf_engine_cfg_t cfg;
     for (int k = 0; k < N_COL; k++) begin
@@ -474,7 +477,7 @@ package hf_model_pkg;
   // search of a closed slice buffer, segments in emission order
   function automatic void hf_search_slice(input hf_engine_cfg_t cfg, input hf_store store,
                                           ref hf_seg_t segs[$]);
-    int dbin[N_BINS][N_SLOTS][N_COL][5];
+    int dbin[N_BINS][N_SLOTS][N_COL][2 * WINDOW_HALF + 1];
     int masks[8];
     int mask;
     int best;
@@ -484,13 +487,13 @@ package hf_model_pkg;
     hf_seg_t seg;
     segs.delete();
 
-    // d-bins of each slot for the windows of offsets -2 to 2
+    // d-bins of each slot for the windows of offsets -WINDOW_HALF to WINDOW_HALF
     for (int h = 0; h < N_BINS; h++)
       for (int i = 0; i < store.slot[h].size(); i++) begin
         hf_bin_frame(store.slot[h][i].u, store.slot[h][i].v, h, u, w);
         for (int k = 0; k < N_COL; k++)
-          for (int o = -2; o <= 2; o++)
-            dbin[h][i][k][o + 2] = hf_window_dbin(u, w, o, cfg.c[k], cfg.s[k], cfg.d_off,
+          for (int o = -WINDOW_HALF; o <= WINDOW_HALF; o++)
+            dbin[h][i][k][o + WINDOW_HALF] = hf_window_dbin(u, w, o, cfg.c[k], cfg.s[k], cfg.d_off,
                                                   cfg.d_shift);
       end
 
@@ -499,10 +502,10 @@ package hf_model_pkg;
       for (int k = 0; k < N_COL; k++) begin
         for (int j = 0; j < 8; j++)
           masks[j] = 0;
-        for (int h = b - 2; h <= b + 2; h++)
+        for (int h = b - WINDOW_HALF; h <= b + WINDOW_HALF; h++)
           if (h >= 0 && h < N_BINS)
             for (int i = 0; i < store.slot[h].size(); i++) begin
-              d = dbin[h][i][k][b - h + 2];
+              d = dbin[h][i][k][b - h + WINDOW_HALF];
               if (d >= 0)
                 masks[d] |= 1 << store.slot[h][i].layer;
             end

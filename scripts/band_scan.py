@@ -26,6 +26,7 @@ MISS_HALF = 2
 TOL_ANG = 32
 TOL_D = 112
 SLOPE = 22
+WINDOW_HALF = 3
 
 
 def conformal(lx, ly):
@@ -96,7 +97,7 @@ def segments(hits):
                 t = w * c - u * s
                 q = (t * 919) >> 16
                 x = rho - 64 * D_OFF
-                for o in range(-2, 3):
+                for o in range(-WINDOW_HALF, WINDOW_HALF + 1):
                     d = (x + o * q) >> D_SHIFT
                     if 0 <= h + o <= 127 and 0 <= d <= 7:
                         dbins.setdefault((h + o, k), []).append((layer, d))
