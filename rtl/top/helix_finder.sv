@@ -74,23 +74,24 @@ module helix_finder
   );
 
   // register file and APB bridge
-  logic                  req;
-  logic [9:0]            req_addr;
-  logic                  req_write;
-  logic [25:0]           req_wdata;
-  logic                  ack;
-  logic [31:0]           ack_rdata;
-  logic                  ack_err;
-  logic                  enable;
-  logic [10:0]           out_lat;
-  logic [15:0]           lane_timeout;
-  logic [4:0]            ovl_win;
-  logic [7:0]            tol_ang;
-  logic [2:0]            tol_d;
-  logic [N_COL-1:0][7:0] col_angle;
-  logic                  cfg_we;
-  logic [CFG_AW-1:0]     cfg_addr;
-  logic [CFG_DW-1:0]     cfg_wdata;
+  logic                   req;
+  logic [9:0]             req_addr;
+  logic                   req_write;
+  logic [25:0]            req_wdata;
+  logic                   ack;
+  logic [31:0]            ack_rdata;
+  logic                   ack_err;
+  logic                   enable;
+  logic [10:0]            out_lat;
+  logic [15:0]            lane_timeout;
+  logic [4:0]             ovl_win;
+  logic [7:0]             tol_ang;
+  logic [7:0]             tol_d;
+  logic [5:0]             slope;
+  logic [N_COL-1:0][10:0] col_angle;
+  logic                   cfg_we;
+  logic [CFG_AW-1:0]      cfg_addr;
+  logic [CFG_DW-1:0]      cfg_wdata;
 
   hf_apb_bridge u_bridge (
     .pclk(pclk),
@@ -148,6 +149,7 @@ module helix_finder
     .ovl_win(ovl_win),
     .tol_ang(tol_ang),
     .tol_d(tol_d),
+    .slope(slope),
     .col_angle(col_angle),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
@@ -500,7 +502,7 @@ module helix_finder
   // chaining
   logic                         copy_req;
   logic                         copy_ready;
-  logic [N_CHAINS-1:0][28:0]    tracks;
+  logic [N_CHAINS-1:0][25:0]    tracks;
   logic [4:0]                   n_tracks;
   logic                         copy_seg_drop;
   logic                         copy_chain_ovf;
@@ -528,6 +530,7 @@ module helix_finder
     .col_angle(col_angle),
     .tol_ang(tol_ang),
     .tol_d(tol_d),
+    .slope(slope),
     .copy_req(copy_req),
     .copy_ready(copy_ready),
     .tracks(tracks),

@@ -22,14 +22,15 @@ module hf_chain
   input  logic [1:0][SMEM_W-1:0]       sm_dout,
 
   // configuration
-  input  logic [N_COL-1:0][7:0]        col_angle,
+  input  logic [N_COL-1:0][10:0]       col_angle,
   input  logic [7:0]                   tol_ang,
-  input  logic [2:0]                   tol_d,
+  input  logic [7:0]                   tol_d,
+  input  logic [5:0]                   slope,
 
   // copy into the frame buffer
   output logic                         copy_req,
   input  logic                         copy_ready,
-  output logic [N_CHAINS-1:0][28:0]    tracks,
+  output logic [N_CHAINS-1:0][25:0]    tracks,
   output logic [4:0]                   n_tracks,
   output logic                         copy_seg_drop,
   output logic                         copy_chain_ovf,
@@ -155,56 +156,222 @@ module hf_chain
   assign mem_release[1] = (state == CH_FINISH) && !released && !read_sent && !read_done && rd_mem;
 
   // global angle stage
-  logic       seg_valid;
-  logic [7:0] seg_angle;
-  logic [2:0] seg_dbin;
-  logic [6:0] seg_bin;
-  logic [1:0] seg_engine;
-  logic [2:0] column;
-  logic [7:0] angle_code;
+  logic               angle_valid;
+  logic [10:0]        angle_global;
+  logic               angle_bend;
+  logic [2:0]         angle_dbin;
+  logic [1:0]         angle_engine;
+  logic [2:0]         column;
+  logic [10:0]        angle_code;
+  logic signed [12:0] angle_sum;
+  logic [10:0]        angle_wrapped;
 
   assign column = segment_cap[SEG_COL_LSB +: 3];
-  assign angle_code = (int'(column) < N_COL) ? col_angle[column[$clog2(N_COL)-1:0]] : 8'd0;
+  assign angle_code = (int'(column) < N_COL) ? col_angle[column[$clog2(N_COL)-1:0]] : 11'd0;
+  assign angle_sum = 13'(448 * int'(engine_cap)) + 13'({segment_cap[SEG_BIN_LSB +: 7], 2'b00}) +
+                     {{2{angle_code[10]}}, angle_code} - 13'd30;
+
+  always_comb begin
+    if (angle_sum < 0) begin
+      angle_wrapped = 11'(angle_sum + 13'sd1792);
+    end else if (angle_sum >= 13'sd1792) begin
+      angle_wrapped = 11'(angle_sum - 13'sd1792);
+    end else begin
+      angle_wrapped = 11'(angle_sum);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_valid <= 1'b0;
+      angle_global <= '0;
+      angle_bend <= 1'b0;
+      angle_dbin <= '0;
+      angle_engine <= '0;
+    end else begin
+      angle_valid <= capture_valid;
+      angle_global <= angle_wrapped;
+      angle_bend <= angle_code[10];
+      angle_dbin <= segment_cap[SEG_DBIN_LSB +: 3];
+      angle_engine <= engine_cap;
+    end
+  end
+
+  // Product stage. The d-bin difference and the slope term are compared as
+  // one level, SLOPE * G + c * 64 * j. The segment's second frame is its level
+  // moved by a turn, SLOPE * 1792, for an entry on the other side of G = 0.
+  // The move is up for G below 1024 and down above, which is exact because
+  // the angle window only runs across 0 for G below 256 or above 1535. The
+  // product gets a cycle of its own and the sums follow in the next.
+  logic             product_valid;
+  logic [10:0]      product_angle;
+  logic             product_bend;
+  logic [2:0]       product_dbin;
+  logic [1:0]       product_engine;
+  logic [15:0]      product;
+  logic [9:0]       product_mid;
+  logic [1:0][15:0] product_low;
+  logic [1:0][15:0] product_high;
+  logic [10:0]      product_angle_low;
+  logic [10:0]      product_angle_high;
+  logic             product_angle_wrap;
+  logic [15:0]      dbin_term;
+  logic [15:0]      turn_term;
+  logic [11:0]      angle_down;
+  logic [11:0]      angle_up;
+  logic             angle_up_over;
+
+  assign dbin_term = angle_bend ? -{7'd0, angle_dbin, 6'd0} : {7'd0, angle_dbin, 6'd0};
+  assign turn_term = angle_global[10] ? -16'(1792 * int'(slope)) : 16'(1792 * int'(slope));
+
+  // angle window, each end taken modulo a turn
+  assign angle_down = {1'b0, angle_global} - {4'd0, tol_ang};
+  assign angle_up = {1'b0, angle_global} + {4'd0, tol_ang};
+  assign angle_up_over = (angle_up >= 12'd1792);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_angle <= '0;
+      product_bend <= 1'b0;
+      product_dbin <= '0;
+      product_engine <= '0;
+      product <= '0;
+      product_mid <= '0;
+      product_low <= '0;
+      product_high <= '0;
+      product_angle_low <= '0;
+      product_angle_high <= '0;
+      product_angle_wrap <= 1'b0;
+    end else begin
+      product_valid <= angle_valid;
+      product_angle <= angle_global;
+      product_bend <= angle_bend;
+      product_dbin <= angle_dbin;
+      product_engine <= angle_engine;
+      product <= 16'(angle_global * slope);
+      product_mid <= dbin_term[9:0];
+      product_low[0] <= dbin_term - {8'd0, tol_d};
+      product_high[0] <= dbin_term + {8'd0, tol_d};
+      product_low[1] <= dbin_term - {8'd0, tol_d} + turn_term;
+      product_high[1] <= dbin_term + {8'd0, tol_d} + turn_term;
+      product_angle_low <= angle_down[11] ? 11'(angle_down + 12'd1792) : angle_down[10:0];
+      product_angle_high <= angle_up_over ? 11'(angle_up - 12'd1792) : angle_up[10:0];
+      product_angle_wrap <= angle_down[11] || angle_up_over;
+    end
+  end
+
+  // Level stage. Wherever the angle test passes, the level difference lies
+  // within 448 + 63 * 255 = 16513, so levels are kept modulo 2^15 and each
+  // window is a range on that circle. Both ends are summed modulo 2^16 from
+  // the same product, so bit 15 differs between them exactly when the window
+  // runs across 0 modulo 2^15.
+  logic             seg_valid;
+  logic [10:0]      seg_angle;
+  logic             seg_bend;
+  logic [2:0]       seg_dbin;
+  logic [1:0]       seg_engine;
+  logic [14:0]      seg_level;
+  logic [10:0]      seg_angle_low;
+  logic [10:0]      seg_angle_high;
+  logic             seg_angle_wrap;
+  logic             seg_side;
+  logic [1:0][14:0] seg_level_low;
+  logic [1:0][14:0] seg_level_high;
+  logic [1:0]       seg_level_wrap;
+  logic [1:0][15:0] level_low_sum;
+  logic [1:0][15:0] level_high_sum;
+
+  for (genvar f = 0; f < 2; f++) begin : g_frame
+    assign level_low_sum[f] = product + product_low[f];
+    assign level_high_sum[f] = product + product_high[f];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_valid <= 1'b0;
       seg_angle <= '0;
+      seg_bend <= 1'b0;
       seg_dbin <= '0;
-      seg_bin <= '0;
       seg_engine <= '0;
+      seg_level <= '0;
+      seg_angle_low <= '0;
+      seg_angle_high <= '0;
+      seg_angle_wrap <= 1'b0;
+      seg_side <= 1'b0;
+      seg_level_low <= '0;
+      seg_level_high <= '0;
+      seg_level_wrap <= '0;
     end else begin
-      seg_valid <= capture_valid;
-      seg_angle <= angle_code + {engine_cap, 6'd0};
-      seg_dbin <= segment_cap[SEG_DBIN_LSB +: 3];
-      seg_bin <= segment_cap[SEG_BIN_LSB +: 7];
-      seg_engine <= engine_cap;
+      seg_valid <= product_valid;
+      seg_angle <= product_angle;
+      seg_bend <= product_bend;
+      seg_dbin <= product_dbin;
+      seg_engine <= product_engine;
+      seg_level <= 15'(product + {{6{product_mid[9]}}, product_mid});
+      seg_angle_low <= product_angle_low;
+      seg_angle_high <= product_angle_high;
+      seg_angle_wrap <= product_angle_wrap;
+      seg_side <= product_angle[10];
+      for (int f = 0; f < 2; f++) begin
+        seg_level_low[f] <= level_low_sum[f][14:0];
+        seg_level_high[f] <= level_high_sum[f][14:0];
+        seg_level_wrap[f] <= level_low_sum[f][15] ^ level_high_sum[f][15];
+      end
     end
   end
 
   // chain table
-  logic [N_CHAINS-1:0]      chain_valid;
-  logic [N_CHAINS-1:0][7:0] chain_angle;
-  logic [N_CHAINS-1:0][2:0] chain_dbin;
-  logic [N_CHAINS-1:0][4:0] chain_count;
-  logic [N_CHAINS-1:0][3:0] chain_emask;
-  logic [N_CHAINS-1:0][6:0] chain_bin;
-  logic [N_CHAINS-1:0][1:0] chain_engine;
-  logic [4:0]               n_open;
-  logic                     chain_ovf;
+  logic [N_CHAINS-1:0]       chain_valid;
+  logic [N_CHAINS-1:0][10:0] chain_angle;
+  logic [N_CHAINS-1:0][2:0]  chain_dbin;
+  logic [N_CHAINS-1:0]       chain_bend;
+  logic [N_CHAINS-1:0][14:0] chain_level;
+  logic [N_CHAINS-1:0][4:0]  chain_count;
+  logic [N_CHAINS-1:0][3:0]  chain_emask;
+  logic [N_CHAINS-1:0][1:0]  chain_engine;
+  logic [4:0]                n_open;
+  logic                      chain_ovf;
 
-  function automatic logic near(input logic [7:0] angle_a, input logic [2:0] dbin_a,
-                                input logic [7:0] angle_b, input logic [2:0] dbin_b,
-                                input logic [7:0] tol_angle, input logic [2:0] tol_dbin);
-    logic [7:0] up;
-    logic [7:0] down;
-    logic [3:0] d_diff;
-    logic [2:0] d_dist;
-    up = angle_a - angle_b;
-    down = angle_b - angle_a;
-    d_diff = {1'b0, dbin_a} - {1'b0, dbin_b};
-    d_dist = d_diff[3] ? 3'(-d_diff) : d_diff[2:0];
-    return (up <= tol_angle || down <= tol_angle) && (d_dist <= tol_dbin);
+  // magnitude compare
+  function automatic logic greater(input logic [14:0] a, input logic [14:0] b);
+    logic [15:0] above;
+    logic [15:0] equal;
+    above = {1'b0, a & ~b};
+    equal = {1'b1, ~(a ^ b)};
+    for (int level = 0; level < 4; level++) begin
+      for (int k = 0; k < 16; k += 2 << level) begin
+        above[k] = above[k + (1 << level)] || (equal[k + (1 << level)] && above[k]);
+        equal[k] = equal[k + (1 << level)] && equal[k];
+      end
+    end
+    return above[0];
+  endfunction
+
+  // A value lies in a range on a circle when both end tests hold, or, for a
+  // range across 0, one of them. Neither test can fail in the first case, nor
+  // both hold in the second, so the check is a parity. With the angle range
+  // across G = 0, an entry on the far side of 0 is compared in the second
+  // frame.
+  function automatic logic near(input logic bend, input logic [10:0] angle_low,
+                                input logic [10:0] angle_high, input logic angle_wrap, input logic side,
+                                input logic [1:0][14:0] level_low, input logic [1:0][14:0] level_high,
+                                input logic [1:0] level_wrap, input logic [10:0] entry_angle,
+                                input logic entry_bend, input logic [14:0] entry_level);
+    logic       angle_above;
+    logic       angle_below;
+    logic       angle_in;
+    logic       across;
+    logic [1:0] level_in;
+    angle_above = !greater({4'd0, angle_low}, {4'd0, entry_angle});
+    angle_below = !greater({4'd0, entry_angle}, {4'd0, angle_high});
+    angle_in = angle_above ^ angle_below ^ !angle_wrap;
+    across = angle_wrap && (angle_above ^ side);
+    for (int f = 0; f < 2; f++) begin
+      level_in[f] = !greater(level_low[f], entry_level) ^ !greater(entry_level, level_high[f]) ^
+                    !level_wrap[f];
+    end
+    return (bend == entry_bend) && angle_in && level_in[across];
   endfunction
 
   // The compare against the table takes a cycle of its own, one segment
@@ -214,41 +381,46 @@ module hf_chain
   logic [N_CHAINS-1:0] match_table;
   logic                match_last;
   logic                upd_valid;
-  logic [7:0]          upd_angle;
+  logic [10:0]         upd_angle;
+  logic                upd_bend;
   logic [2:0]          upd_dbin;
-  logic [6:0]          upd_bin;
   logic [1:0]          upd_engine;
+  logic [14:0]         upd_level;
   logic [N_CHAINS-1:0] upd_match;
   logic                upd_near_last;
   logic [N_CHAINS-1:0] opened_last;
 
   for (genvar i = 0; i < N_CHAINS; i++) begin : g_compare
     assign match_table[i] = chain_valid[i] &&
-                            near(seg_angle, seg_dbin, chain_angle[i], chain_dbin[i], tol_ang, tol_d);
+                            near(seg_bend, seg_angle_low, seg_angle_high, seg_angle_wrap, seg_side,
+                                 seg_level_low, seg_level_high, seg_level_wrap,
+                                 chain_angle[i], chain_bend[i], chain_level[i]);
   end
 
-  assign match_last = near(seg_angle, seg_dbin, upd_angle, upd_dbin, tol_ang, tol_d);
+  assign match_last = near(seg_bend, seg_angle_low, seg_angle_high, seg_angle_wrap, seg_side,
+                           seg_level_low, seg_level_high, seg_level_wrap, upd_angle, upd_bend, upd_level);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_valid <= 1'b0;
       upd_angle <= '0;
+      upd_bend <= 1'b0;
       upd_dbin <= '0;
-      upd_bin <= '0;
       upd_engine <= '0;
+      upd_level <= '0;
       upd_match <= '0;
       upd_near_last <= 1'b0;
     end else begin
       upd_valid <= seg_valid;
       upd_angle <= seg_angle;
+      upd_bend <= seg_bend;
       upd_dbin <= seg_dbin;
-      upd_bin <= seg_bin;
       upd_engine <= seg_engine;
+      upd_level <= seg_level;
       upd_match <= match_table;
       upd_near_last <= match_last;
     end
   end
-
   // compare and update
   logic [N_CHAINS-1:0] match;
   logic [N_CHAINS-1:0] join_onehot;
@@ -294,12 +466,14 @@ module hf_chain
       if (!rst_n) begin
         chain_angle[i] <= '0;
         chain_dbin[i] <= '0;
-        chain_bin[i] <= '0;
+        chain_bend[i] <= 1'b0;
+        chain_level[i] <= '0;
         chain_engine[i] <= '0;
       end else begin
         chain_angle[i] <= upd_angle;
         chain_dbin[i] <= upd_dbin;
-        chain_bin[i] <= upd_bin;
+        chain_bend[i] <= upd_bend;
+        chain_level[i] <= upd_level;
         chain_engine[i] <= upd_engine;
       end
     end
@@ -321,7 +495,7 @@ module hf_chain
       end
     end
 
-    assign tracks[i] = {chain_engine[i], chain_bin[i], chain_count[i], chain_emask[i],
+    assign tracks[i] = {chain_engine[i], chain_bend[i], chain_count[i], chain_emask[i],
                         chain_dbin[i], chain_angle[i]};
   end
 
@@ -344,7 +518,8 @@ module hf_chain
     end
   end
 
-  assign copy_req = (state == CH_FINISH) && released && !capture_valid && !seg_valid && !upd_valid;
+  assign copy_req = (state == CH_FINISH) && released && !capture_valid && !angle_valid && !product_valid &&
+                    !seg_valid && !upd_valid;
   assign n_tracks = n_open;
   assign copy_chain_ovf = chain_ovf;
   assign busy = (state != CH_IDLE);

@@ -20,8 +20,9 @@ module hf_regfile
   output logic [15:0]            lane_timeout,
   output logic [4:0]             ovl_win,
   output logic [7:0]             tol_ang,
-  output logic [2:0]             tol_d,
-  output logic [N_COL-1:0][7:0]  col_angle,
+  output logic [7:0]             tol_d,
+  output logic [5:0]             slope,
+  output logic [N_COL-1:0][10:0] col_angle,
 
   // configuration of the engines
   output logic                   cfg_we,
@@ -45,6 +46,15 @@ module hf_regfile
   input  logic                   busy_west,
   input  logic                   busy_east
 );
+
+  // reset values, set for the chamber
+  localparam logic [4:0]  OVL_RESET = 5'd19;
+  localparam logic [21:0] CHAIN_TOL_RESET = {6'd22, 8'd112, 8'd32};
+  localparam logic [15:0] D_OFF_RESET = 16'd531;
+  localparam logic [3:0]  D_SHIFT_RESET = 4'd13;
+  localparam logic [3:0][COEF_W-1:0] COEF_C_RESET = {10'sd36, 10'sd55, 10'sd36, 10'sd55};
+  localparam logic [3:0][COEF_W-1:0] COEF_S_RESET = {-10'sd510, -10'sd508, 10'sd510, 10'sd508};
+  localparam logic [3:0][10:0] ANGLE_RESET = {-11'sd428, -11'sd417, 11'sd428, 11'sd417};
 
   // request; after a core reset it is acted on only once it has been seen low
   logic req_seen;
@@ -128,14 +138,14 @@ module hf_regfile
   logic [10:0] out_lat_q;
   logic [15:0] timeout_q;
   logic [4:0]  ovl_q;
-  logic [10:0] tol_q;
+  logic [21:0] tol_q;
   logic [15:0] d_off_q;
   logic [3:0]  d_shift_q;
   logic [4:0]  miss_max_q;
   logic [3:0]  miss_half_q;
   logic [N_COL-1:0][COEF_W-1:0] coef_c;
   logic [N_COL-1:0][COEF_W-1:0] coef_s;
-  logic [N_COL-1:0][7:0]        angle_q;
+  logic [N_COL-1:0][10:0]       angle_q;
 
   logic [7:0]  config_enable;
   logic [7:0]  config_clk;
@@ -179,7 +189,7 @@ module hf_regfile
   // a window above the largest is stored as the largest
   always_ff @(posedge config_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
-      ovl_q <= 5'(OVL_WIN_RESET);
+      ovl_q <= OVL_RESET;
     end else begin
       ovl_q <= (req_wdata[4:0] > 5'(OVL_MAX)) ? 5'(OVL_MAX) : req_wdata[4:0];
     end
@@ -187,15 +197,15 @@ module hf_regfile
 
   always_ff @(posedge config_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
-      tol_q <= {3'(TOL_D_RESET), 8'(TOL_ANG_RESET)};
+      tol_q <= CHAIN_TOL_RESET;
     end else begin
-      tol_q <= req_wdata[10:0];
+      tol_q <= req_wdata[21:0];
     end
   end
 
   always_ff @(posedge config_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
-      d_off_q <= '0;
+      d_off_q <= D_OFF_RESET;
     end else begin
       d_off_q <= req_wdata[15:0];
     end
@@ -203,7 +213,7 @@ module hf_regfile
 
   always_ff @(posedge config_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
-      d_shift_q <= '0;
+      d_shift_q <= D_SHIFT_RESET;
     end else begin
       d_shift_q <= req_wdata[3:0];
     end
@@ -230,7 +240,7 @@ module hf_regfile
     logic              ang_clk;
     logic [COEF_W-1:0] c_reg;
     logic [COEF_W-1:0] s_reg;
-    logic [7:0]        angle_reg;
+    logic [10:0]       angle_reg;
 
     hf_clock_gate u_cs_gate (
       .clk(clk),
@@ -248,8 +258,8 @@ module hf_regfile
 
     always_ff @(posedge cs_clk or negedge rst_n) begin
       if (!rst_n) begin
-        c_reg <= '0;
-        s_reg <= '0;
+        c_reg <= COEF_C_RESET[k];
+        s_reg <= COEF_S_RESET[k];
       end else begin
         c_reg <= req_wdata[9:0];
         s_reg <= req_wdata[25:16];
@@ -258,9 +268,9 @@ module hf_regfile
 
     always_ff @(posedge ang_clk or negedge rst_n) begin
       if (!rst_n) begin
-        angle_reg <= '0;
+        angle_reg <= ANGLE_RESET[k];
       end else begin
-        angle_reg <= req_wdata[7:0];
+        angle_reg <= req_wdata[10:0];
       end
     end
 
@@ -273,7 +283,8 @@ module hf_regfile
   assign lane_timeout = timeout_q;
   assign ovl_win = ovl_q;
   assign tol_ang = tol_q[7:0];
-  assign tol_d = tol_q[10:8];
+  assign tol_d = tol_q[15:8];
+  assign slope = tol_q[21:16];
   assign col_angle = angle_q;
 
   // engine configuration beats; a column write sends C_k, then S_k
@@ -376,7 +387,7 @@ module hf_regfile
     end else if (is_ovl) begin
       read_data[4:0] = ovl_q;
     end else if (is_tol) begin
-      read_data[10:0] = tol_q;
+      read_data[21:0] = tol_q;
     end else if (is_d_off) begin
       read_data[15:0] = d_off_q;
     end else if (is_d_shift) begin
@@ -389,7 +400,7 @@ module hf_regfile
       read_data[9:0] = coef_c[column[$clog2(N_COL)-1:0]];
       read_data[25:16] = coef_s[column[$clog2(N_COL)-1:0]];
     end else if (is_col_ang) begin
-      read_data[7:0] = angle_q[column[$clog2(N_COL)-1:0]];
+      read_data[10:0] = angle_q[column[$clog2(N_COL)-1:0]];
     end else if (is_counter) begin
       read_data = counter[counter_index];
     end

@@ -14,7 +14,7 @@ module hf_track_out
   // copy from chaining
   input  logic                      copy_req,
   output logic                      copy_ready,
-  input  logic [N_CHAINS-1:0][28:0] tracks,
+  input  logic [N_CHAINS-1:0][25:0] tracks,
   input  logic [4:0]                n_tracks,
   input  logic                      copy_seg_drop,
   input  logic                      copy_chain_ovf,
@@ -82,7 +82,7 @@ module hf_track_out
 
   // frame buffer, loaded whole from the chain table
   logic                      fb_valid;
-  logic [N_CHAINS-1:0][28:0] fb_track;
+  logic [N_CHAINS-1:0][25:0] fb_track;
   logic [4:0]                fb_count;
   logic                      fb_seg_drop;
   logic                      fb_chain_ovf;
@@ -193,7 +193,7 @@ module hf_track_out
       if (start) begin
         trk_data <= header;
       end else if (slot_used) begin
-        trk_data <= {1'b1, 2'b00, fb_track[slot]};
+        trk_data <= {1'b1, 5'd0, fb_track[slot]};
       end else begin
         trk_data <= '0;
       end
