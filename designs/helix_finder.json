@@ -7,6 +7,7 @@
     "rtl/common/hf_sram_256x32.sv",
     "rtl/common/hf_sram_256x64.sv",
     "rtl/common/hf_sync.sv",
+    "rtl/engine/qe_angle_pkg.sv",
     "rtl/engine/qe_column.sv",
     "rtl/engine/qe_config.sv",
     "rtl/engine/qe_dbin_eval.sv",
@@ -70,14 +71,14 @@
     "plusargs": [
       "+test=workload",
       "+test=tracks,segment_queue",
-      "+test=boundary",
+      "+test=boundary,line_search",
       "+test=window",
       "+test=skew,timeout_resume",
       "+test=slices,early_close",
       "+test=flood,bin_order",
       "+test=resets",
-      "+test=apb",
-      "+test=late",
+      "+test=apb,late",
+      "+test=band",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

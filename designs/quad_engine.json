@@ -5,6 +5,7 @@
     "rtl/common/hf_clock_gate.sv",
     "rtl/common/hf_reset_sync.sv",
     "rtl/common/hf_sram_256x64.sv",
+    "rtl/engine/qe_angle_pkg.sv",
     "rtl/engine/qe_column.sv",
     "rtl/engine/qe_config.sv",
     "rtl/engine/qe_dbin_eval.sv",
@@ -33,6 +34,7 @@
     "top": "quad_engine_tb",
     "files": [
       "model/hf_model_pkg.sv",
+      "tb/hf_tb_pkg.sv",
       "tb/quad_engine_tb.sv"
     ],
     "inc": [],
@@ -45,12 +47,12 @@
       "+test=window",
       "+test=segfifo",
       "+test=admission",
-      "+test=cfg",
-      "+test=reset",
+      "+test=cfg,reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=workload"
+      "+test=workload",
+      "+test=band"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,16 +1,17 @@
 package hf_pkg;
 
   // sizes
-  localparam int N_COL = 3;
+  localparam int N_COL = 4;
   localparam int N_ENG = 4;
   localparam int N_BINS = 128;
   localparam int N_SLOTS = 4;
   localparam int N_CHAINS = 16;
   localparam int N_LAYERS = 16;
+  localparam int WINDOW_REACH = 3;
 
   // slice timing
   localparam int SLICE_MIN = 560;
-  localparam int SWAP_MIN = 520;
+  localparam int SWAP_MIN = 524;
   localparam int MAP_DEPTH = 17;
   localparam int OVL_MAX = 19;
 
@@ -23,6 +24,7 @@ package hf_pkg;
   localparam int ENTRY_W = 64;
   localparam int UV_W = 24;
   localparam int UV_RANGE_W = 17;
+  localparam int SLOT_W = 2 * UV_RANGE_W + 4;
   localparam int SEG_W = 29;
   localparam int SMEM_W = 32;
   localparam int TRK_W = 32;
@@ -74,15 +76,6 @@ package hf_pkg;
   localparam int HDR_SHORT = 20;
   localparam int HDR_BIN_FULL = 21;
 
-  // track word
-  localparam int TRK_ANGLE_LSB = 0;
-  localparam int TRK_DBIN_LSB = 8;
-  localparam int TRK_EMASK_LSB = 11;
-  localparam int TRK_COUNT_LSB = 15;
-  localparam int TRK_BIN_LSB = 20;
-  localparam int TRK_ENG_LSB = 27;
-  localparam int TRK_VALID = 31;
-
   // engine configuration addresses
   localparam int CFG_C0 = 0;
   localparam int CFG_S0 = 8;
@@ -109,9 +102,6 @@ package hf_pkg;
 
   localparam int OUT_LAT_RESET = 1100;
   localparam int LANE_TIMEOUT_RESET = 4096;
-  localparam int OVL_WIN_RESET = 8;
-  localparam int TOL_ANG_RESET = 2;
-  localparam int TOL_D_RESET = 1;
   localparam int MISS_MAX_RESET = 2;
   localparam int MISS_HALF_RESET = 2;
   localparam logic [15:0] ID_CODE = 16'h4846;

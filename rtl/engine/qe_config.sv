@@ -17,6 +17,12 @@ module qe_config
 
   localparam int N_REGS = 2 * N_COL + 4;
 
+  // recommended setting for the chamber
+  localparam logic [3:0][COEF_W-1:0] C_RESET = {10'sd36, 10'sd55, 10'sd36, 10'sd55};
+  localparam logic [3:0][COEF_W-1:0] S_RESET = {-10'sd510, -10'sd508, 10'sd510, 10'sd508};
+  localparam logic [15:0] D_OFF_RESET = 16'd531;
+  localparam logic [3:0] D_SHIFT_RESET = 4'd13;
+
   // port registers
   logic write;
   logic [CFG_AW-1:0] addr;
@@ -66,7 +72,7 @@ module qe_config
 
     always_ff @(posedge reg_clk[k] or negedge rst_n) begin
       if (!rst_n) begin
-        cos_coef <= '0;
+        cos_coef <= C_RESET[k];
       end else begin
         cos_coef <= data[COEF_W-1:0];
       end
@@ -74,7 +80,7 @@ module qe_config
 
     always_ff @(posedge reg_clk[N_COL + k] or negedge rst_n) begin
       if (!rst_n) begin
-        sin_coef <= '0;
+        sin_coef <= S_RESET[k];
       end else begin
         sin_coef <= data[COEF_W-1:0];
       end
@@ -86,7 +92,7 @@ module qe_config
 
   always_ff @(posedge reg_clk[2 * N_COL] or negedge rst_n) begin
     if (!rst_n) begin
-      d_off <= '0;
+      d_off <= D_OFF_RESET;
     end else begin
       d_off <= data;
     end
@@ -94,7 +100,7 @@ module qe_config
 
   always_ff @(posedge reg_clk[2 * N_COL + 1] or negedge rst_n) begin
     if (!rst_n) begin
-      d_shift <= '0;
+      d_shift <= D_SHIFT_RESET;
     end else begin
       d_shift <= data[3:0];
     end

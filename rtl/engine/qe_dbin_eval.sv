@@ -1,10 +1,10 @@
 module qe_dbin_eval #(
-  parameter int SLOTS = 20
+  parameter int SLOTS = 28
 ) (
   input  logic [SLOTS-1:0]         slot_valid,
   input  logic [SLOTS-1:0][2:0]    slot_dbin,
   input  logic [SLOTS-1:0][15:0]   slot_layer,
-  input  logic [2:0]               dbin,
+  input  logic [7:0]               pair,
   input  logic [4:0]               miss_max,
   input  logic [3:0]               miss_half,
   output logic                     pass,
@@ -16,11 +16,11 @@ module qe_dbin_eval #(
   logic [3:0] low_count;
   logic [3:0] high_count;
 
-  // layer mask of the slots in this d-bin
+  // layer mask of the slots in either d-bin of the pair
   always_comb begin
     mask = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      match[s] = slot_valid[s] && (slot_dbin[s] == dbin);
+      match[s] = slot_valid[s] && pair[slot_dbin[s]];
       mask = mask | (slot_layer[s] & {16{match[s]}});
     end
   end

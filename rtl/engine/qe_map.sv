@@ -1,5 +1,6 @@
 module qe_map
   import hf_pkg::*;
+  import qe_angle_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
@@ -217,18 +218,19 @@ module qe_map
     assign quot_q[n] = quotient;
   end
 
-  // edges 7 to 13: azimuth bin, 112 * a / s by a 7-bit divider
-  localparam logic [1:0] REGION_OUT = 2'd0;
-  localparam logic [1:0] REGION_UPPER = 2'd1;
-  localparam logic [1:0] REGION_LOWER = 2'd2;
-  localparam logic [1:0] REGION_LEFT = 2'd3;
+  // edge 7: region, the smaller-side coordinate a and the sum s
+  localparam logic [2:0] REGION_OUT = 3'd0;
+  localparam logic [2:0] REGION_UPPER = 3'd1;
+  localparam logic [2:0] REGION_STEEP = 3'd2;
+  localparam logic [2:0] REGION_LOWER = 3'd3;
+  localparam logic [2:0] REGION_LEFT = 3'd4;
 
   logic [16:0] abs_x;
   logic [16:0] abs_y;
-  logic [1:0] region;
-  logic [16:0] bin_num_q;
-  logic [1:0] region_q [7:12];
-  logic [17:0] bin_sum_q [7:11];
+  logic [2:0] region;
+  logic [2:0] region_q [7:14];
+  logic [16:0] side_q [7:12];
+  logic [16:0] sum_q [7:12];
 
   assign abs_x = lx_q[6][16] ? 17'(-lx_q[6]) : lx_q[6];
   assign abs_y = ly_q[6][16] ? 17'(-ly_q[6]) : ly_q[6];
@@ -236,126 +238,151 @@ module qe_map
   always_comb begin
     region = REGION_OUT;
     if (!lx_q[6][16] && lx_q[6] != '0) begin
-      region = ly_q[6][16] ? REGION_LOWER : REGION_UPPER;
+      if (ly_q[6][16]) begin
+        region = REGION_LOWER;
+      end else if (ly_q[6] > lx_q[6]) begin
+        region = REGION_STEEP;
+      end else begin
+        region = REGION_UPPER;
+      end
     end else if (!ly_q[6][16] && ly_q[6] != '0) begin
       region = REGION_LEFT;
     end
   end
 
+  // a stays below s in every region that keeps the hit, so the quotient p has 12 bits
+  logic [16:0] small_side;
+  logic [16:0] side_sum;
+
   always_ff @(posedge stage_clk[7]) begin
-    bin_num_q <= (region == REGION_LEFT) ? abs_x : abs_y;
+    small_side <= (region == REGION_STEEP || region == REGION_LEFT) ? abs_x : abs_y;
+    side_sum <= 17'(abs_x + abs_y);
   end
 
-  for (genvar n = 7; n <= 12; n++) begin : g_region
-    logic [1:0] quadrant_region;
+  assign side_q[7] = small_side;
+  assign sum_q[7] = side_sum;
+
+  for (genvar n = 7; n <= 14; n++) begin : g_region
+    logic [2:0] bin_region;
 
     if (n == 7) begin : g_first
       always_ff @(posedge stage_clk[n]) begin
-        quadrant_region <= region;
+        bin_region <= region;
       end
     end else begin : g_next
       always_ff @(posedge stage_clk[n]) begin
-        quadrant_region <= region_q[n-1];
+        bin_region <= region_q[n-1];
       end
     end
 
-    assign region_q[n] = quadrant_region;
+    assign region_q[n] = bin_region;
   end
 
-  for (genvar n = 7; n <= 11; n++) begin : g_bin_sum
-    logic [17:0] sum;
+  for (genvar n = 8; n <= 12; n++) begin : g_bin_sum
+    logic [16:0] sum;
 
-    if (n == 7) begin : g_first
-      always_ff @(posedge stage_clk[n]) begin
-        sum <= {1'b0, abs_x} + {1'b0, abs_y};
-      end
-    end else begin : g_next
-      always_ff @(posedge stage_clk[n]) begin
-        sum <= bin_sum_q[n-1];
-      end
+    always_ff @(posedge stage_clk[n]) begin
+      sum <= sum_q[n-1];
     end
 
-    assign bin_sum_q[n] = sum;
+    assign sum_q[n] = sum;
   end
 
-  logic [22:0] bin_dividend;
-  logic [17:0] bin_rem_q [8:11];
-  logic [6:0] bin_low_q [8:11];
-  logic [6:0] bin_quot_q [8:12];
+  // edges 8 to 13: p = 4096 * a / s, two quotient bits a cycle
+  logic [11:0] bin_quot_q [8:13];
+  logic [11:0] p_q;
 
-  assign bin_dividend = {bin_num_q, 6'd0} + {1'b0, bin_num_q, 5'd0} + {2'b0, bin_num_q, 4'd0};
+  for (genvar n = 8; n <= 13; n++) begin : g_bin_div
+    localparam int BITS = 2 * (n - 7);
+    logic [16:0] row_rem;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] next_rem;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic row_bit;
+    logic next_bit;
+    logic [BITS-1:0] quotient;
 
-  for (genvar n = 8; n <= 12; n++) begin : g_bin_div
-    localparam int ROWS = (n == 12) ? 1 : 2;
-    logic [6:0] quotient;
+    qe_div_step #(.W(17)) u_row0 (
+      .remainder(side_q[n-1]),
+      .divisor(sum_q[n-1]),
+      .dividend_bit(1'b0),
+      .remainder_next(row_rem),
+      .quotient_bit(row_bit)
+    );
+
+    qe_div_step #(.W(17)) u_row1 (
+      .remainder(row_rem),
+      .divisor(sum_q[n-1]),
+      .dividend_bit(1'b0),
+      .remainder_next(next_rem),
+      .quotient_bit(next_bit)
+    );
 
     if (n == 8) begin : g_first
-      logic [17:0] remainder;
-      logic [6:0] low;
-
       always_ff @(posedge stage_clk[n]) begin
-        remainder <= {2'b0, bin_dividend[22:7]};
-        low <= bin_dividend[6:0];
-        quotient <= '0;
+        quotient <= {row_bit, next_bit};
       end
-
-      assign bin_rem_q[n] = remainder;
-      assign bin_low_q[n] = low;
-    end else begin : g_step
-      logic [17:0] row_rem [0:ROWS];
-      logic [ROWS-1:0] row_bits;
-
-      assign row_rem[0] = bin_rem_q[n-1];
-
-      for (genvar r = 0; r < ROWS; r++) begin : g_row
-        qe_div_step #(.W(18)) u_row (
-          .remainder(row_rem[r]),
-          .divisor(bin_sum_q[n-1]),
-          .dividend_bit(bin_low_q[n-1][6-r]),
-          .remainder_next(row_rem[r+1]),
-          .quotient_bit(row_bits[ROWS-1-r])
-        );
-      end
-
+    end else begin : g_next
       always_ff @(posedge stage_clk[n]) begin
-        quotient <= {bin_quot_q[n-1][6-ROWS:0], row_bits};
-      end
-
-      if (n < 12) begin : g_carry
-        logic [17:0] remainder;
-        logic [6:0] low;
-
-        always_ff @(posedge stage_clk[n]) begin
-          remainder <= row_rem[ROWS];
-          low <= bin_low_q[n-1] << ROWS;
-        end
-
-        assign bin_rem_q[n] = remainder;
-        assign bin_low_q[n] = low;
+        quotient <= {bin_quot_q[n-1][BITS-3:0], row_bit, next_bit};
       end
     end
 
-    assign bin_quot_q[n] = quotient;
+    assign bin_quot_q[n] = 12'(quotient);
+
+    if (n < 13) begin : g_carry
+      logic [16:0] remainder;
+
+      always_ff @(posedge stage_clk[n]) begin
+        remainder <= next_rem;
+      end
+
+      assign side_q[n] = remainder;
+    end
   end
 
-  logic [6:0] bin;
-  logic bin_ok;
-  logic [6:0] bin_q;
-  logic bin_ok_q;
-  logic [6:0] bin_14_q;
-  logic bin_ok_14_q;
+  assign p_q = bin_quot_q[13];
+
+  // edge 14: k, the number of bin edges at or below p
+  // the compares form a thermometer code, so bit j of k is the parity of the compares at multiples of 2^j
+  logic [N_EDGES:1] above;
+  logic [5:0] k;
+  logic [5:0] k_q;
 
   always_comb begin
-    bin = 7'd8 + bin_quot_q[12];
+    for (int m = 1; m <= N_EDGES; m++) begin
+      above[m] = (p_q >= BIN_EDGE[m]);
+    end
+    k = '0;
+    for (int j = 0; j < 6; j++) begin
+      for (int m = 1 << j; m <= N_EDGES; m += 1 << j) begin
+        k[j] = k[j] ^ above[m];
+      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[14]) begin
+    k_q <= k;
+  end
+
+  // edge 15: bin from the region, margins only up to seven bins deep
+  logic [6:0] bin;
+  logic bin_ok;
+
+  always_comb begin
+    bin = 7'd8 + 7'(k_q);
     bin_ok = 1'b1;
-    case (region_q[12])
+    case (region_q[14])
+      REGION_STEEP: begin
+        bin = 7'd119 - 7'(k_q);
+      end
       REGION_LOWER: begin
-        bin = 7'd7 - bin_quot_q[12];
-        bin_ok = (bin_quot_q[12] <= 7'd7);
+        bin = 7'd7 - 7'(k_q);
+        bin_ok = (k_q[5:3] == '0);
       end
       REGION_LEFT: begin
-        bin = 7'd120 + bin_quot_q[12];
-        bin_ok = (bin_quot_q[12] <= 7'd7);
+        bin = 7'd120 + 7'(k_q);
+        bin_ok = (k_q[5:3] == '0);
       end
       REGION_OUT: begin
         bin_ok = 1'b0;
@@ -364,16 +391,6 @@ module qe_map
         bin_ok = 1'b1;
       end
     endcase
-  end
-
-  always_ff @(posedge stage_clk[13]) begin
-    bin_q <= bin;
-    bin_ok_q <= bin_ok;
-  end
-
-  always_ff @(posedge stage_clk[14]) begin
-    bin_14_q <= bin_q;
-    bin_ok_14_q <= bin_ok_q;
   end
 
   // edges 13 and 14: products lx * Q and ly * Q, Q split into bytes
@@ -423,10 +440,10 @@ module qe_map
     entry_q[ENT_V_LSB +: UV_W] <= UV_W'(y_scaled);
     entry_q[ENT_LAYER_LSB +: 4] <= meta_q[14][3:0];
     entry_q[ENT_ID_LSB +: ID_W] <= meta_q[14][4 +: ID_W];
-    drop_q <= inner_q[14] || !u_ok || !v_ok || !bin_ok_14_q;
+    drop_q <= inner_q[14] || !u_ok || !v_ok || !bin_ok;
     hit_q <= meta_q[14][LHIT_HIT - LHIT_LAYER_LSB];
     close_q <= meta_q[14][LHIT_CLOSE - LHIT_LAYER_LSB];
-    bin_15_q <= bin_14_q;
+    bin_15_q <= bin;
   end
 
   assign out_valid = valid[LAST];

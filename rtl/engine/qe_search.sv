@@ -1,15 +1,16 @@
 module qe_search
   import hf_pkg::*;
+  import qe_angle_pkg::*;
 #(
   parameter int PUSHES = 1
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
-  input  logic [27:0]                    read_even,
-  input  logic [27:0]                    read_odd,
+  input  logic [SLOT_W-1:0]              read_even,
+  input  logic [SLOT_W-1:0]              read_odd,
   input  logic                           read_valid,
-  input  logic                           read_parity,
+  input  logic                           read_last,
   input  logic                           read_bin_end,
   input  logic                           read_judge,
   input  logic                           read_on,
@@ -26,64 +27,127 @@ module qe_search
   output logic                           slice_bin_full
 );
 
-  localparam int SLOTS = 5 * N_SLOTS;
+  localparam int SLOTS = (2 * WINDOW_REACH + 1) * N_SLOTS;
+  localparam int LAST = 3;
 
-  // slot of the even or odd bank, u and v already cut to 12 bits
-  logic [27:0] word;
-  logic slot_clk;
-  logic signed [11:0] u12;
-  logic signed [11:0] v12;
-  logic [3:0] layer3;
-  logic valid3;
-  logic bin_end3;
-  logic judge3;
-  logic on3;
+  // bin of the slot being read, so also its bank, and the rotation of that bin
+  logic bin_clk;
+  logic [6:0] slot_bin;
+  logic [6:0] next_bin;
+  logic signed [ROT_W-1:0] rot_cos;
+  logic signed [ROT_W-1:0] rot_sin;
 
-  assign word = read_parity ? read_odd : read_even;
+  assign next_bin = read_last ? '0 : slot_bin + 1'b1;
 
-  hf_clock_gate u_slot_gate (
+  hf_clock_gate u_bin_gate (
     .clk(clk),
-    .enable(read_valid),
+    .enable(read_bin_end),
     .scan_en(scan_en),
-    .gclk(slot_clk)
+    .gclk(bin_clk)
   );
 
-  always_ff @(posedge slot_clk) begin
-    u12 <= word[11:0];
-    v12 <= word[23:12];
-    layer3 <= word[27:24];
-  end
-
-  // slot tags through the column stages
-  logic valid4;
-  logic bin_end4;
-  logic judge4;
-  logic on4;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bin_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid3 <= 1'b0;
-      bin_end3 <= 1'b0;
-      judge3 <= 1'b0;
-      on3 <= 1'b0;
-      valid4 <= 1'b0;
-      bin_end4 <= 1'b0;
-      judge4 <= 1'b0;
-      on4 <= 1'b0;
+      slot_bin <= '0;
+      rot_cos <= ROT_COS[0];
+      rot_sin <= ROT_SIN[0];
     end else begin
-      valid3 <= read_valid;
-      bin_end3 <= read_bin_end;
-      judge3 <= read_judge;
-      on3 <= read_on;
-      valid4 <= valid3;
-      bin_end4 <= bin_end3;
-      judge4 <= judge3;
-      on4 <= on3;
+      slot_bin <= next_bin;
+      rot_cos <= ROT_COS[next_bin];
+      rot_sin <= ROT_SIN[next_bin];
     end
   end
 
+  // slot tags through the stages
+  logic [LAST:0] valid;
+  logic [LAST:0] bin_end;
+  logic [LAST:0] judge;
+  logic [LAST:0] on;
+
+  assign valid[0] = read_valid;
+  assign bin_end[0] = read_bin_end;
+  assign judge[0] = read_judge;
+  assign on[0] = read_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid[LAST:1] <= '0;
+      bin_end[LAST:1] <= '0;
+      judge[LAST:1] <= '0;
+      on[LAST:1] <= '0;
+    end else begin
+      valid[LAST:1] <= valid[LAST-1:0];
+      bin_end[LAST:1] <= bin_end[LAST-1:0];
+      judge[LAST:1] <= judge[LAST-1:0];
+      on[LAST:1] <= on[LAST-1:0];
+    end
+  end
+
+  // one clock gate per stage, stages 2 and 3 clock the columns
+  logic [LAST:1] stage_clk;
+
+  for (genvar n = 1; n <= LAST; n++) begin : g_gate
+    hf_clock_gate u_gate (
+      .clk(clk),
+      .enable(valid[n-1]),
+      .scan_en(scan_en),
+      .gclk(stage_clk[n])
+    );
+  end
+
+  // slot of the even or odd bank
+  logic [SLOT_W-1:0] word;
+  logic signed [UV_RANGE_W-1:0] slot_u;
+  logic signed [UV_RANGE_W-1:0] slot_v;
+
+  assign word = slot_bin[0] ? read_odd : read_even;
+  assign slot_u = word[0 +: UV_RANGE_W];
+  assign slot_v = word[UV_RANGE_W +: UV_RANGE_W];
+
+  // layers up to the columns' history
+  logic [3:0] layer_q [1:LAST];
+
+  for (genvar n = 1; n <= LAST; n++) begin : g_layer
+    logic [3:0] layer;
+
+    if (n == 1) begin : g_first
+      always_ff @(posedge stage_clk[n]) begin
+        layer <= word[2 * UV_RANGE_W +: 4];
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[n]) begin
+        layer <= layer_q[n-1];
+      end
+    end
+
+    assign layer_q[n] = layer;
+  end
+
+  // stage 1: the hit in its bin's frame, u within 15 bits and w within 8 for every hit the map keeps;
+  // the sum across needs only its low 21 bits
+  logic signed [27:0] along;
+  logic signed [20:0] across;
+  logic signed [14:0] frame_u;
+  logic signed [7:0] frame_w;
+
+  assign along = slot_u * rot_cos + slot_v * rot_sin;
+  assign across = slot_v * rot_cos - slot_u * rot_sin;
+
+  always_ff @(posedge stage_clk[1]) begin
+    frame_u <= 15'(along >>> 13);
+    frame_w <= 8'(across >>> 13);
+  end
+
+  // stage 2: the frame again, for the line distance a stage after the slope
+  logic signed [14:0] late_u;
+  logic signed [7:0] late_w;
+
+  always_ff @(posedge stage_clk[2]) begin
+    late_u <= frame_u;
+    late_w <= frame_w;
+  end
+
   // column array clocks
-  logic product_clk;
   logic incoming_clk;
   logic history_clk;
   logic judge_clk;
@@ -94,23 +158,16 @@ module qe_search
 
   assign done = judging && (phase == 2'd3);
 
-  hf_clock_gate u_product_gate (
-    .clk(clk),
-    .enable(valid3),
-    .scan_en(scan_en),
-    .gclk(product_clk)
-  );
-
   hf_clock_gate u_incoming_gate (
     .clk(clk),
-    .enable(on4 || !rst_n),
+    .enable(on[LAST] || !rst_n),
     .scan_en(scan_en),
     .gclk(incoming_clk)
   );
 
   hf_clock_gate u_history_gate (
     .clk(clk),
-    .enable(bin_end4 || !rst_n),
+    .enable(bin_end[LAST] || !rst_n),
     .scan_en(scan_en),
     .gclk(history_clk)
   );
@@ -130,21 +187,16 @@ module qe_search
   );
 
   // layers, kept once for all columns
-  logic [3:0] layer4;
   logic [2:0][3:0] incoming_layer;
   logic [SLOTS-1:0][3:0] history_layer;
   logic [SLOTS-1:0][15:0] slot_layer;
 
-  always_ff @(posedge product_clk) begin
-    layer4 <= layer3;
-  end
-
   always_ff @(posedge incoming_clk) begin
-    incoming_layer <= {incoming_layer[1:0], layer4};
+    incoming_layer <= {incoming_layer[1:0], layer_q[LAST]};
   end
 
   always_ff @(posedge history_clk) begin
-    history_layer <= {history_layer[SLOTS-5:0], incoming_layer, layer4};
+    history_layer <= {history_layer[SLOTS-5:0], incoming_layer, layer_q[LAST]};
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_decode
@@ -160,7 +212,7 @@ module qe_search
       phase <= '0;
       window <= '0;
     end else begin
-      if (bin_end4 && judge4) begin
+      if (bin_end[LAST] && judge[LAST]) begin
         judging <= 1'b1;
         phase <= '0;
       end else if (judging) begin
@@ -180,14 +232,17 @@ module qe_search
   for (genvar k = 0; k < N_COL; k++) begin : g_col
     qe_column #(.SLOTS(SLOTS)) u_column (
       .rst_n(rst_n),
-      .product_clk(product_clk),
+      .slope_clk(stage_clk[2]),
+      .step_clk(stage_clk[3]),
       .incoming_clk(incoming_clk),
       .history_clk(history_clk),
       .judge_clk(judge_clk),
       .result_clk(result_clk),
-      .u12(u12),
-      .v12(v12),
-      .slot_valid(valid4),
+      .frame_u(frame_u),
+      .frame_w(frame_w),
+      .late_u(late_u),
+      .late_w(late_w),
+      .slot_valid(valid[LAST]),
       .coef_c(coef_c[k]),
       .coef_s(coef_s[k]),
       .d_off(d_off),
@@ -209,10 +264,12 @@ module qe_search
   logic [6:0] result_window;
   logic result_last;
 
+  // the window counter has moved on by one while its segments go out
+  assign result_window = window - 1'b1;
+  assign result_last = (window == '0);
+
   // the closed slice's bin-full flag holds until the next swap, long after window 0
   always_ff @(posedge result_clk) begin
-    result_window <= window;
-    result_last <= (window == 7'(N_BINS - 1));
     if (window == '0) begin
       slice_bin_full <= closed_bin_full;
     end

@@ -12,10 +12,10 @@ module qe_store
   input  logic [ENTRY_W-1:0] map_entry,
   output logic               stat_range_drop,
   output logic               stat_bin_full,
-  output logic [27:0]        read_even,
-  output logic [27:0]        read_odd,
+  output logic [SLOT_W-1:0]  read_even,
+  output logic [SLOT_W-1:0]  read_odd,
   output logic               read_valid,
-  output logic               read_parity,
+  output logic               read_last,
   output logic               read_bin_end,
   output logic               read_judge,
   output logic               read_on,
@@ -24,7 +24,7 @@ module qe_store
   output logic [ID_W-1:0]    write_id
 );
 
-  localparam int SEARCH_CYCLES = N_BINS * N_SLOTS + 2 * N_SLOTS;
+  localparam int SEARCH_CYCLES = N_BINS * N_SLOTS + WINDOW_REACH * N_SLOTS;
 
   // buffer toggle and search schedule
   logic open_buf;
@@ -249,10 +249,10 @@ module qe_store
   );
 
   // bank mux straight into the capture flops, only the fields the search takes
-  logic [27:0] field [0:3];
+  logic [SLOT_W-1:0] field [0:3];
 
   for (genvar m = 0; m < 4; m++) begin : g_field
-    assign field[m] = {dout[m][ENT_LAYER_LSB +: 4], dout[m][ENT_V_LSB + 5 +: 12], dout[m][ENT_U_LSB + 5 +: 12]};
+    assign field[m] = {dout[m][ENT_LAYER_LSB +: 4], dout[m][ENT_V_LSB +: UV_RANGE_W], dout[m][ENT_U_LSB +: UV_RANGE_W]};
   end
 
   always_ff @(posedge clk) begin
@@ -263,12 +263,14 @@ module qe_store
   // slot tags alongside the read
   logic bin_end;
   logic judge;
+  logic last;
   logic [4:0] tag_a;
   logic [4:0] tag_b;
   logic [4:0] tag_c;
 
   assign bin_end = run && (search_slot == 2'd3);
-  assign judge = bin_end && (count[9:2] >= 8'd2);
+  assign judge = bin_end && (count[9:2] >= 8'(WINDOW_REACH));
+  assign last = run && (count == 10'(SEARCH_CYCLES - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,7 +278,7 @@ module qe_store
       tag_b <= '0;
       tag_c <= '0;
     end else begin
-      tag_a <= {run, judge, bin_end, search_bin[0], slot_valid};
+      tag_a <= {run, judge, bin_end, last, slot_valid};
       tag_b <= tag_a;
       tag_c <= tag_b;
     end
@@ -285,7 +287,7 @@ module qe_store
   assign read_on = tag_c[4];
   assign read_judge = tag_c[3];
   assign read_bin_end = tag_c[2];
-  assign read_parity = tag_c[1];
+  assign read_last = tag_c[1];
   assign read_valid = tag_c[0];
 
 endmodule

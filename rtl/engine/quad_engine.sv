@@ -101,10 +101,10 @@ module quad_engine
   );
 
   // hit store
-  logic [27:0] read_even;
-  logic [27:0] read_odd;
+  logic [SLOT_W-1:0] read_even;
+  logic [SLOT_W-1:0] read_odd;
   logic read_valid;
-  logic read_parity;
+  logic read_last;
   logic read_bin_end;
   logic read_judge;
   logic read_on;
@@ -127,7 +127,7 @@ module quad_engine
     .read_even(read_even),
     .read_odd(read_odd),
     .read_valid(read_valid),
-    .read_parity(read_parity),
+    .read_last(read_last),
     .read_bin_end(read_bin_end),
     .read_judge(read_judge),
     .read_on(read_on),
@@ -149,7 +149,7 @@ module quad_engine
     .read_even(read_even),
     .read_odd(read_odd),
     .read_valid(read_valid),
-    .read_parity(read_parity),
+    .read_last(read_last),
     .read_bin_end(read_bin_end),
     .read_judge(read_judge),
     .read_on(read_on),
