@@ -276,9 +276,9 @@ same rules. Its findings follow.
      - closed
    * - DR-34
      - high
-     - A curling track's 14 inner layers span 36 to 58 degrees of azimuth (37 to 62 bins), and a window covers five bins, so no curling track gives a segment. Tracks that place 14 hits in adjacent bins pass every other test.
-     - None in this design. A window of about 60 degrees with an overlap of the same width needs an accumulator for every column, d-bin and window position and more intake and store than an engine has. The specification states the acceptance (Track acceptance).
-     - ``make curl-check``: 0 of 4 curling tracks found, on the engine's RTL and on the model
+     - A curling track cannot give a segment. The first cause is the requirement's rule of two missing layers: a track of D below 28,000 turns back before its 14th layer (D = 24,000 crosses layers 0 to 9 only), so no window of any width holds 14 layers. From 28,000 to 30,000 the 14 to 16 layers crossed spread over 39 to 57 degrees, 48 to 72 bins, against a window of seven.
+     - None in this design. A search of that span needs a correction for each of some 60 windows for every hit, or an accumulator for each window, column and d-bin over it, beyond the engine's intake rate and size. The specification states the acceptance (Track acceptance), with the layer rule first (LS-4).
+     - ``make curl-check``: 0 of 32 curling tracks found (D = 24,000 to 30,000), 24 of 24 band tracks found, on the engine's RTL and on the model
      - open
    * - DR-35
      - high
@@ -306,7 +306,82 @@ same rules. Its findings follow.
      - closed
    * - DR-39
      - medium
-     - A straight track puts its 16 hits into one to three bins, and a bin keeps four, so tracks straighter than about 18 times the chamber's outer radius lose layers as bin full and give no segment.
+     - A bin keeps four hits, so a straight track loses its fifth hit in a bin. Complete tracks are lost above D = 330,000, and tracks with two missing layers above 275,000.
      - None in this design, for the same reason as DR-34.
-     - ``make curl-check``: missed at D = 800,000 and 1,600,000
+     - ``runs/band_scan.txt``; ``make curl-check``: not found at D = 400,000 and 800,000
      - open
+
+Line-search amendment
+---------------------
+
+A review of the landed design found that the angle columns were fixed in the
+engine's frame (DR-40). The plan was amended to columns relative to each
+window's bin, and a reviewer given only the requirements and the amended plan
+worked cases through it (LS-1 to LS-5). The specification's new sections were
+then read once more by a reviewer who had no part in them, which gave DR-41 to
+DR-43.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 18 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - DR-40
+     - high
+     - Columns fixed in the engine's frame find a track only where its normal lies within a d-bin's tolerance of a column angle. With columns at 0, 45 and 90 degrees a track of diameter ten times the outer radius, whose normal lies 85 to 87 degrees from its hits, is found only near azimuths of about 5 and 85 degrees. The benches passed because they built tracks at the column angles.
+     - Column k of window b stands for the normal at P(b) + A_k, computed once a hit at its own bin's angle with its derivative and corrected to each window.
+     - top ``band``: tracks anywhere on the circle across the band, each found and chained once; top ``line_search``: tracks at mid-quadrant and 22.5 degrees in every engine; engine ``band``
+     - closed
+   * - LS-1
+     - high
+     - With pseudo-angle bins (0.51 degrees on the axes, 1.02 on the diagonal) every diameter has an azimuth where 15% or fewer of its tracks are found.
+     - Bins of equal angle, 90/112 degrees, from a 12-bit quotient and 56 thresholds.
+     - top ``line_search``: tracks at the axis bins, 22.5, 45 and 67.5 degrees; top ``band``
+     - closed
+   * - LS-2
+     - high
+     - A single column with single d-bins holds a track only within about one degree, so three columns leave one bend sign with one column and lose ranges of the band.
+     - Pairs of adjacent d-bins and ``N_COL`` = 4, two columns for each bend sign.
+     - top ``line_search``: both bend signs at 200,000, 235,000 and 270,000 in every engine; top ``band``
+     - closed
+   * - LS-3
+     - medium
+     - One track seen by two windows and by both columns of its bend sign gives segments whose d-bins differ by up to two, so it became two chains.
+     - Chaining compares d-bins brought to a common angle with ``SLOPE``.
+     - top ``line_search``: six tracks with segments in several windows and both columns, one track word each; with ``SLOPE`` = 0 the same run fails (16 tracks for 6)
+     - closed
+   * - LS-4
+     - medium
+     - The stated cause and figures for curling tracks were wrong.
+     - The specification names the requirement's layer rule as the first cause, with the figures of DR-34.
+     - ``make curl-check`` with D below and within 28,000 to 30,000, failing as listed
+     - closed
+   * - LS-5
+     - low
+     - With accumulators, a window still being judged while the next bin's first slot arrives needs a sixth set of masks.
+     - The columns keep each slot's d-bins for the windows still to be judged, and the history does not move during the four judge cycles.
+     - top ``line_search``: a track ending in slot 3 of a bin and another starting in slot 0 of the next, both found
+     - closed
+   * - DR-41
+     - high
+     - With a window of five bins, a track that lacks one or two layers often does not fit: at D = 210,000 with layer 7 missing, layers 1 to 14 span six bins. The scan of the integer steps lost 762 of 3,000 tracks at 215,000 with one layer missing and found no diameter every time with two missing, against the requirement's rule of two missing layers.
+     - The window holds three bins on each side (28 slots, seven d-bins a slot and column, 524 cycles a slice). Tracks with up to two missing layers are found from 195,000 to 275,000.
+     - ``runs/band_scan.txt``; top ``band``: tracks with one and two missing layers across the stated band
+     - closed
+   * - DR-42
+     - medium
+     - u, the hit's distance along its bin's centre, reaches 11,567 for hits near the diagonal at the map's inner limit, over the 14 bits first planned.
+     - u has 15 bits. The specification gives the width of every step.
+     - engine ``map`` and ``search``, and the reference model's checks
+     - closed
+   * - DR-43
+     - low
+     - The column's bend sign comes from ``COL_ANG`` while the engines use C_k and S_k, so software can program them to disagree.
+     - Stated in the specification: the three registers of a column must agree.
+     - none (a programming rule)
+     - closed

@@ -145,9 +145,11 @@ for engine q is applied to every hit that goes to engine q, home or overlap.
 In the home engine's local frame (lx, ly), the hit is also copied to engine
 (q - 1) mod 4 when ly < (``OVL_WIN`` * lx) >> 8, and to engine (q + 1) mod 4
 when lx < (``OVL_WIN`` * ly) >> 8. ``OVL_WIN`` is at most ``OVL_MAX`` = 19. At
-19, a copy lies less than 1/13 of the larger coordinate from the axis, so it
-lands in the first or last eight bins of the receiving engine (see Azimuth
-bin). The hit id is the lane number in bit 11 and the hit's index among that
+19, a copy lies less than 1/13 of the larger coordinate from the axis, within
+4.24 degrees, so it lands in bins 2 to 7 or 120 to 125 of the receiving engine
+(see the azimuth bin under Conformal map). Bins 0, 1, 126 and 127 receive no
+hit at the top. The reset value of ``OVL_WIN`` is 19, which a track of the
+band needs when it crosses a quadrant boundary. The hit id is the lane number in bit 11 and the hit's index among that
 lane's hits in the slice in bits 10:0 (modulo 2048).
 
 Conformal map
@@ -463,8 +465,9 @@ Track acceptance
 The figures below take the chamber as 16 layers at radii r_L = 15,000 +
 1,000 L hit units (L = 0 to 15), an outer radius R of 30,000, and the
 recommended setting. A track is a circle of diameter D through the beam axis.
-It crosses layer L only when r_L <= D, at the azimuth acos(r_L / D) from its
-line normal, on one side or the other by its bend sign.
+It crosses layer L only when r_L <= D, at the azimuth phi_c - s acos(r_L / D),
+where phi_c is its line normal and s = +1 or -1 its bend sign. Columns with
+``COL_ANG`` >= 0 find the tracks of s = +1.
 
 A track is found when at least 14 of its layers lie within the seven bins of a
 window and pass the missing-layer rules, when no bin of the track holds more

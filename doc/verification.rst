@@ -14,9 +14,10 @@ Top testbench
 
 ``tb/helix_finder_tb.sv`` with ``tb/helix_finder_tb_tests.svh`` and
 ``tb/hf_tb_pkg.sv``. Events are generated from seeds with the chamber's
-geometry: arcs of circles through the origin, which map to lines, at the
-column angles that the bench programs (90 k / (``N_COL`` - 1) degrees), plus
-noise hits.
+geometry (16 layers at r_L = 15,000 + 1,000 L): arcs of circles through the
+beam axis, of random diameter, azimuth and bend sign, built by the model's
+``hf_track_hits``, plus noise hits. Runs that need exact d-bins program zero
+or radial columns, and the band runs keep the recommended reset values.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +31,14 @@ noise hits.
        activity for power; bins filled from both lanes, every frame compared
        exactly
    * - ``tracks``
-     - segments in one quadrant, curling tracks whose half-turns fall in two
-       quadrants and chain, engine numbers in the track words (DR-14, DR-19)
+     - segments in one quadrant, tracks across each quadrant boundary seen by
+       both engines through the overlap copies and chained into one track
+       word of two engines, engine numbers in the track words (DR-14, DR-19)
    * - ``boundary``
      - the DR-04 hits, a track across each quadrant boundary found on both
        sides, hits just outside the map's range (DR-24)
    * - ``window``
-     - 14 layers over five bins, 13 layers, 14 layers over six bins, every
+     - 14 layers over seven bins, 13 layers, 14 layers over eight bins, every
        layer missing in turn, per-half cases, rho just past each end of the
        d-bin range (DR-01, DR-12, DR-18)
    * - ``skew``
@@ -78,6 +80,22 @@ noise hits.
    * - ``bin_order`` (in the ``flood`` run)
      - seven hits for one bin from both lanes in three layouts, where the four
        stored decide a 14-layer segment (DR-37)
+   * - ``band``
+     - acceptance at reset values: one track a slice, 40 complete tracks with
+       D from 210,000 to 320,000 and 12 with one or two layers missing across
+       the stated band of 200,000 to 270,000, anywhere on the circle and of
+       either bend sign; each slice must give exactly one track word with the
+       track's bend sign, an angle within 32 quarter-bins of its normal and no
+       drop, overflow, late or lane-missing flag; prints
+       ``FIGURE band_found_pct`` and fails below 100 (DR-40, DR-41)
+   * - ``line_search`` (in the ``boundary`` run)
+     - tracks at mid-quadrant and 22.5 degrees in every engine (DR-40), at the
+       axis, 22.5, 45 and 67.5 degrees (LS-1), both bend signs at 200,000,
+       235,000 and 270,000 (LS-2), six tracks with segments in several windows
+       and both columns of their bend sign, one track word each whose segment
+       count is the number of segments (LS-3), a track ending in slot 3 of a
+       bin and another starting in slot 0 of the next (LS-5), and a track
+       across each quadrant boundary with both engines in its mask
 
 Engine testbench
 ----------------
@@ -85,7 +103,10 @@ Engine testbench
 ``tb/quad_engine_tb.sv`` drives ``hin_*`` with random gaps and bursts,
 ``seg_ready`` with random back-pressure and ``cfg_*`` writes. Its runs are
 ``map``, ``store``, ``search``, ``window``, ``segfifo``, ``admission``,
-``cfg``, ``reset``, ``workload`` and three ``random`` seeds. They check the
+``cfg``, ``reset``, ``workload``, ``band`` and three ``random`` seeds. The
+``band`` run puts 120 tracks of the band at random places in the quadrant and
+requires a segment in a column of each track's bend sign
+(``FIGURE engine_band_found_pct``). They check the
 exact segment list and end beat of every slice, the drop pulses, the
 admission rule to the edge (DR-23), the window and threshold cases, the
 segment FIFO under a flood (DR-06), configuration (DR-30) and a reset in
@@ -130,36 +151,39 @@ Curling tracks
 --------------
 
 ``make curl-check`` (``tb/quad_engine_curl_tb.sv``) runs the engine's RTL and
-the reference model on tracks of a chamber of 16 layers at radii 15,000 +
-1,000 L hit units, one track a slice, with a column set exactly on the track's
-line normal. It fails today, and the failure is listed in ``signoff/pending``:
+the reference model on tracks of the chamber of Track acceptance, one track a
+slice, at four places across the quadrant and both bend signs for each
+diameter, with the recommended columns. A track counts as found with a
+segment of at least 14 layers in a column of its bend sign. It fails today,
+and the failure is listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Diameter D
+     - Layers crossed
      - Span of layers 0 to 13
-     - Bins
      - RTL and model
-   * - 28,000 to 31,000 (curling)
-     - 57.6 to 35.7 degrees
-     - 62 to 37
-     - not found
-   * - 40,000 to 100,000
-     - 22.4 to 7.6 degrees
-     - 24 to 8
-     - not found
-   * - 200,000 and 400,000
-     - 3.8 and 1.9 degrees
-     - 4
-     - found
-   * - 800,000 and 1,600,000
-     - 0.9 and 0.5 degrees
-     - 3 and 2
-     - not found, 12 and 8 of 16 hits kept in full bins
+   * - 24,000 (curling)
+     - 10
+     - (fewer than 14 layers)
+     - 0 of 8 found
+   * - 28,000, 29,000 and 30,000 (curling)
+     - 14, 15 and 16
+     - 57.6, 43.8 and 39.0 degrees
+     - 0 of 8 found each
+   * - 210,000, 265,000 and 320,000 (band)
+     - 16
+     - 3.6, 2.8 and 2.3 degrees
+     - 8 of 8 found each
+   * - 400,000 and 800,000 (above the band)
+     - 16
+     - 1.9 and 0.9 degrees
+     - 0 of 8 found, hits dropped in full bins
 
-The check passes its found path on 14 layers placed within five bins
-(``CURL_ARGS=+synthetic``), and fails as broken when no stiff track is found.
+The check prints ``curl check: PASS`` only when every curling and band track
+is found, and reports itself broken when no band track is found (seen with
+``D_OFF`` set to 1531).
 
 Surviving mutants
 -----------------
