@@ -116,7 +116,7 @@ Top ports (``helix_finder``)
      - scan shift enable and test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48
+     - 56
      - clk_core, pclk
      - north
      - scan chains
@@ -139,9 +139,10 @@ Hit word (``hitN_data``):
    * - 47
      - marker: the word carries no hit, only its tag
 
-Scan chain ``scan_in[8 * e + c]`` to ``scan_out[8 * e + c]`` is chain c of
-engine ``u_eng<e>``. Chains 32 to 46 are the top's ``clk_core`` chains and
-chain 47 its ``pclk`` chain.
+Scan chain ``scan_in[10 * e + c]`` to ``scan_out[10 * e + c]`` is chain c of
+engine ``u_eng<e>``. Chains 40 to 54 are the top's ``clk_core`` chains and
+chain 55 its ``pclk`` chain. An engine needs ten chains of at most 800 flops,
+since it holds about 6,450 flops.
 
 Port budgets in ``func``, from the mean clock arrival at the registers:
 
@@ -381,7 +382,7 @@ has just under half the period, 4.347 ns, as its budget.
      - scan shift enable and test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
+     - 10
      - scan chains
 
 Local hit word (``hin_data``):

@@ -668,18 +668,19 @@ Latency budget
      - 32
    * - engine intake and map
      - 20
-   * - search of 512 slots and the last window
-     - 520
+   * - search from the swap to the last segment's push (s + 4b + k + 26
+       for window b and column k)
+     - 537
    * - segment FIFO and spine back to the collector
      - 24
    * - collection of up to 64 queued segments
      - 64
    * - chaining of up to 256 segments and copy
-     - 260
+     - 264
    * - total
-     - 928
+     - 949
 
-``OUT_LAT`` of 1100 leaves 172 cycles of margin. Values below 1000 may give
+``OUT_LAT`` of 1100 leaves 151 cycles of margin. Values below 1000 may give
 late frames.
 
 Configuration and enable
@@ -732,7 +733,7 @@ Scan and clock gating
 
 Scan is full. The flops are swapped for scan flops after the floorplan and
 chained by location after the first global placement. A chain holds at most
-800 flops. Each engine has eight chains, which stay inside it and connect to
+800 flops. Each engine has ten chains, which stay inside it and connect to
 the top's ``scan_in`` and ``scan_out`` directly. The top's own ``clk_core``
 flops and its ``pclk`` flops have separate chains. No chain ends on the first
 stage of a synchroniser.

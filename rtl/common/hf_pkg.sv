@@ -107,7 +107,7 @@ package hf_pkg;
   localparam logic [15:0] ID_CODE = 16'h4846;
 
   // scan
-  localparam int ENG_CHAINS = 8;
+  localparam int ENG_CHAINS = 10;
   localparam int TOP_CHAINS = 16;
   localparam int SCAN_W = N_ENG * ENG_CHAINS + TOP_CHAINS;
 
