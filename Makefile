@@ -77,9 +77,9 @@ $(call pnr_stage,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$(B)/$(1)/synth.v,flow
 $(call pnr_stage,$(1),2_scan_swap,flow/common/scan_swap.tcl,$(B)/$(1)/1_floorplan.odb,)
 $(call pnr_stage,$(1),3_global_place,flow/common/global_place.tcl,$(B)/$(1)/2_scan_swap.odb,)
 $(call pnr_stage,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(B)/$(1)/3_global_place.odb,$(B)/$(1)/synth/syncs.txt flow/common/buffer_tree.tcl)
-$(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_scan_stitch.odb,flow/common/adopt_buffers.tcl flow/common/report.tcl flow/common/buffer_tree.tcl)
-$(call pnr_stage,$(1),6_clock_tree,flow/common/clock_tree.tcl,$(B)/$(1)/5_detail_place.odb,flow/common/report.tcl flow/common/sram_clock.tcl flow/common/port_buffers.tcl tools/hooks/clock_tree_args.tcl,mc)
-$(call pnr_stage,$(1),7_shift_repair,flow/common/shift_repair.tcl,$(B)/$(1)/6_clock_tree.odb,,mc)
+$(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_scan_stitch.odb,flow/common/adopt_buffers.tcl flow/common/report.tcl flow/common/buffer_tree.tcl flow/common/reset_paths.tcl)
+$(call pnr_stage,$(1),6_clock_tree,flow/common/clock_tree.tcl,$(B)/$(1)/5_detail_place.odb,flow/common/report.tcl flow/common/sram_clock.tcl flow/common/port_buffers.tcl flow/common/reset_paths.tcl tools/hooks/clock_tree_args.tcl,mc)
+$(call pnr_stage,$(1),7_shift_repair,flow/common/shift_repair.tcl,$(B)/$(1)/6_clock_tree.odb,flow/common/reset_paths.tcl,mc)
 $(call pnr_stage,$(1),8_global_route,flow/common/global_route.tcl,$(B)/$(1)/7_shift_repair.odb,flow/common/report.tcl flow/common/sram_inputs.tcl $(wildcard flow/$(1)/antenna_cells.tcl),mc)
 $(call pnr_stage,$(1),9_detail_route,flow/common/detail_route.tcl,$(B)/$(1)/8_global_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
 $(call pnr_stage,$(1),10_antenna,flow/common/antenna.tcl,$(B)/$(1)/9_detail_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
@@ -250,8 +250,8 @@ SRAM_CORE_MODEL = $(call sram_view,RM_IHPSG13_1P_core_behavioral_bm_bist,sram_ve
 quad_engine_MODELS = $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v $(SRAM_CORE_MODEL) $(call sram_view,$(SRAM64),sram_verilog)
 helix_finder_MODELS = $(quad_engine_MODELS) $(call sram_view,$(SRAM32),sram_verilog) $(B)/quad_engine/final.v
 ENGINES := u_eng0 u_eng1 u_eng2 u_eng3
-helix_finder_FLUSH_BLOCKS = $(foreach index,0 1 2 3,--block $(B)/quad_engine/scan_chains.tsv:$(shell expr $(index) \* 8))
-helix_finder_CHAIN_BLOCKS = $(foreach index,0 1 2 3,--block u_eng$(index):$(shell expr $(index) \* 8):8)
+helix_finder_FLUSH_BLOCKS = $(foreach index,0 1 2 3,--block $(B)/quad_engine/scan_chains.tsv:$(shell expr $(index) \* 10))
+helix_finder_CHAIN_BLOCKS = $(foreach index,0 1 2 3,--block u_eng$(index):$(shell expr $(index) \* 10):10)
 quad_engine_RESETS = --reset rst_n --clock clk_core:8.695
 helix_finder_RESETS = --reset rst_n --reset presetn --clock clk_core:8.695 --clock pclk:25.0
 

@@ -50,10 +50,12 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_paddr[*] apb_psel apb_penable apb
 set_output_delay {*}$apb -max 12.5 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# scan ports, half the period of their chain's clock; chain 47 is the pclk chain
+# scan ports, half the period of their chain's clock; chains 0 to 39 are the engines', 40 to 54 the
+# top's on clk_core and 55 its pclk chain
+set apb_chain 55
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 47} {incr chain} {
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -61,10 +63,10 @@ set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports $core_scan_in
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max [expr {$core_period / 2}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$apb -max [expr {$apb_period / 2}] [get_ports {scan_in[47]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[47]}]
-set_output_delay {*}$apb -max [expr {$apb_period / 2}] [get_ports {scan_out[47]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[47]}]
+set_input_delay {*}$apb -max [expr {$apb_period / 2}] [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb -max [expr {$apb_period / 2}] [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]

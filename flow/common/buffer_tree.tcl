@@ -20,8 +20,22 @@ proc bisect {units count} {
     [bisect [lrange $sorted $cut end] [expr {$count - $first_count}]]
 }
 
-# a tree of buffers under net, by location, with at most fanout loads on each net
-proc buffer_tree {net loads fanout master prefix} {
+# the point of a group's bounding box nearest to source, or the group's centroid without a source
+proc group_place {group source} {
+  set xs [lmap unit $group {lindex $unit 1}]
+  set ys [lmap unit $group {lindex $unit 2}]
+  if {![llength $source]} {
+    return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  }
+  lassign $source x y
+  list [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+    [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+}
+
+# a tree of buffers under net, by location, with at most fanout loads on each net; given the
+# driver's location as source, each buffer stands where its group's box is nearest its own driver,
+# so that no load is reached by a longer way than its distance from the source
+proc buffer_tree {net loads fanout master prefix {source {}}} {
   if {[llength $loads] <= $fanout} {
     foreach iterm $loads {
       $iterm connect $net
@@ -42,17 +56,20 @@ proc buffer_tree {net loads fanout master prefix} {
   set added 0
   foreach group $groups {
     if {![llength $group]} continue
-    set xs [lmap unit $group {lindex $unit 1}]
-    set ys [lmap unit $group {lindex $unit 2}]
-    set members [llength $group]
+    set place [group_place $group $source]
     set name "${prefix}_[incr ::tree_buffers]"
     set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / $members)}] [expr {int([tcl::mathop::+ {*}$ys] / $members)}]
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set branch [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm X] connect $branch
-    incr added [expr {1 + [buffer_tree $branch [lmap unit $group {lindex $unit 0}] $fanout $master $prefix]}]
+    if {[llength $source]} {
+      set next $place
+    } else {
+      set next {}
+    }
+    incr added [expr {1 + [buffer_tree $branch [lmap unit $group {lindex $unit 0}] $fanout $master $prefix $next]}]
   }
   return $added
 }
@@ -60,7 +77,7 @@ proc buffer_tree {net loads fanout master prefix} {
 # the buffers and inverters that hang under net give way to a new tree by location; loads
 # that read the net inverted get one inverter of their own, with its own tree;
 # returns the loads, the new buffers and the removed ones
-proc rebuild_tree {root fanout buffer prefix} {
+proc rebuild_tree {root fanout buffer prefix {source {}}} {
   set loads {}
   set inverted_loads {}
   set pending [list $root 0]
@@ -99,19 +116,21 @@ proc rebuild_tree {root fanout buffer prefix} {
       odb::dbNet_destroy $net
     }
   }
-  set added [buffer_tree $root $loads $fanout [[ord::get_db] findMaster $buffer] $prefix]
+  set added [buffer_tree $root $loads $fanout [[ord::get_db] findMaster $buffer] $prefix $source]
   if {[llength $inverted_loads]} {
     set block [ord::get_db_block]
-    set xs [lmap iterm $inverted_loads {lindex [location [$iterm getInst]] 0}]
-    set ys [lmap iterm $inverted_loads {lindex [location [$iterm getInst]] 1}]
+    set place [group_place [lmap iterm $inverted_loads {concat [list $iterm] [location [$iterm getInst]]}] $source]
     set name "${prefix}_[incr ::tree_buffers]"
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster [string map {buf inv} $buffer]] $name]
-    $inverter setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inverter setLocation {*}$place
     $inverter setPlacementStatus PLACED
     [$inverter findITerm A] connect $root
     set branch [odb::dbNet_create $block "${name}_net"]
     [$inverter findITerm Y] connect $branch
-    incr added [expr {1 + [buffer_tree $branch $inverted_loads $fanout [[ord::get_db] findMaster $buffer] $prefix]}]
+    if {![llength $source]} {
+      set place {}
+    }
+    incr added [expr {1 + [buffer_tree $branch $inverted_loads $fanout [[ord::get_db] findMaster $buffer] $prefix $place]}]
   }
   list [expr {[llength $loads] + [llength $inverted_loads]}] $added [llength $old_buffers]
 }

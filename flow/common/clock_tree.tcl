@@ -9,7 +9,15 @@ if {$hold_rows} {
   }
 }
 
+# the kept reset paths give way to the port buffers for a moment
+if {[info exists kept_reset_ports]} {
+  source flow/common/reset_paths.tcl
+  keep_reset_paths $kept_reset_ports 0
+}
 source flow/common/port_buffers.tcl
+if {[info exists kept_reset_ports]} {
+  keep_reset_paths $kept_reset_ports 1
+}
 detailed_placement
 
 set cts_args [list -sink_clustering_size $cts_cluster_size]
@@ -55,15 +63,19 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl
 
-estimate_parasitics -placement
+repair_parasitics
+constraints_on_parasitics $::env(FLOW_SDC) repair_parasitics
+repair_routes start
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+repair_routes end
 
-estimate_parasitics -placement
 source flow/common/sram_clock.tcl
+repair_parasitics
+constraints_on_parasitics $::env(FLOW_SDC) repair_parasitics
 report_clock_latency
 source flow/common/report.tcl
 source flow/common/save.tcl

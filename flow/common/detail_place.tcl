@@ -37,13 +37,25 @@ foreach inst [$block getInsts] {
 }
 dict for {root count} $reset_loads {
   if {$count < $reset_tree_least} continue
-  lassign [rebuild_tree $root $reset_tree_fanout $reset_tree_buffer reset_buffer] loads buffers removed
+  set source {}
+  if {[info exists reset_tree_from_driver] && $reset_tree_from_driver} {
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [location [$iterm getInst]]
+      }
+    }
+  }
+  lassign [rebuild_tree $root $reset_tree_fanout $reset_tree_buffer reset_buffer $source] loads buffers removed
   puts "reset tree: [$root getName] drives $loads pins through $buffers buffers, $removed placement buffers removed"
 }
 global_connect
 
 estimate_parasitics -placement
 repair_design
+if {[info exists kept_reset_ports]} {
+  source flow/common/reset_paths.tcl
+  puts "reset paths: [keep_reset_paths $kept_reset_ports 1] cells kept from functional repair"
+}
 repair_timing -setup
 source flow/common/adopt_buffers.tcl
 detailed_placement

@@ -18,12 +18,17 @@ if {[file exists flow/$::env(FLOW_LEVEL)/antenna_cells.tcl]} {
 
 global_route -congestion_report_file $::env(FLOW_OUT).congestion.rpt
 estimate_parasitics -global_routing
+constraints_on_parasitics $::env(FLOW_SDC) {estimate_parasitics -global_routing}
 report_worst_slack -max
 report_worst_slack -min
 
 # repair on the routes, then route the changed nets again
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+set design_args [list -slew_margin $slew_margin]
+if {[info exists routes_keep_cap_margin] && $routes_keep_cap_margin} {
+  lappend design_args -cap_margin $cap_margin
+}
+repair_design {*}$design_args
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -35,5 +40,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -global_routing
+constraints_on_parasitics $::env(FLOW_SDC) {estimate_parasitics -global_routing}
 source flow/common/report.tcl
 source flow/common/save.tcl

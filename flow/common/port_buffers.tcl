@@ -30,9 +30,15 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   if {[$bterm getIoType] eq "INPUT"} {
+    set groups {}
     foreach iterm [$net getITerms] {
+      dict set groups [[$iterm getInst] getGroup] 1
       $iterm disconnect
       $iterm connect $inner
+    }
+    set group [lindex [dict keys $groups] 0]
+    if {[info exists port_buffers_join_groups] && $port_buffers_join_groups && [dict size $groups] == 1 && $group ne "NULL"} {
+      $group addInst $buffer
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner

@@ -39,11 +39,11 @@ set pin_layer_horizontal Metal3
 set pin_groups {
   west  {0.10 0.90} {hit0_* hit1_*}
   east  {0.10 0.90} {trk_*}
-  north {0.30 0.70} {clk_core rst_n pclk presetn apb_* scan_en test_mode {scan_in\[3[2-9]\]} {scan_in\[4?\]} {scan_out\[3[2-9]\]} {scan_out\[4?\]}}
-  north {0.10 0.15} {{scan_in\[[0-7]\]} {scan_out\[[0-7]\]}}
-  north {0.35 0.40} {{scan_in\[[89]\]} {scan_in\[1[0-5]\]} {scan_out\[[89]\]} {scan_out\[1[0-5]\]}}
-  north {0.60 0.65} {{scan_in\[1[6-9]\]} {scan_in\[2[0-3]\]} {scan_out\[1[6-9]\]} {scan_out\[2[0-3]\]}}
-  north {0.85 0.90} {{scan_in\[2[4-9]\]} {scan_in\[3[01]\]} {scan_out\[2[4-9]\]} {scan_out\[3[01]\]}}
+  north {0.30 0.70} {clk_core rst_n pclk presetn apb_* scan_en test_mode {scan_in\[4?\]} {scan_in\[5?\]} {scan_out\[4?\]} {scan_out\[5?\]}}
+  north {0.10 0.15} {{scan_in\[[0-9]\]} {scan_out\[[0-9]\]}}
+  north {0.35 0.40} {{scan_in\[1?\]} {scan_out\[1?\]}}
+  north {0.60 0.65} {{scan_in\[2?\]} {scan_out\[2?\]}}
+  north {0.85 0.90} {{scan_in\[3?\]} {scan_out\[3?\]}}
 }
 
 # power grid
@@ -63,13 +63,19 @@ set sram_strap_offset 4.0
 set reset_tree_least 64
 set reset_tree_fanout 8
 set reset_tree_buffer sg13g2_buf_8
+# each tree buffer stands where its group is nearest its driver: from centroids, the test-mode reset
+# ran from the pin 2.6 mm west to the middle of the loads and 1.2 mm back east to g_port[1]
+set reset_tree_from_driver 1
+# functional repair rebuilt the test-mode reset tree into chains of 30 and more buffers, and shrank
+# what shift repair had sized, so the paths from these ports are kept from it
+set kept_reset_ports {rst_n presetn}
 set place_density 0.60
 # the core reset's synchroniser and bypass under rst_n: placed 330 um east of the pin, the test-mode
 # paths from rst_n ran there and back before turning west
 set reset_syncs_under_pins {rst_n u_core_reset.*}
 
 # scan
-set scan_chains {clk_core {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} pclk {47}}
+set scan_chains {clk_core {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54} pclk {55}}
 set scan_max_length 800
 # the top places its own chains' pins above their ends once they are stitched
 set scan_pins_follow_chains 1
@@ -90,18 +96,39 @@ set cts_fanout_buffer sg13g2_buf_8
 set hold_rows 0
 
 # repair from the clock tree on
+# each stage reads the constraints again once its parasitics are new, and the tree and shift stages
+# repair on global routes (timing_setup.tcl): placement estimates put the lane registers' clock
+# 0.18 ns after the mean where extraction puts it 0.04 ns before, and delay cells chosen on that
+# cost the lane inputs their setup slack
+set constraints_after_parasitics 1
+set repair_on_routes 1
 # sign-off read slews up to 20% over the SRAM inputs' limit where repair had left them just under it
 set slew_margin 25
-# sign-off's slow corner takes 12% more wire capacitance than the extraction here
+# sign-off's slow corner takes 12% more wire capacitance than the extraction here; repair on the
+# global routes keeps that margin too, since a buffer it had shrunk drove 322 fF at sign-off
 set cap_margin 15
+set routes_keep_cap_margin 1
 set port_buffer_cell sg13g2_buf_4
+# an input's buffer joins the fence that holds all its loads: left out, the lane inputs' buffers
+# were legalised into the free band 100 um north of their pins and fence
+set port_buffers_join_groups 1
 set setup_margin 0.3
-# flat timing takes the port budgets from the mean clock of the engines' registers too, about
-# 0.1 ns earlier than the top's own, so ports' hold paths need that much more here
 set hold_margin 0.2
+# flat timing takes the port budgets from the mean clock of the engines' registers too, 0.15 ns
+# earlier at the fast corner than the top's own, so the hold of the inputs on clk_core aims 0.1 ns
+# further (timing_setup.tcl); the margin alone left flat hold at +0.012 ns, and a margin of 0.3 ns
+# for every path took 6% more cell area
+set lead_inputs {hit0_data[*] hit0_valid hit1_data[*] hit1_valid}
+for {set chain 0} {$chain < [lindex [dict get $scan_chains pclk] 0]} {incr chain} {
+  lappend lead_inputs "scan_in\[$chain\]"
+}
+set input_hold_lead [list 0.1 clk_core $lead_inputs]
 set shift_hold_margin 0.05
 # later functional repair does not see the test-mode reset paths, so shift repair leaves them room
 set shift_setup_margin 1.3
+# shift repair only grows cells, since shrinking them for area undid functional sizing on the lane
+# inputs
+set shift_keeps_sizes 1
 set sram_clock_lead 0.1
 set sram_clock_lead_max 1.0
 
