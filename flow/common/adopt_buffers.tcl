@@ -33,5 +33,40 @@ foreach group [[ord::get_db_block] getGroups] {
       }
     }
   }
-  puts "groups: [$group getName] holds [dict size $members] cells, $adopted buffers adopted"
+
+  # tie cells whose loads are all macro pins at the fence's edge join it too: left outside an
+  # exclusive fence, the SRAMs' mask ties were legalised over 500 um from their pins
+  set reach [expr {round(10.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set boxes [[$group getRegion] getBoundaries]
+  set ties 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set near 0
+    set far 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        set inside 0
+        if {[[$load getInst] isBlock]} {
+          foreach box $boxes {
+            if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+              set inside 1
+            }
+          }
+        }
+        if {$inside} {
+          incr near
+        } else {
+          incr far
+        }
+      }
+    }
+    if {$near > 0 && $far == 0} {
+      $group addInst $inst
+      incr ties
+    }
+  }
+  puts "groups: [$group getName] holds [llength [$group getInsts]] cells, $adopted buffers and $ties tie cells adopted"
 }
