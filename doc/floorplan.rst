@@ -61,10 +61,11 @@ scan flops, the clock tree and repair,
     A_core = (1.30 A_cells + A_sram) / 0.53
 
 and the core's width is the square root of 1.4 A_core, snapped to the site
-and row grid. At three columns (commit 5e0c873) A_cells is 402,686 um2 and
-A_sram 372,722 um2 (four macros of 784.48 x 118.78 um), which gives a core of
-about 1,539 x 1,099 um and 53% utilisation of cells and macros before the
-tree.
+and row grid. With four bin-relative columns and the seven-bin window (commit
+20f1cbf) A_cells is 677,628 um2 and A_sram 372,722 um2 (four macros of 784.48
+x 118.78 um), which gives a core of 1,819.68 x 1,300.32 um and 53% utilisation
+of cells and macros before the tree. The engine's die is 1,839.84 x 1,323.00
+um. Three fixed columns (commit 5e0c873) had given 1,539 x 1,099 um.
 
 .. list-table::
    :header-rows: 1

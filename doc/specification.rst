@@ -752,34 +752,85 @@ Size and column count
 
 The number of angle columns, ``N_COL``, moves the engine's size most and
 leaves the throughput unchanged, because every hit passes all columns in the
-one cycle of its slot. The plan put the engine at 18,000 cells with four
-columns. Synthesis of the complete engine at the slow corner and 8.695 ns,
-counted by ``make cells-by-unit``, gave:
+one cycle of its slot. Four columns are the fewest that give each bend sign
+two (see Track acceptance), and ``N_COL`` is 4, the plan's value. The columns
+and window of this specification are far larger than the plan's small
+accumulators. Synthesis at the slow corner and 8.695 ns, counted by
+``make cells-by-unit`` (``runs/cells_by_unit.rst``, RTL of commit 20f1cbf),
+gave:
 
-.. list-table::
+.. list-table:: Engine
    :header-rows: 1
 
-   * - ``N_COL``
-     - RTL commit
-     - Engine cells
-     - Search unit
-   * - 4
-     - 8dd5f6c
-     - 26,619
-     - 10,545
-   * - 3
-     - 5e0c873
-     - 24,046
-     - 7,989
+   * - Unit
+     - Cells
+     - Flops
+   * - line search (rotation, four columns, history, judges)
+     - 26,724
+     - 2,813
+   * - conformal map and azimuth bin
+     - 9,439
+     - 1,724
+   * - hit store (fill counters, SRAM input registers, bank mux)
+     - 4,338
+     - 1,049
+   * - segment FIFO
+     - 2,488
+     - 499
+   * - intake, configuration, reset
+     - 741
+     - 357
+   * - total
+     - 43,730
+     - 6,442
 
-Each column adds about 2,500 cells. ``N_COL`` is set to 3, the setting
-nearest the estimate, with columns at 0, 45 and 90 degrees of the engine's
-frame, so that a circle centred on a quadrant boundary is seen in column 2 of
-one engine and column 0 of the next. The engine stays 34% over the estimate.
-The map (about 8,600 cells, two 17-bit dividers and two 17 x 16 products
-pipelined over 17 edges) and the store (about 4,200 cells, most of them the
-768 fill-counter flops and the SRAM input registers) were larger than the
-plan allowed.
+A column costs about 5,900 cells: two 15 x 10 and two 8 x 10 products for
+rho and its derivative, the constant product for q, seven window d-bins with
+their shifts and range checks, 28 slots of history with seven d-bins each, and
+two judges over 28 slots. The rotation is shared by all columns. The first
+synthesis with three columns fixed in the engine's frame and a five-bin
+window gave 24,006 cells.
+
+.. list-table:: Top (engines as black boxes)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - engine ports (lane FIFOs, rotation, merge), four
+     - 12,354
+     - 5,704
+   * - chaining
+     - 6,316
+     - 1,076
+   * - distributor and hit bus
+     - 4,326
+     - 954
+   * - register file and APB bridge
+     - 3,432
+     - 756
+   * - segment collector
+     - 1,984
+     - 896
+   * - track output
+     - 1,601
+     - 598
+   * - other
+     - 940
+     - 80
+   * - total
+     - 30,953
+     - 10,064
+
+The corrected planned size is therefore 43,730 cells an engine against the
+requirement's estimate of 18,000, and 30,953 for the top against 15,000, or
+205,873 cells as synthesized where the requirement expects about 87,000 as
+placed. The difference lies in the line search (about 26,700 cells an engine,
+where the plan expected a small accumulator), in the map's two dividers and
+products pipelined over 17 edges, in the top's engine ports, whose FIFO depths
+follow the credit loop (DR-08), and in chaining's compare on the common angle.
+Nothing is padded and no function is cut. The placed counts, with scan, the
+clock tree and repair, are in the README's table of results.
 
 Changes against the architecture plan
 -------------------------------------
