@@ -1,0 +1,87 @@
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+source flow/$::env(FLOW_LEVEL)/eco_settings.tcl
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# timing and limits of the routed database on extracted wires
+proc extracted_timing {} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+  constraints_on_parasitics $::env(FLOW_SDC) {extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules}
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $setup $hold $slew $cap]
+  list $setup $hold [expr {$slew + $cap}]
+}
+
+lassign [extracted_timing] setup hold electrical
+set rounds 0
+while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0) && $rounds < $eco_rounds} {
+  incr rounds
+
+  # cells as they stand, so that only new, resized and moved cells are placed and routed again
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
+  # unchanged cells stay where they are while the new and resized ones are legalised
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # wires of every net on a changed cell are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $rounds: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
+  if {[check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
+  }
+  lassign [extracted_timing] setup hold electrical
+}
+puts "eco: $rounds rounds"
+source flow/common/save.tcl
+
+source flow/common/routed_report.tcl
