@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=tracks,segment_queue",
       "+test=boundary,line_search",
-      "+test=window",
+      "+test=window,half_limit",
       "+test=skew,timeout_resume",
       "+test=slices,early_close",
       "+test=flood,bin_order",
