@@ -77,6 +77,16 @@ or radial columns, and the band runs keep the recommended reset values.
      - a slice ended 10 and 100 cycles after a busy slice's close: close held
        to exactly 560 cycles, header exactly ``OUT_LAT`` later, no overlap,
        no late flag, short flag set, checked at the ports (DR-36)
+   * - ``half_limit`` (in the ``window`` run)
+     - in every engine, 16 groups of 14 layers over seven bins, each missing
+       one layer in each half at ``MISS_MAX`` = 2 and ``MISS_HALF`` = 1, each
+       passing in exactly one pair, with radial columns; the segment, drop and
+       chain-overflow counters read over APB and the frame compared exactly
+   * - ``silent_lane0`` (in the ``skew`` run)
+     - lane 1 ends a slice that lane 0 never joined and the time-out closes
+       it, the only case in which lane 1's close entry reaches the engines a
+       cycle before lane 0's; range-drop counter, close edge, lane-missing
+       flag and track count at the ports
    * - ``bin_order`` (in the ``flood`` run)
      - seven hits for one bin from both lanes in three layouts, where the four
        stored decide a 14-layer segment (DR-37)
@@ -199,23 +209,32 @@ draw.
      - Finding
    * - top
      - hit index in ``hf_lane``
-     - The hit id goes into the hit store only, and no port shows it.
+     - The hit id is written into bits 63:52 of the store entry, and the
+       search reads back only U, V and the layer, so no port shows it.
+   * - top
+     - first row of the azimuth bin's divider (``qe_div_step`` in ``u_map``)
+     - Row 0's difference is used only when the first quotient bit is 1, so
+       p >= 2048 and k = 56 whatever the lower bits are, since every
+       threshold is at most 2048. The bin never changes; a C program checked
+       all 1,610,694,656 pairs (a, s) of the divider's range.
    * - top
      - upper bytes of 32-bit counters (three mutants)
-     - They change only after 2^16 or more events, beyond the bench's time.
+     - They change only after 2^21 or more events, beyond the bench's time.
    * - top
      - room check of one engine FIFO (``hf_distributor``)
-     - It lets ``hit1_ready`` rise early. The FIFO keeps draining, since an
-       engine never holds its intake under traffic from the top's ports, so
-       the reserve takes the extra words and nothing is lost. The interface
-       does not pin ready's timing in a throttled burst.
+     - It changes only the cycles at which ``hit1_ready`` is high in a
+       throttled burst, and lane 1's FIFO stays within 10 of its 13 entries,
+       so no hit or frame changes. About 30 probe bursts in four traffic
+       patterns showed no other effect. The interface does not pin ready's
+       timing in a throttled burst.
    * - top
      - bridge capture while busy (``hf_apb_bridge``)
-     - It changes an output only if address or data change while ``psel`` is
-       high outside the setup phase, which APB3 forbids.
+     - Outside idle, ``psel`` is high only inside a transfer, where APB3
+       holds the address, direction and write data stable, so the capture
+       stores the same values.
    * - top
      - intake hold path of an engine (``qe_intake``)
-     - It needs two closes less than 520 cycles apart at an engine. Closes
+     - It needs two closes less than 524 cycles apart at an engine. Closes
        are 560 apart at the top and the FIFO delay differs by about 34 cycles
        at most, so the ports cannot reach it.
 
