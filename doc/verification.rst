@@ -224,9 +224,12 @@ draw.
      - room check of one engine FIFO (``hf_distributor``)
      - It changes only the cycles at which ``hit1_ready`` is high in a
        throttled burst, and lane 1's FIFO stays within 10 of its 13 entries,
-       so no hit or frame changes. About 30 probe bursts in four traffic
-       patterns showed no other effect. The interface does not pin ready's
-       timing in a throttled burst.
+       so no hit or frame changes. About 1,450 probe runs (both lanes
+       flooding quadrant 2 across a close, random mixes of that, and lane 1
+       alone into quadrant 2 against bursts from lane 0) never overflowed the
+       FIFO, though its free count reached 0, one word from wrapping. No
+       proof was made that no port stimulus reaches it. The interface does
+       not pin ready's timing in a throttled burst.
    * - top
      - bridge capture while busy (``hf_apb_bridge``)
      - Outside idle, ``psel`` is high only inside a transfer, where APB3
