@@ -39,9 +39,10 @@ module qe_search
 
   assign next_bin = read_last ? '0 : slot_bin + 1'b1;
 
+  // also open during reset, so that the bin and rotation clear without a reset edge
   hf_clock_gate u_bin_gate (
     .clk(clk),
-    .enable(read_bin_end),
+    .enable(read_bin_end || !rst_n),
     .scan_en(scan_en),
     .gclk(bin_clk)
   );
