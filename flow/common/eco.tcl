@@ -17,9 +17,26 @@ proc extracted_timing {} {
   list $setup $hold [expr {$slew + $cap}]
 }
 
+# signal nets longer than the level's bound, whose slew sign-off's extraction put at twice the flow's
+proc long_nets {} {
+  if {![info exists ::eco_max_wire_length]} {
+    return 0
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[[$net getWire] getLength] > $::eco_max_wire_length * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      incr count
+    }
+  }
+  puts "eco: $count signal nets longer than $::eco_max_wire_length um"
+  return $count
+}
+
 lassign [extracted_timing] setup hold electrical
+set long [long_nets]
 set rounds 0
-while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0) && $rounds < $eco_rounds} {
+while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0 || $long > 0) && $rounds < $eco_rounds} {
   incr rounds
 
   # cells as they stand, so that only new, resized and moved cells are placed and routed again
@@ -29,7 +46,11 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 
   }
 
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+  if {[info exists eco_max_wire_length]} {
+    lappend design_args -max_wire_length $eco_max_wire_length
+  }
+  repair_design {*}$design_args
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -80,6 +101,7 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 
     detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
   }
   lassign [extracted_timing] setup hold electrical
+  set long [long_nets]
 }
 puts "eco: $rounds rounds"
 source flow/common/save.tcl

@@ -2,3 +2,6 @@
 set eco_setup_margin 0.1
 set eco_hold_margin 0.1
 set eco_rounds 2
+# a 3.6 mm net behind a repair buffer read 1.35 ns of slew in the flow and 2.55 ns at sign-off
+# (limit 2.507), so long nets are buffered again on the routed database
+set eco_max_wire_length 1500
