@@ -61,11 +61,11 @@ scan flops, the clock tree and repair,
     A_core = (1.30 A_cells + A_sram) / 0.53
 
 and the core's width is the square root of 1.4 A_core, snapped to the site
-and row grid. With four bin-relative columns and the seven-bin window (commit
-20f1cbf) A_cells is 677,628 um2 and A_sram 372,722 um2 (four macros of 784.48
-x 118.78 um), which gives a core of 1,819.68 x 1,300.32 um and 53% utilisation
-of cells and macros before the tree. The engine's die is 1,839.84 x 1,323.00
-um. Three fixed columns (commit 5e0c873) had given 1,539 x 1,099 um.
+and row grid. With four bin-relative columns and the seven-bin window (RTL of
+commit bd10d40, run r17) A_cells is 679,337 um2 and A_sram 372,722 um2 (four
+macros of 784.48 x 118.78 um), which gives a core of 1,821.60 x 1,300.32 um
+and 53% utilisation of cells and macros before the tree. The engine's die is
+1,841.76 x 1,323.00 um. Three fixed columns (commit 5e0c873) had given 1,539 x 1,099 um.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,9 @@ file sit by their pins on the north edge.
 The spine's height is set by the cross-section of its east end, not by the
 average utilisation: a segment memory (118.78 um) with its halos, a wiring band
 for the hit and segment buses, and the logic rows of the collector, chaining
-and the track output. Run p9 gave 567 um, for a die of 6,453 x 1,743 um.
+and the track output. Run r17 gave 582.1 um, for a core of 7,427.52 x
+1,912.68 um and a die of 7,447.68 x 1,935.36 um, with 76.8% of the core's
+free area taken by cells.
 
 Hit bus, credits and segments run about 6 mm and are pipelined, with a
 register at least every 1.5 mm (one stage per engine width). Latency does not

@@ -43,8 +43,9 @@ Clocks and resets
 each other, and the block contains every synchroniser it needs. The chip's
 clock tree must deliver ``clk_core`` with the insertion delay the block's
 Liberty states. The port budgets of the interface count from the mean clock
-arrival at the block's port registers, which is 2.62 ns after the
-``clk_core`` pin at the slow corner in run r15, as sign-off times them. The
+arrival at the block's port registers, which is 2.95 ns after the
+``clk_core`` pin at the slow corner, 1.89 ns at the typical and 1.29 ns at
+the fast corner in run r18, as sign-off times them. The
 chip's tree must therefore deliver ``clk_core`` to the pin that much earlier
 than to the link receivers' flops and the global trigger's input flops. The
 ready flops of the hit lanes sit at that mean, so balancing the top's tree to
@@ -72,8 +73,13 @@ the chip's grid.
 Software
 --------
 
-After reset the block is disabled. Software writes the column coefficients,
-angle codes, d-bin offset and width, the missing-layer limits, the chaining
-tolerances, the overlap window, the lane time-out and the frame latency, then
+After reset the block is disabled, and the column registers, the d-bin
+offset and width, the chaining tolerances and the overlap window hold the
+recommended setting for the chamber of 16 layers at radii 15,000 + 1,000 L hit
+units, which finds every track of diameter 200,000 to 270,000 hit units with
+up to two layers missing. For another chamber, software writes the column
+coefficients and angle codes (the three registers of a column must agree),
+the d-bin offset and width, the missing-layer limits, the chaining tolerances
+and slope, the overlap window, the lane time-out and the frame latency, then
 sets ``CTRL.ENABLE``. To change configuration later, software clears
 ``CTRL.ENABLE``, waits until ``STATUS.BUSY`` is 0, writes, and enables again.

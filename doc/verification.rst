@@ -136,17 +136,22 @@ Figures are from the sign-off command's runs named in each row.
      - Mutants (all, control)
      - Run
    * - engine
-     - 12 of 12 runs pass
-     - 98.9%, 97.3%
+     - 12 of 12 runs pass (15 items)
+     - 98.9%, 97.4%
      - 29 of 30, 19 of 20
-     - full run in ``make signoff`` from a clean checkout of commit
-       800de8e (run r15)
+     - full run with ``--record`` on the layout of r17 (RTL of commit
+       bd10d40)
    * - top
-     - 12 of 12 runs pass (16 items), 27.8 s in all
-     - 98.7%, 97.5%
-     - 26 of 30, 17 of 20
-     - full run in ``make signoff`` from a clean checkout of commit
-       800de8e (run r15)
+     - 12 of 12 runs pass (16 items)
+     - 98.8%, 97.6%
+     - 25 of 30, 17 of 20
+     - full run with ``--record`` on the layout of r18 (RTL of commit
+       bd10d40)
+
+Every run of both benches also passes from 29 random starts, all ones and
+zeros with assertions on (31 of 31 each, RTL in Verilator), and the sign-off
+command's gate-level runs from three random starts and all ones pass on both
+netlists of both levels.
 
 Four tests share a run with an older one, since the sign-off command takes at
 most 12 runs a bench. Each new check was seen to fail on a bad input: the RTL

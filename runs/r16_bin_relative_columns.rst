@@ -87,13 +87,38 @@ Engineering change
 
 ``flow/common/eco.tcl`` runs on each level's routed database before fill. It
 extracts the wires and repairs while setup, hold, slew or capacitance miss the
-stage's margins (0.05 ns in the engine, 0.1 ns at the top). In r16 it found
-nothing to repair at either level:
+stage's margins (0.05 ns in the engine, 0.1 ns at the top). In r16 and r17 it
+found nothing to repair at either level:
 
 ::
 
-    quad_engine  eco: setup 0.504 ns, hold 0.132 ns, 0 slew and 0 capacitance violations
-    helix_finder eco: setup 0.247 ns, hold 0.197 ns, 0 slew and 0 capacitance violations
+    quad_engine  eco: setup 0.540 ns, hold 0.136 ns, 0 slew and 0 capacitance violations
+    helix_finder eco: setup 0.288 ns, hold 0.199 ns, 0 slew and 0 capacitance violations
+
+The top's sign-off of r17 then failed one slew limit, which the flow had not
+seen::
+
+    FAIL  electrical   17 of 19 items passed, 247 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst rebuffer4838/A 2.551 ns (at most 2.507)
+
+The pin is the load of a 3,576 um net from ``load_slew9487`` (``buf_4``) to
+``rebuffer4838`` (``buf_1``), left by repair along the spine. The flow's own
+extraction gave that pin 1.35 ns, so no margin on slew would have caught it.
+89 signal nets of the top were longer than 1.5 mm. The top's engineering change
+now also buffers such nets again (``eco_max_wire_length`` 1500 um). In r18 it
+ran two rounds on the routed database of r17:
+
+::
+
+    eco: 89 signal nets longer than 1500 um
+    eco round 1: 237 nets routed again
+    eco: setup 0.283 ns, hold 0.141 ns, 0 slew and 0 capacitance violations
+    eco: 21 signal nets longer than 1500 um
+    eco round 2: 4 nets routed again
+
+with no router violation. 21 nets stay longer than 1.5 mm, since repair finds
+no better buffering for them. Sign-off's electrical and slack checks of r18
+passed (setup +0.272 ns, hold +0.154 ns) before its full run.
 
 Figures
 -------

@@ -33,3 +33,8 @@ r13,helix_finder,be94f64,final,0.255,0,0.200,0 (global route),0,983664,75.0,shif
 r14,helix_finder,be94f64,final,0.320,0,0.200,0 (global route),0,985158,75.0,setup repair margin 0.3 ns and shift 1.3 ns at the top; sign-off slack: func setup +0.126 ns (hit1_data[15] into the lane register) against +0.018 in r13, shift recovery on rst_n +0.115 against +0.015; flat func +0.372, shift +0.713
 r15,quad_engine,800de8e,final,0.797,0,0.115,0 (global route),0,525880,53.1,make signoff from a clean checkout; equal to r7; SIGNOFF PASS (28 checks)
 r15,helix_finder,800de8e,final,0.320,0,0.200,0 (global route),0,985158,75.0,make signoff from a clean checkout; equal to r14; SIGNOFF PASS (30 checks); project checks pass but curl-check, which is listed
+r16,quad_engine,20f1cbf,final,0.504,0,0.132,0 (global route),0,852080,51.8,first layout of the bin-relative search (43730 cells synthesized); ten scan chains; SRAM mask ties in the channel fences after a fast-corner slew miss (0.417 ns against 0.38); sign-off: every check passes but record (setup +0.332 ns)
+r16,helix_finder,20f1cbf,final,0.247,0,0.197,0 (global route),,1047083,76.7,top margins fixed at their causes (hit1_data[15] and the test-mode reset); sign-off: gate-level runs fail from random starts (line-search bin register not reset); LVS and levels without the engine's own run; mutants 25 of 30
+r17,quad_engine,bd10d40,final,0.540,0,0.136,0 (global route),0,854129,51.8,bin register's gate held open in reset; SIGNOFF PASS (28 checks) with --record; setup +0.325 ns and hold +0.110 ns at sign-off; engineering-change stage found nothing to repair
+r17,helix_finder,bd10d40,final,0.288,0,0.199,0 (global route),,1057949,76.8,gate-level runs from random starts pass; sign-off: one slew limit missed (rebuffer4838/A 2.551 ns against 2.507 on a 3.6 mm net that the flow read at 1.35 ns); run stopped for r18
+r18,helix_finder,bd10d40,final,0.283,0,0.141,0 (global route),0,1058528,76.8,engineering change buffered 89 nets over 1.5 mm on the routed database of r17; SIGNOFF OPEN (28 checks pass; mutants 25 of 30 listed) with --record; setup +0.272 ns (hit1_data[31]) hold +0.154 ns shift +0.654 ns IR 0.92%

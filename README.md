@@ -3,9 +3,10 @@
 The helix finder is the conformal-mapping track finder of a drift-chamber
 level-one trigger ASIC, on IHP SG13G2 at 115 MHz. It maps each hit about the
 beam axis, so that a circle through the origin becomes a line, searches each
-quadrant for line segments over 16 layers, joins the segments of one circle
-across quadrants and sends a frame of tracks per time slice at a fixed delay.
-It takes two 48-bit hit lanes at one hit each per cycle (230 Mhit/s). One
+quadrant for line segments over 16 layers with angle columns that follow each
+window's azimuth bin, joins the segments of one track across windows, columns
+and quadrants and sends a frame of tracks per time slice at a fixed delay. It
+takes two 48-bit hit lanes at one hit each per cycle (230 Mhit/s). One
 quadrant engine (`quad_engine`, four 256x64 SRAM macros) is hardened once and
 placed four times under the top (`helix_finder`), which holds the distributor,
 the segment collector with two 256x32 SRAM macros, chaining, the track output
@@ -15,96 +16,119 @@ and an APB register file.
 
 ## Targets and results
 
-The figures come from run r15 in `runs/runs.csv`, which was `make signoff`
-from a clean checkout of commit 800de8e: both levels rebuilt from RTL to GDS,
-the sign-off command's full run on each, and the project checks. Excerpts are
-in `runs/signoff_quad_engine.txt`, `runs/signoff_helix_finder.txt` and
-`runs/project_checks.txt`.
+The engine's figures come from run r17 and the top's from run r18 in
+`runs/runs.csv`. r17 is the RTL of commit bd10d40 with the flow of commit
+4d30ed2, built with `make THREADS=8 all` in one build folder; r18 is the top
+of r17 after the engineering-change stage of commit 9038553. Each level was
+signed off with `signoff run --record`, the engine first, and the project
+checks ran on r18 (`make -k project-checks`). Excerpts are in
+`runs/signoff_quad_engine.txt`, `runs/signoff_helix_finder.txt` and
+`runs/project_checks.txt`, and the record of the closure in
+`runs/r16_bin_relative_columns.rst`.
 
 | Target | Limit | Engine | Top |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (30 checks) |
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.717 ns | +0.126 ns |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.088 ns | +0.157 ns |
-| scan shift, 40 ns, slow corner | slack >= 0 | +4.081 ns | +0.115 ns (test-mode reset) |
-| flat timing of the top with the engines' netlists and parasitics | slack >= 0 | | func setup +0.372 ns, hold +0.115 ns; shift setup +0.713 ns |
-| static IR drop, each rail | 1.5% a level | 0.07% | 0.79% |
-| hit lane budgets (5.65 ns in and out), track output (3.9 ns), APB (12.5 ns) | as stated | | held by the sdc and slack checks; `hit0_ready` +1.708 ns, `hit1_ready` +1.771 ns |
-| port registers within 0.5 ns of their mean clock | 0.5 ns | 0.108 ns | 0.370 ns |
-| throughput, both lanes offered every cycle | 2000 hits / 1,000 cycles | | 2000 (top bench `+test=workload`) |
-| cells after synthesis | ceiling 36,000 / 30,000 | 24,006 | 27,626 (`runs/cells_by_unit.rst`) |
-| cells placed and routed | | 29,410 | 46,158 |
-| outline | engine about 1.4:1 at 53% | 1,558.56 x 1,122.66 um, 53.1% | 6,314.88 x 1,735.02 um, 20 um channels |
-| conformal map latency | 17 cycles | 17, RTL assertion in every run | |
-| scan chains | at most 800 flops, none across an engine | 8 chains, longest 532 | 48 chains, longest 637 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF OPEN (28 checks pass, mutants listed) |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.325 ns | +0.272 ns |
+| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.110 ns | +0.154 ns |
+| scan shift, 40 ns, slow corner | slack >= 0 | +4.576 ns | +0.654 ns |
+| flat timing of the top with the engines' netlists and parasitics | slack >= 0 |  | func setup +0.500 ns, hold +0.136 ns; shift setup +1.602 ns |
+| static IR drop, each rail | 1.5% a level | 0.07% | 0.92% |
+| port registers within 0.5 ns of their mean clock | 0.5 ns | 0.080 ns | 0.266 ns |
+| throughput, both lanes offered every cycle | 2000 hits / 1,000 cycles |  | 2000 (top bench `+test=workload`) |
+| tracks of the band found (`+test=band`) | 100% | 100% (engine `band`) | 100% |
+| cells after synthesis | ceiling 54,000 / 45,000 (1.5 x 36,000 / 30,000) | 43,878 | 30,953 |
+| cells placed and routed |  | 51,729 | 50,137 |
+| outline | engine about 1.4:1 at 53% | 1,841.76 x 1,323.00 um, 51.8% | 7,447.68 x 1,935.36 um, 20 um channels |
+| conformal map latency | 17 cycles | 17, RTL assertion in every run |  |
+| scan chains | at most 800 flops, none across an engine | 10 chains, longest 645 | 56 chains, longest 667 |
 | withdrawn 512x64 macro in any netlist or GDS | none | none | none |
-| curling tracks found (`make curl-check`) | the trigger's purpose | 0 of 4, see below | |
-| power on the bench workload | | 23.1 mW | 127 mW |
+| coverage, lines / branches | 90% / 90% | 98.9% / 97.4% | 98.8% / 97.6% |
+| mutants caught, all / control | 85% / the control bar | 96.7% / 95.0% | 83.3% / 85.0% |
+| power on the bench workload |  | 33.7 mW | 171.5 mW (engines by their Liberty) |
 
 ## State
 
-The design is not signed off. Both levels pass the sign-off command, but the
-project's curling-track check fails: the line search judges windows of five
-azimuth bins, and a track that curls inside the chamber spreads its 14 inner
-layers over 37 to 62 bins, so no segment is ever emitted for it. Straight
-tracks are lost too, because a bin keeps four hits. Tracks are found only for
-diameters of about 5 to 18 times the chamber's outer radius. This is an
-architecture limit of the plan (DR-34, DR-39 in `doc/design_review.rst`,
-"Track acceptance" in `doc/specification.rst`), listed in `signoff/pending`,
-and it needs a new search architecture.
+The design is not signed off. The engine gives SIGNOFF PASS. The top passes
+every check of the sign-off command but its mutants (25 of 30 caught, 26
+needed), which stand in `signoff/pending` with each survivor's finding. The
+project's checks pass but the curling-track check, which is listed too.
 
-Both levels give SIGNOFF PASS in the same clean run (r15). The top's three
-misses of the last state are closed: antenna diodes now stay beside the
-engine pins (r10), chains end on ungated registers, which brought the port
-skew under 0.5 ns (r10), and the top's bench catches 26 of 30 mutants. The
-first clean run (r12) found the flat shift timing of the test-mode reset
-failing by 0.737 ns, and a shift budget at the engines' reset pins fixed it
-(r13, `runs/r12_clean_signoff.rst`). The top's slow-corner setup margin on the
-lane inputs is about 0.1 ns.
+The line search now follows each window's bin: bins are of equal angle, the
+angle columns stand for the line normal relative to the window's bin, a
+window holds its bin and three on each side, each column judges pairs of
+d-bins, and chaining compares d-bins brought to a common angle (DR-40, LS-1 to
+LS-5 and DR-41 to DR-43 in `doc/design_review.rst`). The top's band run puts
+one track a slice anywhere on the circle across the stated band and finds
+every one as exactly one track word. The band is D = 200,000 to 270,000 hit
+units (6.7 to 9.0 times the chamber's outer radius) for tracks with up to two
+layers missing, and 180,000 to 320,000 for complete tracks ("Track
+acceptance" in `doc/specification.rst`, `runs/band_scan.txt`). Curling tracks
+are not found: the requirement's rule of two missing layers excludes every
+track that turns before its 14th layer, and the few that reach it spread over
+48 to 72 bins (DR-34). Straight tracks above about 330,000 lose hits to full
+bins (DR-39).
 
-The second review of the plan added DR-34 to DR-39. Two were fixed in the RTL:
-a lane that resumed after two time-out closes with its old hits was held for
-ever (DR-35, tags are now compared modulo 2048 and stale words dropped), and
-which hits a full bin kept depended on the merge of the lane FIFOs, which the
-model could not know (DR-37, merged in hit-bus order, and every such frame is
-now compared exactly). Two were already handled by the plan (DR-36, DR-38).
+The engine grew to 43,878 cells after synthesis (24,006 with the fixed
+columns) and the top to 30,953, against estimates of 18,000 and 15,000. The
+specification's "Size and column count" gives the corrected planned size by
+unit. The top's slow-corner margins were fixed at their causes: the lane
+inputs went from +0.126 to +0.272 ns (`hit1_data[31]`, short of the 0.3 ns
+aimed at) and the test-mode reset recovery from +0.115 to +1.729 ns (`runs/r16_bin_relative_columns.rst`). A
+gate-level run from random starts found the line search's bin register
+without an effective reset, which is fixed. The engineering-change stage of
+the flow buffers the top's long nets again on the routed database, which
+closed the last slew miss.
+
+`make signoff` was not run from a clean checkout on this RTL: the figures come
+from one build folder in which the stages were rebuilt by content stamps, and
+each level was signed off with `--record` (runs r17 and r18). The kit's extra
+DRC rules were run on the engine's layout of r16 and passed, and on the
+engine of r17 (see `runs/runs.csv`); they were not run on the top's final
+layout, which takes several hours.
 
 ## Closed and open
 
 | Item | State | Where |
 |---|---|---|
-| specification, interface, floorplan, integration notes | written | `doc/` |
-| design review DR-01 to DR-39 | 36 closed; DR-25 (five or six columns) run only outside sign-off; DR-34 and DR-39 (curling and straight tracks) open | `doc/design_review.rst` |
-| RTL of both levels at full size, `N_COL` = 3 | done; top changed after the freeze for DR-35 and DR-37 | `rtl/` |
-| benches of both levels against the model | 12 and 12 runs pass | `doc/verification.rst` |
-| coverage | engine 98.9% lines, 97.3% branches; top 98.7%, 97.5% | `doc/verification.rst` |
-| mutants | engine 29 of 30 and 19 of 20; top 26 of 30 and 17 of 20 | `doc/verification.rst` |
-| curling-track check | fails: 0 of 4 curling tracks found, straight tracks beyond 18 times the outer radius lost | `make curl-check`, `signoff/pending` |
-| flow, synthesis to GDS, both levels | done, no router violations, no overflow | `runs/routing.rst` |
-| engine sign-off | SIGNOFF PASS (28 checks) | `runs/signoff_quad_engine.txt` |
-| top sign-off | SIGNOFF PASS (30 checks) | `runs/signoff_helix_finder.txt` |
-| project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro | pass | `runs/project_checks.txt` |
-| `make signoff` from a clean checkout | run in r15; fails only on the curling-track check | `runs/r12_clean_signoff.rst` |
-| kit's extra DRC rules | left out at both levels as at a release (over an hour at the top), run clean on the first engine layout only | `signoff/*.toml` |
-| hit ids | reach no port, so no bench checks them | `doc/verification.rst` |
-| segments dropped in a flood of more than 15 from one engine | which ones is left free, so those frames are compared only in header, timing and counts | DR-26 |
+| specification, interface, floorplan, integration notes | amended for the bin-relative search | `doc/` |
+| design review DR-01 to DR-43, LS-1 to LS-5 | closed but DR-25 (five or six columns run only outside sign-off), DR-34 and DR-39 (curling and straight tracks, open) | `doc/design_review.rst` |
+| RTL of both levels at full size, `N_COL` = 4 | done | `rtl/` |
+| benches of both levels against the model, physical tracks | 15 and 16 runs pass; band 100% | `doc/verification.rst` |
+| coverage, both levels | above 97% of lines and branches | `doc/verification.rst` |
+| engine mutants | 29 of 30, control 19 of 20 | `doc/verification.rst` |
+| top mutants | 25 of 30 (26 needed), control 17 of 20 | `signoff/pending`, `doc/verification.rst` |
+| curling-track check | fails: 0 of 32 curling tracks found, 24 of 24 band tracks found | `make curl-check`, `signoff/pending` |
+| flow, synthesis to GDS with an engineering-change stage, both levels | done, no router violations, no overflow | `runs/r16_bin_relative_columns.rst` |
+| engine sign-off | SIGNOFF PASS (28 checks), r17 | `runs/signoff_quad_engine.txt` |
+| top sign-off | SIGNOFF OPEN, r18: 28 checks pass, mutants listed | `runs/signoff_helix_finder.txt` |
+| project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro | pass, r18 | `runs/project_checks.txt` |
+| `make signoff` from a clean checkout | not run on this RTL | |
+| kit's extra DRC rules | engine of r16: pass; engine of r17: see `runs/runs.csv`; top: not run | `runs/runs.csv` |
+| hit ids | stored, reach no port, so no bench checks them | `doc/verification.rst` |
+| segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
 ## Test command
 
     make ci
 
-`.ci/run` calls it. Each step must pass: the lock check, the benches of both
-levels with coverage and mutants under the sign-off command, the kit set-up test, the
-withdrawn-macro test, the engine flow through global placement and scan stitch
-with its stage checks, the equivalence proof of that netlist against the RTL,
-the floorplan and scan target check, and the early sign-off of both levels.
-It ends with a line `N passed, N failed`. It passed (9 passed, 0 failed) in a fresh clone of commit 800de8e.
+`.ci/run` calls it in a build folder of its own, created empty for the run
+under /var/cache and removed when the run passes. Each step must pass: the
+lock check, the benches of both levels with coverage and mutants under the
+sign-off command, the kit set-up test, the withdrawn-macro test, the engine
+flow through global placement and scan stitch with its stage checks, the
+equivalence proof of that netlist against the RTL, the floorplan and scan
+target check, and the early sign-off of both levels. It ends with a line
+`N passed, N failed`. It passed (9 passed, 0 failed, about 25 minutes) in a
+fresh clone of commit cd1914e with an empty home folder; later commits change
+documents and run records only.
 
 ## Building
 
     make all          # both levels to GDS, the engine's views and the pictures
     make signoff      # every level, the sign-off runs and the project checks
     make curl-check   # curling tracks on the engine's RTL and the model
+    python3 scripts/band_scan.py --missing 2   # acceptance band of the search
 
 `build/` should be a link to a folder with room. Tools needed: the `signoff`
 command (the only sign-off), the synthesis, layout, simulation and equivalence
@@ -120,9 +144,9 @@ picture above).
 | `model/` | reference model of the whole finder |
 | `tb/` | self-checking testbenches of both levels, and the curling-track bench of the engine |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing and view scripts by stage |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, engineering-change and view scripts by stage |
 | `tools/` | everything that names a particular tool, with their versions |
-| `scripts/` | kit set-up, project checks, reports |
+| `scripts/` | kit set-up, generated tables, band scan, project checks, reports |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, floorplan, verification, integration notes, design review |
