@@ -74,7 +74,8 @@ columns) and the top to 30,953, against estimates of 18,000 and 15,000. The
 specification's "Size and column count" gives the corrected planned size by
 unit. The top's slow-corner margins were fixed at their causes: the lane
 inputs went from +0.126 to +0.272 ns (`hit1_data[31]`, short of the 0.3 ns
-aimed at) and the test-mode reset recovery from +0.115 to +1.729 ns (`runs/r16_bin_relative_columns.rst`). A
+aimed at) and the test-mode reset recovery from +0.115 to +1.729 ns
+(`runs/r16_bin_relative_columns.rst`). A
 gate-level run from random starts found the line search's bin register
 without an effective reset, which is fixed. The engineering-change stage of
 the flow buffers the top's long nets again on the routed database, which
@@ -82,9 +83,9 @@ closed the last slew miss.
 
 `make signoff` was not run from a clean checkout on this RTL: the figures come
 from one build folder in which the stages were rebuilt by content stamps, and
-each level was signed off with `--record` (runs r17 and r18). The kit's extra
-DRC rules were run on the engine's layout of r16 and passed, and on the
-engine of r17 (see `runs/runs.csv`); they were not run on the top's final
+each level was signed off with `--record` (runs r17 and r18). RTL freeze is
+therefore not declared for this RTL. The kit's extra DRC rules were run on the
+engine's layouts (`runs/extra_drc.txt`); they were not run on the top's final
 layout, which takes several hours.
 
 ## Closed and open
@@ -104,7 +105,7 @@ layout, which takes several hours.
 | top sign-off | SIGNOFF OPEN, r18: 28 checks pass, mutants listed | `runs/signoff_helix_finder.txt` |
 | project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro | pass, r18 | `runs/project_checks.txt` |
 | `make signoff` from a clean checkout | not run on this RTL | |
-| kit's extra DRC rules | engine of r16: pass; engine of r17: see `runs/runs.csv`; top: not run | `runs/runs.csv` |
+| kit's extra DRC rules | engine of r16: pass; engine of r17: see the record; top: not run | `runs/extra_drc.txt` |
 | hit ids | stored, reach no port, so no bench checks them | `doc/verification.rst` |
 | segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
@@ -120,7 +121,7 @@ flow through global placement and scan stitch with its stage checks, the
 equivalence proof of that netlist against the RTL, the floorplan and scan
 target check, and the early sign-off of both levels. It ends with a line
 `N passed, N failed`. It passed (9 passed, 0 failed, about 25 minutes) in a
-fresh clone of commit cd1914e with an empty home folder; later commits change
+fresh clone of commit 9038553 with an empty home folder; later commits change
 documents and run records only.
 
 ## Building
