@@ -23,9 +23,10 @@ names.
      - high
      - A window of one bin each side holds at most 12 hits, so with
        ``MISS_MAX`` = 2 no segment is ever emitted.
-     - The window is bin b and two neighbours each side (20 slots).
-     - top ``window``, engine ``window``: 14 layers over five bins give a
-       segment, 13 layers none, 14 layers over six bins none
+     - The window is bin b and two neighbours each side (20 slots), and
+       three each side (28 slots) since DR-41.
+     - top ``window``, engine ``window``: 14 layers over seven bins give a
+       segment, 13 layers none, 14 layers over eight bins none
      - closed
    * - DR-02
      - high
@@ -211,7 +212,7 @@ same rules. Its findings follow.
    * - DR-23
      - medium
      - The admission rule gave swaps 513 cycles apart, not 520, and the FIFO depth ahead of a close was not stated.
-     - Admission at edge a only if a + 17 >= s + 520. Two FIFOs of 16 ahead of each engine.
+     - Admission at edge a only if a + 17 >= s + 520, and s + 524 since the seven-bin window (DR-41). Two FIFOs of 16 ahead of each engine.
      - engine ``admission``: a close offered too early waits exactly to the stated edge
      - closed
    * - DR-24
