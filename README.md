@@ -105,7 +105,7 @@ layout, which takes several hours.
 | top sign-off | SIGNOFF OPEN, r18: 28 checks pass, mutants listed | `runs/signoff_helix_finder.txt` |
 | project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro | pass, r18 | `runs/project_checks.txt` |
 | `make signoff` from a clean checkout | not run on this RTL | |
-| kit's extra DRC rules | engine of r16: pass; engine of r17: see the record; top: not run | `runs/extra_drc.txt` |
+| kit's extra DRC rules | engines of r16 and r17: pass; top: not run | `runs/extra_drc.txt` |
 | hit ids | stored, reach no port, so no bench checks them | `doc/verification.rst` |
 | segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
