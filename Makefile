@@ -308,3 +308,93 @@ signoff: engine top views images
 # the checks above fail on bad inputs
 test-layout-checks: $(B)/quad_engine/final.odb
 	NETLIST_SIM="$(call netlist_sim_cmd)" MODELS="$(quad_engine_MODELS)" sh tests/test_layout_checks.sh $(B)/quad_engine
+
+# hand-off views of each level from its final database, outside CI (doc/integration.rst); each timing
+# view and each corner's constraints come from a session of their own, and every view is read back
+.PHONY: handoff handoff-quad_engine handoff-helix_finder test-handoff
+HANDOFF := $(B)/handoff
+CORNERS := slow typ fast
+MODES := func shift
+helix_finder_LIBS_slow = $(helix_finder_LIBS)
+helix_finder_LIBS_typ = $(KIT_LIB_typ) $(call sram_view,$(SRAM32),sram_lib_typ) $(B)/quad_engine/quad_engine_typ.lib
+helix_finder_LIBS_fast = $(helix_finder_FAST_LIBS)
+quad_engine_HOLDS :=
+helix_finder_HOLDS := quad_engine
+# sign-off's corners, its folders for them, and the capacitance of each (scripts/handoff_spef.py)
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+RC_SCALE_slow := 1.12
+RC_SCALE_typ := 1
+RC_SCALE_fast := 0.88
+EXTRACTOR := openroad
+RCX_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo -modified)
+# port groups that the timing model is held against, and the tolerances (doc/integration.rst)
+quad_engine_PORT_GROUPS := --group 'segments=seg_*' --group 'hits=hin_*' --group 'configuration=cfg_*'
+helix_finder_PORT_GROUPS := --group 'hit=hit*' --group 'track=trk*' --group 'apb=apb_*'
+MODEL_TOLERANCE := 0.02
+SIGNOFF_TOLERANCE := 0.02
+
+# level, corner, mode: the port slacks under a constraints file, and with 1 the timer's copy of it
+handoff_constraints = FLOW_IN=$(B)/$(1)/final.odb FLOW_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef FLOW_SDC=$(4) \
+	FLOW_OUT=$(HANDOFF)/work/$(1)/$(1).$(3).$(2)$(if $(filter 1,$(5)),,.alone) FLOW_REFERENCE=$(5) FLOW_THREADS=$(THREADS) \
+	FLOW_LEFS="$($(1)_LEFS)" FLOW_LIBS="$($(1)_LIBS_$(2))" $(call pnr_run,flow/common/handoff_constraints.tcl)
+
+define handoff_corner_mode
+	$(call handoff_constraints,$(1),$(2),$(3),constraints/$(1).$(3).sdc,1) > $(HANDOFF)/work/$(1)/$(3).$(2).log 2>&1 || { tail -20 $(HANDOFF)/work/$(1)/$(3).$(2).log; exit 1; }
+	python3 scripts/handoff_sdc.py --effective $(HANDOFF)/work/$(1)/$(1).$(3).$(2).effective.sdc \
+	  --reference $(HANDOFF)/work/$(1)/$(1).$(3).$(2).reference.tsv --source constraints/$(1).$(3).sdc \
+	  --level $(1) --mode $(3) --corner $(2) --commit $(HANDOFF_COMMIT) --out $(HANDOFF)/$(1)/$(1).$(3).$(2).sdc
+	$(call handoff_constraints,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).$(3).$(2).sdc,0) > $(HANDOFF)/work/$(1)/$(3).$(2).alone.log 2>&1 || { tail -20 $(HANDOFF)/work/$(1)/$(3).$(2).alone.log; exit 1; }
+	python3 scripts/handoff_sdc_check.py --project $(HANDOFF)/work/$(1)/$(1).$(3).$(2).slacks.tsv \
+	  --alone $(HANDOFF)/work/$(1)/$(1).$(3).$(2).alone.slacks.tsv --clocks clk_core,pclk --label "$(1) $(3) $(2)"
+
+endef
+
+define handoff_corner
+	python3 scripts/handoff_spef.py $(HANDOFF)/work/$(1)/nominal.spef $(RC_SCALE_$(2)) $(HANDOFF)/$(1)/$(1)_$(2).spef
+$(foreach mode,$(MODES),$(call handoff_corner_mode,$(1),$(2),$(mode)))
+	grep -v '^set_driving_cell' $(HANDOFF)/$(1)/$(1).func.$(2).sdc > $(HANDOFF)/work/$(1)/model.$(2).sdc
+	FLOW_LEVEL=$(1) FLOW_IN=$(B)/$(1)/final.odb FLOW_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef FLOW_SDC=$(HANDOFF)/work/$(1)/model.$(2).sdc \
+	  FLOW_CORNER=$(2) FLOW_OUT=$(HANDOFF)/$(1)/$(1) FLOW_THREADS=$(THREADS) FLOW_LEFS="$($(1)_LEFS)" FLOW_LIBS="$($(1)_LIBS_$(2))" \
+	  $(call pnr_run,flow/common/handoff_model.tcl) > $(HANDOFF)/work/$(1)/model.$(2).log 2>&1 || { tail -20 $(HANDOFF)/work/$(1)/model.$(2).log; exit 1; }
+
+endef
+
+define handoff_readback
+	python3 scripts/handoff_ports_sdc.py $(HANDOFF)/$(1)/$(1).func.$(2).sdc $(HANDOFF)/work/$(1)/ports.$(2).sdc
+	RB_LEVEL=$(1) RB_TECH_LEFS="$(KIT_TECH_LEF)" RB_LEF=$(HANDOFF)/$(1)/$(1).lef RB_KIT_LIBS="$(KIT_LIB_$(2))" \
+	  RB_LIB=$(HANDOFF)/$(1)/$(1)_$(2).lib RB_WRAPPER=$(HANDOFF)/work/$(1)/wrapper.v RB_SDC=$(HANDOFF)/work/$(1)/ports.$(2).sdc \
+	  RB_OUT=$(HANDOFF)/work/$(1)/model.$(2).slacks.tsv $(VIEWER) -no_init -exit scripts/handoff_readback.tcl > $(HANDOFF)/work/$(1)/readback.$(2).log 2>&1; \
+	  status=$$?; grep '^handoff readback' $(HANDOFF)/work/$(1)/readback.$(2).log || tail -20 $(HANDOFF)/work/$(1)/readback.$(2).log; [ $$status -eq 0 ]
+	python3 scripts/handoff_timing_check.py --model $(HANDOFF)/work/$(1)/model.$(2).slacks.tsv \
+	  --final $(HANDOFF)/work/$(1)/$(1).func.$(2).alone.slacks.tsv --tolerance $(MODEL_TOLERANCE) --corner $(2) $($(1)_PORT_GROUPS)
+	python3 scripts/handoff_timing_check.py --model $(HANDOFF)/work/$(1)/model.$(2).slacks.tsv \
+	  --signoff $(SIGNOFF_OUT)/$(1)/timing/func/$(SIGNOFF_CORNER_$(2))/sta.tsv --tolerance $(SIGNOFF_TOLERANCE) --corner $(2) $($(1)_PORT_GROUPS)
+
+endef
+
+handoff-quad_engine handoff-helix_finder: handoff-%: $(B)/%/final.gds
+	rm -rf $(HANDOFF)/$* $(HANDOFF)/work/$* && mkdir -p $(HANDOFF)/$* $(HANDOFF)/work/$*
+	cp $(B)/$*/final.gds $(HANDOFF)/$*/$*.gds
+	cp $(B)/$*/final.v $(HANDOFF)/$*/$*.v
+	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(B)/$*/final.def FLOW_RULES=$(RCX_RULES) FLOW_OUT=$(HANDOFF)/work/$*/nominal.spef \
+	  $(EXTRACTOR) -no_init -exit flow/common/handoff_extract.tcl > $(HANDOFF)/work/$*/extract.log 2>&1 || { tail -20 $(HANDOFF)/work/$*/extract.log; exit 1; }
+	$(foreach corner,$(CORNERS),$(call handoff_corner,$*,$(corner)))
+	python3 scripts/handoff_wrapper.py $(HANDOFF)/$*/$*.v $* $(HANDOFF)/work/$*/wrapper.v
+	$(foreach corner,$(CORNERS),$(call handoff_readback,$*,$(corner)))
+	python3 scripts/handoff_gds_check.py $(HANDOFF)/$*/$*.gds $* \
+	  $$(awk '/^ *SIZE/ {print $$2, $$4; exit}' $(HANDOFF)/$*/$*.lef)
+	python3 scripts/handoff_setup.py --level $* --out $(HANDOFF)/$*/setup.tcl --pdk-root $(or $(PDK_ROOT),/opt/pdk) --platform $(PLATFORM) \
+	  $(foreach lef,$(filter-out $(B)/%,$($*_LEFS)),--lef $(lef)) \
+	  $(foreach corner,$(CORNERS),$(foreach lib,$(filter-out $(B)/%,$($*_LIBS_$(corner))),--lib $(corner)=$(lib))) \
+	  $(foreach level,$($*_HOLDS),--holds $(level))
+	python3 scripts/handoff_manifest.py $(HANDOFF)/$* $* $(HANDOFF_COMMIT)
+
+# the engine first, since the top's set-up script reads its views; then the checks on bad inputs
+handoff: handoff-quad_engine handoff-helix_finder
+	$(MAKE) test-handoff
+
+test-handoff:
+	VIEWER=$(VIEWER) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_LIB_SLOW=$(KIT_LIB_slow) sh tests/test_handoff_checks.sh $(HANDOFF) $(SIGNOFF_OUT)
