@@ -270,20 +270,32 @@ reset-sim-%: $(B)/%/final.odb
 	$(call netlist_sim,reset_sim_tb,$($*_MODELS) $(B)/$*/final.v $(B)/$*/reset_sim_tb.sv) > $(B)/$*/reset_sim.log 2>&1 || { tail -20 $(B)/$*/reset_sim.log; exit 1; }
 	@grep 'reset sim:' $(B)/$*/reset_sim.log | tail -1
 
-# parasitics of each routed level, for flat timing
-$(B)/%/final.spef: $(B)/%/final.odb flow/common/write_spef.tcl
-	FLOW_IN=$< FLOW_OUT=$@ FLOW_THREADS=$(THREADS) FLOW_LEFS="$($*_LEFS)" FLOW_LIBS="$($*_LIBS)" FLOW_PLATFORM=$(PLATFORM) \
-	$(call pnr_run,flow/common/write_spef.tcl) > $(B)/$*/spef.log 2>&1 || { tail -20 $(B)/$*/spef.log; exit 1; }
+# parasitics of each level's final layout as sign-off reads them, for flat timing and the hand-off:
+# OpenROAD's extractor with the kit's rules (tools/README.rst), then each corner's capacitance
+EXTRACTOR := openroad
+RCX_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_SCALE_slow := 1.12
+RC_SCALE_typ := 1
+RC_SCALE_fast := 0.88
+
+$(B)/%/rc/nominal.spef: $(B)/%/final.odb flow/common/extract_rc.tcl
+	@mkdir -p $(@D)
+	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(B)/$*/final.def FLOW_RULES=$(RCX_RULES) FLOW_OUT=$@ \
+	  $(EXTRACTOR) -no_init -exit flow/common/extract_rc.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+
+$(B)/%/rc/slow.spef $(B)/%/rc/typ.spef $(B)/%/rc/fast.spef: $(B)/%/rc/nominal.spef scripts/scale_spef.py
+	$(foreach corner,slow typ fast,python3 scripts/scale_spef.py $< $(RC_SCALE_$(corner)) $(@D)/$(corner).spef &&) true
 
 FLAT_SLOW_LIBS = $(KIT_LIB_slow) $(call sram_view,$(SRAM32),sram_lib_slow) $(call sram_view,$(SRAM64),sram_lib_slow)
 FLAT_FAST_LIBS = $(KIT_LIB_fast) $(call sram_view,$(SRAM32),sram_lib_fast) $(call sram_view,$(SRAM64),sram_lib_fast)
 flat_run = FLAT_MODE=$(1) FLAT_SDC=constraints/helix_finder.$(1).sdc FLAT_OUT=$(B)/flat/$(1) FLOW_THREADS=$(THREADS) \
 	FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
 	FLAT_TOP_NETLIST=$(B)/helix_finder/final.v FLAT_ENGINE_NETLIST=$(B)/quad_engine/final.v \
-	FLAT_TOP_SPEF=$(B)/helix_finder/final.spef FLAT_ENGINE_SPEF=$(B)/quad_engine/final.spef \
+	FLAT_TOP_SPEF_slow=$(B)/helix_finder/rc/slow.spef FLAT_TOP_SPEF_fast=$(B)/helix_finder/rc/fast.spef \
+	FLAT_ENGINE_SPEF_slow=$(B)/quad_engine/rc/slow.spef FLAT_ENGINE_SPEF_fast=$(B)/quad_engine/rc/fast.spef \
 	$(call pnr_run,flow/helix_finder/flat_timing.tcl) > $(B)/flat/$(1).log 2>&1
 
-flat-timing: $(B)/helix_finder/final.spef $(B)/quad_engine/final.spef
+flat-timing: $(foreach level,helix_finder quad_engine,$(foreach corner,slow fast,$(B)/$(level)/rc/$(corner).spef))
 	@mkdir -p $(B)/flat
 	status=0; \
 	for mode in func shift; do \
@@ -320,15 +332,10 @@ helix_finder_LIBS_typ = $(KIT_LIB_typ) $(call sram_view,$(SRAM32),sram_lib_typ) 
 helix_finder_LIBS_fast = $(helix_finder_FAST_LIBS)
 quad_engine_HOLDS :=
 helix_finder_HOLDS := quad_engine
-# sign-off's corners, its folders for them, and the capacitance of each (scripts/handoff_spef.py)
+# sign-off's folders for its corners
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
-RC_SCALE_slow := 1.12
-RC_SCALE_typ := 1
-RC_SCALE_fast := 0.88
-EXTRACTOR := openroad
-RCX_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo -modified)
 # port groups that the timing model is held against, and the tolerances (doc/integration.rst)
 quad_engine_PORT_GROUPS := --group 'segments=seg_*' --group 'hits=hin_*' --group 'configuration=cfg_*'
@@ -353,7 +360,6 @@ define handoff_corner_mode
 endef
 
 define handoff_corner
-	python3 scripts/handoff_spef.py $(HANDOFF)/work/$(1)/nominal.spef $(RC_SCALE_$(2)) $(HANDOFF)/$(1)/$(1)_$(2).spef
 $(foreach mode,$(MODES),$(call handoff_corner_mode,$(1),$(2),$(mode)))
 	grep -v '^set_driving_cell' $(HANDOFF)/$(1)/$(1).func.$(2).sdc > $(HANDOFF)/work/$(1)/model.$(2).sdc
 	FLOW_LEVEL=$(1) FLOW_IN=$(B)/$(1)/final.odb FLOW_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef FLOW_SDC=$(HANDOFF)/work/$(1)/model.$(2).sdc \
@@ -375,12 +381,11 @@ define handoff_readback
 
 endef
 
-handoff-quad_engine handoff-helix_finder: handoff-%: $(B)/%/final.gds
+handoff-quad_engine handoff-helix_finder: handoff-%: $(B)/%/final.gds $(foreach corner,$(CORNERS),$(B)/%/rc/$(corner).spef)
 	rm -rf $(HANDOFF)/$* $(HANDOFF)/work/$* && mkdir -p $(HANDOFF)/$* $(HANDOFF)/work/$*
 	cp $(B)/$*/final.gds $(HANDOFF)/$*/$*.gds
 	cp $(B)/$*/final.v $(HANDOFF)/$*/$*.v
-	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(B)/$*/final.def FLOW_RULES=$(RCX_RULES) FLOW_OUT=$(HANDOFF)/work/$*/nominal.spef \
-	  $(EXTRACTOR) -no_init -exit flow/common/handoff_extract.tcl > $(HANDOFF)/work/$*/extract.log 2>&1 || { tail -20 $(HANDOFF)/work/$*/extract.log; exit 1; }
+	$(foreach corner,$(CORNERS),cp $(B)/$*/rc/$(corner).spef $(HANDOFF)/$*/$*_$(corner).spef;)
 	$(foreach corner,$(CORNERS),$(call handoff_corner,$*,$(corner)))
 	python3 scripts/handoff_wrapper.py $(HANDOFF)/$*/$*.v $* $(HANDOFF)/work/$*/wrapper.v
 	$(foreach corner,$(CORNERS),$(call handoff_readback,$*,$(corner)))

@@ -13,9 +13,12 @@ link_design helix_finder
 
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-read_spef $::env(FLAT_TOP_SPEF)
-foreach engine {u_eng0 u_eng1 u_eng2 u_eng3} {
-  read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
+# each corner's parasitics as sign-off reads them: maximum RC at the slow corner, minimum at the fast
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLAT_TOP_SPEF_$corner)
+  foreach engine {u_eng0 u_eng1 u_eng2 u_eng3} {
+    read_spef -corner $corner -path $engine $::env(FLAT_ENGINE_SPEF_$corner)
+  }
 }
 
 set mode $::env(FLAT_MODE)
