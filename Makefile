@@ -398,8 +398,12 @@ handoff-quad_engine handoff-helix_finder: handoff-%: $(B)/%/final.gds $(foreach 
 	python3 scripts/handoff_manifest.py $(HANDOFF)/$* $* $(HANDOFF_COMMIT)
 
 # the engine first, since the top's set-up script reads its views; then the checks on bad inputs
+# RUN names the run in the generated tables of the integration notes
+RUN ?= unnamed
 handoff: handoff-quad_engine handoff-helix_finder
 	$(MAKE) test-handoff
+	python3 scripts/handoff_tables.py --handoff $(HANDOFF) --run $(RUN) --out doc/handoff_tables.rst \
+	  $(foreach level,quad_engine helix_finder,--chains $(level)=$(B)/$(level)/scan_chains.tsv)
 
 test-handoff:
 	VIEWER=$(VIEWER) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_LIB_SLOW=$(KIT_LIB_slow) sh tests/test_handoff_checks.sh $(HANDOFF) $(SIGNOFF_OUT)

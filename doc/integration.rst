@@ -1,85 +1,271 @@
 Integration notes
 =================
 
-``helix_finder`` is delivered as a hard block for the trigger ASIC. It holds
-four placed copies of the hardened ``quad_engine``, two segment memories and
-the shared logic, and is placed as one macro at chip level.
+``helix_finder`` is a hard block for the trigger ASIC. It holds four placed
+copies of the hardened quadrant engine ``quad_engine``, two 256x32 SRAM
+macros and the shared logic, and is placed as one macro on the chip. These
+notes give what the chip team needs to place, connect, time and test it.
 
-Hand-off views
---------------
+The figures come from run r19: ``make signoff`` from a clean checkout of
+commit 4cbc3f8 (the same layouts as run r18), and ``make handoff`` and flat
+timing on r19's final databases with the scripts of commit 4731ca4. The
+tables in the sections marked *generated* come from
+``doc/handoff_tables.rst``, which ``make handoff`` writes from the views
+themselves (``scripts/handoff_tables.py``).
+
+Views
+-----
+
+``make handoff`` builds one folder for each level under ``build/handoff/``
+from the final databases of a build in which ``make signoff`` has run. Every
+file is listed in the folder's ``MANIFEST.tsv`` with its size, SHA-256 and the
+commit it was built from.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
-     - Notes
+     - Files
+     - How it is made
    * - GDS
-     - ``make gds``
-     - top cell ``helix_finder`` with the engines' GDS merged
+     - ``LEVEL.gds``
+     - the final layout streamed by KLayout with the kit's cell and SRAM
+       layouts merged; the top's holds the engine's GDS
    * - LEF abstract
-     - ``make views``
-     - pins and obstructions, supply pins on TopMetal2
-   * - Liberty, slow, typical and fast
-     - ``make views``
-     - each corner written in a session of its own
-   * - Netlist
-     - ``make views``
-     - final netlist with scan, ``quad_engine`` as a cell
-   * - SPEF
-     - ``make views``
-     - extracted at each corner
-   * - SDC
-     - ``constraints/``
-     - one file for each level and mode (``func``, ``shift``)
+     - ``LEVEL.lef``
+     - written from the final database: pins, obstructions on every layer
+       that the block uses, supply pins
+   * - Liberty, slow, typical, fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - a timing model of the whole level as one cell, one session a corner,
+       written on that corner's parasitics and the stand-alone functional
+       constraints without their input drivers; the top's holds the engines
+       through their own views
+   * - netlist
+     - ``LEVEL.v``
+     - the final netlist with scan; the top instantiates ``quad_engine`` as a
+       cell
+   * - SPEF, each corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - OpenROAD's extractor with the kit's rules on the final layout; the
+       kit's rules are nominal only, so the slow corner's file carries the
+       capacitance times 1.12 and the fast one's times 0.88, as sign-off
+       times them (the kit's own maximum and minimum rule set gives +11.5%
+       and -11.8% on the engine)
+   * - SDC, ``func`` and ``shift``, each corner
+     - ``LEVEL.MODE.CORNER.sdc``
+     - stand-alone: the project's constraints as the timer holds them on
+       the final layout, with the clock arrival at the port budgets'
+       reference register written as numbers for the corner
+       (``scripts/handoff_sdc.py``, see Port budgets)
+   * - set-up script
+     - ``setup.tcl``
+     - reads the kit's technology, cell and SRAM views for the corner in
+       ``HANDOFF_CORNER``, then the level's abstract and timing model (the
+       top's reads the engine's views from ``../quad_engine``)
 
-The engine's own abstract (``quad_engine`` LEF and Liberty) is used only inside
-the top.
+Each view is read back before ``make handoff`` ends, and the checks fail on
+bad inputs (``tests/test_handoff_checks.sh``, 13 cases):
 
-Clocks and resets
------------------
+* OpenROAD reads each abstract with the kit's technology LEF: class BLOCK, a
+  power and a ground pin, and every port of the netlist as a pin.
+* OpenROAD reads each timing model with the kit's cells and links it as one
+  cell under a wrapper with the netlist's ports; every port reaches a pin of
+  the model.
+* KLayout reads each GDS: one top cell with the level's name, the abstract's
+  extent, and no cell of the withdrawn 512x64 SRAM.
+* Each stand-alone SDC is held against the project's SDC on the final
+  netlist and parasitics, port by port: inputs agree within 0.002 ns, and no
+  port reads more slack alone. Outputs read up to 0.258 ns less at the top's
+  slow corner (0.144 ns at the engine's), the credit for the clock path that
+  the reference register shares with the launching one, which a number
+  cannot carry.
+* Each timing model, timed alone under its stand-alone SDC's port budgets,
+  agrees with the level's own timing on its netlist and parasitics within
+  0.02 ns at every hit, track and APB port (engine: segment, hit and
+  configuration ports) at every corner; the largest difference seen was
+  0.010 ns.
+* Each timing model is held against the level's own sign-off timing: at no
+  port of those groups may it read more than 0.02 ns more slack than the
+  sign-off run's worst path from or to that port (sign-off's table lists one
+  path for each endpoint, so the model may read less). At the top's slow
+  corner the model is within -0.077 to +0.002 ns of sign-off at the inputs,
+  and 0.29 to 0.30 ns below it at the hit-ready and track outputs (the
+  common-path credit above); at the fast corner within -0.023 to +0.001 ns
+  and 0.13 ns below.
 
-``clk_core`` and ``pclk`` enter on the north edge. They are asynchronous to
-each other, and the block contains every synchroniser it needs. The chip's
-clock tree must deliver ``clk_core`` with the insertion delay the block's
-Liberty states. The port budgets of the interface count from the mean clock
-arrival at the block's port registers, which is 2.95 ns after the
-``clk_core`` pin at the slow corner, 1.89 ns at the typical and 1.29 ns at
-the fast corner in run r18, as sign-off times them. The
-chip's tree must therefore deliver ``clk_core`` to the pin that much earlier
-than to the link receivers' flops and the global trigger's input flops. The
-ready flops of the hit lanes sit at that mean, so balancing the top's tree to
-the engines costs their budget nothing (DR-38). ``rst_n`` and ``presetn`` are asynchronous, active low, and
-may be asserted and released in any order. Each is synchronised inside the
-block.
+The tolerance of 0.02 ns stands for the timing model's table interpolation
+and rounding; the model is never more than that above the block's own
+timing.
+
+.. include:: handoff_tables.rst
+
+Outline and pins
+----------------
+
+The tables above (*generated*) give each level's outline and its pins by
+edge, with their layers and the span of their centres along the edge. At the
+top, the hit lanes enter on the west edge on Metal3, the track output leaves
+on the east edge on Metal3, and the clocks, resets, test controls, APB and
+scan ports stand on the north edge on Metal4. The south edge has no pins.
+
+Supply, routing layers and IR drop
+----------------------------------
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps across the whole block,
+25 of each, 5 um wide, every 75.6 um. The chip's grid feeds both ends of
+every strap, at the core's west (x = 10.08 um) and east (x = 7,437.60 um)
+edges; the block's IR drop was measured from those 100 points, and they are
+the feed points of its sign-off (``[power] sources`` in
+``signoff/helix_finder.toml``).
+
+The block's signals use Metal1 to TopMetal1 (the engines' Metal1 to Metal5),
+and its supply TopMetal1 and TopMetal2. The abstract obstructs every layer
+over the block, TopMetal2 included (one rectangle over the straps from x =
+10.08 to 7,437.60 um), so the chip routes no wire across it; the chip's grid
+joins the straps at their ends.
+
+The block's static IR-drop limit is 3% of the supply for each rail, measured
+from those feed points, shared as 1.5% for the top and 1.5% inside an engine.
+Sign-off measured 0.92% in the top and 0.07% in the engine (runs r18 and
+r17), so the block drops at most 0.99% below the feed points. A chip budget
+that counts the block for 1% of the supply leaves the rest to the chip's grid
+up to the feed points; one that counts it for its full 3% holds with the
+margin above.
+
+Clocks
+------
+
+``clk_core`` (115 MHz, 8.695 ns) and ``pclk`` (40 MHz, 25 ns) enter on the
+north edge. They are asynchronous to each other, and the block holds every
+synchroniser it needs. The clock trees inside the block are built and
+balanced; their insertion delay at each corner is in the table *Clock
+insertion delay and reference arrival* above, as the timing models state it
+(``min_clock_tree_path`` and ``max_clock_tree_path``). At the slow corner the
+top's ``clk_core`` reaches its registers 2.3 to 4.0 ns after the pin,
+``pclk`` 0.26 to 0.75 ns.
+
+Port budgets
+------------
+
+The interface's budgets count from the clock's arrival at the block's port
+registers, not from the clock pin. The project's SDC takes that arrival at a
+reference register whose latency lies nearest the mean of the registers;
+the stand-alone SDC writes it as numbers for each corner (the same table,
+*reference early / late*). The budgets, in the ``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget inside the block
+     - Left to the chip, from the reference arrival
+   * - ``hit0_data``, ``hit0_valid``, ``hit1_data``, ``hit1_valid`` in
+     - 3.045 ns (8.695 - 5.65)
+     - 5.65 ns
+   * - ``hit0_ready``, ``hit1_ready`` out
+     - 3.045 ns
+     - 5.65 ns
+   * - ``trk_data``, ``trk_valid``, ``trk_sof`` out
+     - 4.795 ns
+     - 3.9 ns
+   * - APB in and out (``pclk``)
+     - 12.5 ns
+     - 12.5 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - half a period
+     - half a period
+   * - ``rst_n``, ``presetn``
+     - one ``clk_core`` period from the pin, without clock latency
+     - asynchronous assertion; see Resets
+
+For the budgets to hold, the chip's tree must deliver ``clk_core`` to the
+block's pin earlier than to the chip's own flops at the lanes and the track
+output by the block's reference arrival: 2.80 to 3.10 ns at the slow corner,
+1.80 to 1.99 ns at the typical and 1.23 to 1.35 ns at the fast (r19). The
+hit-ready flops sit at that mean, so balancing to the engines costs the lanes
+nothing (DR-38). The hand-off SDC, the timing model and flat timing of the
+block all carry it; a chip-level timer that reads the model with the chip's
+own latency at the pin times the ports correctly.
+
+In r19 the block's timing, flat with every engine's netlist and sign-off's
+parasitics at each corner, is +0.324 ns of setup at the slow corner and
++0.110 ns of hold at the fast corner in ``func`` (both inside an engine), and
++1.559 and +0.225 ns on paths across an engine's edge; +1.166 ns of setup in
+``shift``. The smallest port slacks at sign-off are +0.272 ns of setup at
+``hit1_data[31]`` (slow corner) and +0.211 ns of hold at ``apb_paddr[3]``
+(fast corner), in run r18.
+
+Resets
+------
+
+``rst_n`` (``clk_core``) and ``presetn`` (``pclk``) are asynchronous, active
+low, and may be asserted and released in any order; each is released through
+its own two-stage synchroniser inside the block, and each engine releases
+``rst_n`` through its own; the engines' ``rst_n`` pins are driven from the
+top's ``rst_n`` pin, not from its synchronised reset. After a reset the block
+is disabled until software sets ``CTRL.ENABLE``; what a reset of one domain
+alone does is in "Resets of one domain alone" in
+``doc/specification.rst``. In test mode both resets reach the flops straight
+from the pins, bounded to one ``clk_core`` period.
 
 Test
 ----
 
-``test_mode`` bypasses the reset synchronisers and ``scan_en`` selects scan
-shift in every scan flop and the test enable of every clock gate. Both are low
-in functional operation. Scan chains are listed in :doc:`interface`, at most
-800 flops each, shifted at 25 MHz.
+``test_mode`` bypasses the reset synchronisers, and ``scan_en`` selects the
+scan input of every scan flop and opens every clock gate. Both must be low in
+functional operation; the ``func`` SDC holds them low and the ``shift`` SDC
+high. Scan shifts at 25 MHz (40 ns) on both clocks.
 
-Power
------
-
-The block's supply pins are ``VDD`` and ``VSS`` straps on TopMetal2 across the
-die. The chip's grid must feed them at the points given in the floorplan
-chapter of the specification, because the block's IR-drop share (1.5% of the
-supply) was measured from those points. The rest of the 3% budget belongs to
-the chip's grid.
+There are 56 chains (table *Scan chains* above, *generated*):
+``scan_in[10 * e + c]`` to ``scan_out[10 * e + c]`` is chain c of engine
+``u_eng<e>`` (ten chains of 644 or 645 flops an engine), chains 40 to 54 are
+the top's ``clk_core`` chains (665 to 667 flops) and chain 55 its ``pclk``
+chain (83 flops). No chain crosses a clock or an engine's edge, and no chain
+ends on a synchroniser's first stage. ``make signoff`` shifts a pattern
+through every chain of each level's final netlist (0 mismatches on 10 and 56
+chains, r19). There is no compressor and no test-pattern set; the chip's test
+generation treats the block as 56 scan chains behind its scan ports.
 
 Software
 --------
 
 After reset the block is disabled, and the column registers, the d-bin
 offset and width, the chaining tolerances and the overlap window hold the
-recommended setting for the chamber of 16 layers at radii 15,000 + 1,000 L hit
-units, which finds every track of diameter 200,000 to 270,000 hit units with
-up to two layers missing. For another chamber, software writes the column
-coefficients and angle codes (the three registers of a column must agree),
-the d-bin offset and width, the missing-layer limits, the chaining tolerances
-and slope, the overlap window, the lane time-out and the frame latency, then
-sets ``CTRL.ENABLE``. To change configuration later, software clears
-``CTRL.ENABLE``, waits until ``STATUS.BUSY`` is 0, writes, and enables again.
+recommended setting for the chamber of 16 layers at radii 15,000 + 1,000 L
+hit units, which finds every track of diameter 200,000 to 270,000 hit units
+with up to two layers missing. For another chamber, software writes the
+column coefficients and angle codes (the three registers of a column must
+agree), the d-bin offset and width, the missing-layer limits, the chaining
+tolerances and slope, the overlap window, the lane time-out and the frame
+latency, then sets ``CTRL.ENABLE``. To change configuration later, software
+clears ``CTRL.ENABLE``, waits until ``STATUS.BUSY`` is 0, writes, and enables
+again.
+
+Open items and their effect on the chip
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Effect on the chip
+   * - The top's mutants: 25 of 30 caught, 26 needed (``signoff/pending``)
+     - none on the silicon; a weakness of the bench, each survivor examined
+       in ``doc/verification.rst``
+   * - Curling tracks and straight tracks above D = 330,000 are not found
+       (DR-34, DR-39; ``make curl-check`` fails as listed)
+     - the trigger does not see them; the system's acceptance must allow for
+       it
+   * - The engines' views that the top was closed with were written on the
+       router's parasitics; on sign-off's they differ by up to 0.164 ns at
+       the engine's scan and data ports (slow corner)
+     - none found: flat timing on sign-off's parasitics leaves +1.559 ns of
+       setup and +0.225 ns of hold across every engine edge
+   * - The timing models' outputs read the block 0.13 to 0.30 ns worse than
+       sign-off (see Views)
+     - pessimistic only: the chip may see less margin at the hit-ready and
+       track outputs than the block has
+   * - The kit's extra DRC rules ran on the engine's final layout (pass); on
+       the top's, see ``runs/extra_drc.txt``
+     - the chip's own DRC of the merged GDS should include them
