@@ -7,7 +7,7 @@ include tools/tools.mk
 -include $(B)/kit/kit.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff project-checks flat-timing withdrawn-final check-withdrawn all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-equiv ci-early ci-floorplan check-floorplan-top images cells-by-unit
+.PHONY: signoff project-checks flat-timing test-flat-timing withdrawn-final check-withdrawn all FORCE synth engine top views test test-kit test-withdrawn test-stage-check ci ci-flow ci-equiv ci-early ci-floorplan check-floorplan-top images cells-by-unit
 
 all: engine top views images
 
@@ -306,7 +306,17 @@ flat-timing: $(foreach level,helix_finder quad_engine,$(foreach corner,slow fast
 withdrawn-final: $(B)/quad_engine/final.gds $(B)/helix_finder/final.gds
 	python3 scripts/check_withdrawn.py $(foreach level,quad_engine helix_finder,$(B)/$(level)/final.v $(B)/$(level)/final.def $(B)/$(level)/final.gds)
 
-project-checks: curl-check test-layout-checks scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
+# flat timing must fail when the clock is faster than the layout allows (6 ns for 8.695)
+test-flat-timing: $(foreach level,helix_finder quad_engine,$(foreach corner,slow fast,$(B)/$(level)/rc/$(corner).spef))
+	@mkdir -p $(B)/flat
+	sed 's/^set core_period 8.695$$/set core_period 6.0/' constraints/helix_finder.func.sdc > $(B)/flat/tight.sdc
+	grep -q '^set core_period 6.0$$' $(B)/flat/tight.sdc
+	$(subst FLAT_SDC=constraints/helix_finder.func.sdc,FLAT_SDC=$(B)/flat/tight.sdc,$(subst FLAT_OUT=$(B)/flat/func,FLAT_OUT=$(B)/flat/tight,$(subst > $(B)/flat/func.log,> $(B)/flat/tight.log,$(call flat_run,func)))); \
+	status=$$?; grep -h 'flat timing' $(B)/flat/tight.log; \
+	if [ $$status -eq 1 ] && grep -q 'flat timing func: setup -' $(B)/flat/tight.log; \
+	then echo "flat timing check: fails on a 6 ns clock, as it must"; else echo "flat timing check: did not fail on a 6 ns clock"; exit 1; fi
+
+project-checks: curl-check test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
 
 # both levels rebuilt to GDS, then the sign-off of each, one after the other, and the project's own checks
 SIGNOFF_OUT := $(B)/signoff
