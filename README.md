@@ -128,14 +128,17 @@ documents and run records only.
 
     make all          # both levels to GDS, the engine's views and the pictures
     make signoff      # every level, the sign-off runs and the project checks
+    make handoff RUN=rNN   # each level's hand-off views from the final databases, read back
+                           # and checked against sign-off, after make signoff (doc/integration.rst)
     make curl-check   # curling tracks on the engine's RTL and the model
     python3 scripts/band_scan.py --missing 2   # acceptance band of the search
 
 `build/` should be a link to a folder with room. Tools needed: the `signoff`
 command (the only sign-off), the synthesis, layout, simulation and equivalence
 tools listed in `tools/README.rst` with the steps each runs, OpenROAD
-(pictures), KLayout (GDS merge), Verilator and ImageMagick (the reduced
-picture above).
+(pictures, the parasitics of flat timing and the hand-off, and the views'
+read-back), KLayout (GDS merge and read-back), Verilator and ImageMagick (the
+reduced picture above).
 
 ## Layout of the repository
 
@@ -147,7 +150,7 @@ picture above).
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, engineering-change and view scripts by stage |
 | `tools/` | everything that names a particular tool, with their versions |
-| `scripts/` | kit set-up, generated tables, band scan, project checks, reports |
+| `scripts/` | kit set-up, generated tables, band scan, project checks, hand-off views and their checks, reports |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, floorplan, verification, integration notes, design review |
