@@ -38,3 +38,5 @@ r16,helix_finder,20f1cbf,final,0.247,0,0.197,0 (global route),,1047083,76.7,top 
 r17,quad_engine,bd10d40,final,0.540,0,0.136,0 (global route),0,854129,51.8,bin register's gate held open in reset; SIGNOFF PASS (28 checks) with --record; setup +0.325 ns and hold +0.110 ns at sign-off; engineering-change stage found nothing to repair
 r17,helix_finder,bd10d40,final,0.288,0,0.199,0 (global route),,1057949,76.8,gate-level runs from random starts pass; sign-off: one slew limit missed (rebuffer4838/A 2.551 ns against 2.507 on a 3.6 mm net that the flow read at 1.35 ns); run stopped for r18
 r18,helix_finder,bd10d40,final,0.283,0,0.141,0 (global route),0,1058528,76.8,engineering change buffered 89 nets over 1.5 mm on the routed database of r17; SIGNOFF OPEN (28 checks pass; mutants 25 of 30 listed) with --record; setup +0.272 ns (hit1_data[31]) hold +0.154 ns shift +0.654 ns IR 0.92%
+r19,quad_engine,bd10d40,final,,,,,,,,make signoff from a clean checkout of 4cbc3f8 (31 min 56 s for both levels and the project checks); SIGNOFF PASS (28 checks); setup +0.325 ns hold +0.110 ns; same layout as r17
+r19,helix_finder,bd10d40,final,,,,,,,,make signoff from a clean checkout of 4cbc3f8; SIGNOFF OPEN (29 pass; mutants 25 of 30 listed); setup +0.272 ns hold +0.154 ns shift +0.654 ns; same layout as r18; flat timing on sign-off's parasitics +0.324 / +0.110 ns
