@@ -386,3 +386,58 @@ DR-43.
      - Stated in the specification: the three registers of a column must agree.
      - none (a programming rule)
      - closed
+
+Hand-off findings
+-----------------
+
+Writing and checking the hand-off views on the final databases of run r19
+found the following; each was measured, not reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 18 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - DR-44
+     - medium
+     - Flat timing read the router's own extraction at both corners, nominal,
+       with a median net capacitance 8.2% above the parasitics that sign-off
+       reads; sign-off times the fast corner with 0.88 of those. Hold across
+       the hierarchy was read on heavier wires than sign-off's, and setup on
+       lighter ones.
+     - Flat timing reads OpenROAD's extraction with the kit's rules, the
+       capacitance times 1.12 at the slow corner and 0.88 at the fast, as
+       sign-off does.
+     - ``make flat-timing`` on r19's databases: func setup +0.324 ns (was
+       +0.500), hold +0.110 ns (was +0.136); ``make test-flat-timing`` fails
+       on a 6 ns clock
+     - closed
+   * - DR-45
+     - medium
+     - The engine's views that the top is built and signed off with were
+       written on the router's nominal extraction at every corner; against
+       the engine's timing on sign-off's parasitics they read up to 0.164 ns
+       apart at the slow corner and 0.067 ns at the fast, at data and scan
+       ports.
+     - None in the layouts of this release: new views would change the top's
+       inputs and reopen its closure. Flat timing on sign-off's parasitics
+       covers every path across an engine's edge.
+     - flat timing on r19's databases: +1.559 ns of setup and +0.225 ns of
+       hold across the engine edge
+     - open
+   * - DR-46
+     - high
+     - The layout tool's timing model of the top, written after an
+       extraction in the same session, was up to 1.86 ns off the top's own
+       timing under the same port budgets (``tools/README.rst``).
+     - The hand-off models are written after reading the sign-off-grade
+       parasitics, from the stand-alone constraints, and each is timed alone
+       against its level's own timing and sign-off's.
+     - ``make handoff``: every model within 0.010 ns of its level's timing;
+       ``tests/test_handoff_checks.sh`` (13 bad inputs)
+     - closed
