@@ -6,12 +6,15 @@ copies of the hardened quadrant engine ``quad_engine``, two 256x32 SRAM
 macros and the shared logic, and is placed as one macro on the chip. These
 notes give what the chip team needs to place, connect, time and test it.
 
-The figures come from run r19: ``make signoff`` from a clean checkout of
-commit 4cbc3f8 (the same layouts as run r18), and ``make handoff`` and flat
-timing on r19's final databases with the scripts of commit 4731ca4. The
-tables in the sections marked *generated* come from
-``doc/handoff_tables.rst``, which ``make handoff`` writes from the views
-themselves (``scripts/handoff_tables.py``).
+The figures come from run r20, the build of release 1.0: ``make signoff``
+and then ``make handoff RUN=r20`` from a clean checkout of commit 708997a
+(the same layouts as runs r17 to r19; ``runs/r20_release.rst``). The tables
+in the sections marked *generated* come from ``doc/handoff_tables.rst``,
+which ``make handoff`` writes from the views themselves
+(``scripts/handoff_tables.py``). Their manifests name the commit as
+``708997a-modified``: ``make signoff`` had redrawn the two pictures under
+``doc/images`` in that work tree, and no source differed from the commit
+(``make handoff`` now counts only sources).
 
 Views
 -----
@@ -127,8 +130,7 @@ joins the straps at their ends.
 
 The block's static IR-drop limit is 3% of the supply for each rail, measured
 from those feed points, shared as 1.5% for the top and 1.5% inside an engine.
-Sign-off measured 0.92% in the top and 0.07% in the engine (runs r18 and
-r17), so the block drops at most 0.99% below the feed points. A chip budget
+Sign-off measured 0.92% in the top and 0.07% in the engine (run r20), so the block drops at most 0.99% below the feed points. A chip budget
 that counts the block for 1% of the supply leaves the rest to the chip's grid
 up to the feed points; one that counts it for its full 3% holds with the
 margin above.
@@ -182,19 +184,19 @@ the stand-alone SDC writes it as numbers for each corner (the same table,
 For the budgets to hold, the chip's tree must deliver ``clk_core`` to the
 block's pin earlier than to the chip's own flops at the lanes and the track
 output by the block's reference arrival: 2.80 to 3.10 ns at the slow corner,
-1.80 to 1.99 ns at the typical and 1.23 to 1.35 ns at the fast (r19). The
+1.80 to 1.99 ns at the typical and 1.23 to 1.35 ns at the fast (r20). The
 hit-ready flops sit at that mean, so balancing to the engines costs the lanes
 nothing (DR-38). The hand-off SDC, the timing model and flat timing of the
 block all carry it; a chip-level timer that reads the model with the chip's
 own latency at the pin times the ports correctly.
 
-In r19 the block's timing, flat with every engine's netlist and sign-off's
+In r20 the block's timing, flat with every engine's netlist and sign-off's
 parasitics at each corner, is +0.324 ns of setup at the slow corner and
 +0.110 ns of hold at the fast corner in ``func`` (both inside an engine), and
 +1.559 and +0.225 ns on paths across an engine's edge; +1.166 ns of setup in
 ``shift``. The smallest port slacks at sign-off are +0.272 ns of setup at
 ``hit1_data[31]`` (slow corner) and +0.211 ns of hold at ``apb_paddr[3]``
-(fast corner), in run r18.
+(fast corner), in run r20.
 
 Resets
 ------
@@ -224,7 +226,7 @@ the top's ``clk_core`` chains (665 to 667 flops) and chain 55 its ``pclk``
 chain (83 flops). No chain crosses a clock or an engine's edge, and no chain
 ends on a synchroniser's first stage. ``make signoff`` shifts a pattern
 through every chain of each level's final netlist (0 mismatches on 10 and 56
-chains, r19). There is no compressor and no test-pattern set; the chip's test
+chains, r20). There is no compressor and no test-pattern set; the chip's test
 generation treats the block as 56 scan chains behind its scan ports.
 
 Software
