@@ -40,3 +40,5 @@ r17,helix_finder,bd10d40,final,0.288,0,0.199,0 (global route),,1057949,76.8,gate
 r18,helix_finder,bd10d40,final,0.283,0,0.141,0 (global route),0,1058528,76.8,engineering change buffered 89 nets over 1.5 mm on the routed database of r17; SIGNOFF OPEN (28 checks pass; mutants 25 of 30 listed) with --record; setup +0.272 ns (hit1_data[31]) hold +0.154 ns shift +0.654 ns IR 0.92%
 r19,quad_engine,bd10d40,final,,,,,,,,make signoff from a clean checkout of 4cbc3f8 (31 min 56 s for both levels and the project checks); SIGNOFF PASS (28 checks); setup +0.325 ns hold +0.110 ns; same layout as r17
 r19,helix_finder,bd10d40,final,,,,,,,,make signoff from a clean checkout of 4cbc3f8; SIGNOFF OPEN (29 pass; mutants 25 of 30 listed); setup +0.272 ns hold +0.154 ns shift +0.654 ns; same layout as r18; flat timing on sign-off's parasitics +0.324 / +0.110 ns
+r20,quad_engine,bd10d40,final,,,,,,,,release 1.0: make signoff from a clean checkout of 708997a (35 min 22 s with the top and the project checks); SIGNOFF PASS (29 checks with the lock); --release SIGNOFF PASS; same GDS as r17 and r19
+r20,helix_finder,bd10d40,final,,,,,,,,release 1.0: SIGNOFF OPEN (30 pass; mutants 25 of 30 listed); --release SIGNOFF FAIL (mutants); make handoff 70 s, every view read back; flat timing on sign-off's parasitics +0.324 / +0.110 ns; same GDS as r18 and r19
