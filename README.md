@@ -125,9 +125,10 @@ sign-off command, the kit set-up test, the withdrawn-macro test, the engine
 flow through global placement and scan stitch with its stage checks, the
 equivalence proof of that netlist against the RTL, the floorplan and scan
 target check, and the early sign-off of both levels. It ends with a line
-`N passed, N failed`. It passed (9 passed, 0 failed, about 25 minutes) in a
-fresh clone of commit 9038553 with an empty home folder; later commits change
-documents and run records only.
+`N passed, N failed`. It passed (9 passed, 0 failed, 20 minutes 33 seconds
+of steps) on commit f6971fc, in a clean work tree with an empty home folder
+and a new empty build folder; the commits after it change documents and run
+records only.
 
 ## Building
 
