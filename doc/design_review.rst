@@ -428,7 +428,10 @@ found the following; each was measured, not reviewed.
        inputs and reopen its closure. Flat timing on sign-off's parasitics
        covers every path across an engine's edge.
      - flat timing on r19's databases: +1.559 ns of setup and +0.225 ns of
-       hold across the engine edge
+       hold across the engine edge; sign-off's slack check of the top of r20
+       with the engine's hand-off views in their place: 45 of 45 items pass,
+       func setup +0.272 ns and hold +0.154 ns as before, shift setup
+       +0.730 ns (was +0.654)
      - open
    * - DR-46
      - high

@@ -263,7 +263,9 @@ Open items and their effect on the chip
        router's parasitics; on sign-off's they differ by up to 0.164 ns at
        the engine's scan and data ports (slow corner)
      - none found: flat timing on sign-off's parasitics leaves +1.559 ns of
-       setup and +0.225 ns of hold across every engine edge
+       setup and +0.225 ns of hold across every engine edge, and sign-off's
+       slack check of the top with the engine's hand-off views gives the
+       same worst ``func`` slacks (``runs/r20_release.rst``)
    * - The timing models' outputs read the block 0.13 to 0.30 ns worse than
        sign-off (see Views)
      - pessimistic only: the chip may see less margin at the hit-ready and

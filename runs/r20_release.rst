@@ -89,3 +89,15 @@ signoff run --release
   mutants (25 of 30 caught, 85% needed); not applicable: frozen, rebuilt,
   faults. Under the release bars the pending row does not excuse it; the
   survivors are the same five as in r18.
+
+The top's timing with the engine's hand-off views
+-------------------------------------------------
+
+The top is built and signed off with the engine's views that the flow writes
+on the router's parasitics (DR-45). Sign-off's slack check was run once more
+on r20's top with the engine's hand-off views in their place (a copy of
+``signoff/helix_finder.toml`` whose ``quad_engine`` macro names
+``build/handoff/quad_engine/quad_engine_*.lib``; ``--only slack``, an output
+folder of its own): 45 of 45 items pass. Setup in ``func`` at the slow corner
++0.272 ns and hold at the fast corner +0.154 ns, as in the full run; setup in
+``shift`` at the slow corner +0.730 ns against +0.654 ns.
