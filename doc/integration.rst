@@ -198,6 +198,14 @@ parasitics at each corner, is +0.324 ns of setup at the slow corner and
 ``hit1_data[31]`` (slow corner) and +0.211 ns of hold at ``apb_paddr[3]``
 (fast corner), in run r20.
 
+Sign-off's port budgets at the outputs are credited with the clock path that
+the launching register shares with the reference register inside the block.
+The chip's capturing flops share no clock path with the block beyond its pin,
+so the stand-alone SDC takes no such credit (see Views). Under it the
+smallest output slacks of the top are +0.804 ns of setup at ``hit1_ready``
+(slow corner) and +0.183 ns of hold at ``trk_data[5]`` (fast corner), in run
+r20; the inputs read as at sign-off.
+
 Resets
 ------
 
