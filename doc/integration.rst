@@ -278,6 +278,8 @@ Open items and their effect on the chip
        sign-off (see Views)
      - pessimistic only: the chip may see less margin at the hit-ready and
        track outputs than the block has
-   * - The kit's extra DRC rules ran on the engine's final layout (pass); on
-       the top's, see ``runs/extra_drc.txt``
-     - the chip's own DRC of the merged GDS should include them
+   * - The kit's extra DRC rules passed on both final layouts in runs of
+       their own, the engines black boxes in the top's (``runs/extra_drc.txt``);
+       density was not checked
+     - the chip's DRC of the merged GDS checks density and the block's
+       surroundings

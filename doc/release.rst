@@ -164,16 +164,15 @@ Open items
        router's parasitics (DR-45)
      - flat timing on sign-off's parasitics covers the engine edges with
        +1.559 ns of setup and +0.225 ns of hold
-   * - the kit's extra DRC rules on the top's final layout
-     - run on the layout of r19 and r20 in a run of its own; its result is in
-       ``runs/extra_drc.txt``
 
 What was not run
 ----------------
 
 * The release's sign-off runs leave the kit's extra DRC rules out above
-  10,000 cells, as they say; the extra rules ran on their own, in runs of
-  their own (``runs/extra_drc.txt``).
+  10,000 cells, as they say. The extra rules ran in runs of their own on
+  the final layouts and passed: the engine's in 4,758 s, the top's (the same
+  GDS as r20's) in 9,255 s, with the engines as black boxes there
+  (``runs/extra_drc.txt``).
 * No gate-level simulation with timing (SDF) was run. Under sign-off every
   bench run passes on the synthesised and the final netlists of both levels
   without delays, from three random starts and from all ones; the project's

@@ -90,8 +90,9 @@ sign-off reads, so flat timing now reads sign-off's at each corner (DR-44:
 hold +0.110 ns, was +0.136), and that the engine's views the top was closed
 with were written on the router's (DR-45, open: within 0.164 ns of the
 engine's own timing, while every engine edge keeps +1.559 ns of setup and
-+0.225 ns of hold flat). The kit's extra DRC rules passed on the engine's
-final layout; on the top's, see `runs/extra_drc.txt`.
++0.225 ns of hold flat). The kit's extra DRC rules, which the release run
+leaves out above 10,000 cells, passed in runs of their own on the final
+layouts of both levels (engine 4,758 s, top 9,255 s; `runs/extra_drc.txt`).
 
 ## Closed and open
 
@@ -110,7 +111,7 @@ final layout; on the top's, see `runs/extra_drc.txt`.
 | `signoff run --release` | engine SIGNOFF PASS; top SIGNOFF FAIL, for its mutants alone | `runs/r20_release.rst` |
 | project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro | pass, r20 | `runs/project_checks.txt` |
 | hand-off views and their checks | built and read back, r20 | `doc/integration.rst`, `doc/handoff_tables.rst` |
-| kit's extra DRC rules | engines of r16 and r17: pass; top: see the record | `runs/extra_drc.txt` |
+| kit's extra DRC rules | pass on the final layouts: engine (r17), top (r19, the same GDS as r20) | `runs/extra_drc.txt` |
 | hit ids | stored, reach no port, so no bench checks them | `doc/verification.rst` |
 | segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
