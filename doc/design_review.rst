@@ -225,7 +225,7 @@ same rules. Its findings follow.
      - medium
      - With N_COL of 5 or 6 a window can give more segments than one FIFO write a cycle takes.
      - The FIFO takes ceil(N_COL / 4) writes a cycle.
-     - top bench at ``N_COL`` of 5 and 6 on copies of the RTL in the four-state simulator only; not under sign-off, since this design has three columns
+     - top bench at ``N_COL`` of 5 and 6 on copies of the RTL in the four-state simulator only; not under sign-off, since this design has four columns, which one write a cycle serves
      - open
    * - DR-26
      - medium
