@@ -140,13 +140,13 @@ Figures are from the sign-off command's runs named in each row.
      - 98.9%, 97.4%
      - 29 of 30, 19 of 20
      - full run with ``--record`` on the layout of r17 (RTL of commit
-       bd10d40)
+       bd10d40); the same in r19 and in the release run r20
    * - top
      - 12 of 12 runs pass (16 items)
      - 98.8%, 97.6%
      - 25 of 30, 17 of 20
      - full run with ``--record`` on the layout of r18 (RTL of commit
-       bd10d40)
+       bd10d40); the same in r19 and in the release run r20
 
 Every run of both benches also passes from 29 random starts, all ones and
 zeros with assertions on (31 of 31 each, RTL in Verilator), and the sign-off
