@@ -226,12 +226,12 @@ ci-early: $(ENGINE_STITCHED) $(B)/helix_finder/synth.v
 
 # the placed engine against the floorplan and scan targets
 floorplan_args = --level $(1) --settings flow/$(1)/settings.tcl --limits signoff/$(1).limits.toml \
-	--chains $(B)/$(1)/scan_chains.tsv --syncs $(B)/$(1)/synth/syncs.txt $(foreach lef,$($(1)_LEFS),--lef $(lef))
+	--chains $(B)/$(1)/scan_chains.tsv --syncs $(B)/$(1)/synth/syncs.txt --netlist $(B)/$(1)/synth.v $(foreach lef,$($(1)_LEFS),--lef $(lef))
 
-ci-floorplan: $(B)/quad_engine/5_detail_place.odb
+ci-floorplan: $(B)/quad_engine/5_detail_place.odb $(B)/quad_engine/synth.v
 	sh tests/test_check_floorplan.sh $(B)/quad_engine/5_detail_place.def $(call floorplan_args,quad_engine)
 
-check-floorplan-top: $(B)/helix_finder/5_detail_place.odb
+check-floorplan-top: $(B)/helix_finder/5_detail_place.odb $(B)/helix_finder/synth.v
 	python3 scripts/check_floorplan.py --def $(B)/helix_finder/5_detail_place.def $(call floorplan_args,helix_finder)
 
 # cell counts by unit, written into runs/ with the commit of the RTL they came from

@@ -159,6 +159,33 @@ def utilisation(components, sizes, core):
     return area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
+def netlist_area(path, sizes, checker):
+    area = 0.0
+    unknown = set()
+    count = 0
+    keywords = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
+    for line in open(path):
+        match = re.match(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", line)
+        if not match or match.group(1) in keywords:
+            continue
+        if match.group(1) not in sizes:
+            unknown.add(match.group(1))
+            continue
+        width, height = sizes[match.group(1)]
+        area += width * height
+        count += 1
+    checker.check(count > 0 and not unknown, f"synthesized netlist: {count} instances, {len(unknown)} masters of no known size, such as {sorted(unknown)[:3]}")
+    return area, count
+
+
+def starting_utilisation(args, checker, die, settings, sizes):
+    core = core_of(die, settings)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area, count = netlist_area(args.netlist, sizes, checker)
+    print(f"starting utilisation {100 * area / core_area:.1f}%: synthesized netlist {area:,.0f} um2 "
+          f"({count} instances with the macros) over the core of {core_area:,.0f} um2")
+
+
 def check_engine(args, checker, die, components, pins, blockages, rows, units, settings, sizes, limits):
     macros = check_common(args, checker, die, components, pins, settings, sizes, limits)
     core = core_of(die, settings)
@@ -305,6 +332,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--syncs", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilisation")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -318,6 +346,7 @@ def main():
     else:
         check_top(args, checker, die, components, pins, blockages, rows, units, settings, sizes, limits)
     check_chains(args, checker, settings)
+    starting_utilisation(args, checker, die, settings, sizes)
     print(f"floorplan {args.level}: {checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 

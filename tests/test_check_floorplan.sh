@@ -1,6 +1,7 @@
 #!/bin/sh
 # The floorplan check must pass the engine's placed layout and fail a copy with one bank
-# turned the wrong way and one hit pin moved to the east half.
+# turned the wrong way and one hit pin moved to the east half, and a netlist with a cell
+# of no known size.
 set -u
 def=$1
 shift
@@ -24,6 +25,18 @@ else
   failed=$((failed + 1))
   echo "FAIL the doctored layout was not caught (exit $status)"
   tail -20 "$work/bad.log"
+fi
+
+# a synthesized netlist with a cell that no LEF holds
+printf 'module quad_engine();\n  sg13g2_no_such_cell _1_ (\n  );\nendmodule\n' > "$work/bad.v"
+python3 scripts/check_floorplan.py --def "$def" "$@" --netlist "$work/bad.v" > "$work/bad_netlist.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "1 masters of no known size" "$work/bad_netlist.log"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "FAIL the netlist with an unknown cell was not caught (exit $status)"
+  tail -20 "$work/bad_netlist.log"
 fi
 
 echo "floorplan check: $passed passed, $failed failed"
