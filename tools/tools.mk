@@ -21,6 +21,7 @@ SIM := poppy
 # four-state netlist simulation with the kit's cell models, without their timing: top, files
 netlist_sim_cmd = $(SIM) sim -nospecify --top
 netlist_sim = $(netlist_sim_cmd) $(1) $(2)
-# RTL simulation of a bench with the kit's cell and SRAM models: top, files and plusargs
+# RTL simulation of a bench with the kit's cell and SRAM models: top, files and plusargs, and
+# optionally the number of threads, which pins both the build and the run
 rtl_sim_cmd = $(SIM) sim -DFUNCTIONAL -nospecify --top
-rtl_sim = $(rtl_sim_cmd) $(1) $(2)
+rtl_sim = $(rtl_sim_cmd) $(1) $(2)$(if $(3), --threads $(3) --build-threads $(3))
