@@ -394,11 +394,21 @@ package hf_model_pkg;
     return data;
   endfunction
 
+  // one hit at the store in the engine's order: the slot it takes and the
+  // entry written there, or a bin-full drop
+  typedef struct {
+    int                 bin;
+    int                 slot;
+    bit                 kept;
+    logic [ENTRY_W-1:0] data;
+  } hf_store_write_t;
+
   class hf_store;
     hf_entry_t slot[N_BINS][$];
     int arrivals[N_BINS];
     bit from_lane[N_BINS][2];
     int bin_full;
+    hf_store_write_t writes[$];
 
     function new();
       clear();
@@ -412,13 +422,20 @@ package hf_model_pkg;
         from_lane[b][1] = 1'b0;
       end
       bin_full = 0;
+      writes.delete();
     endfunction
 
     // the first four in the engine's order are kept
     function bit write(int bin, hf_entry_t entry);
+      hf_store_write_t item;
       arrivals[bin]++;
       from_lane[bin][entry.lane & 1] = 1'b1;
-      if (slot[bin].size() >= N_SLOTS) begin
+      item.bin = bin;
+      item.slot = slot[bin].size();
+      item.kept = (slot[bin].size() < N_SLOTS);
+      item.data = hf_entry_word(entry);
+      writes.push_back(item);
+      if (!item.kept) begin
         bin_full++;
         return 1'b0;
       end
@@ -436,6 +453,11 @@ package hf_model_pkg;
       return n;
     endfunction
   endclass
+
+  // each closed slice's store of every engine, in close order, kept only while
+  // a white-box bench sets hf_store_trace
+  bit     hf_store_trace = 1'b0;
+  hf_store hf_store_slices[N_ENG][$];
 
   // segments
   typedef struct {
@@ -1076,6 +1098,8 @@ package hf_model_pkg;
       // collection: a list holds 64 segments an engine, and the FIFO 15 for
       // certain, so more than 15 may or may not be dropped on the way
       for (int e = 0; e < N_ENG; e++) begin
+        if (hf_store_trace)
+          hf_store_slices[e].push_back(store[e]);
         bump(CNT_BIN_FULL, store[e].bin_full);
         if (store[e].bin_full > 0)
           bin_full = 1'b1;
