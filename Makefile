@@ -174,6 +174,54 @@ curl-check: $(B)/kit/kit.mk
 	status=$$?; grep '^curl' $(B)/curl/check.log || tail -20 $(B)/curl/check.log; \
 	[ $$status -eq 0 ] && grep -q '^curl check: PASS' $(B)/curl/check.log
 
+# white-box checks, outside the sign-off command (doc/verification.rst): every write into each
+# engine's hit store against the reference model on the benches' stimulus, and the register
+# file's counters preset below each byte boundary and carried over it by events at the ports
+.PHONY: whitebox wb-runs
+WB := $(B)/whitebox
+WB_OUT ?= $(WB)/runs
+WB_THREADS := 4
+WB_COMMON = model/hf_model_pkg.sv tb/hf_tb_pkg.sv tests/whitebox/hf_store_check.sv
+WB_TOP_MODELS = $(quad_engine_MODELS) $(call sram_view,$(SRAM32),sram_verilog)
+wb_files.engine = $(quad_engine_MODELS) $(ENGINE_RTL) $(WB_COMMON) tb/quad_engine_tb.sv tests/whitebox/store_check_engine.sv
+wb_files.top = $(WB_TOP_MODELS) $(TOP_RTL) $(WB_COMMON) -Itb tb/helix_finder_tb.sv tests/whitebox/store_check_top.sv
+wb_files.own = $(WB_TOP_MODELS) $(TOP_RTL) $(WB_COMMON) tests/whitebox/hf_whitebox_tb.sv tests/whitebox/store_check_top.sv
+
+# each run: bench top, file set and plusargs
+wb_run.engine-workload := quad_engine_tb engine +test=workload
+wb_run.engine-store := quad_engine_tb engine +test=store
+wb_run.engine-random1 := quad_engine_tb engine +test=random +seed=1
+wb_run.engine-random2 := quad_engine_tb engine +test=random +seed=2
+wb_run.top-workload := helix_finder_tb top +test=workload
+wb_run.top-tracks := helix_finder_tb top +test=tracks,segment_queue
+wb_run.top-random1 := helix_finder_tb top +test=random +seed=1
+wb_run.top-random2 := helix_finder_tb top +test=random +seed=2
+wb_run.top-index-wrap := hf_whitebox_tb own +test=index_wrap
+wb_run.carry-8 := hf_whitebox_tb own +test=carry +bits=8
+wb_run.carry-16 := hf_whitebox_tb own +test=carry +bits=16
+wb_run.carry-24 := hf_whitebox_tb own +test=carry +bits=24
+wb_run.carry-32 := hf_whitebox_tb own +test=carry +bits=32
+WB_STORE_TOP := top-workload top-tracks top-random1 top-random2 top-index-wrap
+WB_STORE := engine-workload engine-store engine-random1 engine-random2 $(WB_STORE_TOP)
+WB_CARRY := carry-8 carry-16 carry-24 carry-32
+WB_SELECT ?= $(WB_STORE) $(WB_CARRY)
+
+# one run: its log, one line with its outcome, and the outcome in a file for the summary
+define wb_run
+	@start=$$(date +%s); \
+	$(call rtl_sim,$(word 1,$(wb_run.$(1))),$(wb_files.$(word 2,$(wb_run.$(1)))) $(wordlist 3,9,$(wb_run.$(1))),$(WB_THREADS)) > $(WB_OUT)/$(1).log 2>&1; \
+	sh tests/whitebox/verdict.sh $(WB_OUT)/$(1).log $(word 2,$(wb_run.$(1))) $$? $$(($$(date +%s) - start)) $(1)
+
+endef
+
+wb-runs: $(B)/kit/kit.mk
+	@mkdir -p $(WB_OUT) && rm -f $(WB_OUT)/*.verdict
+	$(foreach run,$(WB_SELECT),$(call wb_run,$(run)))
+
+whitebox: $(B)/kit/kit.mk
+	@$(MAKE) --no-print-directory WB_OUT=$(WB)/runs WB_SELECT="$(WB_STORE) $(WB_CARRY)" wb-runs
+	@sh tests/whitebox/summary.sh runs $(WB)/runs $(WB_STORE) $(WB_CARRY)
+
 ci:
 	bash scripts/run_ci.sh
 

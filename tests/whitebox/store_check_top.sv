@@ -1,0 +1,1 @@
+bind quad_engine hf_store_check #(.FROM_MODEL(1'b1)) u_store_check (.*);
