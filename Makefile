@@ -177,7 +177,7 @@ curl-check: $(B)/kit/kit.mk
 # white-box checks, outside the sign-off command (doc/verification.rst): every write into each
 # engine's hit store against the reference model on the benches' stimulus, and the register
 # file's counters preset below each byte boundary and carried over it by events at the ports
-.PHONY: whitebox wb-runs
+.PHONY: whitebox test-whitebox wb-runs
 WB := $(B)/whitebox
 WB_OUT ?= $(WB)/runs
 WB_THREADS := 4
@@ -221,6 +221,22 @@ wb-runs: $(B)/kit/kit.mk
 whitebox: $(B)/kit/kit.mk
 	@$(MAKE) --no-print-directory WB_OUT=$(WB)/runs WB_SELECT="$(WB_STORE) $(WB_CARRY)" wb-runs
 	@sh tests/whitebox/summary.sh runs $(WB)/runs $(WB_STORE) $(WB_CARRY)
+
+# the listed surviving mutants of the sign-off's draw, each applied to one instance in a copy of
+# the RTL; each must make a run of its check end with that check's own failure
+WB_MUTANTS := lane1_index5 chain_ovf_step tracks_full3 bin_full_next21
+wb_mutant.lane1_index5 := $(WB_STORE_TOP)
+wb_mutant.chain_ovf_step := $(WB_CARRY)
+wb_mutant.tracks_full3 := $(WB_CARRY)
+wb_mutant.bin_full_next21 := $(WB_CARRY)
+
+test-whitebox: $(B)/kit/kit.mk
+	@sh tests/whitebox/make_mutants.sh $(WB)/mutants
+	@$(foreach mutant,$(WB_MUTANTS),echo "mutant $(mutant):"; $(MAKE) --no-print-directory RTL=$(WB)/mutants/$(mutant)/rtl \
+	  WB_OUT=$(WB)/mutants/$(mutant)/runs WB_SELECT="$(wb_mutant.$(mutant))" wb-runs;)
+	@status=0; caught=0; \
+	$(foreach mutant,$(WB_MUTANTS),sh tests/whitebox/summary.sh mutant $(mutant) $(WB)/mutants/$(mutant)/runs $(wb_mutant.$(mutant)) && caught=$$((caught + 1)) || status=1;) \
+	echo "whitebox mutants: $$caught of $(words $(WB_MUTANTS)) caught"; exit $$status
 
 ci:
 	bash scripts/run_ci.sh
