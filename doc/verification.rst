@@ -246,6 +246,128 @@ draw.
        are 560 apart at the top and the FIFO delay differs by about 34 cycles
        at most, so the ports cannot reach it.
 
+White-box checks
+----------------
+
+Two checks look inside the design, so they run outside the sign-off command,
+whose bench may not reach into the design and whose mutants are built as one
+flattened netlist without internal names. They run in the project's simulator
+with the thread count pinned at 4. ``make whitebox`` runs them on the RTL and
+must pass. ``make test-whitebox`` applies surviving mutants of the sign-off
+command's draw to copies of the RTL under ``build/whitebox/mutants``
+(``tests/whitebox/make_mutants.sh``, each through a renamed copy of its module
+for the one instance) and passes only when a run of the matching check ends
+with that check's own failure message. A run that ends with an error from
+the simulator, or without the summary line of each of its checks, counts as
+neither passed nor caught. Neither check is part of the sign-off, and they do
+not change its mutant score.
+
+The store check (``tests/whitebox/hf_store_check.sv``) is bound into every
+``quad_engine``. At every clock edge it takes the writes at the four
+``hf_sram_256x64`` wrappers of ``qe_store`` and the engine's ``stat_bin_full``
+pulse, and compares them in order with the reference model's store: the macro
+(buffer toggle and bin parity), the address (bin[6:1] and slot) and all 64
+bits of the entry, and every bin-full drop in its place among the writes. In
+the engine's bench the expected store is filled from the words that the
+engine's port accepts. At the top it is the store that the model fills for
+each engine at every close, so that the hit id, the lane number in bit 11 and
+the lane's index in bits 10:0, is checked from the top's lanes to the macros.
+The model's ``hf_store`` records each write for this, and the stores of each
+close are kept only while the check sets ``hf_store_trace``, which the
+sign-off benches never do.
+
+The carry check (``tests/whitebox/hf_whitebox_tb.sv``) runs three scenarios
+from the ports, each after a core reset. Before each scenario every
+``hf_counter`` of the register file is forced, for a fraction of a cycle, to
+2^k - 2 in its low k bits, with the bytes above at 0x00 and, for k below 32,
+once more at 0xFE, so that the carry both sets and clears bits of the next
+byte. After the scenario every counter is read over APB and compared with the
+preset plus the model's count of its events, saturated at 0xFFFF_FFFF as the
+register table requires. ``CNT_SEG_DROP`` is compared as the model's emitted
+segments less ``CNT_SEG``, which the flood scenario does not preset for that
+reason. A run fails unless every counter passes its boundary by at least three
+events in a compared read for each preset. Every counter must also read 0
+after each core reset and after ``CTRL.CLEAR`` from the preset values.
+
+.. list-table:: Carry scenarios
+   :header-rows: 1
+
+   * - Scenario
+     - Events
+   * - events
+     - full bins and hits near the axis in every engine, two slices of 48
+       distinct segments with 32 lost for want of a chain (zero columns and a
+       chaining tolerance of 0), short slices, a lane silent through four
+       time-out closes that then resumes with stale words
+   * - flood
+     - two slices of more than 64 segments from engine 2 (the ``flood``
+       test's columns)
+   * - late
+     - four slices at ``OUT_LAT`` = 100, every frame late
+
+Every counter passes each of the four boundaries in a short run, so none is
+left out. The events scenario gives the counts of ``CNT_SEG``,
+``CNT_CHAIN_OVF`` and ``CNT_TRACKS`` from exactly predicted frames, since no
+engine emits more than 15 segments a slice there.
+
+.. list-table:: Runs of ``make whitebox``
+   :header-rows: 1
+
+   * - Run
+     - Bench and stimulus
+     - Check
+     - Time
+   * - ``engine-workload``, ``engine-store``, ``engine-random1``,
+       ``engine-random2``
+     - ``tb/quad_engine_tb.sv``, runs ``workload``, ``store`` and ``random``
+       seeds 1 and 2
+     - store, from the engine's port
+     - 0 to 1 s each
+   * - ``top-workload``, ``top-tracks``, ``top-random1``, ``top-random2``
+     - ``tb/helix_finder_tb.sv``, runs ``workload``, ``tracks,segment_queue``
+       and ``random`` seeds 1 and 2
+     - store, from the model, four engines
+     - 1 to 3 s each
+   * - ``top-index-wrap``
+     - ``tests/whitebox/hf_whitebox_tb.sv``, two slices of more than 2048
+       words a lane, most of them near the axis and dropped by the map, so
+       that the stored ids wrap
+     - store, from the model, four engines
+     - 1 s
+   * - ``carry-8``, ``carry-16``, ``carry-24``, ``carry-32``
+     - ``tests/whitebox/hf_whitebox_tb.sv``, the three scenarios for each
+       preset
+     - carry at 2^8, 2^16, 2^24 and 2^32, with the store check running too
+     - 3 s each
+
+.. list-table:: Listed survivors, ``make test-whitebox``
+   :header-rows: 1
+
+   * - Mutant
+     - Check
+     - Runs that fail
+   * - ``hf_lane`` index register bit 5 read inverted, ``u_lane1`` alone
+     - store
+     - all five top-level store runs, while the top's bench passes in the
+       four runs that use it
+   * - ``hf_counter`` upper byte steps by 0, ``u_cnt_chain_ovf`` alone
+     - carry
+     - ``carry-8``, ``carry-16`` and ``carry-24``
+   * - ``hf_counter`` ``byte_full[3]`` stuck at 0, ``u_cnt_tracks`` alone
+     - carry
+     - ``carry-32`` (the counter wraps to 0x0000_001E in place of
+       saturating)
+   * - ``hf_counter`` ``byte_next[2]`` bit 5 stuck at 0, ``u_cnt_bin_full``
+       alone
+     - carry
+     - ``carry-16``, from the 0xFE preset (0xFEDF_0006 read, 0xFEFF_0006
+       wanted)
+
+Times are those of ``make whitebox`` (25 s in all) and ``make
+test-whitebox`` (44 s in all, 17 runs) at commit ee41604.
+The carry check does not apply an event and ``CTRL.CLEAR`` in the same cycle,
+and the store check compares writes only, not the search's reads.
+
 What is not checked
 -------------------
 
