@@ -363,6 +363,10 @@ engine emits more than 15 segments a slice there.
      - ``carry-16``, from the 0xFE preset (0xFEDF_0006 read, 0xFEFF_0006
        wanted)
 
+A copy of the model whose hit id adds the index without taking it modulo 2048
+fails ``top-index-wrap`` and passes ``top-workload``, so the former is the run
+that stores hits of index 2048 and above (seen once, by hand).
+
 Times are those of ``make whitebox`` (25 s in all) and ``make
 test-whitebox`` (44 s in all, 17 runs) at commit ee41604.
 The carry check does not apply an event and ``CTRL.CLEAR`` in the same cycle,
