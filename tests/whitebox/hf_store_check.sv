@@ -204,8 +204,8 @@ module hf_store_check
                       event_text(seen[0])));
     if (n_writes == 0)
       error("no write compared");
-    $display("store check u_eng%0d: %0d writes and %0d bin-full drops in %0d slices, %0d errors: %s",
-             engine, n_writes, n_drops, n_slices, n_errors, (n_errors == 0) ? "PASS" : "FAIL");
+    $display("store check u_eng%0d: %0d writes and %0d bin-full drops in %0d slices, %0d left at core resets, %0d errors: %s",
+             engine, n_writes, n_drops, n_slices, n_flushed, n_errors, (n_errors == 0) ? "PASS" : "FAIL");
   end
 
 endmodule
