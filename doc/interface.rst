@@ -235,7 +235,7 @@ whichever of the two words ends the slice.
 After an ending word accepted at edge a, a lane accepts at most one more word
 (at edge a + 1) before the close, and ``hitN_ready`` is low from then until
 the close. ``hitN_ready`` is also low during ``rst_n``, while the block is
-disabled, and while the lane's engine FIFOs lack room. When both lanes end a
+disabled, and while the lane's engine FIFOs lack room (see below). When both lanes end a
 slice at the same edge, at least ``SLICE_MIN`` after the previous close,
 neither lane loses a cycle.
 
@@ -251,6 +251,31 @@ close of a slice follows every hit of that slice from both lanes, including a
 hit that a lane with no held word accepts at c itself. Stale words and markers
 are never sent to an engine. An engine stores the first four hits of a bin in
 this order and drops the others.
+
+Room in the engine FIFOs
+------------------------
+
+The distributor keeps a count F(e, l) of free entries in the FIFO of lane l
+ahead of engine e. After a core reset F is the FIFO depth D_e, which is 9, 11,
+13 and 15 for engines 0 to 3. Edges below are those at which ports are
+sampled, as for the accepting edge, and F at edge k is the count that the
+distributor holds just before edge k.
+
+A hit of lane l taken at edge t takes one entry in that lane's FIFO of every
+engine that it goes to, home or overlap copy, and F(e, l) is one lower from
+edge t + 3 on. Engine e returns the entries of both its FIFOs one an edge, in
+its order of hits. An entry returns to F at edge t + 2e + 5 when the engine
+takes it at once, and otherwise one edge after the entry ahead of it in that
+order, so for the n-th entry of engine e since it was last empty
+
+    r_n = max(t_n + 2e + 5, r_(n-1) + 1).
+
+A close also takes an entry in every FIFO, as a close-only entry or on a hit.
+
+``hitN_ready`` is high at edge k + 1 only if, for every engine e, F(e, N) at
+edge k is at least 4, or at least 5 when a hit of lane N taken at edge k - 2
+goes to engine e. Four entries cover the three words that ready may still let
+in and one close.
 
 Track output
 ------------
