@@ -380,7 +380,7 @@ test-flat-timing: $(foreach level,helix_finder quad_engine,$(foreach corner,slow
 	if [ $$status -eq 1 ] && grep -q 'flat timing func: setup -' $(B)/flat/tight.log; \
 	then echo "flat timing check: fails on a 6 ns clock, as it must"; else echo "flat timing check: did not fail on a 6 ns clock"; exit 1; fi
 
-project-checks: curl-check test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
+project-checks: curl-check whitebox test-whitebox test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
 
 # both levels rebuilt to GDS, then the sign-off of each, one after the other, and the project's own checks
 SIGNOFF_OUT := $(B)/signoff

@@ -34,6 +34,7 @@ step engine_bench signoff_step quad_engine lock,design,bench,coverage,mutants
 step top_bench signoff_step helix_finder lock,design,bench,coverage,mutants
 step kit_setup make test-kit
 step withdrawn make test-withdrawn
+step whitebox make whitebox test-whitebox
 step engine_flow make ci-flow
 step engine_equiv make ci-equiv
 step floorplan make ci-floorplan
