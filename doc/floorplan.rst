@@ -64,8 +64,17 @@ and the core's width is the square root of 1.4 A_core, snapped to the site
 and row grid. With four bin-relative columns and the seven-bin window (RTL of
 commit bd10d40, run r17) A_cells is 679,337 um2 and A_sram 372,722 um2 (four
 macros of 784.48 x 118.78 um), which gives a core of 1,821.60 x 1,300.32 um
-and 53% utilisation of cells and macros before the tree. The engine's die is
-1,841.76 x 1,323.00 um. Three fixed columns (commit 5e0c873) had given 1,539 x 1,099 um.
+and 53% utilisation once scan, the tree and repair have grown the cells. The
+engine's die is 1,841.76 x 1,323.00 um. Three fixed columns (commit 5e0c873)
+had given 1,539 x 1,099 um.
+
+The requirement's starting utilisation of 53% is that of the netlist which
+the floorplan reads. The synthesized netlist with its macros (1,052,059 um2)
+fills 44.4% of this core, and the floorplan check prints that figure from the
+synthesized netlist and the placed core (``make ci-floorplan``). The outline
+is kept for this release, so the engine starts below the requirement's 53%
+and reaches 50.5% after placement and 51.8% routed. A core sized for 53% at
+the floorplan would be about 16% smaller.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +83,8 @@ and 53% utilisation of cells and macros before the tree. The engine's die is
      - Value
    * - aspect ratio (width to height)
      - 1.4
-   * - starting utilisation, cells and macros over the core
-     - 53%
+   * - starting utilisation, synthesized cells and macros over the core
+     - 44.4% (53% required, open)
    * - signal layers
      - Metal1 to Metal5 (pins on Metal3 and Metal4)
    * - supply layers
