@@ -75,7 +75,7 @@
       "+test=window,half_limit",
       "+test=skew,timeout_resume",
       "+test=slices,early_close",
-      "+test=flood,bin_order",
+      "+test=flood,bin_order,room",
       "+test=resets",
       "+test=apb,late",
       "+test=band",
