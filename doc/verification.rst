@@ -90,6 +90,14 @@ or radial columns, and the band runs keep the recommended reset values.
    * - ``bin_order`` (in the ``flood`` run)
      - seven hits for one bin from both lanes in three layouts, where the four
        stored decide a 14-layer segment (DR-37)
+   * - ``room`` (in the ``flood`` run)
+     - both lanes flood each engine in turn from an idle block, 190 hits a
+       lane, four of them with an overlap copy in a neighbouring engine;
+       from the first hit to the first marker, ``hitN_ready`` is judged at
+       every edge against free counts F(e, l) that the bench derives from the
+       accepted hits by the rule of Room in the engine FIFOs
+       (:doc:`interface`), and the test fails unless both lanes of the
+       flooded engine fall below four free entries
    * - ``band``
      - acceptance at reset values: one track a slice, 40 complete tracks with
        D from 210,000 to 320,000 and 12 with one or two layers missing across
@@ -148,16 +156,23 @@ Figures are from the sign-off command's runs named in each row.
      - full run with ``--record`` on the layout of r18 (RTL of commit
        bd10d40); the same in r19 and in the release run r20
 
+The same draw run alone at commit f940fee, which adds the ``room`` test,
+catches 26 of 30 (control 17 of 20) at the top, so that the top's mutants
+meet their bar of 26.
+
 Every run of both benches also passes from 29 random starts, all ones and
 zeros with assertions on (31 of 31 each, RTL in Verilator), and the sign-off
 command's gate-level runs from three random starts and all ones pass on both
 netlists of both levels.
 
-Four tests share a run with an older one, since the sign-off command takes at
-most 12 runs a bench. Each new check was seen to fail on a bad input: the RTL
-from before the rule changes fails ``timeout_resume`` and ``bin_order``, a copy
-with ``SLICE_MIN`` - 1 fails ``early_close``, and a model that keeps the old
-overfill freedom fails the exactness check of ``workload`` and ``random``.
+Seven tests share a run with an older one, since the sign-off command takes
+at most 12 runs a bench. Each new check was seen to fail on a bad input: the
+RTL from before the rule changes fails ``timeout_resume`` and ``bin_order``, a
+copy with ``SLICE_MIN`` - 1 fails ``early_close``, a model that keeps the old
+overfill freedom fails the exactness check of ``workload`` and ``random``, and
+a copy of ``hf_distributor`` whose room test for engine 2, lane 1 sees bit 3
+of the free count stuck at 1 fails ``room`` with 107 errors (the ``flood``
+run, built with the sign-off command's simulator options).
 Frames are compared exactly except where an engine drops segments in a flood of
 more than 15 in one slice, since which segments the full FIFO drops depends on
 the collector's phase (DR-26).
@@ -227,14 +242,12 @@ draw.
      - They change only after 2^21 or more events, beyond the bench's time.
    * - top
      - room check of one engine FIFO (``hf_distributor``)
-     - It changes only the cycles at which ``hit1_ready`` is high in a
-       throttled burst, and lane 1's FIFO stays within 10 of its 13 entries,
-       so no hit or frame changes. About 1,450 probe runs (both lanes
-       flooding quadrant 2 across a close, random mixes of that, and lane 1
-       alone into quadrant 2 against bursts from lane 0) never overflowed the
-       FIFO, though its free count reached 0, one word from wrapping. No
-       proof was made that no port stimulus reaches it. The interface does
-       not pin ready's timing in a throttled burst.
+     - Now caught by the ready check of the ``room`` test. It changes no
+       hit or frame, only the cycles at which ``hit1_ready`` is high in a
+       throttled burst, and the check sees ``hit1_ready`` high while F(2, 1)
+       is below four in the flood of engine 2. It was mutant 12 of the draw,
+       caught by the ``flood`` run in a mutants-only run of the sign-off
+       command at commit f940fee.
    * - top
      - bridge capture while busy (``hf_apb_bridge``)
      - Outside idle, ``psel`` is high only inside a transfer, where APB3
@@ -381,6 +394,10 @@ What is not checked
   segments the full FIFO drops is left free.
 * The cycle at which a lane takes its second held word changes no port
   value, so no test sees it.
+* ``hitN_ready`` is judged against the room in the engine FIFOs only inside
+  the ``room`` test, from an idle block to the first marker, because closes,
+  held words, stale words and disables take entries that the bench does not
+  count.
 * ``bin_order`` tells the bus order from the old alternating merge in one of
   its three layouts only, because the credit loop keeps each lane FIFO's
   backlog to a few entries.
