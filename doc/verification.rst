@@ -157,8 +157,9 @@ Figures are from the sign-off command's runs named in each row.
        bd10d40); the same in r19 and in the release run r20
 
 The same draw run alone at commit f940fee, which adds the ``room`` test,
-catches 26 of 30 (control 17 of 20) at the top, so that the top's mutants
-meet their bar of 26.
+catches 26 of 30 (control 17 of 20) at the top, which meets the bar of 26.
+With the top's mutants row taken out of ``signoff/pending``, the sign-off
+command's mutants check passes in a mutants-only run at commit 540e8dc.
 
 Every run of both benches also passes from 29 random starts, all ones and
 zeros with assertions on (31 of 31 each, RTL in Verilator), and the sign-off
