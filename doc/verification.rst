@@ -231,7 +231,9 @@ draw.
    * - top
      - hit index in ``hf_lane``
      - The hit id is written into bits 63:52 of the store entry, and the
-       search reads back only U, V and the layer, so no port shows it.
+       search reads back only U, V and the layer, so no port shows it. The
+       white-box store check catches it (``make test-whitebox``), outside the
+       sign-off command.
    * - top
      - first row of the azimuth bin's divider (``qe_div_step`` in ``u_map``)
      - Row 0's difference is used only when the first quotient bit is 1, so
@@ -241,6 +243,8 @@ draw.
    * - top
      - upper bytes of 32-bit counters (three mutants)
      - They change only after 2^21 or more events, beyond the bench's time.
+       The white-box carry check, which presets the counters, catches all
+       three (``make test-whitebox``), outside the sign-off command.
    * - top
      - room check of one engine FIFO (``hf_distributor``)
      - Now caught by the ready check of the ``room`` test. It changes no
@@ -389,7 +393,9 @@ and the store check compares writes only, not the search's reads.
 What is not checked
 -------------------
 
-* Hit ids and the low five bits of U and V never reach a port.
+* Hit ids and the low five bits of U and V never reach a port. The
+  white-box store check compares them in every store write, outside the
+  sign-off command.
 * Frames in which an engine dropped segments in a flood are compared in
   their header, timing and counts, not in their track words, since which
   segments the full FIFO drops is left free.
