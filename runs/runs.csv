@@ -42,3 +42,5 @@ r19,quad_engine,bd10d40,final,,,,,,,,make signoff from a clean checkout of 4cbc3
 r19,helix_finder,bd10d40,final,,,,,,,,make signoff from a clean checkout of 4cbc3f8; SIGNOFF OPEN (29 pass; mutants 25 of 30 listed); setup +0.272 ns hold +0.154 ns shift +0.654 ns; same layout as r18; flat timing on sign-off's parasitics +0.324 / +0.110 ns
 r20,quad_engine,bd10d40,final,,,,,,,,release 1.0: make signoff from a clean checkout of 708997a (35 min 22 s with the top and the project checks); SIGNOFF PASS (29 checks with the lock); --release SIGNOFF PASS; same GDS as r17 and r19
 r20,helix_finder,bd10d40,final,,,,,,,,release 1.0: SIGNOFF OPEN (30 pass; mutants 25 of 30 listed); --release SIGNOFF FAIL (mutants); make handoff 70 s, every view read back; flat timing on sign-off's parasitics +0.324 / +0.110 ns; same GDS as r18 and r19
+r21,quad_engine,bd10d40,final,,,,,,,,release 1.1: make signoff from a clean checkout of 57f1f8d (34 min 7 s with the top and the project checks); SIGNOFF PASS (29 checks with the lock); same GDS as r17 to r20
+r21,helix_finder,bd10d40,final,,,,,,,,release 1.1: SIGNOFF PASS (31 checks; mutants 26 of 30 with the room test); make handoff 68 s, every view read back; white-box checks 13 of 13 and 4 of 4 survivors caught; same GDS as r18 to r20

@@ -14,36 +14,38 @@ and an APB register file.
 
 ![helix_finder routed](doc/images/helix_finder_small.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 708997a, marked by the annotated tag `v1.0`
-(`doc/release.rst`). Run r20 built and checked it from a clean checkout in an
-empty build folder: `make THREADS=8 signoff` (35 min 22 s) and then
-`make THREADS=8 handoff RUN=r20` (1 min 10 s), and `signoff run --release` on
-both levels (`runs/r20_release.rst`). Every figure below comes from r20 at
-commit 708997a; its layouts are those of runs r17 and r18. The commits after
-708997a change documents, run records and the Makefile line that names the
-commit in the hand-off manifests. RTL freeze is declared at commit bd10d40,
-the RTL of r17 to r20.
+Release 1.1 is commit 57f1f8d, marked by the annotated tag `v1.1`
+(`doc/release.rst`). Run r21 built and checked it from a clean checkout in an
+empty build folder: `make THREADS=8 signoff` (34 min 7 s), then
+`make THREADS=8 handoff RUN=r21` (1 min 8 s) and `signoff run --release` on
+both levels (10 min 32 s and 19 min 9 s; `runs/r21_release.rst`). Every figure below comes
+from r21 at commit 57f1f8d. The layouts are those of runs r17 to r20, byte for
+byte. The commits after 57f1f8d change documents and run records only. RTL
+freeze is declared at commit bd10d40, the RTL of r17 to r21.
 
-**The design is not signed off.** The engine gives SIGNOFF PASS, under the
-release bars too. The top passes every check of the sign-off command but its
-mutants (25 of 30 caught, 26 needed), so it gives SIGNOFF OPEN, and SIGNOFF
-FAIL under the release bars, where a pending item is not excused. Two items stand in `signoff/pending`:
+**Both levels give SIGNOFF PASS** in the one `make signoff` run r21, and
+again under the release bars. Every project check of that run passes but the
+curling-track check, so the design is not signed off against every
+requirement. Two items stay open in `signoff/pending`:
 
-* `helix_finder:mutants:all`: five survivors, each examined in
-  `doc/verification.rst` (the hit index that reaches no port, the bin
-  divider's first row and the APB bridge's capture, which change no output,
-  a 32-bit counter's top byte after 2^24 events, and one engine FIFO's room
-  check, which 1,450 probe runs could not show at a port);
 * `curl_check`: `make curl-check` finds none of 32 curling tracks (24 of 24
   band tracks), because the requirement's rule of two missing layers
   excludes them before the search (DR-34); straight tracks above
-  D = 330,000 lose hits to full bins (DR-39).
+  D = 330,000 lose hits to full bins (DR-39);
+* `starting_utilisation`: the engine's synthesized netlist with its macros
+  fills 44.4% of the core at the floorplan, against the requirement's 53%,
+  since the core was sized for 53% after scan, the clock tree and repair
+  (`doc/floorplan.rst`). The outline is kept for this release.
 
-| Target | Limit | Engine (r20) | Top (r20) |
+DR-25 (five or six columns run only outside sign-off) and DR-45 (the engine's
+views that the top was closed with sit on the router's parasitics) stay open
+in `doc/design_review.rst`.
+
+| Target | Limit | Engine (r21) | Top (r21) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks; release bars too) | SIGNOFF OPEN (30 checks pass, mutants listed) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (31 checks) |
 | clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.325 ns | +0.272 ns |
 | hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.110 ns | +0.154 ns |
 | scan shift, 40 ns, slow corner | slack >= 0 | +4.576 ns | +0.654 ns |
@@ -54,14 +56,15 @@ FAIL under the release bars, where a pending item is not excused. Two items stan
 | tracks of the band found (`+test=band`) | 100% | 100% (engine `band`) | 100% |
 | cells after synthesis | ceiling 54,000 / 45,000 (1.5 x 36,000 / 30,000) | 43,878 | 30,953 |
 | cells placed and routed |  | 51,729 | 50,137 |
-| outline | engine about 1.4:1 at 53% | 1,841.76 x 1,323.00 um, 51.8% | 7,447.68 x 1,935.36 um, 20 um channels |
+| outline | engine about 1.4:1 | 1,841.76 x 1,323.00 um (1.39:1) | 7,447.68 x 1,935.36 um, 20 um channels |
+| starting utilisation, synthesized netlist with macros over the core | 53% | 44.4% (open; 50.5% placed, 51.8% routed) |  |
 | conformal map latency | 17 cycles | 17, RTL assertion in every run |  |
 | scan chains | at most 800 flops, none across an engine | 10 chains, longest 645 | 56 chains, longest 667 |
 | scan flush and chain check | 0 mismatches, 0 faults | 0, 0 | 0, 0 |
 | four-state reset run | no unknown control output | 0 unknown | 0 unknown |
 | withdrawn 512x64 macro in any netlist or GDS | none | none | none |
 | coverage, lines / branches | 90% / 90% | 98.9% / 97.4% | 98.8% / 97.6% |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 83.3% / 85.0% |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 86.7% / 85.0% |
 | power on the bench workload |  | 33.7 mW | 171.5 mW (engines by their Liberty) |
 | hand-off views read back, timing models against the level's own timing | all, within 0.02 ns | within 0.010 ns | within 0.010 ns |
 
@@ -81,38 +84,52 @@ exactly one track word. The band is D = 200,000 to 270,000 hit units for
 tracks with up to two layers missing, and 180,000 to 320,000 for complete
 tracks ("Track acceptance" in `doc/specification.rst`).
 
+Release 1.1 signs off the top. The interface now states how each engine
+FIFO's free entries follow from the accepted hits and how they gate
+`hitN_ready` ("Room in the engine FIFOs" in `doc/interface.rst`), and the
+top bench's `room` test judges `hitN_ready` against that rule at every edge
+of a flood into each engine. It catches the room-check survivor, so the top's
+mutants reach 26 of 30. Two white-box checks run beside the sign-off command,
+whose bench may not reach inside the design: every hit-store write of every
+engine is compared with the model, hit id included, and every register-file
+counter is preset below 2^8, 2^16, 2^24 and 2^32 and carried past it by port
+events (`make whitebox`, `make test-whitebox`). They catch the hit-index and
+counter survivors of the sign-off draw on copies of the RTL, which the
+sign-off command's own score does not count (`doc/verification.rst`).
+
 The hand-off (`make handoff`, `doc/integration.rst`) writes each level's GDS,
 LEF, netlist, Liberty and SPEF at three corners and stand-alone SDC of both
 modes at three corners, reads each back with the open tools and holds each
-timing model against its level's own timing and sign-off's. Writing it found
-that the router's extraction reads 8.2% more capacitance than the parasitics
-sign-off reads, so flat timing now reads sign-off's at each corner (DR-44:
-hold +0.110 ns, was +0.136), and that the engine's views the top was closed
-with were written on the router's (DR-45, open: within 0.164 ns of the
-engine's own timing, while every engine edge keeps +1.559 ns of setup and
-+0.225 ns of hold flat). The kit's extra DRC rules, which the release run
-leaves out above 10,000 cells, passed in runs of their own on the final
-layouts of both levels (engine 4,758 s, top 9,255 s; `runs/extra_drc.txt`).
+timing model against its level's own timing and sign-off's. Flat timing
+reads sign-off's parasitics at each corner (DR-44). The engine's views that
+the top was closed with were written on the router's parasitics (DR-45,
+open: within 0.164 ns of the engine's own timing, while every engine edge
+keeps +1.559 ns of setup and +0.225 ns of hold flat). The kit's extra DRC
+rules, which sign-off leaves out above 10,000 cells, passed in runs of their
+own on the final layouts of both levels (engine 4,758 s, top 9,255 s;
+`runs/extra_drc.txt`); r21's GDS files have the same checksums.
 
 ## Closed and open
 
 | Item | State | Where |
 |---|---|---|
-| specification, interface, floorplan, integration notes, release notes | done for release 1.0 | `doc/` |
+| specification, interface, floorplan, integration notes, release notes | done for release 1.1 | `doc/` |
 | design review DR-01 to DR-46, LS-1 to LS-5 | closed but DR-25 (five or six columns run only outside sign-off), DR-34 and DR-39 (curling and straight tracks) and DR-45 (the engine's views at the top) | `doc/design_review.rst` |
 | RTL of both levels at full size, `N_COL` = 4 | frozen at bd10d40 | `rtl/` |
-| benches of both levels against the model, physical tracks | 15 and 16 runs pass; band 100% | `doc/verification.rst` |
+| benches of both levels against the model, physical tracks, ready against the FIFO room rule | 15 and 16 runs pass; band 100% | `doc/verification.rst` |
+| white-box store and counter-carry checks | 13 of 13 runs pass; the four listed survivors applied to copies of the RTL are caught | `make whitebox`, `make test-whitebox` |
 | coverage, both levels | above 97% of lines and branches | `doc/verification.rst` |
 | engine mutants | 29 of 30, control 19 of 20 | `doc/verification.rst` |
-| top mutants | 25 of 30 (26 needed), control 17 of 20 | `signoff/pending`, `doc/verification.rst` |
+| top mutants | 26 of 30, control 17 of 20 | `doc/verification.rst` |
 | curling-track check | fails: 0 of 32 curling tracks found, 24 of 24 band tracks found | `make curl-check`, `signoff/pending` |
 | flow, synthesis to GDS with an engineering-change stage, both levels | done, no router violations, no overflow | `runs/r16_bin_relative_columns.rst` |
-| `make signoff` from a clean checkout | run on 4cbc3f8 (r19) and on the release commit 708997a (r20): engine PASS, top OPEN for its mutants | `runs/r19_clean_build.rst`, `runs/r20_release.rst` |
-| `signoff run --release` | engine SIGNOFF PASS; top SIGNOFF FAIL, for its mutants alone | `runs/r20_release.rst` |
-| project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro | pass, r20 | `runs/project_checks.txt` |
-| hand-off views and their checks | built and read back, r20 | `doc/integration.rst`, `doc/handoff_tables.rst` |
-| kit's extra DRC rules | pass on the final layouts: engine (r17), top (r19, the same GDS as r20) | `runs/extra_drc.txt` |
-| hit ids | stored, reach no port, so no bench checks them | `doc/verification.rst` |
+| `make signoff` from a clean checkout | on the release commit 57f1f8d (r21): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r21_release.rst` |
+| `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r21_release.rst` |
+| project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r21 | `runs/project_checks.txt` |
+| hand-off views and their checks | built and read back, r21 | `doc/integration.rst`, `doc/handoff_tables.rst` |
+| engine starting utilisation | open: 44.4% of the core at the floorplan, 53% required; outline kept for release 1.1 | `doc/floorplan.rst`, `signoff/pending` |
+| kit's extra DRC rules | pass on the final layouts: engine (r17), top (r19); r20 and r21 have the same GDS | `runs/extra_drc.txt` |
+| hit ids | stored, reach no port; the white-box store check compares them in every write | `doc/verification.rst` |
 | segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
 ## Test command
@@ -122,14 +139,15 @@ layouts of both levels (engine 4,758 s, top 9,255 s; `runs/extra_drc.txt`).
 `.ci/run` calls it in a build folder of its own, created empty for the run
 under /var/cache and removed when the run passes. Each step must pass: the
 lock check, the benches of both levels with coverage and mutants under the
-sign-off command, the kit set-up test, the withdrawn-macro test, the engine
-flow through global placement and scan stitch with its stage checks, the
+sign-off command, the kit set-up test, the withdrawn-macro test, the
+white-box store and carry checks with their mutant test, the engine flow
+through global placement and scan stitch with its stage checks, the
 equivalence proof of that netlist against the RTL, the floorplan and scan
-target check, and the early sign-off of both levels. It ends with a line
-`N passed, N failed`. It passed (9 passed, 0 failed, 20 minutes 33 seconds
-of steps) on commit f6971fc, in a clean work tree with an empty home folder
-and a new empty build folder; the commits after it change documents and run
-records only.
+target check (which also prints the starting utilisation), and the early
+sign-off of both levels. It ends with a line `N passed, N failed`. It passed (10 passed, 0 failed, 26 minutes 4 seconds,
+beside the release runs of r21) on commit 5e3f566, in a clean work tree
+with an empty home folder and a new empty build folder; the commits after it
+change documents and run records only.
 
 ## Building
 
@@ -137,6 +155,7 @@ records only.
     make signoff      # every level, the sign-off runs and the project checks
     make handoff RUN=rNN   # each level's hand-off views from the final databases, read back
                            # and checked against sign-off, after make signoff (doc/integration.rst)
+    make whitebox     # white-box store and counter-carry checks (make test-whitebox: on mutants)
     make curl-check   # curling tracks on the engine's RTL and the model
     python3 scripts/band_scan.py --missing 2   # acceptance band of the search
 
@@ -154,6 +173,7 @@ reduced picture above).
 | `rtl/` | SystemVerilog: `common/` (package and wrappers for SRAMs, clock gates and synchronisers), `engine/`, `top/` |
 | `model/` | reference model of the whole finder |
 | `tb/` | self-checking testbenches of both levels, and the curling-track bench of the engine |
+| `tests/` | bad inputs for the project's checks (`cases/`), and the white-box checks (`whitebox/`) |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, engineering-change and view scripts by stage |
 | `tools/` | everything that names a particular tool, with their versions |
