@@ -6,15 +6,13 @@ copies of the hardened quadrant engine ``quad_engine``, two 256x32 SRAM
 macros and the shared logic, and is placed as one macro on the chip. These
 notes give what the chip team needs to place, connect, time and test it.
 
-The figures come from run r20, the build of release 1.0: ``make signoff``
-and then ``make handoff RUN=r20`` from a clean checkout of commit 708997a
-(the same layouts as runs r17 to r19; ``runs/r20_release.rst``). The tables
-in the sections marked *generated* come from ``doc/handoff_tables.rst``,
-which ``make handoff`` writes from the views themselves
-(``scripts/handoff_tables.py``). Their manifests name the commit as
-``708997a-modified``: ``make signoff`` had redrawn the two pictures under
-``doc/images`` in that work tree, and no source differed from the commit
-(``make handoff`` now counts only sources).
+The figures come from run r21, the build of release 1.1: ``make signoff``
+and then ``make handoff RUN=r21`` from a clean checkout of commit 57f1f8d
+(``runs/r21_release.rst``). Its layouts are those of runs r17 to r20, byte
+for byte, and its timing, power and IR-drop figures equal r20's, so the
+figures marked r20 below hold for it. The tables in the sections marked
+*generated* come from ``doc/handoff_tables.rst``, which ``make handoff``
+writes from the views themselves (``scripts/handoff_tables.py``).
 
 Views
 -----
@@ -260,9 +258,10 @@ Open items and their effect on the chip
 
    * - Item
      - Effect on the chip
-   * - The top's mutants: 25 of 30 caught, 26 needed (``signoff/pending``)
-     - none on the silicon; a weakness of the bench, each survivor examined
-       in ``doc/verification.rst``
+   * - The engine's starting utilisation is 44.4% of its core, against the
+       requirement's 53% (``doc/floorplan.rst``)
+     - none on function or timing; the engine, and so the block, is larger
+       than a core sized for 53% at the floorplan would be
    * - Curling tracks and straight tracks above D = 330,000 are not found
        (DR-34, DR-39; ``make curl-check`` fails as listed)
      - the trigger does not see them; the system's acceptance must allow for
