@@ -35,7 +35,7 @@ echo "$verdict" > "$verdict_file"
 
 # the run's own summary lines, shortened
 detail=$(grep -h '^counter carry\|^whitebox index_wrap:\|^BENCH' "$log" | head -1)
-writes=$(sed -n 's/^store check u_eng[0-3]: \([0-9]*\) writes and \([0-9]*\) bin-full drops.*/\1 \2/p' "$log" |
-  awk '{w += $1; d += $2} END {printf "%d writes and %d bin-full drops compared", w, d}')
+writes=$(sed -n 's/^store check u_eng[0-3]: \([0-9]*\) writes and \([0-9]*\) bin-full drops.* \([0-9]*\) errors: .*/\1 \2 \3/p' "$log" |
+  awk '{w += $1; d += $2; e += $3} END {printf "%d writes and %d bin-full drops compared, %d store errors", w, d, e}')
 [ "$stores" -eq 1 ] && unit=engine || unit=engines
 echo "whitebox $label: $verdict in $seconds s ($writes in $stores $unit; $detail)"
