@@ -8,7 +8,8 @@ Release 1.1 of the helix finder is commit 57f1f8d, marked by the annotated
 tag ``v1.1``. It was built and checked in run r21 from a clean checkout of
 that commit in an empty build folder (``runs/r21_release.rst``). Its RTL,
 constraints and flow are those of release 1.0; the commits after it change
-documents and run records.
+documents, run records and the wording of the white-box checks' summary
+lines.
 
 Both levels give SIGNOFF PASS in the one ``make signoff`` run r21, and again
 under the release bars (``signoff run --release``). Every project check

@@ -22,7 +22,7 @@ empty build folder: `make THREADS=8 signoff` (34 min 7 s), then
 `make THREADS=8 handoff RUN=r21` (1 min 8 s) and `signoff run --release` on
 both levels (10 min 32 s and 19 min 9 s; `runs/r21_release.rst`). Every figure below comes
 from r21 at commit 57f1f8d. The layouts are those of runs r17 to r20, byte for
-byte. The commits after 57f1f8d change documents and run records only. RTL
+byte. The commits after 57f1f8d change documents, run records and the wording of the white-box checks' summary lines. RTL
 freeze is declared at commit bd10d40, the RTL of r17 to r21.
 
 **Both levels give SIGNOFF PASS** in the one `make signoff` run r21, and
@@ -147,7 +147,8 @@ target check (which also prints the starting utilisation), and the early
 sign-off of both levels. It ends with a line `N passed, N failed`. It passed (10 passed, 0 failed, 26 minutes 4 seconds,
 beside the release runs of r21) on commit 5e3f566, in a clean work tree
 with an empty home folder and a new empty build folder; the commits after it
-change documents and run records only.
+change documents, run records and the wording of the white-box checks'
+summary lines.
 
 ## Building
 
