@@ -8,8 +8,8 @@ afresh into an empty work tree with an empty build folder, built with
 served the unchanged stages, so the layouts were rebuilt in minutes rather
 than the hours of r16 to r18; both final layouts came out identical to those
 of r17 and r18 (the top's DEF has the same MD5 as r18's,
-dc0b23daec86d657b8f32ff5df1a2d04). The work tree stood apart from the project's
-shared folder, so the lock check was not applicable there; it passes in the
+dc0b23daec86d657b8f32ff5df1a2d04). The lock check had nothing to compare
+in that work tree, so it was not applicable there; it passes in the
 repository and in r20.
 
 Sign-off

@@ -1,8 +1,8 @@
 Run r20: release 1.0
 ====================
 
-Commit 708997a, cloned afresh into a work tree beside the project's shared
-folder (so that the lock check applies) with an empty build folder, on this
+Commit 708997a, cloned afresh into a work tree where the lock check applies,
+with an empty build folder, on this
 machine (15 cores, 47 GB). The commands and their wall clock, as
 the run's script logged them:
 

@@ -1,8 +1,8 @@
 Run r21: release 1.1
 ====================
 
-Commit 57f1f8d, cloned afresh into a work tree beside the project's shared
-folder (so that the lock check applies) with an empty build folder, on this
+Commit 57f1f8d, cloned afresh into a work tree where the lock check applies,
+with an empty build folder, on this
 machine (15 cores, 47 GB). The commands and their wall clock, as the run's
 script logged them:
 
