@@ -1,7 +1,8 @@
 #!/bin/sh
 # The floorplan check must pass the engine's placed layout and fail a copy with one bank
-# turned the wrong way and one hit pin moved to the east half, and a netlist with a cell
-# of no known size.
+# turned the wrong way and one hit pin moved to the east half, a netlist with a cell of no
+# known size, and the outline of release 1.1 (1,841.76 x 1,323.00 um), whose starting
+# utilisation was 44.4%.
 set -u
 def=$1
 shift
@@ -37,6 +38,19 @@ else
   failed=$((failed + 1))
   echo "FAIL the netlist with an unknown cell was not caught (exit $status)"
   tail -20 "$work/bad_netlist.log"
+fi
+
+# release 1.1's outline
+sed -e 's/^DIEAREA ( 0 0 ) ( [0-9]* [0-9]* ) ;/DIEAREA ( 0 0 ) ( 1841760 1323000 ) ;/' "$def" > "$work/wide.def"
+grep -q '^DIEAREA ( 0 0 ) ( 1841760 1323000 ) ;' "$work/wide.def" || { echo "FAIL no DIEAREA to widen"; failed=$((failed + 1)); }
+python3 scripts/check_floorplan.py --def "$work/wide.def" "$@" > "$work/wide.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "starting utilisation 44.4%, outside 52.5% to 54.0%" "$work/wide.log"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "FAIL release 1.1's outline was not caught (exit $status)"
+  tail -20 "$work/wide.log"
 fi
 
 echo "floorplan check: $passed passed, $failed failed"

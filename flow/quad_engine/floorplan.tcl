@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilisation}]
+set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
@@ -157,6 +157,7 @@ foreach {group share patterns} $pin_groups {
   set to [expr {[lindex $share 1] * $die_width}]
   set_io_pin_constraint -pin_names $names -region top:$from-$to
 }
+set_pin_length -hor_length $pin_length -ver_length $pin_length
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # power grid

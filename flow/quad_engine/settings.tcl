@@ -1,8 +1,10 @@
 # floorplan
+# starting utilisation: the synthesized cells and macros over the core; scan flops, the clock tree
+# and repair come on top of it
 set utilisation 0.53
 set aspect_ratio 1.4
-# scan flops, clock tree and repair added to the synthesized cell area before sizing the core
-set cell_growth 1.30
+# the placed engine's utilisation with scan, the tree and repair, at most; 62% is expected
+set placed_utilisation_max 0.66
 # die margins keep the core on the site and row grid
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -16,6 +18,11 @@ set macro_halo 2.5
 set signal_layers Metal2-Metal5
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
+# pins reach 3 um into the core, so that the engine's router lands on their inner end and leaves the
+# outer end to the top's: with the default 0.72 um, the engine's jogs onto the pins stood in its abstract
+# as obstructions 0.1 um from where the top's wires ended on them, and the top's router left 12
+# spacing faults on Metal4 there
+set pin_length 3.0
 
 # pin groups along the north edge, as shares of the width
 set pin_groups {
