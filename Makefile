@@ -101,11 +101,18 @@ quad_engine_LIBS_typ = $(KIT_LIB_typ) $(call sram_view,$(SRAM64),sram_lib_typ)
 quad_engine_LIBS_fast = $(KIT_LIB_fast) $(call sram_view,$(SRAM64),sram_lib_fast)
 ENGINE_VIEWS_FROM ?= $(B)/quad_engine/final.odb
 
-$(B)/quad_engine/views_%.stamp: FORCE $(ENGINE_VIEWS_FROM)
-	@STAMP_TEXT="$(THREADS)" sh scripts/stamp.sh $@ flow/common/abstract.tcl $(FLOW_COMMON) $(ENGINE_VIEWS_FROM) constraints/quad_engine.func.sdc $(quad_engine_LEFS) $(quad_engine_LIBS_$*)
+# a routed engine's views are timed on its sign-off-grade parasitics at their corner, as the hand-off's are
+abstract_spef = $(if $(filter %/final.odb,$(ENGINE_VIEWS_FROM)),$(B)/quad_engine/rc/$(1).spef)
+
+define views_stamp
+$(B)/quad_engine/views_$(1).stamp: FORCE $(ENGINE_VIEWS_FROM) $(call abstract_spef,$(1))
+	@STAMP_TEXT="$(THREADS)" sh scripts/stamp.sh $$@ flow/common/abstract.tcl $(FLOW_COMMON) $(ENGINE_VIEWS_FROM) $(call abstract_spef,$(1)) constraints/quad_engine.func.sdc $(quad_engine_LEFS) $(quad_engine_LIBS_$(1))
+
+endef
+$(foreach corner,slow typ fast,$(eval $(call views_stamp,$(corner))))
 
 abstract_run = FLOW_LEVEL=quad_engine FLOW_IN=$(ENGINE_VIEWS_FROM) FLOW_OUT=$(B)/quad_engine/quad_engine \
-	FLOW_SDC=constraints/quad_engine.func.sdc FLOW_CORNER=$(1) FLOW_THREADS=$(THREADS) \
+	FLOW_SDC=constraints/quad_engine.func.sdc FLOW_CORNER=$(1) FLOW_THREADS=$(THREADS) FLOW_SPEF=$(call abstract_spef,$(1)) \
 	FLOW_LEFS="$(quad_engine_LEFS)" FLOW_LIBS="$(quad_engine_LIBS_$(1))" FLOW_PLATFORM=$(PLATFORM) FLOW_DONT_USE="$(DONT_USE)" \
 	$(call pnr_run,flow/common/abstract.tcl) > $(B)/quad_engine/abstract_$(1).log 2>&1 || { tail -40 $(B)/quad_engine/abstract_$(1).log; exit 1; }
 

@@ -3,7 +3,8 @@ set ::abstract_views 1
 set ::clock_tree_built 1
 source flow/common/open.tcl
 
-# extracted wires on a routed database, estimates on a placed one
+# a routed database is timed on the corner's sign-off-grade parasitics (FLOW_SPEF, from the kit's
+# extraction rules and the corner's scale, as the hand-off views are); a placed one on estimates
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -12,7 +13,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+  if {![info exists ::env(FLOW_SPEF)] || $::env(FLOW_SPEF) eq ""} {
+    error "abstract: a routed database needs the corner's parasitics in FLOW_SPEF"
+  }
+  read_spef $::env(FLOW_SPEF)
 } else {
   estimate_parasitics -placement
 }
