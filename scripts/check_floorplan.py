@@ -8,6 +8,7 @@ import tomllib
 
 ORIENT_PINS_UP = "FS"
 ORIENT_PINS_DOWN = "N"
+STARTING_UTILISATION = (0.525, 0.540)
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -184,6 +185,7 @@ def starting_utilisation(args, checker, die, settings, sizes):
     area, count = netlist_area(args.netlist, sizes, checker)
     print(f"starting utilisation {100 * area / core_area:.1f}%: synthesized netlist {area:,.0f} um2 "
           f"({count} instances with the macros) over the core of {core_area:,.0f} um2")
+    return area / core_area
 
 
 def check_engine(args, checker, die, components, pins, blockages, rows, units, settings, sizes, limits):
@@ -192,10 +194,12 @@ def check_engine(args, checker, die, components, pins, blockages, rows, units, s
     width = die[2] - die[0]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     checker.check(1.3 <= aspect <= 1.5, f"outline aspect {aspect:.2f}, target 1.4")
+    # the requirement's 53% is the starting utilisation (main); scan, the tree and repair come on top,
+    # and the placed level may not outgrow what routed clean at this size
     used = utilisation(components, sizes, core)
-    target = float(settings["utilisation"])
-    print(f"utilisation {100 * used:.1f}% of the core, target {100 * target:.0f}% after the tree and repair")
-    checker.check(0.40 <= used <= target, f"utilisation {100 * used:.1f}% outside 40% to {100 * target:.0f}%")
+    ceiling = float(settings["placed_utilisation_max"])
+    print(f"utilisation {100 * used:.1f}% of the core as placed, at most {100 * ceiling:.0f}%")
+    checker.check(used <= ceiling, f"utilisation {100 * used:.1f}% as placed, over {100 * ceiling:.0f}%")
 
     # hit store: e0 pins up, e1 pins down, o0 pins up, o1 pins down, from the south, flush with the west and south edges
     master = settings["sram_master"]
@@ -266,25 +270,37 @@ def check_top(args, checker, die, components, pins, blockages, rows, units, sett
             outline = box(memory, sizes)
             checker.check(outline[0] >= east_engine[0] - 0.01 and outline[2] <= east_engine[2] + 0.01, "segment memory not above u_eng3")
             checker.check(outline[1] >= east_engine[3], "segment memory not in the spine")
-        # spine units over their engines, as the settings keep them, the first match deciding
+        # spine units in their regions, as the settings keep them, the first match deciding: each region
+        # over its engine's span, between the engine's top and the north edge
         text = open(args.settings).read()
-        groups = re.findall(r"^\s+(u_eng\d|free)\s+\{([\d.]+)\s+([\d.]+)\}\s+\{([^}]*)\}", text, re.M)
-        checker.check(len([group for group in groups if group[0] != "free"]) == 4, f"{len(groups)} spine groups in the settings")
+        number = r"([\d.]+)"
+        groups = re.findall(r"^\s+(\w+)\s+\{(\S+)\s+" + r"\s+".join([number] * 4) + r"\}\s+\{([^}]*)\}", text, re.M)
+        checker.check(len([group for group in groups if group[0].startswith("u_eng")]) == 4, f"{len(groups)} spine groups in the settings")
         kept = {group[0]: [] for group in groups}
         for name, component in components.items():
-            for engine_name, _, _, patterns in groups:
+            for region_name, _, _, _, _, _, patterns in groups:
                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns.split()):
-                    kept[engine_name].append(component)
+                    kept[region_name].append(component)
                     break
-        for engine_name, low, high, _ in groups:
-            if engine_name == "free":
+        for region_name, engine_name, low, high, _, _, _ in groups:
+            if region_name == "free":
                 continue
             engine = components[find(components, settings["engine_master"], engine_name)[0]]
             outline = box(engine, sizes)
             west = outline[0] + float(low) * (outline[2] - outline[0])
             east = outline[0] + float(high) * (outline[2] - outline[0])
-            outside = [c for c in kept[engine_name] if not (west - 0.01 <= c["x"] <= east + 0.01 and c["y"] >= outline[3])]
-            checker.check(kept[engine_name] and not outside, f"{len(outside)} of {len(kept[engine_name])} cells kept above {engine_name} lie elsewhere")
+            outside = [c for c in kept[region_name] if not (west - 0.01 <= c["x"] <= east + 0.01 and c["y"] >= outline[3])]
+            checker.check(kept[region_name] and not outside, f"{len(outside)} of {len(kept[region_name])} cells kept in {region_name} over {engine_name} lie elsewhere")
+    # the hit bus is registered at least every 1.5 mm: from each stage register to the cells that
+    # drive and take its bits, through buffers
+    nets, net_of = read_connections(args.def_file, components)
+    spans = bus_spans(components, nets, net_of, settings["bus_stage_registers"])
+    reach = float(settings["bus_stage_reach"])
+    checker.check(len(spans) > 0, "no hit-bus stage registers with connections found")
+    if spans:
+        longest = max(spans)
+        print(f"hit bus: {len(spans)} register connections, the longest {longest[0]:.0f} um ({longest[1]} to {longest[2]})")
+        checker.check(longest[0] <= reach, f"hit-bus connection of {longest[0]:.0f} um, over {reach:.0f}, from {longest[1]} to {longest[2]}")
     width, height = die[2] - die[0], die[3] - die[1]
     for name, pin in pins.items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -295,6 +311,69 @@ def check_top(args, checker, die, components, pins, blockages, rows, units, sett
             checker.check(pin["x"] > width - 2.0, f"pin {name} not on the east edge")
         else:
             checker.check(abs(pin["y"] - die[3]) < 2.0, f"pin {name} not on the north edge")
+
+
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK"}
+BUFFER_MASTER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+
+
+def read_connections(path, components):
+    """Each net's pins as (instance, pin), and each instance pin's net, from the DEF's NETS."""
+    text = open(path).read()
+    match = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    nets = {}
+    net_of = {}
+    for statement in (match.group(1) if match else "").split(";"):
+        name = re.search(r"-\s+(\S+)", statement)
+        if not name:
+            continue
+        pins = []
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            inst = inst.replace("\\", "")
+            if inst == "PIN" or inst in components:
+                pins.append((inst, pin))
+                net_of[(inst, pin)] = name.group(1)
+        nets[name.group(1)] = pins
+    return nets, net_of
+
+
+def bus_spans(components, nets, net_of, pattern):
+    """For each register of the hit-bus stages, the distance to the first cell other than a buffer
+    on the wire into its D pin and on the wires from its Q pin (scan inputs left out)."""
+    def is_buffer(inst):
+        return inst != "PIN" and BUFFER_MASTER.match(components[inst]["master"])
+
+    def drivers(net, seen):
+        for inst, pin in nets.get(net, []):
+            if inst != "PIN" and pin in OUTPUT_PINS and inst not in seen:
+                seen.add(inst)
+                if is_buffer(inst):
+                    input_pin = "A"
+                    yield from drivers(net_of.get((inst, input_pin)), seen)
+                else:
+                    yield inst
+
+    def loads(net, seen):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN" or pin in OUTPUT_PINS or pin == "SCD" or inst in seen:
+                continue
+            seen.add(inst)
+            if is_buffer(inst):
+                for output in OUTPUT_PINS:
+                    if (inst, output) in net_of:
+                        yield from loads(net_of[(inst, output)], seen)
+            else:
+                yield inst
+
+    spans = []
+    for name, component in components.items():
+        if not fnmatch.fnmatchcase(name, pattern):
+            continue
+        ends = list(drivers(net_of.get((name, "D")), {name})) + list(loads(net_of.get((name, "Q")), {name}))
+        for end in ends:
+            other = components[end]
+            spans.append((abs(other["x"] - component["x"]) + abs(other["y"] - component["y"]), name, end))
+    return spans
 
 
 def check_chains(args, checker, settings):
@@ -346,7 +425,11 @@ def main():
     else:
         check_top(args, checker, die, components, pins, blockages, rows, units, settings, sizes, limits)
     check_chains(args, checker, settings)
-    starting_utilisation(args, checker, die, settings, sizes)
+    start = starting_utilisation(args, checker, die, settings, sizes)
+    if args.level == "quad_engine":
+        # the outline's starting utilisation, the requirement's 53%, within the core's rounding to the grid
+        low, high = STARTING_UTILISATION
+        checker.check(low <= start <= high, f"starting utilisation {100 * start:.1f}%, outside {100 * low:.1f}% to {100 * high:.1f}%")
     print(f"floorplan {args.level}: {checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 

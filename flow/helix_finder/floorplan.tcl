@@ -100,25 +100,61 @@ foreach name [lrange $engine_instances 0 end-1] {
 # spine regions above the engines
 set spine_bottom [expr {$core_y + $engine_height + $engine_halo}]
 set spine_top [expr {[$core yMax] - round($free_share * $spine_height * $dbu)}]
-foreach {engine_name span patterns} $spine_units {
-  if {$engine_name eq "free"} continue
+# regions of part of the height (bands) take their columns out of the other regions over the same
+# engine, since the detailed placer cannot legalise cells where two regions overlap
+set bottom [expr {round($spine_bottom * $dbu)}]
+set height [expr {$spine_top - $bottom}]
+foreach {region_name span patterns} $spine_units {
+  if {$region_name eq "free"} continue
+  lassign $span engine_name x_low x_high y_low y_high
   set engine_box [[find_instance $engine_master $engine_name] getBBox]
-  set west [expr {[$engine_box xMin] + round([lindex $span 0] * [$engine_box dx])}]
-  set east [expr {[$engine_box xMin] + round([lindex $span 1] * [$engine_box dx])}]
-  set region [odb::dbRegion_create $block spine_$engine_name]
+  set west [expr {[$engine_box xMin] + round($x_low * [$engine_box dx])}]
+  set east [expr {[$engine_box xMin] + round($x_high * [$engine_box dx])}]
+  set region_box($region_name) [list $engine_name $west [expr {$bottom + round($y_low * $height)}] $east [expr {$bottom + round($y_high * $height)}]]
+  if {$y_low > 0.0 || $y_high < 1.0} {
+    lappend bands($engine_name) [list $west $east]
+  }
+}
+foreach {region_name span patterns} $spine_units {
+  if {$region_name eq "free"} continue
+  lassign $region_box($region_name) engine_name west low east high
+  set columns [list [list $west $east]]
+  if {[info exists bands($engine_name)] && $low == $bottom && $high == $spine_top} {
+    foreach band $bands($engine_name) {
+      lassign $band band_west band_east
+      set cut {}
+      foreach column $columns {
+        lassign $column column_west column_east
+        if {$band_east <= $column_west || $band_west >= $column_east} {
+          lappend cut $column
+          continue
+        }
+        if {$band_west > $column_west} {
+          lappend cut [list $column_west $band_west]
+        }
+        if {$band_east < $column_east} {
+          lappend cut [list $band_east $column_east]
+        }
+      }
+      set columns $cut
+    }
+  }
+  set region [odb::dbRegion_create $block spine_$region_name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $west [expr {round($spine_bottom * $dbu)}] $east $spine_top
-  set spine_group($engine_name) [odb::dbGroup_create $region spine_$engine_name]
+  foreach column $columns {
+    odb::dbBox_create $region [lindex $column 0] $low [lindex $column 1] $high
+  }
+  set spine_group($region_name) [odb::dbGroup_create $region spine_$region_name]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [string map {\\ {}} [$inst getName]]
   set kept 0
-  foreach {engine_name span patterns} $spine_units {
+  foreach {region_name span patterns} $spine_units {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
-        if {$engine_name ne "free"} {
-          $spine_group($engine_name) addInst $inst
+        if {$region_name ne "free"} {
+          $spine_group($region_name) addInst $inst
         }
         set kept 1
         break
@@ -126,6 +162,24 @@ foreach inst [$block getInsts] {
     }
     if {$kept} break
   }
+}
+# the logic that drives a band's registers and stands in no region joins the band named with it: the
+# distributor's target masks reach the first stage through gates of the top's own
+foreach {band home} $band_drivers {
+  set adopted 0
+  foreach inst [$spine_group($band) getInsts] {
+    set input [$inst findITerm D]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    foreach iterm [[$input getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+      if {[$driver getGroup] eq "NULL"} {
+        $spine_group($home) addInst $driver
+        incr adopted
+      }
+    }
+  }
+  puts "floorplan: $adopted cells driving $band join $home"
 }
 source flow/common/adopt_buffers.tcl
 

@@ -18,18 +18,30 @@ set cell_growth 1.30
 # east-west hit and segment buses on Metal3 and Metal5 between the logic and the macros
 set wiring_band 60.0
 
-# cells kept in the spine above each engine, over a share of its width, by instance path, the
-# first match deciding; the entry free keeps its cells out of every region
+# cells kept in the spine, by instance path, the first match deciding: each region is named, with the
+# engine it stands over, its west and east ends as shares of that engine's width, and its bottom and top
+# as shares of the regions' height; the entry free keeps its cells out of every region
 # the placer keeps all other cells out of the regions, repair's buffers too, so the regions
 # stop short of the north edge by a share of the spine's height, where those cells can stand
 set free_share 0.4
+# the hit bus is registered at least every 1.5 mm: the distributor's bus registers at the east end of
+# u_eng0's span and the three stage registers in bands spaced evenly from there to the track output by
+# the east pins, about 1.1 mm apart, at the height of the engines' hit FIFOs (doc/floorplan.rst)
 set spine_units {
-  free {0.0 1.0} {g_port*.g_far_east.*}
-  u_eng3 {0.0 1.0} {u_collector.* u_chain.* u_track_out.* g_port?3?.*}
-  u_eng0 {0.0 1.0} {u_distributor.* g_port?0?.*}
-  u_eng1 {0.0 1.0} {g_port?1?.*}
-  u_eng2 {0.0 1.0} {g_port?2?.*}
+  free   {-      0.0  1.0  0.0  1.0}  {g_port*.g_far_east.*}
+  bus0   {u_eng0 0.85 0.97 0.25 0.70} {u_distributor.bus_*}
+  stage1 {u_eng1 0.60 0.65 0.25 0.70} {g_bus_stage?1?.*}
+  stage2 {u_eng2 0.25 0.30 0.25 0.70} {g_bus_stage?2?.*}
+  stage3 {u_eng2 0.91 0.97 0.25 0.70} {g_bus_stage?3?.*}
+  u_eng3 {u_eng3 0.0  1.0  0.0  1.0}  {u_collector.* u_chain.* u_track_out.* g_port?3?.*}
+  u_eng0 {u_eng0 0.0  1.0  0.0  1.0}  {u_distributor.* g_port?0?.*}
+  u_eng1 {u_eng1 0.0  1.0  0.0  1.0}  {g_port?1?.*}
+  u_eng2 {u_eng2 0.0  1.0  0.0  1.0}  {g_port?2?.*}
 }
+# cells in no region that drive a band's registers join the band named with it
+set band_drivers {stage1 bus0}
+set bus_stage_registers g_bus_stage*
+set bus_stage_reach 1500
 
 set signal_layers Metal2-TopMetal1
 set pin_layer_vertical Metal4
