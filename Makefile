@@ -316,6 +316,15 @@ cells-by-unit: $(B)/quad_engine/synth.v $(B)/helix_finder/synth.v
 	  python3 scripts/cells_by_unit.py --netlist $(B)/helix_finder/synth.v --top helix_finder --title helix_finder $(foreach lib,$(helix_finder_SYNTH_LIBS),--lib $(lib)); \
 	} > runs/cells_by_unit.rst
 
+# the feed points of each level's static IR-drop analysis, from the top's final layout, written into the
+# sign-off configurations: the chip's ring at both ends of the top's TopMetal2 straps, and each engine
+# where those straps cross its TopMetal1 pins (every engine sits at the same height)
+.PHONY: feed-points
+feed-points: $(B)/helix_finder/final.odb $(B)/quad_engine/final.odb
+	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 --toml signoff/helix_finder.toml
+	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 --block $(B)/quad_engine/final.def \
+	  --block-layer TopMetal1 --instance u_eng0 --toml signoff/quad_engine.toml
+
 # checks of the final layouts that sign-off leaves to the project
 KIT_MODELS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_CORE_MODEL = $(call sram_view,RM_IHPSG13_1P_core_behavioral_bm_bist,sram_verilog)

@@ -43,7 +43,9 @@ parser.add_argument("--block", help="a block's DEF, for the points where the top
 parser.add_argument("--block-layer", help="the block's highest supply layer")
 parser.add_argument("--instance", help="one placement of the block in the top")
 parser.add_argument("--nets", default="VDD VSS")
+parser.add_argument("--toml", help="a sign-off configuration whose sources lines are replaced, in place")
 args = parser.parse_args()
+lines = []
 
 top_stripes, top_instances = read_def(args.top)
 for net in args.nets.split():
@@ -67,4 +69,15 @@ for net in args.nets.split():
     if not points:
         sys.exit(f"feed_points: no feed point for {net}")
     rows = ", ".join(f'["{layer}", {x:.2f}, {y:.2f}]' for layer, x, y in sorted(set(points)))
-    print(f"sources.{net} = [{rows}]")
+    lines.append(f"sources.{net} = [{rows}]")
+
+if args.toml:
+    text = open(args.toml).read()
+    for line in lines:
+        key = line.split(" = ")[0]
+        text, count = re.subn(r"^" + re.escape(key) + r" = .*$", lambda match: line, text, flags=re.M)
+        if count != 1:
+            sys.exit(f"feed_points: {count} lines of {key} in {args.toml}")
+    open(args.toml, "w").write(text)
+else:
+    print("\n".join(lines))

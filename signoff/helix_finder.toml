@@ -106,5 +106,5 @@ reason = "no register holds more than 26 bits, and the interface ignores unused 
 # the chip's ring feeds the top at both ends of each TopMetal2 strap, at the core's west and east edges
 # (scripts/feed_points.py on the top's layout)
 [power]
-sources.VDD = [["TopMetal2", 10.08, 79.14], ["TopMetal2", 10.08, 154.74], ["TopMetal2", 10.08, 230.34], ["TopMetal2", 10.08, 305.94], ["TopMetal2", 10.08, 381.54], ["TopMetal2", 10.08, 457.14], ["TopMetal2", 10.08, 532.74], ["TopMetal2", 10.08, 608.34], ["TopMetal2", 10.08, 683.94], ["TopMetal2", 10.08, 759.54], ["TopMetal2", 10.08, 835.14], ["TopMetal2", 10.08, 910.74], ["TopMetal2", 10.08, 986.34], ["TopMetal2", 10.08, 1061.94], ["TopMetal2", 10.08, 1137.54], ["TopMetal2", 10.08, 1213.14], ["TopMetal2", 10.08, 1288.74], ["TopMetal2", 10.08, 1364.34], ["TopMetal2", 10.08, 1439.94], ["TopMetal2", 10.08, 1515.54], ["TopMetal2", 10.08, 1591.14], ["TopMetal2", 10.08, 1666.74], ["TopMetal2", 10.08, 1742.34], ["TopMetal2", 10.08, 1817.94], ["TopMetal2", 10.08, 1893.54], ["TopMetal2", 7437.60, 79.14], ["TopMetal2", 7437.60, 154.74], ["TopMetal2", 7437.60, 230.34], ["TopMetal2", 7437.60, 305.94], ["TopMetal2", 7437.60, 381.54], ["TopMetal2", 7437.60, 457.14], ["TopMetal2", 7437.60, 532.74], ["TopMetal2", 7437.60, 608.34], ["TopMetal2", 7437.60, 683.94], ["TopMetal2", 7437.60, 759.54], ["TopMetal2", 7437.60, 835.14], ["TopMetal2", 7437.60, 910.74], ["TopMetal2", 7437.60, 986.34], ["TopMetal2", 7437.60, 1061.94], ["TopMetal2", 7437.60, 1137.54], ["TopMetal2", 7437.60, 1213.14], ["TopMetal2", 7437.60, 1288.74], ["TopMetal2", 7437.60, 1364.34], ["TopMetal2", 7437.60, 1439.94], ["TopMetal2", 7437.60, 1515.54], ["TopMetal2", 7437.60, 1591.14], ["TopMetal2", 7437.60, 1666.74], ["TopMetal2", 7437.60, 1742.34], ["TopMetal2", 7437.60, 1817.94], ["TopMetal2", 7437.60, 1893.54]]
-sources.VSS = [["TopMetal2", 10.08, 41.34], ["TopMetal2", 10.08, 116.94], ["TopMetal2", 10.08, 192.54], ["TopMetal2", 10.08, 268.14], ["TopMetal2", 10.08, 343.74], ["TopMetal2", 10.08, 419.34], ["TopMetal2", 10.08, 494.94], ["TopMetal2", 10.08, 570.54], ["TopMetal2", 10.08, 646.14], ["TopMetal2", 10.08, 721.74], ["TopMetal2", 10.08, 797.34], ["TopMetal2", 10.08, 872.94], ["TopMetal2", 10.08, 948.54], ["TopMetal2", 10.08, 1024.14], ["TopMetal2", 10.08, 1099.74], ["TopMetal2", 10.08, 1175.34], ["TopMetal2", 10.08, 1250.94], ["TopMetal2", 10.08, 1326.54], ["TopMetal2", 10.08, 1402.14], ["TopMetal2", 10.08, 1477.74], ["TopMetal2", 10.08, 1553.34], ["TopMetal2", 10.08, 1628.94], ["TopMetal2", 10.08, 1704.54], ["TopMetal2", 10.08, 1780.14], ["TopMetal2", 10.08, 1855.74], ["TopMetal2", 7437.60, 41.34], ["TopMetal2", 7437.60, 116.94], ["TopMetal2", 7437.60, 192.54], ["TopMetal2", 7437.60, 268.14], ["TopMetal2", 7437.60, 343.74], ["TopMetal2", 7437.60, 419.34], ["TopMetal2", 7437.60, 494.94], ["TopMetal2", 7437.60, 570.54], ["TopMetal2", 7437.60, 646.14], ["TopMetal2", 7437.60, 721.74], ["TopMetal2", 7437.60, 797.34], ["TopMetal2", 7437.60, 872.94], ["TopMetal2", 7437.60, 948.54], ["TopMetal2", 7437.60, 1024.14], ["TopMetal2", 7437.60, 1099.74], ["TopMetal2", 7437.60, 1175.34], ["TopMetal2", 7437.60, 1250.94], ["TopMetal2", 7437.60, 1326.54], ["TopMetal2", 7437.60, 1402.14], ["TopMetal2", 7437.60, 1477.74], ["TopMetal2", 7437.60, 1553.34], ["TopMetal2", 7437.60, 1628.94], ["TopMetal2", 7437.60, 1704.54], ["TopMetal2", 7437.60, 1780.14], ["TopMetal2", 7437.60, 1855.74]]
+sources.VDD = [["TopMetal2", 10.08, 79.14], ["TopMetal2", 10.08, 154.74], ["TopMetal2", 10.08, 230.34], ["TopMetal2", 10.08, 305.94], ["TopMetal2", 10.08, 381.54], ["TopMetal2", 10.08, 457.14], ["TopMetal2", 10.08, 532.74], ["TopMetal2", 10.08, 608.34], ["TopMetal2", 10.08, 683.94], ["TopMetal2", 10.08, 759.54], ["TopMetal2", 10.08, 835.14], ["TopMetal2", 10.08, 910.74], ["TopMetal2", 10.08, 986.34], ["TopMetal2", 10.08, 1061.94], ["TopMetal2", 10.08, 1137.54], ["TopMetal2", 10.08, 1213.14], ["TopMetal2", 10.08, 1288.74], ["TopMetal2", 10.08, 1364.34], ["TopMetal2", 10.08, 1439.94], ["TopMetal2", 10.08, 1515.54], ["TopMetal2", 10.08, 1591.14], ["TopMetal2", 10.08, 1666.74], ["TopMetal2", 10.08, 1742.34], ["TopMetal2", 10.08, 1817.94], ["TopMetal2", 6819.36, 79.14], ["TopMetal2", 6819.36, 154.74], ["TopMetal2", 6819.36, 230.34], ["TopMetal2", 6819.36, 305.94], ["TopMetal2", 6819.36, 381.54], ["TopMetal2", 6819.36, 457.14], ["TopMetal2", 6819.36, 532.74], ["TopMetal2", 6819.36, 608.34], ["TopMetal2", 6819.36, 683.94], ["TopMetal2", 6819.36, 759.54], ["TopMetal2", 6819.36, 835.14], ["TopMetal2", 6819.36, 910.74], ["TopMetal2", 6819.36, 986.34], ["TopMetal2", 6819.36, 1061.94], ["TopMetal2", 6819.36, 1137.54], ["TopMetal2", 6819.36, 1213.14], ["TopMetal2", 6819.36, 1288.74], ["TopMetal2", 6819.36, 1364.34], ["TopMetal2", 6819.36, 1439.94], ["TopMetal2", 6819.36, 1515.54], ["TopMetal2", 6819.36, 1591.14], ["TopMetal2", 6819.36, 1666.74], ["TopMetal2", 6819.36, 1742.34], ["TopMetal2", 6819.36, 1817.94]]
+sources.VSS = [["TopMetal2", 10.08, 41.34], ["TopMetal2", 10.08, 116.94], ["TopMetal2", 10.08, 192.54], ["TopMetal2", 10.08, 268.14], ["TopMetal2", 10.08, 343.74], ["TopMetal2", 10.08, 419.34], ["TopMetal2", 10.08, 494.94], ["TopMetal2", 10.08, 570.54], ["TopMetal2", 10.08, 646.14], ["TopMetal2", 10.08, 721.74], ["TopMetal2", 10.08, 797.34], ["TopMetal2", 10.08, 872.94], ["TopMetal2", 10.08, 948.54], ["TopMetal2", 10.08, 1024.14], ["TopMetal2", 10.08, 1099.74], ["TopMetal2", 10.08, 1175.34], ["TopMetal2", 10.08, 1250.94], ["TopMetal2", 10.08, 1326.54], ["TopMetal2", 10.08, 1402.14], ["TopMetal2", 10.08, 1477.74], ["TopMetal2", 10.08, 1553.34], ["TopMetal2", 10.08, 1628.94], ["TopMetal2", 10.08, 1704.54], ["TopMetal2", 10.08, 1780.14], ["TopMetal2", 6819.36, 41.34], ["TopMetal2", 6819.36, 116.94], ["TopMetal2", 6819.36, 192.54], ["TopMetal2", 6819.36, 268.14], ["TopMetal2", 6819.36, 343.74], ["TopMetal2", 6819.36, 419.34], ["TopMetal2", 6819.36, 494.94], ["TopMetal2", 6819.36, 570.54], ["TopMetal2", 6819.36, 646.14], ["TopMetal2", 6819.36, 721.74], ["TopMetal2", 6819.36, 797.34], ["TopMetal2", 6819.36, 872.94], ["TopMetal2", 6819.36, 948.54], ["TopMetal2", 6819.36, 1024.14], ["TopMetal2", 6819.36, 1099.74], ["TopMetal2", 6819.36, 1175.34], ["TopMetal2", 6819.36, 1250.94], ["TopMetal2", 6819.36, 1326.54], ["TopMetal2", 6819.36, 1402.14], ["TopMetal2", 6819.36, 1477.74], ["TopMetal2", 6819.36, 1553.34], ["TopMetal2", 6819.36, 1628.94], ["TopMetal2", 6819.36, 1704.54], ["TopMetal2", 6819.36, 1780.14]]
