@@ -160,7 +160,7 @@ doc/images/%_routed.png: $(B)/%/final.odb scripts/save_image.tcl
 doc/images/helix_finder_small.png: doc/images/helix_finder_routed.png
 	convert $< -resize 900x $@
 
-images: doc/images/quad_engine_routed.png doc/images/helix_finder_routed.png doc/images/helix_finder_small.png
+images: doc/images/quad_engine_placed.png doc/images/helix_finder_placed.png doc/images/quad_engine_routed.png doc/images/helix_finder_routed.png doc/images/helix_finder_small.png
 
 # tests and checks
 test-kit:
