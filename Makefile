@@ -83,8 +83,9 @@ $(call pnr_stage,$(1),7_shift_repair,flow/common/shift_repair.tcl,$(B)/$(1)/6_cl
 $(call pnr_stage,$(1),8_global_route,flow/common/global_route.tcl,$(B)/$(1)/7_shift_repair.odb,flow/common/report.tcl flow/common/sram_inputs.tcl $(wildcard flow/$(1)/antenna_cells.tcl),mc)
 $(call pnr_stage,$(1),9_detail_route,flow/common/detail_route.tcl,$(B)/$(1)/8_global_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
 $(call pnr_stage,$(1),10_antenna,flow/common/antenna.tcl,$(B)/$(1)/9_detail_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
-$(call pnr_stage,$(1),11_eco,flow/common/eco.tcl,$(B)/$(1)/10_antenna.odb,flow/$(1)/eco_settings.tcl flow/common/report.tcl flow/common/routed_report.tcl,mc)
-$(call pnr_stage,$(1),final,flow/common/fill.tcl,$(B)/$(1)/11_eco.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
+$(call pnr_stage,$(1),11_eco,flow/common/eco.tcl,$(B)/$(1)/10_antenna.odb,flow/$(1)/eco_settings.tcl flow/common/eco_route.tcl flow/common/report.tcl flow/common/routed_report.tcl,mc)
+$(call pnr_stage,$(1),12_eco_shift,flow/common/eco_shift.tcl,$(B)/$(1)/11_eco.odb,flow/$(1)/eco_settings.tcl flow/common/eco_route.tcl flow/common/reset_paths.tcl,mc)
+$(call pnr_stage,$(1),final,flow/common/fill.tcl,$(B)/$(1)/12_eco_shift.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)
 endef
 
 $(eval $(call level_flow,quad_engine,))

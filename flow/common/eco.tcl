@@ -4,6 +4,7 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/$::env(FLOW_LEVEL)/eco_settings.tcl
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
+source flow/common/eco_route.tcl
 
 # timing and limits of the routed database on extracted wires
 proc extracted_timing {} {
@@ -39,11 +40,7 @@ set rounds 0
 while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0 || $long > 0) && $rounds < $eco_rounds} {
   incr rounds
 
-  # cells as they stand, so that only new, resized and moved cells are placed and routed again
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [eco_snapshot]
 
   global_route -start_incremental
   set design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
@@ -58,48 +55,7 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 
     repair_timing -hold -hold_margin $eco_hold_margin
   }
 
-  # unchanged cells stay where they are while the new and resized ones are legalised
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # wires of every net on a changed cell are routed again
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco round $rounds: [dict size $touched] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
-  if {[check_antennas] > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-    detailed_placement
-    global_connect
-    detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer {*}$route_pin_access -verbose 1
-  }
+  eco_place_and_route $before "eco round $rounds"
   lassign [extracted_timing] setup hold electrical
   set long [long_nets]
 }
