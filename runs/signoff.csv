@@ -18,16 +18,16 @@ helix_finder,timed_endpoints,50517
 helix_finder,wire_length_um,4.15806e+06
 quad_engine,bench_cycles,13513
 quad_engine,bench_engine_band_found_pct,100
-quad_engine,cell_area_um2,854129
-quad_engine,core_area_um2,2.36866e+06
-quad_engine,die_area_um2,2.43665e+06
+quad_engine,cell_area_um2,849410
+quad_engine,core_area_um2,1.98494e+06
+quad_engine,die_area_um2,2.04721e+06
 quad_engine,excepted_endpoints,3672
 quad_engine,exceptions,6
-quad_engine,hold_slack_ns,0.110059
+quad_engine,hold_slack_ns,0.124275
 quad_engine,max_delays_ns,8.695
 quad_engine,period_ns,8.695
-quad_engine,power_mw,33.7292
-quad_engine,setup_slack_ns,0.324696
+quad_engine,power_mw,33.5959
+quad_engine,setup_slack_ns,0.517723
 quad_engine,synth_cells,43878
 quad_engine,timed_endpoints,30171
-quad_engine,wire_length_um,2.44346e+06
+quad_engine,wire_length_um,2.40325e+06
