@@ -304,7 +304,7 @@ ci-floorplan: $(B)/quad_engine/5_detail_place.odb $(B)/quad_engine/synth.v
 	sh tests/test_check_floorplan.sh $(B)/quad_engine/5_detail_place.def $(call floorplan_args,quad_engine)
 
 check-floorplan-top: $(B)/helix_finder/5_detail_place.odb $(B)/helix_finder/synth.v
-	python3 scripts/check_floorplan.py --def $(B)/helix_finder/5_detail_place.def $(call floorplan_args,helix_finder)
+	sh tests/test_check_floorplan_top.sh $(B)/helix_finder/5_detail_place.def $(call floorplan_args,helix_finder)
 
 # cell counts by unit, written into runs/ with the commit of the RTL they came from
 RTL_COMMIT = $(if $(filter build/snapshot/%,$(RTL)),$(shell git log -1 --format=%h $(notdir $(patsubst %/rtl,%,$(RTL))) -- rtl),$(shell git log -1 --format=%h -- rtl)$(shell git diff --quiet HEAD -- rtl || echo -modified))
@@ -397,7 +397,7 @@ test-flat-timing: $(foreach level,helix_finder quad_engine,$(foreach corner,slow
 	if [ $$status -eq 1 ] && grep -q 'flat timing func: setup -' $(B)/flat/tight.log; \
 	then echo "flat timing check: fails on a 6 ns clock, as it must"; else echo "flat timing check: did not fail on a 6 ns clock"; exit 1; fi
 
-project-checks: curl-check whitebox test-whitebox test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
+project-checks: check-floorplan-top curl-check whitebox test-whitebox test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
 
 # both levels rebuilt to GDS, then the sign-off of each, one after the other, and the project's own checks
 SIGNOFF_OUT := $(B)/signoff
