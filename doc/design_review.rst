@@ -424,15 +424,16 @@ found the following; each was measured, not reviewed.
        the engine's timing on sign-off's parasitics they read up to 0.164 ns
        apart at the slow corner and 0.067 ns at the fast, at data and scan
        ports.
-     - None in the layouts of this release: new views would change the top's
-       inputs and reopen its closure. Flat timing on sign-off's parasitics
-       covers every path across an engine's edge.
-     - flat timing on r19's databases: +1.559 ns of setup and +0.225 ns of
-       hold across the engine edge; sign-off's slack check of the top of r20
-       with the engine's hand-off views in their place: 45 of 45 items pass,
-       func setup +0.272 ns and hold +0.154 ns as before, shift setup
-       +0.730 ns (was +0.654)
-     - open
+     - The engine's views for the top are written, one session a corner, on
+       the engine's sign-off-grade parasitics (OpenROAD's extraction with the
+       kit's rules, capacitance times 1.12 at the slow corner and 0.88 at the
+       fast), the parasitics of the hand-off views; a routed engine without
+       them stops the view step. The top of release 1.2 was built, closed and
+       signed off with these views. Flat timing with the engines' netlists
+       stays a project check.
+     - release 1.2 (``runs/r23_release.rst``): the top's SIGNOFF PASS with
+       the new views; ``make flat-timing``
+     - closed
    * - DR-46
      - high
      - The layout tool's timing model of the top, written after an
@@ -443,4 +444,62 @@ found the following; each was measured, not reviewed.
        against its level's own timing and sign-off's.
      - ``make handoff``: every model within 0.010 ns of its level's timing;
        ``tests/test_handoff_checks.sh`` (13 bad inputs)
+     - closed
+
+Release reviews
+---------------
+
+A review of releases 1.0 and 1.1 found OL-1 and RL-1. HB-1 was found by the
+floorplan check written for release 1.2, and was measured on release 1.1's
+layout too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 18 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - OL-1
+     - medium
+     - The engine's outline was sized for 53% after the tree and repair, not
+       at the start: the synthesized netlist of the frozen RTL, cells and
+       macros, is 1,052,059 um2 against a core of 1,821.60 x 1,300.32 um
+       (2,368,663 um2), so the floorplan started at 44.4%; at the
+       requirement's 53% the engine's die is 16% smaller and the top 12%.
+     - The core is the synthesized netlist's area over 0.53: 1,667.04 x
+       1,190.70 um, 53.0%, a die of 1,687.20 x 1,213.38 um, and a top of
+       6,829.44 x 1,863.54 um. Both levels' locked limits hold a goal on
+       ``die_area_um2`` (2,060,000 and 12,900,000 um2).
+     - ``make ci-floorplan``: starting utilisation 53.0%, bar 52.5% to
+       54.0%, and release 1.1's outline fails at 44.4%
+       (``tests/test_check_floorplan.sh``); sign-off goals of both levels
+       in release 1.2 (``runs/r23_release.rst``)
+     - closed
+   * - RL-1
+     - low
+     - The README and release notes named annotated tags that a checkout of
+       main does not hold: the README said that ``v1.1`` marks commit
+       57f1f8d.
+     - A release is named by its commit and its release run. A tag is
+       spoken of only where a checkout holds it.
+     - README and ``doc/release.rst`` of release 1.2
+     - closed
+   * - HB-1
+     - medium
+     - The plan re-registers the hit bus at least every 1.5 mm, but its
+       three stage registers stood in no region of the top's floorplan, and
+       the placer, to which any position along a chain of registers gives
+       the same wire length, put a stage register up to 3,977 um from its
+       loads in release 1.1 (3,905 um on release 1.2's first outline).
+     - The distributor's bus registers, with the gates that drive the first
+       stage, and each stage stand in bands about 1.1 mm apart, from the east
+       end of ``u_eng0``'s span to the track output, at the height of the hit
+       FIFOs (``doc/floorplan.rst``).
+     - ``make check-floorplan-top``: every stage register within 1,500 um of
+       the cells that drive and take its bits, the longest 1,386 um; a stage
+       register moved 2 mm fails it (``tests/test_check_floorplan_top.sh``)
      - closed

@@ -54,27 +54,32 @@ channel.
 Engine
 ------
 
-The core is sized from the first synthesis. With A_cells the synthesized cell
-area, A_sram the area of the four hit-store macros and a growth of 1.30 for
-scan flops, the clock tree and repair,
+The core is sized from the synthesized netlist that the floorplan reads. With
+A_synth the area of its cells and its four hit-store macros,
 
-    A_core = (1.30 A_cells + A_sram) / 0.53
+    A_core = A_synth / 0.53
 
 and the core's width is the square root of 1.4 A_core, snapped to the site
-and row grid. With four bin-relative columns and the seven-bin window (RTL of
-commit bd10d40, run r17) A_cells is 679,337 um2 and A_sram 372,722 um2 (four
-macros of 784.48 x 118.78 um), which gives a core of 1,821.60 x 1,300.32 um
-and 53% utilisation once scan, the tree and repair have grown the cells. The
-engine's die is 1,841.76 x 1,323.00 um. Three fixed columns (commit 5e0c873)
-had given 1,539 x 1,099 um.
+and row grid. Scan flops, the clock tree and repair come on top of the 53%,
+so the placed and routed engine is denser than that. With four bin-relative
+columns and the seven-bin window (RTL of commit bd10d40) A_synth is
+1,052,059 um2: 679,337 um2 of cells and 372,722 um2 of macros (four macros
+of 784.48 x 118.78 um). This gives a core of 1,667.04 x 1,190.70 um
+(1,984,945 um2, 315 rows) and a starting utilisation of 53.0%. With the ring
+margins of 10.08 um and 11.34 um the engine's die is 1,687.20 x 1,213.38 um
+(2,047,215 um2), within the goal of 2,060,000 um2.
 
-The requirement's starting utilisation of 53% is that of the netlist which
-the floorplan reads. The synthesized netlist with its macros (1,052,059 um2)
-fills 44.4% of this core, and the floorplan check prints that figure from the
-synthesized netlist and the placed core (``make ci-floorplan``). The outline
-is kept for this release, so the engine starts below the requirement's 53%
-and reaches 50.5% after placement and 51.8% routed. A core sized for 53% at
-the floorplan would be about 16% smaller.
+Releases 1.0 and 1.1 sized the core for 53% after scan, the tree and repair,
+with a growth of 1.30 on the cells: 1,821.60 x 1,300.32 um, a starting
+utilisation of 44.4%, and a die 19% larger than the present one (OL-1 in
+``doc/design_review.rst``).
+
+The floorplan check (``make ci-floorplan``) prints the starting utilisation
+from the synthesized netlist and the placed core, and fails outside 52.5% to
+54.0%, or when the placed engine fills more than 66% of its core. On release
+1.1's outline it fails at 44.4% (``tests/test_check_floorplan.sh``). The
+placed engine fills 60.1% of its core, 61.3% after the clock tree and 61.6%
+routed, fill cells left out (the flow's reports of those stages).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +89,7 @@ the floorplan would be about 16% smaller.
    * - aspect ratio (width to height)
      - 1.4
    * - starting utilisation, synthesized cells and macros over the core
-     - 44.4% (53% required, open)
+     - 53.0% (1,052,059 of 1,984,945 um2)
    * - signal layers
      - Metal1 to Metal5 (pins on Metal3 and Metal4)
    * - supply layers
@@ -94,6 +99,11 @@ All signal pins are on the north edge. ``hin_*`` take the west 4% to 40% of
 the width, ``seg_*`` the east 60% to 96%, and configuration, events, clock,
 reset and scan the middle. This puts the intake above the map in the
 north-west and the segment FIFO above the line search in the north-east.
+The pins are 3 um long, so that the engine's router lands on their inner end
+and the top's on their outer end: with 0.72 um pins, the engine's wires onto
+them stood in its abstract as obstructions within 0.1 um of where the top's
+wires ended, and the top's router left 12 spacing faults on Metal4 at the
+engines' pins.
 
 The four hit-store macros are stacked in the south-west corner as two facing
 pairs. From the south: ``u_hs_e0`` with its pins up, the even channel,
@@ -109,7 +119,16 @@ the hold cells of the SRAM inputs. The stack is 784.48 um wide and
 The macros block Metal1 to Metal4, so the channels open sideways into the
 logic east of the stack, where the store's control sits. Two stacked pairs
 were chosen over two pairs side by side, which at the plan's 1,640 um width
-would have left 70 um of logic beside them.
+would have left 70 um of logic beside them. At 53% the logic east of the
+stack is 880 um wide (1,037 um in release 1.1), and 548 um of rows run the
+core's width above it.
+
+The line search east of the stack has the densest wiring. At global route
+on the new outline, 189 gcell edges there were over the router's adjusted
+capacity by 229 tracks in all, each with free tracks left (40 edges and
+78 tracks on release 1.1's outline), between x = 1,380 and 1,540 um and
+y = 600 and 690 um; detailed routing ended with no violation, and the
+placement's density and the pin spreads were kept.
 
 Top
 ---
@@ -124,15 +143,50 @@ the track output above ``u_eng3`` by the east pins. The APB bridge and register
 file sit by their pins on the north edge.
 
 The spine's height is set by the cross-section of its east end, not by the
-average utilisation: a segment memory (118.78 um) with its halos, a wiring band
-for the hit and segment buses, and the logic rows of the collector, chaining
-and the track output. Run r17 gave 582.1 um, for a core of 7,427.52 x
-1,912.68 um and a die of 7,447.68 x 1,935.36 um, with 76.8% of the core's
-free area taken by cells.
+average utilisation: a segment memory (118.78 um) with its halos of 10 um, a
+wiring band of 60 um for the hit and segment buses, and the logic rows of the
+collector, chaining and the track output. Those units take 298,082 um2 of
+synthesized cells; grown by 1.30 for scan, the tree and repair and placed at
+55% over the engine's width of 1,687.20 um, they need 417.6 um of rows
+(382.5 um over release 1.1's wider engine). The spine is 619.9 um high, and
+the core 6,809.28 x 1,840.86 um: four engine dies, three channels of 20 um
+(the engine pitch is 1,707.36 um on the site grid) and the spine. The die is
+6,829.44 x 1,863.54 um (12,726,935 um2), within the goal of 12,900,000 um2.
+Cells and macros fill 74.5% of the routed top's core (76.8% in release 1.1).
 
-Hit bus, credits and segments run about 6 mm and are pipelined, with a
-register at least every 1.5 mm (one stage per engine width). Latency does not
-matter there and throughput does.
+Hit bus, credits and segments run about 6 mm and are pipelined. The hit bus
+is registered at least every 1.5 mm: the distributor's bus registers
+(bus[0]), three stage registers (bus[1] to bus[3]) and the loads of each, the
+hit FIFOs of each engine and the track output's frame input, which takes
+bus[3]. Left to the placer, a stage register stood up to 3.9 mm from its
+loads, since on a chain of registers any position along the line gives the
+same wire length. Each stage therefore stands in a band of its own, at the
+height of the hit FIFOs (a quarter to 70% of the spine's region height),
+spaced evenly from the east end of ``u_eng0``'s span to the track output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Band, as shares of the engine's width
+     - x, um
+   * - distributor's bus registers, and the gates that drive stage 1
+     - ``u_eng0`` 0.85 to 0.97
+     - 1,444 to 1,647
+   * - stage 1
+     - ``u_eng1`` 0.60 to 0.65
+     - 2,730 to 2,814
+   * - stage 2
+     - ``u_eng2`` 0.25 to 0.30
+     - 3,847 to 3,931
+   * - stage 3
+     - ``u_eng2`` 0.91 to 0.97
+     - 4,960 to 5,061
+
+The floorplan check (``make check-floorplan-top``) follows each stage
+register's bits through buffers to the cells that drive and take them, and
+fails on any that lies over 1,500 um away (Manhattan). The longest is
+1,386 um, from stage 1 to a gate of the distributor's target masks.
 
 Clocking
 --------

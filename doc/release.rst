@@ -4,8 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of the helix finder is commit 57f1f8d, marked by the annotated
-tag ``v1.1``. It was built and checked in run r21 from a clean checkout of
+Release 1.1 of the helix finder is commit 57f1f8d. It was built and checked in run r21 from a clean checkout of
 that commit in an empty build folder (``runs/r21_release.rst``). Its RTL,
 constraints and flow are those of release 1.0; the commits after it change
 documents, run records and the wording of the white-box checks' summary
@@ -144,8 +143,7 @@ What was not run
 Release 1.0
 -----------
 
-Release 1.0 of the helix finder is commit 708997a, marked by the annotated
-tag ``v1.0``. It was built and checked in run r20 from a clean checkout of
+Release 1.0 of the helix finder is commit 708997a. It was built and checked in run r20 from a clean checkout of
 that commit in an empty build folder (``runs/r20_release.rst``). The commits
 after it change documents and run records, and the Makefile line that names
 the commit in the hand-off manifests.
