@@ -42,7 +42,10 @@ expect 0 sdc_good python3 scripts/handoff_sdc_check.py --project "$w/helix_finde
   --alone "$w/helix_finder.func.slow.alone.slacks.tsv" --clocks clk_core,pclk --label good
 expect 0 timing_good python3 scripts/handoff_timing_check.py --model "$w/model.slow.slacks.tsv" \
   --signoff "$signoff/helix_finder/timing/func/slow_1p08V_125C/sta.tsv" --tolerance 0.02 --corner slow $groups
-expect 0 gds_good python3 scripts/handoff_gds_check.py "$engine/quad_engine.gds" quad_engine 1841.76 1323.00
+# each level's extent as its abstract gives it
+engine_size=$(awk '/^ *SIZE/ {print $2, $4; exit}' "$engine/quad_engine.lef")
+top_size=$(awk '/^ *SIZE/ {print $2, $4; exit}' "$top/helix_finder.lef")
+expect 0 gds_good python3 scripts/handoff_gds_check.py "$engine/quad_engine.gds" quad_engine $engine_size
 
 # the bad ones
 expect 1 sdc_swapped python3 scripts/handoff_sdc_check.py --project "$w/helix_finder.func.slow.alone.slacks.tsv" \
@@ -53,8 +56,8 @@ expect 1 timing_final_other_corner python3 scripts/handoff_timing_check.py --mod
   --final "$w/helix_finder.func.fast.alone.slacks.tsv" --tolerance 0.02 --corner slow $groups
 expect 1 timing_no_table python3 scripts/handoff_timing_check.py --model "$w/model.slow.slacks.tsv" \
   --signoff "$work/missing.tsv" --tolerance 0.02 --corner slow $groups
-expect 1 gds_other_name python3 scripts/handoff_gds_check.py "$engine/quad_engine.gds" helix_finder 1841.76 1323.00
-expect 1 gds_other_size python3 scripts/handoff_gds_check.py "$engine/quad_engine.gds" quad_engine 7447.68 1935.36
+expect 1 gds_other_name python3 scripts/handoff_gds_check.py "$engine/quad_engine.gds" helix_finder $engine_size
+expect 1 gds_other_size python3 scripts/handoff_gds_check.py "$engine/quad_engine.gds" quad_engine $top_size
 sed 's/^clk_core\t[^\t]*/clk_core\tno_such_register\/CLK/' "$w/helix_finder.func.slow.reference.tsv" > "$work/reference.tsv"
 expect 1 sdc_unmeasured_reference python3 scripts/handoff_sdc.py --effective "$w/helix_finder.func.slow.effective.sdc" \
   --reference "$work/reference.tsv" --source constraints/helix_finder.func.sdc --level helix_finder --mode func \
