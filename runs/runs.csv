@@ -26,13 +26,13 @@ r10b,helix_finder,12ce4b0,final,,,,,,,,diodes on the site nearest their pin and 
 r10c,helix_finder,12ce4b0,final,0.855,0,0.200,,,966447,75.0,diode bound 40 um; sign-off: antenna 0 nets; port skew 0.217 ns at mean 2.931; pclk fanout 11; shift recovery -0.158 ns on rst_n
 r10d,helix_finder,12ce4b0,final,0.690,0,0.200,,,961031,74.9,inverters in the top's tree; clock nets over fanout 8 split by location; sign-off: port skew 0.261 ns; shift recovery -0.285 ns on rst_n
 r10e,helix_finder,12ce4b0,final,1.237,0,0.200,0 (global route),0,955537,74.9,core reset synchroniser under rst_n; sign-off antenna clocks and timing pass but for the two pending rows they close; see r10_top_antenna_skew.rst
-r11,helix_finder,39303af,final,0.422,0,0.200,0 (global route),0,979491,74.9,RTL of the tag and merge rules (27632 cells after synthesis); sign-off groups other than bench: all pass, setup +0.092 ns on hit1_data[15] into the lane register, hold +0.104 ns, port skew within 0.5 ns
+r11,helix_finder,39303af,final,0.422,0,0.200,0 (global route),0,979491,74.9,"RTL of the tag and merge rules (27632 cells after synthesis); sign-off groups other than bench: all pass, setup +0.092 ns on hit1_data[15] into the lane register, hold +0.104 ns, port skew within 0.5 ns"
 r12,quad_engine,39f428f,final,0.797,0,0.115,0 (global route),0,525880,53.1,make signoff from a clean checkout; engine rebuilt equal to r7; SIGNOFF PASS (28 checks)
 r12,helix_finder,39f428f,final,0.422,0,0.200,0 (global route),0,979491,74.9,make signoff from a clean checkout; equal to r11; SIGNOFF FAIL on record only (synth_cells and excepted_endpoints moved with the RTL); flat shift setup -0.737 ns on rst_n to u_eng0; curl-check fails as listed
 r13,helix_finder,be94f64,final,0.255,0,0.200,0 (global route),0,983664,75.0,shift budget of 5.0 ns from rst_n to the engines' rst_n pins; flat shift setup +0.717 ns
-r14,helix_finder,be94f64,final,0.320,0,0.200,0 (global route),0,985158,75.0,setup repair margin 0.3 ns and shift 1.3 ns at the top; sign-off slack: func setup +0.126 ns (hit1_data[15] into the lane register) against +0.018 in r13, shift recovery on rst_n +0.115 against +0.015; flat func +0.372, shift +0.713
+r14,helix_finder,be94f64,final,0.320,0,0.200,0 (global route),0,985158,75.0,"setup repair margin 0.3 ns and shift 1.3 ns at the top; sign-off slack: func setup +0.126 ns (hit1_data[15] into the lane register) against +0.018 in r13, shift recovery on rst_n +0.115 against +0.015; flat func +0.372, shift +0.713"
 r15,quad_engine,800de8e,final,0.797,0,0.115,0 (global route),0,525880,53.1,make signoff from a clean checkout; equal to r7; SIGNOFF PASS (28 checks)
-r15,helix_finder,800de8e,final,0.320,0,0.200,0 (global route),0,985158,75.0,make signoff from a clean checkout; equal to r14; SIGNOFF PASS (30 checks); project checks pass but curl-check, which is listed
+r15,helix_finder,800de8e,final,0.320,0,0.200,0 (global route),0,985158,75.0,"make signoff from a clean checkout; equal to r14; SIGNOFF PASS (30 checks); project checks pass but curl-check, which is listed"
 r16,quad_engine,20f1cbf,final,0.504,0,0.132,0 (global route),0,852080,51.8,first layout of the bin-relative search (43730 cells synthesized); ten scan chains; SRAM mask ties in the channel fences after a fast-corner slew miss (0.417 ns against 0.38); sign-off: every check passes but record (setup +0.332 ns)
 r16,helix_finder,20f1cbf,final,0.247,0,0.197,0 (global route),,1047083,76.7,top margins fixed at their causes (hit1_data[15] and the test-mode reset); sign-off: gate-level runs fail from random starts (line-search bin register not reset); LVS and levels without the engine's own run; mutants 25 of 30
 r17,quad_engine,bd10d40,final,0.540,0,0.136,0 (global route),0,854129,51.8,bin register's gate held open in reset; SIGNOFF PASS (28 checks) with --record; setup +0.325 ns and hold +0.110 ns at sign-off; engineering-change stage found nothing to repair
@@ -41,6 +41,9 @@ r18,helix_finder,bd10d40,final,0.283,0,0.141,0 (global route),0,1058528,76.8,eng
 r19,quad_engine,bd10d40,final,,,,,,,,make signoff from a clean checkout of 4cbc3f8 (31 min 56 s for both levels and the project checks); SIGNOFF PASS (28 checks); setup +0.325 ns hold +0.110 ns; same layout as r17
 r19,helix_finder,bd10d40,final,,,,,,,,make signoff from a clean checkout of 4cbc3f8; SIGNOFF OPEN (29 pass; mutants 25 of 30 listed); setup +0.272 ns hold +0.154 ns shift +0.654 ns; same layout as r18; flat timing on sign-off's parasitics +0.324 / +0.110 ns
 r20,quad_engine,bd10d40,final,,,,,,,,release 1.0: make signoff from a clean checkout of 708997a (35 min 22 s with the top and the project checks); SIGNOFF PASS (29 checks with the lock); --release SIGNOFF PASS; same GDS as r17 and r19
-r20,helix_finder,bd10d40,final,,,,,,,,release 1.0: SIGNOFF OPEN (30 pass; mutants 25 of 30 listed); --release SIGNOFF FAIL (mutants); make handoff 70 s, every view read back; flat timing on sign-off's parasitics +0.324 / +0.110 ns; same GDS as r18 and r19
+r20,helix_finder,bd10d40,final,,,,,,,,"release 1.0: SIGNOFF OPEN (30 pass; mutants 25 of 30 listed); --release SIGNOFF FAIL (mutants); make handoff 70 s, every view read back; flat timing on sign-off's parasitics +0.324 / +0.110 ns; same GDS as r18 and r19"
 r21,quad_engine,bd10d40,final,,,,,,,,release 1.1: make signoff from a clean checkout of 57f1f8d (34 min 7 s with the top and the project checks); SIGNOFF PASS (29 checks with the lock); same GDS as r17 to r20
-r21,helix_finder,bd10d40,final,,,,,,,,release 1.1: SIGNOFF PASS (31 checks; mutants 26 of 30 with the room test); make handoff 68 s, every view read back; white-box checks 13 of 13 and 4 of 4 survivors caught; same GDS as r18 to r20
+r21,helix_finder,bd10d40,final,,,,,,,,"release 1.1: SIGNOFF PASS (31 checks; mutants 26 of 30 with the room test); make handoff 68 s, every view read back; white-box checks 13 of 13 and 4 of 4 survivors caught; same GDS as r18 to r20"
+r22,quad_engine,bd10d40,final,0.711,0,0.138,0 (global route; 189 gcell edges over the adjusted capacity with free tracks),0,849410,61.6,outline at 53% starting utilisation (1687.20 x 1213.38 um die); pins 3 um long; SIGNOFF PASS (30 checks with the die-area goal) after --record of placement slack power routing; setup +0.518 ns hold +0.124 ns at sign-off
+r22,helix_finder,bd10d40,final,0.338,0,0.139,0 (global route),0,1048939,74.5,four such engines (6829.44 x 1863.54 um die); hit-bus stages in bands (longest 1386 um); scan-shift ECO after sign-off read -0.020 ns on the test-mode reset to u_eng0; SIGNOFF PASS (30 checks with both goals) with --record; setup +0.271 ns hold +0.091 ns shift +1.195 ns IR 0.84%
+r23,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 053f780: make signoff 2305 s with engine and top SIGNOFF PASS (30 and 31 checks) and every project check but the listed curling-track check; make handoff failed in its own test (the GDS case held the engine to release 1.1's extent); stopped for r24
