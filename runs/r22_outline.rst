@@ -62,7 +62,7 @@ Top
    * - 2
      - bands for the distributor's bus registers and the three stages
        inside the engines' regions
-     - detailed placement failed (DPL-0036) where two regions overlap
+     - detailed placement failed where two regions overlap
    * - 3
      - bands cut out of the engines' regions as columns
      - global route: setup +0.814 ns; the bus check found 1,788 um from
@@ -85,7 +85,7 @@ engine, whose own report was not yet a pass. A new ECO stage
 (``flow/common/eco_shift.tcl``) reads the shift constraints and sizes the
 reset paths' cells: +0.260 ns to +1.101 ns on the flow's extraction, two
 nets routed again, 0 violations. Sign-off of that layout, with
-``--record``: see ``runs/r23_release.rst`` for the release run.
+``--record``: see ``runs/r24_release.rst`` for the release run.
 
 Both levels' feed points for the IR-drop analysis were written again from
 the top's layout (``make feed-points``).
