@@ -9,6 +9,8 @@ import tomllib
 ORIENT_PINS_UP = "FS"
 ORIENT_PINS_DOWN = "N"
 STARTING_UTILISATION = (0.525, 0.540)
+# the placed engine with scan, the tree and repair; 60% is expected
+PLACED_UTILISATION_MAX = 0.66
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -16,7 +18,7 @@ def read_settings(path):
     """Scalar 'set name value' lines of a settings file."""
     values = {}
     for line in open(path):
-        match = re.match(r"^set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"^set\s+(\w+)\s+(\S+|\{[^{}]*\})\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
     text = open(path).read()
@@ -194,12 +196,10 @@ def check_engine(args, checker, die, components, pins, blockages, rows, units, s
     width = die[2] - die[0]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     checker.check(1.3 <= aspect <= 1.5, f"outline aspect {aspect:.2f}, target 1.4")
-    # the requirement's 53% is the starting utilisation (main); scan, the tree and repair come on top,
-    # and the placed level may not outgrow what routed clean at this size
+    # placed utilisation, after scan and repair
     used = utilisation(components, sizes, core)
-    ceiling = float(settings["placed_utilisation_max"])
-    print(f"utilisation {100 * used:.1f}% of the core as placed, at most {100 * ceiling:.0f}%")
-    checker.check(used <= ceiling, f"utilisation {100 * used:.1f}% as placed, over {100 * ceiling:.0f}%")
+    print(f"utilisation {100 * used:.1f}% of the core as placed, at most {100 * PLACED_UTILISATION_MAX:.0f}%")
+    checker.check(used <= PLACED_UTILISATION_MAX, f"utilisation {100 * used:.1f}% as placed, over {100 * PLACED_UTILISATION_MAX:.0f}%")
 
     # hit store: e0 pins up, e1 pins down, o0 pins up, o1 pins down, from the south, flush with the west and south edges
     master = settings["sram_master"]
@@ -282,25 +282,32 @@ def check_top(args, checker, die, components, pins, blockages, rows, units, sett
                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns.split()):
                     kept[region_name].append(component)
                     break
-        for region_name, engine_name, low, high, _, _, _ in groups:
+        core = core_of(die, settings)
+        for region_name, engine_name, low, high, bottom, top, _ in groups:
             if region_name == "free":
                 continue
             engine = components[find(components, settings["engine_master"], engine_name)[0]]
             outline = box(engine, sizes)
             west = outline[0] + float(low) * (outline[2] - outline[0])
             east = outline[0] + float(high) * (outline[2] - outline[0])
-            outside = [c for c in kept[region_name] if not (west - 0.01 <= c["x"] <= east + 0.01 and c["y"] >= outline[3])]
+            # regions run from the spine's bottom to a share of its height below the north edge
+            spine_bottom = outline[3] + float(settings["engine_halo"])
+            region_top = core[3] - float(settings["free_share"]) * (core[3] - spine_bottom)
+            south = spine_bottom + float(bottom) * (region_top - spine_bottom)
+            north = spine_bottom + float(top) * (region_top - spine_bottom)
+            outside = [c for c in kept[region_name]
+                       if not (west - 0.01 <= box(c, sizes)[0] and box(c, sizes)[2] <= east + 0.01
+                               and south - 0.01 <= box(c, sizes)[1] and box(c, sizes)[3] <= north + 0.01)]
             checker.check(kept[region_name] and not outside, f"{len(outside)} of {len(kept[region_name])} cells kept in {region_name} over {engine_name} lie elsewhere")
-    # the hit bus is registered at least every 1.5 mm: from each stage register to the cells that
-    # drive and take its bits, through buffers
+    # hit bus registered every 1.5 mm: each register of the bus to those that launch and capture its bits
     nets, net_of = read_connections(args.def_file, components)
-    spans = bus_spans(components, nets, net_of, settings["bus_stage_registers"])
-    reach = float(settings["bus_stage_reach"])
-    checker.check(len(spans) > 0, "no hit-bus stage registers with connections found")
+    spans, unconnected = bus_spans(components, nets, net_of, settings["bus_registers"].strip("{}").split())
+    checker.check(len(spans) > 0, "no hit-bus registers with connections found")
+    checker.check(not unconnected, f"{len(unconnected)} hit-bus registers without a register on both sides, such as {unconnected[:3]}")
     if spans:
         longest = max(spans)
-        print(f"hit bus: {len(spans)} register connections, the longest {longest[0]:.0f} um ({longest[1]} to {longest[2]})")
-        checker.check(longest[0] <= reach, f"hit-bus connection of {longest[0]:.0f} um, over {reach:.0f}, from {longest[1]} to {longest[2]}")
+        print(f"hit bus: {len(spans)} register-to-register connections, the longest {longest[0]:.0f} um ({longest[1]} to {longest[2]})")
+        checker.check(longest[0] <= BUS_REACH_UM, f"hit-bus connection of {longest[0]:.0f} um, over {BUS_REACH_UM:.0f}, from {longest[1]} to {longest[2]}")
     width, height = die[2] - die[0], die[3] - die[1]
     for name, pin in pins.items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -314,7 +321,10 @@ def check_top(args, checker, die, components, pins, blockages, rows, units, sett
 
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK"}
-BUFFER_MASTER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+SEQUENTIAL_MASTER = re.compile(r"^sg13g2_(s?df|dl[lh]|s?lgcp)")
+# pins of a register that take no data: scan, clock, reset and clock-gate controls
+CONTROL_PINS = {"SCD", "SCE", "CLK", "RESET_B", "SET_B", "GATE_N"}
+BUS_REACH_UM = 1500.0
 
 
 def read_connections(path, components):
@@ -337,43 +347,60 @@ def read_connections(path, components):
     return nets, net_of
 
 
-def bus_spans(components, nets, net_of, pattern):
-    """For each register of the hit-bus stages, the distance to the first cell other than a buffer
-    on the wire into its D pin and on the wires from its Q pin (scan inputs left out)."""
-    def is_buffer(inst):
-        return inst != "PIN" and BUFFER_MASTER.match(components[inst]["master"])
+def bus_spans(components, nets, net_of, patterns):
+    """For each register of the hit bus, the registers that launch the data into its D pin and those
+    that capture its Q, traced through logic, with the Manhattan distance to each."""
+    def sequential(inst):
+        return inst != "PIN" and SEQUENTIAL_MASTER.match(components[inst]["master"])
 
-    def drivers(net, seen):
-        for inst, pin in nets.get(net, []):
-            if inst != "PIN" and pin in OUTPUT_PINS and inst not in seen:
+    pins_of = {}
+    for (inst, pin), net in net_of.items():
+        pins_of.setdefault(inst, []).append((pin, net))
+
+    def launching(net):
+        found, seen, pending = set(), set(), [net]
+        while pending:
+            for inst, pin in nets.get(pending.pop(), []):
+                if inst == "PIN" or pin not in OUTPUT_PINS or inst in seen:
+                    continue
                 seen.add(inst)
-                if is_buffer(inst):
-                    input_pin = "A"
-                    yield from drivers(net_of.get((inst, input_pin)), seen)
+                if sequential(inst):
+                    found.add(inst)
                 else:
-                    yield inst
+                    pending.extend(n for p, n in pins_of.get(inst, []) if p not in OUTPUT_PINS)
+        return found
 
-    def loads(net, seen):
-        for inst, pin in nets.get(net, []):
-            if inst == "PIN" or pin in OUTPUT_PINS or pin == "SCD" or inst in seen:
-                continue
-            seen.add(inst)
-            if is_buffer(inst):
-                for output in OUTPUT_PINS:
-                    if (inst, output) in net_of:
-                        yield from loads(net_of[(inst, output)], seen)
-            else:
-                yield inst
+    def capturing(net):
+        found, seen, pending = set(), set(), [net]
+        while pending:
+            for inst, pin in nets.get(pending.pop(), []):
+                if inst == "PIN" or pin in OUTPUT_PINS or pin in CONTROL_PINS or inst in seen:
+                    continue
+                seen.add(inst)
+                if sequential(inst):
+                    found.add(inst)
+                else:
+                    pending.extend(n for p, n in pins_of.get(inst, []) if p in OUTPUT_PINS)
+        return found
 
     spans = []
+    unconnected = []
     for name, component in components.items():
-        if not fnmatch.fnmatchcase(name, pattern):
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) or not sequential(name):
             continue
-        ends = list(drivers(net_of.get((name, "D")), {name})) + list(loads(net_of.get((name, "Q")), {name}))
-        for end in ends:
+        sources = launching(net_of[(name, "D")]) if (name, "D") in net_of else set()
+        sinks = capturing(net_of[(name, "Q")]) if (name, "Q") in net_of else set()
+        # the bus starts at the distributor's registers, whose own inputs are its datapath
+        if not name.startswith("g_bus_stage"):
+            sources = set()
+        elif not sources:
+            unconnected.append(name)
+        if not sinks:
+            unconnected.append(name)
+        for end in sources | sinks:
             other = components[end]
             spans.append((abs(other["x"] - component["x"]) + abs(other["y"] - component["y"]), name, end))
-    return spans
+    return spans, unconnected
 
 
 def check_chains(args, checker, settings):
@@ -427,7 +454,7 @@ def main():
     check_chains(args, checker, settings)
     start = starting_utilisation(args, checker, die, settings, sizes)
     if args.level == "quad_engine":
-        # the outline's starting utilisation, the requirement's 53%, within the core's rounding to the grid
+        # starting utilisation of 53%, within the grid's rounding
         low, high = STARTING_UTILISATION
         checker.check(low <= start <= high, f"starting utilisation {100 * start:.1f}%, outside {100 * low:.1f}% to {100 * high:.1f}%")
     print(f"floorplan {args.level}: {checker.passed} passed, {checker.failed} failed")

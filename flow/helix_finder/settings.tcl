@@ -29,7 +29,7 @@ set free_share 0.4
 # the east pins, about 1.1 mm apart, at the height of the engines' hit FIFOs (doc/floorplan.rst)
 set spine_units {
   free   {-      0.0  1.0  0.0  1.0}  {g_port*.g_far_east.*}
-  bus0   {u_eng0 0.85 0.97 0.25 0.70} {u_distributor.bus_*}
+  bus0   {u_eng0 0.85 0.97 0.25 0.70} {u_distributor.bus_* u_distributor.head_forward* u_distributor.head_route*}
   stage1 {u_eng1 0.60 0.65 0.25 0.70} {g_bus_stage?1?.*}
   stage2 {u_eng2 0.25 0.30 0.25 0.70} {g_bus_stage?2?.*}
   stage3 {u_eng2 0.91 0.97 0.25 0.70} {g_bus_stage?3?.*}
@@ -40,8 +40,8 @@ set spine_units {
 }
 # cells in no region that drive a band's registers join the band named with it
 set band_drivers {stage1 bus0}
-set bus_stage_registers g_bus_stage*
-set bus_stage_reach 1500
+# the hit bus's registers, which the floorplan check holds to 1.5 mm from the registers on either side
+set bus_registers {g_bus_stage* u_distributor.bus_*}
 
 set signal_layers Metal2-TopMetal1
 set pin_layer_vertical Metal4
