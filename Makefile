@@ -326,6 +326,19 @@ feed-points: $(B)/helix_finder/final.odb $(B)/quad_engine/final.odb
 	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 --block $(B)/quad_engine/final.def \
 	  --block-layer TopMetal1 --instance u_eng0 --toml signoff/quad_engine.toml
 
+# the feed points in the sign-off configurations are those of the final layouts
+.PHONY: check-feed-points
+check-feed-points: $(B)/helix_finder/final.odb $(B)/quad_engine/final.odb
+	@mkdir -p $(B)/feed_points
+	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 > $(B)/feed_points/helix_finder.toml
+	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 --block $(B)/quad_engine/final.def \
+	  --block-layer TopMetal1 --instance u_eng0 > $(B)/feed_points/quad_engine.toml
+	@status=0; for level in helix_finder quad_engine; do \
+	  if grep '^sources\.' signoff/$$level.toml | cmp -s - $(B)/feed_points/$$level.toml; \
+	  then echo "feed points $$level: as in signoff/$$level.toml"; \
+	  else echo "feed points $$level: signoff/$$level.toml differs from the final layout (make feed-points)"; status=1; fi; \
+	done; exit $$status
+
 # checks of the final layouts that sign-off leaves to the project
 KIT_MODELS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_CORE_MODEL = $(call sram_view,RM_IHPSG13_1P_core_behavioral_bm_bist,sram_verilog)
@@ -397,7 +410,7 @@ test-flat-timing: $(foreach level,helix_finder quad_engine,$(foreach corner,slow
 	if [ $$status -eq 1 ] && grep -q 'flat timing func: setup -' $(B)/flat/tight.log; \
 	then echo "flat timing check: fails on a 6 ns clock, as it must"; else echo "flat timing check: did not fail on a 6 ns clock"; exit 1; fi
 
-project-checks: check-floorplan-top curl-check whitebox test-whitebox test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
+project-checks: ci-floorplan check-floorplan-top check-feed-points curl-check whitebox test-whitebox test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
 
 # both levels rebuilt to GDS, then the sign-off of each, one after the other, and the project's own checks
 SIGNOFF_OUT := $(B)/signoff

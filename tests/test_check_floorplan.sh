@@ -1,8 +1,9 @@
 #!/bin/sh
 # The floorplan check must pass the engine's placed layout and fail a copy with one bank
 # turned the wrong way and one hit pin moved to the east half, a netlist with a cell of no
-# known size, and the outline of release 1.1 (1,841.76 x 1,323.00 um), whose starting
-# utilisation was 44.4%.
+# known size, the outline of release 1.1 (1,841.76 x 1,323.00 um), whose starting
+# utilisation was 44.4%, and an outline 5% narrower than this one, whose starting utilisation is
+# over 54%.
 set -u
 def=$1
 shift
@@ -51,6 +52,20 @@ else
   failed=$((failed + 1))
   echo "FAIL release 1.1's outline was not caught (exit $status)"
   tail -20 "$work/wide.log"
+fi
+
+# an outline 5% narrower
+narrow=$(awk '/^DIEAREA/ {printf "%d", $7 * 0.95; exit}' "$def")
+sed -e "s/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( $narrow \1 ) ;/" "$def" > "$work/narrow.def"
+grep -q "^DIEAREA ( 0 0 ) ( $narrow " "$work/narrow.def" || { echo "FAIL no DIEAREA to narrow"; failed=$((failed + 1)); }
+python3 scripts/check_floorplan.py --def "$work/narrow.def" "$@" > "$work/narrow.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "starting utilisation 5[4-9]\.[0-9]%, outside 52.5% to 54.0%" "$work/narrow.log"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "FAIL the narrower outline was not caught (exit $status)"
+  tail -20 "$work/narrow.log"
 fi
 
 echo "floorplan check: $passed passed, $failed failed"

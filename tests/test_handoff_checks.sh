@@ -45,6 +45,10 @@ expect 0 timing_good python3 scripts/handoff_timing_check.py --model "$w/model.s
 # each level's extent as its abstract gives it
 engine_size=$(awk '/^ *SIZE/ {print $2, $4; exit}' "$engine/quad_engine.lef")
 top_size=$(awk '/^ *SIZE/ {print $2, $4; exit}' "$top/helix_finder.lef")
+if [ -z "$engine_size" ] || [ -z "$top_size" ] || [ "$engine_size" = "$top_size" ]; then
+  echo "FAIL the abstracts give no extents, or the same one: '$engine_size' and '$top_size'"
+  exit 1
+fi
 expect 0 gds_good python3 scripts/handoff_gds_check.py "$engine/quad_engine.gds" quad_engine $engine_size
 
 # the bad ones

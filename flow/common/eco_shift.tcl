@@ -37,4 +37,14 @@ if {[info exists eco_shift_setup_margin] && $setup < $eco_shift_setup_margin} {
   }
   set setup [shift_setup]
 }
+
 source flow/common/save.tcl
+
+# the stage ends only on a clean, timed layout
+if {$setup < 0} {
+  error "eco shift: setup [format %.3f $setup] ns after the change"
+}
+set violations [detailed_route -check_only -verbose 0]
+if {$violations > 0} {
+  error "eco shift: $violations router violations"
+}

@@ -3,8 +3,6 @@
 # and repair come on top of it
 set utilisation 0.53
 set aspect_ratio 1.4
-# the placed engine's utilisation with scan, the tree and repair, at most; 62% is expected
-set placed_utilisation_max 0.66
 # die margins keep the core on the site and row grid
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -18,10 +16,8 @@ set macro_halo 2.5
 set signal_layers Metal2-Metal5
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
-# pins reach 3 um into the core, so that the engine's router lands on their inner end and leaves the
-# outer end to the top's: with the default 0.72 um, the engine's jogs onto the pins stood in its abstract
-# as obstructions 0.1 um from where the top's wires ended on them, and the top's router left 12
-# spacing faults on Metal4 there
+# pins 3 um long from the die edge, so that the top's wires land clear of the engine's own wiring,
+# which its abstract shows as obstructions on the pins
 set pin_length 3.0
 
 # pin groups along the north edge, as shares of the width
