@@ -2,7 +2,7 @@
 """Writes a level's stand-alone hand-off constraints for one mode and one corner.
 
 The project's constraints give each port budget against the clock's arrival at a reference register
-of the layout, which a helper of the sign-off installation picks when the file is read. The timer's
+of the layout, which the sign-off command's SDC procedures pick when the file is read. The timer's
 own copy of those constraints (written on the final database, --effective) names that register with
 -reference_pin. This script replaces each such reference by the register's clock arrival at this
 corner as a number (--reference, early and late arrival of the rising edge), so that the file stands
