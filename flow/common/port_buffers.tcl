@@ -3,10 +3,13 @@ set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set clock_ports [lmap clock [all_clocks] {get_property [get_property $clock sources] name}]
 set added 0
+set index 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+  # a net that an earlier stage buffered and kept
+  if {[$net isDoNotTouch]} continue
   set buffered 1
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
@@ -24,8 +27,11 @@ foreach bterm [$block getBTerms] {
   }
   if {$buffered} continue
 
-  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_[incr added]"]
-  set inner [odb::dbNet_create $block "port_buffer_${added}_net"]
+  # names that an earlier stage took are skipped
+  incr added
+  while {[$block findInst "port_buffer_[incr index]"] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$index"]
+  set inner [odb::dbNet_create $block "port_buffer_${index}_net"]
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
@@ -46,7 +52,7 @@ foreach bterm [$block getBTerms] {
     $net setDoNotTouch 1
   } else {
     # the net keeps the port's name in the netlist, so it gives it up with the port
-    $net rename "port_driver_${added}_net"
+    $net rename "port_driver_${index}_net"
     $bterm disconnect
     $bterm connect $inner
     [$buffer findITerm A] connect $net

@@ -27,6 +27,8 @@ if {[info exists shift_keeps_sizes] && $shift_keeps_sizes} {
 }
 repair_timing -setup -setup_margin $shift_setup_margin {*}$shift_setup_args
 repair_timing -hold -hold_margin $shift_hold_margin
+# setup repair may move a reset path's first cell onto its port
+source flow/common/port_buffers.tcl
 detailed_placement
 check_placement
 repair_routes end
