@@ -41,7 +41,7 @@ Sign-off of the engine on step 3: SIGNOFF FAIL on the record check alone
 then ``--only placement,slack,power,routing --record`` and a full run:
 **SIGNOFF PASS**, 30 checks with the goal on ``die_area_um2``
 (2,047,215 um2). Setup +0.518 ns, hold +0.124 ns, shift setup +4.585 ns,
-33.6 mW, IR drop 0.07%, wire length 2,403,249 um (r21: 2,443,460 um).
+33.6 mW, IR drop 0.07%, wire length 2,403,249 um (r21: 2,443,457 um).
 
 Top
 ---
@@ -72,20 +72,52 @@ Top
      - the gates that drive stage 1 join the distributor's band
        (102 cells)
      - global route: setup +0.062 ns (hit lane 0 input to its register);
-       routed: setup +0.338 ns, hold +0.139 ns, 0 violations; longest bus
-       connection 1,386 um
+       routed: setup +0.338 ns, hold +0.139 ns, 0 violations; longest
+       connection from a stage register to the first cell on either side
+       1,386 um
 
 Sign-off of the top on step 4: the slack check failed in shift mode at
 the slow corner, -0.020 ns from ``rst_n`` to ``u_eng0/rst_n``. The
 functional ECO had buffered that 2.6 mm test-mode reset net for its length
 with two ``sg13g2_buf_1`` cells (1.29 and 1.07 ns), since functional mode
-leaves the reset untimed; the engine's views, now on sign-off-grade
+leaves the reset untimed. The engine's views, now on sign-off-grade
 parasitics, ask 0.538 ns of setup at that pin. The run's LVS stopped at the
 engine, whose own report was not yet a pass. A new ECO stage
 (``flow/common/eco_shift.tcl``) reads the shift constraints and sizes the
-reset paths' cells: +0.260 ns to +1.101 ns on the flow's extraction, two
-nets routed again, 0 violations. Sign-off of that layout, with
-``--record``: see ``runs/r24_release.rst`` for the release run.
+cells of shift paths under its margin: +0.260 ns to +1.101 ns on the flow's
+extraction, two nets routed again, 0 violations. Sign-off of that layout
+with ``--record`` gave SIGNOFF PASS, 30 checks with both goals: setup
++0.271 ns, hold +0.091 ns, shift +1.195 ns, IR drop 0.84%. The release
+attempts r23 and r24 built this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Change
+     - Result
+   * - 5
+     - the floorplan check traces each bus register's bits through logic to
+       the registers on either side, and holds banded cells to their bands'
+       heights
+     - on step 4: 1,965 um from stage 1 back to the distributor's head
+       register ``head_route[7]``, whose target masks reach stage 1 through
+       logic; the head registers stood with the rest of the distributor
+   * - 6
+     - the head registers join the distributor's band
+     - routed: setup +0.481 ns, hold +0.199 ns, 0 violations; longest bus
+       connection 1,437 um. Sign-off: the port-buffer check failed at
+       ``rst_n``, whose first cell, the core reset's bypass multiplexer,
+       setup repair in shift mode had moved onto the port
+   * - 7
+     - the shift stage buffers any input that meets logic again
+       (4 buffers)
+     - routed: setup +0.419 ns, hold +0.199 ns, shift +1.057 ns on the
+       flow's extraction, 0 violations; longest bus connection 1,437 um.
+       Sign-off with ``--record``: SIGNOFF PASS, 30 checks with both goals,
+       setup +0.393 ns, hold +0.160 ns, shift +1.210 ns, IR drop 0.84%
 
 Both levels' feed points for the IR-drop analysis were written again from
-the top's layout (``make feed-points``).
+the top's layout (``make feed-points``), and ``make check-feed-points``
+holds them to the final layouts (a copy with one point moved by 0.01 um
+fails it).

@@ -3,19 +3,19 @@ helix_finder,bench_band_found_pct,100
 helix_finder,bench_burst_q3_cycles,357
 helix_finder,bench_cycles,7373
 helix_finder,bench_hits_per_kcycle,2000
-helix_finder,cell_area_um2,1.04894e+06
+helix_finder,cell_area_um2,1.04954e+06
 helix_finder,core_area_um2,1.25349e+07
 helix_finder,die_area_um2,1.27269e+07
 helix_finder,excepted_endpoints,10378
 helix_finder,exceptions,15
-helix_finder,hold_slack_ns,0.091214
+helix_finder,hold_slack_ns,0.160006
 helix_finder,max_delays_ns,13.695
 helix_finder,period_ns,8.695
-helix_finder,power_mw,170.211
-helix_finder,setup_slack_ns,0.27111
+helix_finder,power_mw,169.963
+helix_finder,setup_slack_ns,0.393082
 helix_finder,synth_cells,30953
 helix_finder,timed_endpoints,50517
-helix_finder,wire_length_um,3.93438e+06
+helix_finder,wire_length_um,3.98807e+06
 quad_engine,bench_cycles,13513
 quad_engine,bench_engine_band_found_pct,100
 quad_engine,cell_area_um2,849410
