@@ -317,9 +317,9 @@ cells-by-unit: $(B)/quad_engine/synth.v $(B)/helix_finder/synth.v
 	  python3 scripts/cells_by_unit.py --netlist $(B)/helix_finder/synth.v --top helix_finder --title helix_finder $(foreach lib,$(helix_finder_SYNTH_LIBS),--lib $(lib)); \
 	} > runs/cells_by_unit.rst
 
-# the feed points of each level's static IR-drop analysis, from the top's final layout, written into the
-# sign-off configurations: the chip's ring at both ends of the top's TopMetal2 straps, and each engine
-# where those straps cross its TopMetal1 pins (every engine sits at the same height)
+# IR-drop feed points from the top's final layout, into the sign-off configurations
+# (the chip's ring feeds both ends of each TopMetal2 strap, and the straps feed each engine where
+# they cross its TopMetal1 pins, at the same height in every engine)
 .PHONY: feed-points
 feed-points: $(B)/helix_finder/final.odb $(B)/quad_engine/final.odb
 	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 --toml signoff/helix_finder.toml

@@ -163,7 +163,7 @@ foreach inst [$block getInsts] {
     if {$kept} break
   }
 }
-# the logic that drives a band's registers and stands in no region joins the band named with it: the
+# unplaced logic in front of a band's registers joins the band named with it, because the
 # distributor's target masks reach the first stage through gates of the top's own
 foreach {band home} $band_drivers {
   set adopted 0
