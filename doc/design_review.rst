@@ -431,7 +431,7 @@ found the following; each was measured, not reviewed.
        them stops the view step. The top of release 1.2 was built, closed and
        signed off with these views. Flat timing with the engines' netlists
        stays a project check.
-     - release 1.2 (``runs/r23_release.rst``): the top's SIGNOFF PASS with
+     - release 1.2 (``runs/r25_release.rst``): the top's SIGNOFF PASS with
        the new views; ``make flat-timing``
      - closed
    * - DR-46
@@ -449,9 +449,9 @@ found the following; each was measured, not reviewed.
 Release reviews
 ---------------
 
-A review of releases 1.0 and 1.1 found OL-1 and RL-1. HB-1 was found by the
-floorplan check written for release 1.2, and was measured on release 1.1's
-layout too.
+OL-1 and RL-1 concern releases 1.0 and 1.1. HB-1 was found by the floorplan
+check written for release 1.2, and was measured on release 1.1's layout
+too.
 
 .. list-table::
    :header-rows: 1
@@ -477,13 +477,12 @@ layout too.
      - ``make ci-floorplan``: starting utilisation 53.0%, bar 52.5% to
        54.0%, and release 1.1's outline fails at 44.4%
        (``tests/test_check_floorplan.sh``); sign-off goals of both levels
-       in release 1.2 (``runs/r23_release.rst``)
+       in release 1.2 (``runs/r25_release.rst``)
      - closed
    * - RL-1
      - low
-     - The README and release notes named annotated tags that a checkout of
-       main does not hold: the README said that ``v1.1`` marks commit
-       57f1f8d.
+     - The README and release notes named an annotated tag for each
+       release, which a checkout of main does not hold.
      - A release is named by its commit and its release run. A tag is
        spoken of only where a checkout holds it.
      - README and ``doc/release.rst`` of release 1.2
@@ -495,11 +494,12 @@ layout too.
        the placer, to which any position along a chain of registers gives
        the same wire length, put a stage register up to 3,977 um from its
        loads in release 1.1 (3,905 um on release 1.2's first outline).
-     - The distributor's bus registers, with the gates that drive the first
-       stage, and each stage stand in bands about 1.1 mm apart, from the east
-       end of ``u_eng0``'s span to the track output, at the height of the hit
-       FIFOs (``doc/floorplan.rst``).
-     - ``make check-floorplan-top``: every stage register within 1,500 um of
-       the cells that drive and take its bits, the longest 1,386 um; a stage
-       register moved 2 mm fails it (``tests/test_check_floorplan_top.sh``)
+     - The distributor's bus and head registers, with the gates that drive
+       the first stage, and each stage stand in bands 1.1 to 1.25 mm apart,
+       from the east end of ``u_eng0``'s span to the track output, at the
+       height of the hit FIFOs (``doc/floorplan.rst``).
+     - ``make check-floorplan-top``: every bus register within 1,500 um of
+       the registers that launch and capture its bits, the longest
+       1,437 um. A stage register moved 2 mm fails it, and so does one moved
+       out of its band (``tests/test_check_floorplan_top.sh``).
      - closed

@@ -76,8 +76,9 @@ utilisation of 44.4%, and a die 19% larger than the present one (OL-1 in
 
 The floorplan check (``make ci-floorplan``) prints the starting utilisation
 from the synthesized netlist and the placed core, and fails outside 52.5% to
-54.0%, or when the placed engine fills more than 66% of its core. On release
-1.1's outline it fails at 44.4% (``tests/test_check_floorplan.sh``). The
+54.0%, or when the placed engine fills more than 66% of its core. It fails
+on release 1.1's outline at 44.4% and on an outline 5% narrower than this
+one at 55.8% (``tests/test_check_floorplan.sh``). The
 placed engine fills 60.1% of its core, 61.3% after the clock tree and 61.6%
 routed, fill cells left out (the flow's reports of those stages).
 
@@ -119,22 +120,23 @@ the hold cells of the SRAM inputs. The stack is 784.48 um wide and
 The macros block Metal1 to Metal4, so the channels open sideways into the
 logic east of the stack, where the store's control sits. Two stacked pairs
 were chosen over two pairs side by side, which at the plan's 1,640 um width
-would have left 70 um of logic beside them. At 53% the logic east of the
-stack is 880 um wide (1,037 um in release 1.1), and 548 um of rows run the
+would have left 70 um of logic beside them. At 53% the core east of the
+stack is 883 um wide (1,037 um in release 1.1), and 548 um of rows run the
 core's width above it.
 
 The line search east of the stack has the densest wiring. At global route
-on the new outline, 189 gcell edges there were over the router's adjusted
-capacity by 229 tracks in all, each with free tracks left (40 edges and
-78 tracks on release 1.1's outline), between x = 1,380 and 1,540 um and
-y = 600 and 690 um; detailed routing ended with no violation, and the
-placement's density and the pin spreads were kept.
+of the final layout, 149 routing-grid edges are over the capacity that the
+router keeps for signals, by 207 tracks in all, and each has tracks left
+(42 edges and 80 tracks in release 1.1). Most lie in the line search around
+x = 1,400 to 1,600 um and y = 700 um, just above the stack, and at the west
+edge above the stack. Detailed routing ends with no violation, so the
+placement density and the pin spreads of release 1.1 were kept.
 
 Top
 ---
 
 The four engines stand in a row along the south edge, ``u_eng0`` in the west
-to ``u_eng3`` in the east, all in R0, with 20 um channels (30 um at most). The
+to ``u_eng3`` in the east, all in R0, with 20.16 um channels (30 um at most). The
 die width is four engine dies, three channels and the margins. The spine runs
 north of them across the die, and data flow west to east: the distributor at
 the west end by the hit pins, each engine's hit FIFOs above that engine, and
@@ -150,7 +152,8 @@ synthesized cells; grown by 1.30 for scan, the tree and repair and placed at
 55% over the engine's width of 1,687.20 um, they need 417.6 um of rows
 (382.5 um over release 1.1's wider engine). The spine is 619.9 um high, and
 the core 6,809.28 x 1,840.86 um: four engine dies, three channels of 20 um
-(the engine pitch is 1,707.36 um on the site grid) and the spine. The die is
+(the engine pitch is 1,707.36 um on the site grid, so each channel is
+20.16 um) and the spine. The die is
 6,829.44 x 1,863.54 um (12,726,935 um2), within the goal of 12,900,000 um2.
 Cells and macros fill 74.5% of the routed top's core (76.8% in release 1.1).
 
@@ -158,11 +161,12 @@ Hit bus, credits and segments run about 6 mm and are pipelined. The hit bus
 is registered at least every 1.5 mm: the distributor's bus registers
 (bus[0]), three stage registers (bus[1] to bus[3]) and the loads of each, the
 hit FIFOs of each engine and the track output's frame input, which takes
-bus[3]. Left to the placer, a stage register stood up to 3.9 mm from its
-loads, since on a chain of registers any position along the line gives the
-same wire length. Each stage therefore stands in a band of its own, at the
-height of the hit FIFOs (a quarter to 70% of the spine's region height),
-spaced evenly from the east end of ``u_eng0``'s span to the track output:
+bus[3]. Left to the placer, a stage register stood up to 3,977 um from its
+loads in release 1.1 (3,905 um on the first layout at 53%), since on a chain
+of registers any position along the line gives the same wire length. Each
+stage therefore stands in a band of its own, at the height of the hit FIFOs
+(a quarter to 70% of the spine's region height), 1.1 to 1.25 mm apart from
+the east end of ``u_eng0``'s span to the track output:
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +174,7 @@ spaced evenly from the east end of ``u_eng0``'s span to the track output:
    * - Registers
      - Band, as shares of the engine's width
      - x, um
-   * - distributor's bus registers, and the gates that drive stage 1
+   * - distributor's bus and head registers, and the gates that drive stage 1
      - ``u_eng0`` 0.85 to 0.97
      - 1,444 to 1,647
    * - stage 1
@@ -183,10 +187,12 @@ spaced evenly from the east end of ``u_eng0``'s span to the track output:
      - ``u_eng2`` 0.91 to 0.97
      - 4,960 to 5,061
 
-The floorplan check (``make check-floorplan-top``) follows each stage
-register's bits through buffers to the cells that drive and take them, and
-fails on any that lies over 1,500 um away (Manhattan). The longest is
-1,386 um, from stage 1 to a gate of the distributor's target masks.
+The floorplan check (``make check-floorplan-top``) follows the bits of each
+stage register and of the distributor's bus registers through logic to the
+registers that launch and capture them, and fails on any that lies over
+1,500 um away (Manhattan), or on a banded cell outside its band. The longest
+is 1,437 um, from stage 1 to a head register of the distributor, whose
+target masks reach stage 1 through logic.
 
 Clocking
 --------
@@ -199,7 +205,8 @@ is up to 1.1 ns on A_DIN and 1.0 ns on A_ADDR in the slow table and is checked
 at every corner, with the delay cells in each channel's kept row.
 
 The top's tree drives the engines' clock pins and its own flops. The engines'
-insertion delay (1.5 to 2 ns expected) is taken from their timing views, and
+insertion delay, 0.91 to 1.90 ns at the slow corner over the range of input
+transitions (``doc/handoff_tables.rst``), is taken from their timing views, and
 the top's tree is balanced to it so that flops on both sides of an engine
 port see the same clock (DR-17). Flat timing of the top with the engines'
 netlists and parasitics checks the result.

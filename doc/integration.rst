@@ -6,11 +6,9 @@ copies of the hardened quadrant engine ``quad_engine``, two 256x32 SRAM
 macros and the shared logic, and is placed as one macro on the chip. These
 notes give what the chip team needs to place, connect, time and test it.
 
-The figures come from run r21, the build of release 1.1: ``make signoff``
-and then ``make handoff RUN=r21`` from a clean checkout of commit 57f1f8d
-(``runs/r21_release.rst``). Its layouts are those of runs r17 to r20, byte
-for byte, and its timing, power and IR-drop figures equal r20's, so the
-figures marked r20 below hold for it. The tables in the sections marked
+The figures come from run r25, the build of release 1.2: ``make signoff``
+and then ``make handoff RUN=r25`` from a clean checkout of commit a64576a
+(``runs/r25_release.rst``). The tables in the sections marked
 *generated* come from ``doc/handoff_tables.rst``, which ``make handoff``
 writes from the views themselves (``scripts/handoff_tables.py``).
 
@@ -77,23 +75,23 @@ bad inputs (``tests/test_handoff_checks.sh``, 13 cases):
   extent, and no cell of the withdrawn 512x64 SRAM.
 * Each stand-alone SDC is held against the project's SDC on the final
   netlist and parasitics, port by port: inputs agree within 0.002 ns, and no
-  port reads more slack alone. Outputs read up to 0.258 ns less at the top's
-  slow corner (0.144 ns at the engine's), the credit for the clock path that
+  port reads more slack alone. Outputs read up to 0.198 ns less at the top's
+  slow corner (0.056 ns at the engine's), the credit for the clock path that
   the reference register shares with the launching one, which a number
   cannot carry.
 * Each timing model, timed alone under its stand-alone SDC's port budgets,
   agrees with the level's own timing on its netlist and parasitics within
   0.02 ns at every hit, track and APB port (engine: segment, hit and
   configuration ports) at every corner; the largest difference seen was
-  0.010 ns.
+  0.008 ns.
 * Each timing model is held against the level's own sign-off timing: at no
   port of those groups may it read more than 0.02 ns more slack than the
   sign-off run's worst path from or to that port (sign-off's table lists one
   path for each endpoint, so the model may read less). At the top's slow
-  corner the model is within -0.077 to +0.002 ns of sign-off at the inputs,
-  and 0.29 to 0.30 ns below it at the hit-ready and track outputs (the
-  common-path credit above); at the fast corner within -0.023 to +0.001 ns
-  and 0.13 ns below.
+  corner the model is within -0.403 to +0.004 ns of sign-off at the inputs
+  (the most at the hold of ``hit1_data[15]``), and 0.28 to 0.29 ns below it
+  at the hit-ready and track outputs (the common-path credit above); at the
+  fast corner within -0.157 to +0.003 ns and 0.12 to 0.13 ns below.
 
 The tolerance of 0.02 ns stands for the timing model's table interpolation
 and rounding; the model is never more than that above the block's own
@@ -114,21 +112,22 @@ Supply, routing layers and IR drop
 ----------------------------------
 
 ``VDD`` and ``VSS`` are horizontal TopMetal2 straps across the whole block,
-25 of each, 5 um wide, every 75.6 um. The chip's grid feeds both ends of
-every strap, at the core's west (x = 10.08 um) and east (x = 7,437.60 um)
-edges; the block's IR drop was measured from those 100 points, and they are
+24 of each, 5 um wide, every 75.6 um. The chip's grid feeds both ends of
+every strap, at the core's west (x = 10.08 um) and east (x = 6,819.36 um)
+edges; the block's IR drop was measured from those 96 points, and they are
 the feed points of its sign-off (``[power] sources`` in
 ``signoff/helix_finder.toml``).
 
 The block's signals use Metal1 to TopMetal1 (the engines' Metal1 to Metal5),
 and its supply TopMetal1 and TopMetal2. The abstract obstructs every layer
 over the block, TopMetal2 included (one rectangle over the straps from x =
-10.08 to 7,437.60 um), so the chip routes no wire across it; the chip's grid
+10.08 to 6,819.36 um), so the chip routes no wire across it; the chip's grid
 joins the straps at their ends.
 
 The block's static IR-drop limit is 3% of the supply for each rail, measured
 from those feed points, shared as 1.5% for the top and 1.5% inside an engine.
-Sign-off measured 0.92% in the top and 0.07% in the engine (run r20), so the block drops at most 0.99% below the feed points. A chip budget
+Sign-off measured 0.84% in the top and 0.07% in the engine (run r25), so
+the block drops at most 0.91% below the feed points. A chip budget
 that counts the block for 1% of the supply leaves the rest to the chip's grid
 up to the feed points; one that counts it for its full 3% holds with the
 margin above.
@@ -142,8 +141,8 @@ synchroniser it needs. The clock trees inside the block are built and
 balanced; their insertion delay at each corner is in the table *Clock
 insertion delay and reference arrival* above, as the timing models state it
 (``min_clock_tree_path`` and ``max_clock_tree_path``). At the slow corner the
-top's ``clk_core`` reaches its registers 2.3 to 4.0 ns after the pin,
-``pclk`` 0.26 to 0.75 ns.
+top's ``clk_core`` reaches its registers 1.8 to 4.1 ns after the pin,
+``pclk`` 0.27 to 0.78 ns.
 
 Port budgets
 ------------
@@ -181,28 +180,28 @@ the stand-alone SDC writes it as numbers for each corner (the same table,
 
 For the budgets to hold, the chip's tree must deliver ``clk_core`` to the
 block's pin earlier than to the chip's own flops at the lanes and the track
-output by the block's reference arrival: 2.80 to 3.10 ns at the slow corner,
-1.80 to 1.99 ns at the typical and 1.23 to 1.35 ns at the fast (r20). The
+output by the block's reference arrival: 2.71 to 2.99 ns at the slow corner,
+1.72 to 1.90 ns at the typical and 1.16 to 1.28 ns at the fast (r25). The
 hit-ready flops sit at that mean, so balancing to the engines costs the lanes
 nothing (DR-38). The hand-off SDC, the timing model and flat timing of the
 block all carry it; a chip-level timer that reads the model with the chip's
 own latency at the pin times the ports correctly.
 
-In r20 the block's timing, flat with every engine's netlist and sign-off's
-parasitics at each corner, is +0.324 ns of setup at the slow corner and
-+0.110 ns of hold at the fast corner in ``func`` (both inside an engine), and
-+1.559 and +0.225 ns on paths across an engine's edge; +1.166 ns of setup in
-``shift``. The smallest port slacks at sign-off are +0.272 ns of setup at
-``hit1_data[31]`` (slow corner) and +0.211 ns of hold at ``apb_paddr[3]``
-(fast corner), in run r20.
+In r25 the block's timing, flat with every engine's netlist and sign-off's
+parasitics at each corner, is +0.455 ns of setup at the slow corner and
++0.127 ns of hold at the fast corner in ``func``, and +1.540 and +0.234 ns on
+paths across an engine's edge; +1.528 ns of setup in ``shift``. The smallest
+port slacks at sign-off are +0.393 ns of setup at ``hit0_data[15]`` (slow
+corner) and +0.216 ns of hold at ``apb_pwdata[16]`` (fast corner), in run
+r25.
 
 Sign-off's port budgets at the outputs are credited with the clock path that
 the launching register shares with the reference register inside the block.
 The chip's capturing flops share no clock path with the block beyond its pin,
 so the stand-alone SDC takes no such credit (see Views). Under it the
-smallest output slacks of the top are +0.804 ns of setup at ``hit1_ready``
-(slow corner) and +0.183 ns of hold at ``trk_data[5]`` (fast corner), in run
-r20; the inputs read as at sign-off.
+smallest output slacks of the top are +1.052 ns of setup at ``hit0_ready``
+(slow corner) and +0.183 ns of hold at ``scan_out[50]`` (fast corner), in run
+r25. The inputs read as at sign-off.
 
 Resets
 ------
@@ -228,11 +227,11 @@ high. Scan shifts at 25 MHz (40 ns) on both clocks.
 There are 56 chains (table *Scan chains* above, *generated*):
 ``scan_in[10 * e + c]`` to ``scan_out[10 * e + c]`` is chain c of engine
 ``u_eng<e>`` (ten chains of 644 or 645 flops an engine), chains 40 to 54 are
-the top's ``clk_core`` chains (665 to 667 flops) and chain 55 its ``pclk``
+the top's ``clk_core`` chains (665 to 668 flops) and chain 55 its ``pclk``
 chain (83 flops). No chain crosses a clock or an engine's edge, and no chain
 ends on a synchroniser's first stage. ``make signoff`` shifts a pattern
 through every chain of each level's final netlist (0 mismatches on 10 and 56
-chains, r20). There is no compressor and no test-pattern set; the chip's test
+chains, r25). There is no compressor and no test-pattern set; the chip's test
 generation treats the block as 56 scan chains behind its scan ports.
 
 Software
@@ -258,27 +257,17 @@ Open items and their effect on the chip
 
    * - Item
      - Effect on the chip
-   * - The engine's starting utilisation is 44.4% of its core, against the
-       requirement's 53% (``doc/floorplan.rst``)
-     - none on function or timing; the engine, and so the block, is larger
-       than a core sized for 53% at the floorplan would be
    * - Curling tracks and straight tracks above D = 330,000 are not found
        (DR-34, DR-39; ``make curl-check`` fails as listed)
      - the trigger does not see them; the system's acceptance must allow for
        it
-   * - The engines' views that the top was closed with were written on the
-       router's parasitics; on sign-off's they differ by up to 0.164 ns at
-       the engine's scan and data ports (slow corner)
-     - none found: flat timing on sign-off's parasitics leaves +1.559 ns of
-       setup and +0.225 ns of hold across every engine edge, and sign-off's
-       slack check of the top with the engine's hand-off views gives the
-       same worst ``func`` slacks (``runs/r20_release.rst``)
-   * - The timing models' outputs read the block 0.13 to 0.30 ns worse than
+   * - The timing models' outputs read the block 0.12 to 0.29 ns worse than
        sign-off (see Views)
      - pessimistic only: the chip may see less margin at the hit-ready and
        track outputs than the block has
-   * - The kit's extra DRC rules passed on both final layouts in runs of
-       their own, the engines black boxes in the top's (``runs/extra_drc.txt``);
-       density was not checked
+   * - The kit's extra DRC rules passed on the engine's final layout in a
+       run of their own. On the top's, with the engines as black boxes, four
+       of their six parts passed and two had not finished when these notes
+       were written (``runs/extra_drc.txt``). Density was not checked
      - the chip's DRC of the merged GDS checks density and the block's
        surroundings

@@ -1,6 +1,206 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the helix finder is commit a64576a. It was built and checked
+in run r25 from a clean checkout of that commit in an empty build folder
+(``runs/r25_release.rst``). Its RTL and testbench are those of release 1.1.
+The commits after it change documents, run records and two comments, and
+rebuild the same GDS files.
+
+Both levels give SIGNOFF PASS in the one ``make signoff`` run r25, with the
+lock check and their goals on ``die_area_um2``, and again under the release
+bars (``signoff run --release``). Every project check passes but the
+curling-track check, the one row of ``signoff/pending``, so the design is not
+signed off against every requirement.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - the engine's core is its synthesized cells and macros over 0.53, with
+       no growth factor: 1,667.04 x 1,190.70 um, starting utilisation 53.0%
+       (OL-1); pins 3 um long, so that the top's router reaches them clear of
+       the engine's own wiring
+     - ``flow/quad_engine/``, ``doc/floorplan.rst``
+   * - four such engines in a row with 20.16 um channels, and the spine
+       derived again from its east end at the narrower width (619.9 um)
+     - ``flow/helix_finder/floorplan.tcl``
+   * - the distributor's bus and head registers and the three stages in
+       bands 1.1 to 1.25 mm apart, so that the hit bus is registered at
+       least every 1.5 mm (HB-1)
+     - ``flow/helix_finder/settings.tcl``, ``doc/floorplan.rst``
+   * - the engine's views for the top are written on its sign-off-grade
+       parasitics at each corner, as the hand-off views are (DR-45)
+     - ``flow/common/abstract.tcl``, ``Makefile``
+   * - a scan-shift engineering change on the routed database, which sizes
+       up the cells of shift paths under its margin, such as a test-mode
+       reset that the functional change had buffered with the smallest cells
+     - ``flow/common/eco_shift.tcl``
+   * - the floorplan check bars the engine's starting utilisation at 52.5%
+       to 54.0% and holds the hit bus to 1.5 mm from register to register at
+       the top. Each is seen to fail on bad inputs, and both are project
+       checks, with a check of the feed points
+     - ``scripts/check_floorplan.py``, ``tests/``
+   * - both levels' IR-drop feed points written from the top's new layout
+     - ``make feed-points``, ``signoff/*.toml``
+   * - goals on ``die_area_um2`` in both levels' locked limits
+     - ``signoff/*.limits.toml``
+   * - a release is named by its commit and run; no tag is spoken of (RL-1)
+     - README, this file
+
+Run r25
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall clock
+     - Result
+   * - ``make THREADS=8 signoff``
+     - 42 min 53 s
+     - exit 2, from the listed curling-track check alone: engine SIGNOFF
+       PASS (30 checks), top SIGNOFF PASS (31 checks), every other project
+       check passes
+   * - ``make THREADS=8 handoff RUN=r25``
+     - 1 min 13 s
+     - exit 0: every view of both levels written and read back, every
+       timing model within 0.008 ns of its level's own timing, 13 of 13
+       checks on bad inputs fail as they must
+   * - ``signoff run signoff/quad_engine.toml --release``
+     - 9 min 7 s
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/helix_finder.toml --release``
+     - 18 min 23 s
+     - SIGNOFF PASS, 31 checks
+
+CI (``.ci/run``) ran beside it on the same commit with an empty home folder:
+10 passed, 0 failed, in 29 min 3 s. Two earlier release attempts, r23 and
+r24, are described in ``runs/r25_release.rst``.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are those of run r21, release 1.2's those of run r25,
+from the sign-off reports of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``quad_engine`` 1.1
+     - ``quad_engine`` 1.2
+     - ``helix_finder`` 1.1
+     - ``helix_finder`` 1.2
+   * - die, um
+     - 1,841.76 x 1,323.00
+     - 1,687.20 x 1,213.38
+     - 7,447.68 x 1,935.36
+     - 6,829.44 x 1,863.54
+   * - die area, um2 (goal)
+     - 2,436,648
+     - 2,047,215 (2,060,000), -16.0%
+     - 14,413,942
+     - 12,726,935 (12,900,000), -11.7%
+   * - starting utilisation
+     - 44.4%
+     - 53.0%
+     -
+     -
+   * - routed utilisation, cells and macros
+     - 51.8%
+     - 61.6%
+     - 76.8%
+     - 74.5%
+   * - setup, slow corner
+     - +0.325 ns
+     - +0.518 ns
+     - +0.272 ns
+     - +0.393 ns
+   * - hold, fast corner
+     - +0.110 ns
+     - +0.124 ns
+     - +0.154 ns
+     - +0.160 ns
+   * - scan shift setup, slow corner
+     - +4.576 ns
+     - +4.585 ns
+     - +0.654 ns
+     - +1.210 ns
+   * - flat timing of the top, func setup / hold
+     -
+     -
+     - +0.324 / +0.110 ns
+     - +0.455 / +0.127 ns
+   * - power on the bench workload
+     - 33.7 mW
+     - 33.6 mW
+     - 171.5 mW
+     - 170.0 mW
+   * - static IR drop, worst rail
+     - 0.07%
+     - 0.07%
+     - 0.92%
+     - 0.84%
+   * - wire length
+     - 2,443,457 um
+     - 2,403,249 um (-1.6%)
+     - 4,158,061 um
+     - 3,988,069 um (-4.1%)
+   * - cells placed and routed
+     - 51,729
+     - 51,272
+     - 50,137
+     - 49,925
+   * - clock latency, slow corner (mean at the port registers)
+     - 1.612 ns
+     - 1.369 ns
+     - 2.948 ns
+     - 2.848 ns
+
+Mutants, coverage and bench figures are those of release 1.1, since the RTL
+and benches did not change. The scan chains were stitched again on the new
+placements. The engine keeps ten chains of 644 or 645 flops, and the top's
+15 ``clk_core`` chains hold 665 to 668 flops (665 to 667 before).
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - curling tracks and straight tracks above D = 330,000 are not found
+       (``make curl-check`` fails as listed)
+     - the requirement's rule of two missing layers excludes curling tracks
+       before the search sees them, and a bin holds four hits (DR-34, DR-39)
+   * - five or six columns run only outside sign-off (DR-25)
+     - this design has four columns, which one segment FIFO write a cycle
+       serves; five and six were run on copies of the RTL in the four-state
+       simulator only
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The release's sign-off runs leave the kit's extra DRC rules out above
+  10,000 cells, as they say. In runs of their own they passed on the
+  engine's GDS, and four of their six parts passed on the top's; the other
+  two had not finished when these notes were written
+  (``runs/extra_drc.txt``).
+* No gate-level simulation with timing (SDF) was run, no test patterns were
+  generated, and no chip-level run has read the hand-off views.
+* The white-box checks count for no sign-off figure: the sign-off command's
+  mutants are built as one flattened netlist, and its bench may not reach
+  inside the design.
+
 Release 1.1
 -----------
 

@@ -147,14 +147,14 @@ Figures are from the sign-off command's runs named in each row.
      - 12 of 12 runs pass (15 items)
      - 98.9%, 97.4%
      - 29 of 30, 19 of 20
-     - ``make signoff`` of the release run r21 (commit 57f1f8d, RTL of
-       commit bd10d40), the same as in r17 to r20
+     - ``make signoff`` of the release run r25 (commit a64576a, RTL of
+       commit bd10d40), the same as in r17 to r24
    * - top
      - 12 of 12 runs pass (16 items)
      - 98.8%, 97.6%
      - 26 of 30, 17 of 20
-     - ``make signoff`` of the release run r21; 25 of 30 in r18 to r20,
-       before the ``room`` test
+     - ``make signoff`` of the release run r25, the same as in r21 to r24;
+       25 of 30 in r18 to r20, before the ``room`` test
 
 Every run of both benches also passes from 29 random starts, all ones and
 zeros with assertions on (31 of 31 each, RTL in Verilator), and the sign-off

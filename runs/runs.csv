@@ -45,5 +45,8 @@ r20,helix_finder,bd10d40,final,,,,,,,,"release 1.0: SIGNOFF OPEN (30 pass; mutan
 r21,quad_engine,bd10d40,final,,,,,,,,release 1.1: make signoff from a clean checkout of 57f1f8d (34 min 7 s with the top and the project checks); SIGNOFF PASS (29 checks with the lock); same GDS as r17 to r20
 r21,helix_finder,bd10d40,final,,,,,,,,"release 1.1: SIGNOFF PASS (31 checks; mutants 26 of 30 with the room test); make handoff 68 s, every view read back; white-box checks 13 of 13 and 4 of 4 survivors caught; same GDS as r18 to r20"
 r22,quad_engine,bd10d40,final,0.711,0,0.138,0 (global route; 189 gcell edges over the adjusted capacity with free tracks),0,849410,61.6,outline at 53% starting utilisation (1687.20 x 1213.38 um die); pins 3 um long; SIGNOFF PASS (30 checks with the die-area goal) after --record of placement slack power routing; setup +0.518 ns hold +0.124 ns at sign-off
-r22,helix_finder,bd10d40,final,0.338,0,0.139,0 (global route),0,1048939,74.5,four such engines (6829.44 x 1863.54 um die); hit-bus stages in bands (longest 1386 um); scan-shift ECO after sign-off read -0.020 ns on the test-mode reset to u_eng0; SIGNOFF PASS (30 checks with both goals) with --record; setup +0.271 ns hold +0.091 ns shift +1.195 ns IR 0.84%
+r22,helix_finder,bd10d40,final,0.419,0,0.199,0 (global route),0,1049540,74.5,four such engines (6829.44 x 1863.54 um die); the distributor's bus and head registers and the hit-bus stages in bands (longest register-to-register connection 1437 um); scan-shift ECO stage and port buffers after shift repair; SIGNOFF PASS (30 checks with both goals) with --record; setup +0.393 ns hold +0.160 ns shift +1.210 ns IR 0.84%
 r23,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 053f780: make signoff 2305 s with engine and top SIGNOFF PASS (30 and 31 checks) and every project check but the listed curling-track check; make handoff failed in its own test (the GDS case held the engine to release 1.1's extent); stopped for r24
+r24,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 4e4ccfd: make signoff 2060 s with engine and top SIGNOFF PASS and every project check but the listed curling-track check; make handoff 73 s; engine release run SIGNOFF PASS in 549 s; stopped in the top's release run once its layout was superseded (runs/r22_outline.rst steps 5 to 7)
+r25,quad_engine,bd10d40,final,0.711,0,0.138,0 (global route),0,849410,61.6,release 1.2: make signoff from a clean checkout of a64576a (2573 s with the top and the project checks); SIGNOFF PASS (30 checks with the die-area goal); --release PASS in 547 s; same GDS as r22 to r24
+r25,helix_finder,bd10d40,final,0.419,0,0.199,0 (global route),0,1049540,74.5,release 1.2: SIGNOFF PASS (31 checks with both goals); setup +0.393 ns hold +0.160 ns shift +1.210 ns IR 0.84%; make handoff 73 s with 13 of 13 bad inputs caught; --release PASS in 1103 s; CI 10 of 10 on the same commit; same GDS as the final layout of r22

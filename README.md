@@ -14,59 +14,55 @@ and an APB register file.
 
 ![helix_finder routed](doc/images/helix_finder_small.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 57f1f8d, marked by the annotated tag `v1.1`
-(`doc/release.rst`). Run r21 built and checked it from a clean checkout in an
-empty build folder: `make THREADS=8 signoff` (34 min 7 s), then
-`make THREADS=8 handoff RUN=r21` (1 min 8 s) and `signoff run --release` on
-both levels (10 min 32 s and 19 min 9 s; `runs/r21_release.rst`). Every figure below comes
-from r21 at commit 57f1f8d. The layouts are those of runs r17 to r20, byte for
-byte. The commits after 57f1f8d change documents, run records and the wording of the white-box checks' summary lines. RTL
-freeze is declared at commit bd10d40, the RTL of r17 to r21.
+Release 1.2 is commit a64576a (`doc/release.rst`). It puts the engine at the
+requirement's starting utilisation of 53%: the core is the synthesized cells
+and macros over 0.53, 16% smaller than in release 1.1, and the top is 618 um
+narrower. Run r25 built and checked it from a clean checkout in an empty
+build folder: `make THREADS=8 signoff` (42 min 53 s), then
+`make THREADS=8 handoff RUN=r25` (1 min 13 s) and `signoff run --release`
+on both levels (9 min 7 s and 18 min 23 s). The run is recorded in
+`runs/r25_release.rst`. Every figure below
+comes from r25 at commit a64576a. The commits after it change documents, run
+records and two comments, and rebuild the same GDS files. RTL freeze is declared at commit bd10d40, the RTL of r17 to r25.
 
-**Both levels give SIGNOFF PASS** in the one `make signoff` run r21, and
-again under the release bars. Every project check of that run passes but the
-curling-track check, so the design is not signed off against every
-requirement. Two items stay open in `signoff/pending`:
+**Both levels give SIGNOFF PASS** in the one `make signoff` run r25, with the
+lock check and both goals on `die_area_um2`, and again under the release
+bars. Every project check of that run passes but the curling-track check,
+so the design is not signed off against every requirement: `curl_check` is
+the one row of `signoff/pending`. `make curl-check` finds none of 32 curling
+tracks (24 of 24 band tracks), because the requirement's rule of two missing
+layers excludes them before the search (DR-34); straight tracks above
+D = 330,000 lose hits to full bins (DR-39). DR-25 (five or six columns run
+only outside sign-off) stays open in `doc/design_review.rst`.
 
-* `curl_check`: `make curl-check` finds none of 32 curling tracks (24 of 24
-  band tracks), because the requirement's rule of two missing layers
-  excludes them before the search (DR-34); straight tracks above
-  D = 330,000 lose hits to full bins (DR-39);
-* `starting_utilisation`: the engine's synthesized netlist with its macros
-  fills 44.4% of the core at the floorplan, against the requirement's 53%,
-  since the core was sized for 53% after scan, the clock tree and repair
-  (`doc/floorplan.rst`). The outline is kept for this release.
-
-DR-25 (five or six columns run only outside sign-off) and DR-45 (the engine's
-views that the top was closed with sit on the router's parasitics) stay open
-in `doc/design_review.rst`.
-
-| Target | Limit | Engine (r21) | Top (r21) |
+| Target | Limit | Engine (r25) | Top (r25) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (31 checks) |
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.325 ns | +0.272 ns |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.110 ns | +0.154 ns |
-| scan shift, 40 ns, slow corner | slack >= 0 | +4.576 ns | +0.654 ns |
-| flat timing of the top with the engines' netlists, sign-off's parasitics at each corner | slack >= 0 |  | func setup +0.324 ns, hold +0.110 ns (across engine edges +1.559 / +0.225 ns); shift setup +1.166 ns |
-| static IR drop, each rail | 1.5% a level | 0.07% | 0.92% |
-| port registers within 0.5 ns of their mean clock | 0.5 ns | 0.080 ns | 0.266 ns |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
+| die area (goal) | engine 2,060,000 um2, top 12,900,000 um2 | 2,047,215 um2 | 12,726,935 um2 |
+| outline | engine about 1.4:1, channels at most 30 um | 1,687.20 x 1,213.38 um (1.39:1) | 6,829.44 x 1,863.54 um, 20.16 um channels |
+| starting utilisation, synthesized netlist with macros over the core | 53% | 53.0% (61.6% routed) |  |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.518 ns | +0.393 ns |
+| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.124 ns | +0.160 ns |
+| scan shift, 40 ns, slow corner | slack >= 0 | +4.585 ns | +1.210 ns |
+| flat timing of the top with the engines' netlists, sign-off's parasitics at each corner | slack >= 0 |  | func setup +0.455 ns, hold +0.127 ns (across engine edges +1.540 / +0.234 ns); shift setup +1.528 ns |
+| static IR drop, each rail | 1.5% a level | 0.07% | 0.84% |
+| port registers within 0.5 ns of their mean clock | 0.5 ns | 0.043 ns | 0.221 ns |
+| hit bus registered at least every 1.5 mm | 1,500 um between registers |  | longest 1,437 um |
 | throughput, both lanes offered every cycle | 2000 hits / 1,000 cycles |  | 2000 (top bench `+test=workload`) |
 | tracks of the band found (`+test=band`) | 100% | 100% (engine `band`) | 100% |
 | cells after synthesis | ceiling 54,000 / 45,000 (1.5 x 36,000 / 30,000) | 43,878 | 30,953 |
-| cells placed and routed |  | 51,729 | 50,137 |
-| outline | engine about 1.4:1 | 1,841.76 x 1,323.00 um (1.39:1) | 7,447.68 x 1,935.36 um, 20 um channels |
-| starting utilisation, synthesized netlist with macros over the core | 53% | 44.4% (open; 50.5% placed, 51.8% routed) |  |
+| cells placed and routed |  | 51,272 | 49,925 |
 | conformal map latency | 17 cycles | 17, RTL assertion in every run |  |
-| scan chains | at most 800 flops, none across an engine | 10 chains, longest 645 | 56 chains, longest 667 |
+| scan chains | at most 800 flops, none across an engine | 10 chains, longest 645 | 56 chains, longest 668 |
 | scan flush and chain check | 0 mismatches, 0 faults | 0, 0 | 0, 0 |
 | four-state reset run | no unknown control output | 0 unknown | 0 unknown |
 | withdrawn 512x64 macro in any netlist or GDS | none | none | none |
 | coverage, lines / branches | 90% / 90% | 98.9% / 97.4% | 98.8% / 97.6% |
 | mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 86.7% / 85.0% |
-| power on the bench workload |  | 33.7 mW | 171.5 mW (engines by their Liberty) |
-| hand-off views read back, timing models against the level's own timing | all, within 0.02 ns | within 0.010 ns | within 0.010 ns |
+| power on the bench workload |  | 33.6 mW | 170.0 mW (engines by their Liberty) |
+| hand-off views read back, timing models against the level's own timing | all, within 0.02 ns | within 0.003 ns | within 0.008 ns |
 
 Excerpts: `runs/signoff_quad_engine.txt`, `runs/signoff_helix_finder.txt`,
 `runs/project_checks.txt`; the run table is `runs/runs.csv`, the recorded
@@ -84,37 +80,49 @@ exactly one track word. The band is D = 200,000 to 270,000 hit units for
 tracks with up to two layers missing, and 180,000 to 320,000 for complete
 tracks ("Track acceptance" in `doc/specification.rst`).
 
-Release 1.1 signs off the top. The interface now states how each engine
-FIFO's free entries follow from the accepted hits and how they gate
-`hitN_ready` ("Room in the engine FIFOs" in `doc/interface.rst`), and the
-top bench's `room` test judges `hitN_ready` against that rule at every edge
-of a flood into each engine. It catches the room-check survivor, so the top's
-mutants reach 26 of 30. Two white-box checks run beside the sign-off command,
-whose bench may not reach inside the design: every hit-store write of every
-engine is compared with the model, hit id included, and every register-file
-counter is preset below 2^8, 2^16, 2^24 and 2^32 and carried past it by port
-events (`make whitebox`, `make test-whitebox`). They catch the hit-index and
-counter survivors of the sign-off draw on copies of the RTL, which the
-sign-off command's own score does not count (`doc/verification.rst`).
+Release 1.2 puts the engine at the requirement's starting utilisation
+(OL-1, `doc/floorplan.rst`). Its core is the synthesized cells and macros
+over 0.53, 1,667.04 x 1,190.70 um, with the hit-store stack of two facing
+pairs in the south-west, and it routes clean at 61.6% once scan, the clock
+tree and repair are in. The top's four engines stand 20.16 um apart and its
+spine, set by its east end, is 619.9 um high. The hit bus is registered at
+least every 1.5 mm, as the plan says. Its stage registers had stood in no
+region, up to 3,977 um from their loads in release 1.1. They now stand in
+bands 1.1 to 1.25 mm apart with the distributor's bus and head registers,
+and no bus register is more than 1,437 um from the registers that launch
+and capture its bits (HB-1). The engine's views for the top are written
+on its sign-off-grade parasitics (DR-45), and a scan-shift engineering
+change after the functional one sizes up the shift paths under its margin,
+such as the test-mode resets. The
+floorplan checks bar the engine's starting utilisation at 52.5% to 54.0%
+and the hit bus at 1,500 um, and each is seen to fail on bad inputs.
+
+Release 1.1 signed off the top with the `room` test, which judges
+`hitN_ready` against the FIFO room rule of `doc/interface.rst`. Two
+white-box checks run beside the sign-off command, whose bench may not reach
+inside the design: every hit-store write of every engine is compared with
+the model, hit id included, and every register-file counter is preset below
+2^8, 2^16, 2^24 and 2^32 and carried past it by port events
+(`make whitebox`, `make test-whitebox`). They catch the hit-index and counter
+survivors of the sign-off draw on copies of the RTL, which the sign-off
+command's own score does not count (`doc/verification.rst`).
 
 The hand-off (`make handoff`, `doc/integration.rst`) writes each level's GDS,
 LEF, netlist, Liberty and SPEF at three corners and stand-alone SDC of both
 modes at three corners, reads each back with the open tools and holds each
 timing model against its level's own timing and sign-off's. Flat timing
-reads sign-off's parasitics at each corner (DR-44). The engine's views that
-the top was closed with were written on the router's parasitics (DR-45,
-open: within 0.164 ns of the engine's own timing, while every engine edge
-keeps +1.559 ns of setup and +0.225 ns of hold flat). The kit's extra DRC
-rules, which sign-off leaves out above 10,000 cells, passed in runs of their
-own on the final layouts of both levels (engine 4,758 s, top 9,255 s;
-`runs/extra_drc.txt`); r21's GDS files have the same checksums.
+reads sign-off's parasitics at each corner (DR-44). The kit's extra DRC
+rules, which sign-off leaves out above 10,000 cells, passed on the engine's
+new GDS in a run of their own (4,445 s). On the top's final GDS four of
+their six parts had passed with no error, and the other two were still
+running, when this release was written up (`runs/extra_drc.txt`).
 
 ## Closed and open
 
 | Item | State | Where |
 |---|---|---|
-| specification, interface, floorplan, integration notes, release notes | done for release 1.1 | `doc/` |
-| design review DR-01 to DR-46, LS-1 to LS-5 | closed but DR-25 (five or six columns run only outside sign-off), DR-34 and DR-39 (curling and straight tracks) and DR-45 (the engine's views at the top) | `doc/design_review.rst` |
+| specification, interface, floorplan, integration notes, release notes | done for release 1.2 | `doc/` |
+| design review DR-01 to DR-46, LS-1 to LS-5, OL-1, RL-1, HB-1 | closed but DR-25 (five or six columns run only outside sign-off), DR-34 and DR-39 (curling and straight tracks) | `doc/design_review.rst` |
 | RTL of both levels at full size, `N_COL` = 4 | frozen at bd10d40 | `rtl/` |
 | benches of both levels against the model, physical tracks, ready against the FIFO room rule | 15 and 16 runs pass; band 100% | `doc/verification.rst` |
 | white-box store and counter-carry checks | 13 of 13 runs pass; the four listed survivors applied to copies of the RTL are caught | `make whitebox`, `make test-whitebox` |
@@ -122,13 +130,13 @@ own on the final layouts of both levels (engine 4,758 s, top 9,255 s;
 | engine mutants | 29 of 30, control 19 of 20 | `doc/verification.rst` |
 | top mutants | 26 of 30, control 17 of 20 | `doc/verification.rst` |
 | curling-track check | fails: 0 of 32 curling tracks found, 24 of 24 band tracks found | `make curl-check`, `signoff/pending` |
-| flow, synthesis to GDS with an engineering-change stage, both levels | done, no router violations, no overflow | `runs/r16_bin_relative_columns.rst` |
-| `make signoff` from a clean checkout | on the release commit 57f1f8d (r21): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r21_release.rst` |
-| `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r21_release.rst` |
-| project checks: scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r21 | `runs/project_checks.txt` |
-| hand-off views and their checks | built and read back, r21 | `doc/integration.rst`, `doc/handoff_tables.rst` |
-| engine starting utilisation | open: 44.4% of the core at the floorplan, 53% required; outline kept for release 1.1 | `doc/floorplan.rst`, `signoff/pending` |
-| kit's extra DRC rules | pass on the final layouts: engine (r17), top (r19); r20 and r21 have the same GDS | `runs/extra_drc.txt` |
+| engine outline at 53% starting utilisation, top narrowed with it | done: 53.0%, die goals met at both levels | `doc/floorplan.rst`, `runs/r22_outline.rst` |
+| flow, synthesis to GDS with functional and scan-shift engineering-change stages, both levels | done, no router violations | `runs/r22_outline.rst` |
+| `make signoff` from a clean checkout | on the release commit a64576a (r25): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r25_release.rst` |
+| `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r25_release.rst` |
+| project checks: floorplans of both levels, feed points, scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r25 | `runs/project_checks.txt` |
+| hand-off views and their checks | built and read back, r25 | `doc/integration.rst`, `doc/handoff_tables.rst` |
+| kit's extra DRC rules | engine: pass on the release GDS; top: four of six parts pass on the release GDS, two not finished | `runs/extra_drc.txt` |
 | hit ids | stored, reach no port; the white-box store check compares them in every write | `doc/verification.rst` |
 | segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
@@ -143,12 +151,11 @@ sign-off command, the kit set-up test, the withdrawn-macro test, the
 white-box store and carry checks with their mutant test, the engine flow
 through global placement and scan stitch with its stage checks, the
 equivalence proof of that netlist against the RTL, the floorplan and scan
-target check (which also prints the starting utilisation), and the early
-sign-off of both levels. It ends with a line `N passed, N failed`. It passed (10 passed, 0 failed, 26 minutes 4 seconds,
-beside the release runs of r21) on commit 5e3f566, in a clean work tree
-with an empty home folder and a new empty build folder; the commits after it
-change documents, run records and the wording of the white-box checks'
-summary lines.
+target check (which also bars the engine's starting utilisation at 52.5%
+to 54.0%), and the early sign-off of both levels. It ends with a line
+`N passed, N failed`. It passed (10 passed, 0 failed, 29 minutes 3 seconds)
+on the release commit a64576a, beside the release run r25, in a clean work
+tree with an empty home folder and a new empty build folder.
 
 ## Building
 
@@ -156,6 +163,7 @@ summary lines.
     make signoff      # every level, the sign-off runs and the project checks
     make handoff RUN=rNN   # each level's hand-off views from the final databases, read back
                            # and checked against sign-off, after make signoff (doc/integration.rst)
+    make feed-points  # both levels' IR-drop feed points from the top's layout, into signoff/*.toml
     make whitebox     # white-box store and counter-carry checks (make test-whitebox: on mutants)
     make curl-check   # curling tracks on the engine's RTL and the model
     python3 scripts/band_scan.py --missing 2   # acceptance band of the search
