@@ -469,7 +469,7 @@ too.
        at the start: the synthesized netlist of the frozen RTL, cells and
        macros, is 1,052,059 um2 against a core of 1,821.60 x 1,300.32 um
        (2,368,663 um2), so the floorplan started at 44.4%; at the
-       requirement's 53% the engine's die is 16% smaller and the top 12%.
+       requirement's 53% the engine's die is 16.0% smaller and the top 11.7%.
      - The core is the synthesized netlist's area over 0.53: 1,667.04 x
        1,190.70 um, 53.0%, a die of 1,687.20 x 1,213.38 um, and a top of
        6,829.44 x 1,863.54 um. Both levels' locked limits hold a goal on

@@ -78,9 +78,10 @@ The floorplan check (``make ci-floorplan``) prints the starting utilisation
 from the synthesized netlist and the placed core, and fails outside 52.5% to
 54.0%, or when the placed engine fills more than 66% of its core. It fails
 on release 1.1's outline at 44.4% and on an outline 5% narrower than this
-one at 55.8% (``tests/test_check_floorplan.sh``). The
-placed engine fills 60.1% of its core, 61.3% after the clock tree and 61.6%
-routed, fill cells left out (the flow's reports of those stages).
+one at 55.8% (``tests/test_check_floorplan.sh``). Cells and macros fill
+60.1% of the placed engine's core as the floorplan check counts them, and
+61.6% of the routed one in sign-off's placement figures, fill cells left
+out.
 
 .. list-table::
    :header-rows: 1
@@ -150,11 +151,12 @@ wiring band of 60 um for the hit and segment buses, and the logic rows of the
 collector, chaining and the track output. Those units take 298,082 um2 of
 synthesized cells; grown by 1.30 for scan, the tree and repair and placed at
 55% over the engine's width of 1,687.20 um, they need 417.6 um of rows
-(382.5 um over release 1.1's wider engine). The spine is 619.9 um high, and
-the core 6,809.28 x 1,840.86 um: four engine dies, three channels of 20 um
-(the engine pitch is 1,707.36 um on the site grid, so each channel is
-20.16 um) and the spine. The die is
-6,829.44 x 1,863.54 um (12,726,935 um2), within the goal of 12,900,000 um2.
+(382.5 um over release 1.1's wider engine). The spine is 619.9 um high. The
+core is four engine dies and three channels wide, 6,809.28 um, since the
+engine pitch is 1,707.36 um on the site grid and each channel 20.16 um. It
+is one engine die, a halo of 5 um and the spine high, rounded up to the row
+grid, 1,840.86 um. The die is 6,829.44 x 1,863.54 um (12,726,935 um2),
+within the goal of 12,900,000 um2.
 Cells and macros fill 74.5% of the routed top's core (76.8% in release 1.1).
 
 Hit bus, credits and segments run about 6 mm and are pipelined. The hit bus

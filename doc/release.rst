@@ -52,7 +52,7 @@ Changes since release 1.1
      - ``make feed-points``, ``signoff/*.toml``
    * - goals on ``die_area_um2`` in both levels' locked limits
      - ``signoff/*.limits.toml``
-   * - a release is named by its commit and run; no tag is spoken of (RL-1)
+   * - a release is named by its commit and its release run (RL-1)
      - README, this file
 
 Run r25

@@ -20,8 +20,9 @@ Engine
        1,667.04 x 1,190.70 um (was 1,821.60 x 1,300.32 um); pins 0.72 um
        long, as before
      - global route: setup +0.688 ns (r21: +0.658), hold +0.100 ns,
-       utilisation 61.3%; 189 gcell edges over the adjusted capacity by
-       229 tracks, each with free tracks left (r21: 40 edges, 78 tracks),
+       utilisation 61.3%; 189 routing-grid edges over the router's kept
+       capacity by 229 tracks after repair, each with tracks left (r21:
+       42 edges, 80 tracks),
        all in the line search east of the stack (x 1,380 to 1,540 um,
        y 600 to 690 um). Routed: 0 violations, setup +0.725 ns, hold
        +0.134 ns, 61.6%. The top built on it kept 12 Metal4 spacing

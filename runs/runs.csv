@@ -7,7 +7,7 @@ p3,quad_engine,575e582,detail placement,-0.916,0,-0.521,,,,51.1,read cone fenced
 p4,quad_engine,575e582,detail placement,-1.292,0,-0.546,,,,51.0,fence members lost in the scan swap
 p5,quad_engine,575e582,detail placement,0.967,0,-0.532,0.093 (placement),,529732,51.1,read cone and its buffers fenced; memory read slack +2.352
 p5,helix_finder,575e582,detail placement,1.577,0,-0.089,0.098 (placement),,804207,74.1,engine abstract from p5's placed engine
-p6,helix_finder,575e582,global placement,,,,,,,,regions over the whole spine: the placer found no room for the other cells (GPL-0301 at 284%)
+p6,helix_finder,575e582,global placement,,,,,,,,regions over the whole spine: the placer found no room for the other cells (it reported 284% utilisation)
 p7,helix_finder,575e582,detail placement,-0.864,,-0.352,0.095 (placement),,,74.2,FIFO regions over the engines' west halves; bus stage 3 to FIFO 3 failed
 p8,helix_finder,575e582,detail placement,0.786,0,-0.446,0.096 (placement),,807706,74.2,regions over each engine's full width below an 80 um free band; functional WNS +1.060
 p9,quad_engine,8dd5f6c,detail placement,0.988,0,-0.525,0.093 (placement),,534744,51.4,resets and scan_en as trees by location; memory read slack +2.352
@@ -44,7 +44,7 @@ r20,quad_engine,bd10d40,final,,,,,,,,release 1.0: make signoff from a clean chec
 r20,helix_finder,bd10d40,final,,,,,,,,"release 1.0: SIGNOFF OPEN (30 pass; mutants 25 of 30 listed); --release SIGNOFF FAIL (mutants); make handoff 70 s, every view read back; flat timing on sign-off's parasitics +0.324 / +0.110 ns; same GDS as r18 and r19"
 r21,quad_engine,bd10d40,final,,,,,,,,release 1.1: make signoff from a clean checkout of 57f1f8d (34 min 7 s with the top and the project checks); SIGNOFF PASS (29 checks with the lock); same GDS as r17 to r20
 r21,helix_finder,bd10d40,final,,,,,,,,"release 1.1: SIGNOFF PASS (31 checks; mutants 26 of 30 with the room test); make handoff 68 s, every view read back; white-box checks 13 of 13 and 4 of 4 survivors caught; same GDS as r18 to r20"
-r22,quad_engine,bd10d40,final,0.711,0,0.138,0 (global route; 189 gcell edges over the adjusted capacity with free tracks),0,849410,61.6,outline at 53% starting utilisation (1687.20 x 1213.38 um die); pins 3 um long; SIGNOFF PASS (30 checks with the die-area goal) after --record of placement slack power routing; setup +0.518 ns hold +0.124 ns at sign-off
+r22,quad_engine,bd10d40,final,0.711,0,0.138,0 (global route; 149 routing-grid edges over the kept capacity by 207 tracks with tracks left),0,849410,61.6,outline at 53% starting utilisation (1687.20 x 1213.38 um die); pins 3 um long; SIGNOFF PASS (30 checks with the die-area goal) after --record of placement slack power routing; setup +0.518 ns hold +0.124 ns at sign-off
 r22,helix_finder,bd10d40,final,0.419,0,0.199,0 (global route),0,1049540,74.5,four such engines (6829.44 x 1863.54 um die); the distributor's bus and head registers and the hit-bus stages in bands (longest register-to-register connection 1437 um); scan-shift ECO stage and port buffers after shift repair; SIGNOFF PASS (30 checks with both goals) with --record; setup +0.393 ns hold +0.160 ns shift +1.210 ns IR 0.84%
 r23,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 053f780: make signoff 2305 s with engine and top SIGNOFF PASS (30 and 31 checks) and every project check but the listed curling-track check; make handoff failed in its own test (the GDS case held the engine to release 1.1's extent); stopped for r24
 r24,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 4e4ccfd: make signoff 2060 s with engine and top SIGNOFF PASS and every project check but the listed curling-track check; make handoff 73 s; engine release run SIGNOFF PASS in 549 s; stopped in the top's release run once its layout was superseded (runs/r22_outline.rst steps 5 to 7)
