@@ -265,9 +265,8 @@ Open items and their effect on the chip
        sign-off (see Views)
      - pessimistic only: the chip may see less margin at the hit-ready and
        track outputs than the block has
-   * - The kit's extra DRC rules passed on the engine's final layout in a
-       run of their own. On the top's, with the engines as black boxes, four
-       of their six parts passed and two had not finished when these notes
-       were written (``runs/extra_drc.txt``). Density was not checked
+   * - The kit's extra DRC rules passed on the final layouts of both
+       levels in runs of their own, on the top's with the engines as black
+       boxes (``runs/extra_drc.txt``). Density was not checked
      - the chip's DRC of the merged GDS checks density and the block's
        surroundings

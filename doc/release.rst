@@ -191,10 +191,10 @@ What was not run
 ~~~~~~~~~~~~~~~~
 
 * The release's sign-off runs leave the kit's extra DRC rules out above
-  10,000 cells, as they say. In runs of their own they passed on the
-  engine's GDS, and four of their six parts passed on the top's; the other
-  two had not finished when these notes were written
-  (``runs/extra_drc.txt``).
+  10,000 cells, as they say. In runs of their own on the release GDS they
+  passed at both levels: the engine's in 4,445 s, the top's in 9,448 s, with
+  the engines as black boxes there (``runs/extra_drc.txt``). Density was
+  not checked.
 * No gate-level simulation with timing (SDF) was run, no test patterns were
   generated, and no chip-level run has read the hand-off views.
 * The white-box checks count for no sign-off figure: the sign-off command's

@@ -117,6 +117,6 @@ What was not run
 ----------------
 
 The release runs leave the kit's extra DRC rules out, as ``make signoff``
-does. In runs of their own they passed on the engine's GDS, and four of
-their six parts passed on the top's; the other two had not finished when
-this record was written (``runs/extra_drc.txt``).
+does. In runs of their own on this run's GDS (byte for byte r22's) they
+passed at both levels: the engine's in 4,445 s, the top's in 9,448 s, with
+the engines as black boxes there (``runs/extra_drc.txt``).

@@ -113,9 +113,8 @@ modes at three corners, reads each back with the open tools and holds each
 timing model against its level's own timing and sign-off's. Flat timing
 reads sign-off's parasitics at each corner (DR-44). The kit's extra DRC
 rules, which sign-off leaves out above 10,000 cells, passed on the engine's
-new GDS in a run of their own (4,445 s). On the top's final GDS four of
-their six parts had passed with no error, and the other two were still
-running, when this release was written up (`runs/extra_drc.txt`).
+new GDS in a run of their own (4,445 s), and on the top's final GDS, with
+the engines as black boxes, in 9,448 s (`runs/extra_drc.txt`).
 
 ## Closed and open
 
@@ -136,7 +135,7 @@ running, when this release was written up (`runs/extra_drc.txt`).
 | `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r25_release.rst` |
 | project checks: floorplans of both levels, feed points, scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r25 | `runs/project_checks.txt` |
 | hand-off views and their checks | built and read back, r25 | `doc/integration.rst`, `doc/handoff_tables.rst` |
-| kit's extra DRC rules | engine: pass on the release GDS; top: four of six parts pass on the release GDS, two not finished | `runs/extra_drc.txt` |
+| kit's extra DRC rules | pass on the release GDS of both levels (engine 4,445 s, top 9,448 s with the engines as black boxes); density not checked | `runs/extra_drc.txt` |
 | hit ids | stored, reach no port; the white-box store check compares them in every write | `doc/verification.rst` |
 | segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
