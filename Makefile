@@ -411,7 +411,7 @@ test-flat-timing: $(foreach level,helix_finder quad_engine,$(foreach corner,slow
 	if [ $$status -eq 1 ] && grep -q 'flat timing func: setup -' $(B)/flat/tight.log; \
 	then echo "flat timing check: fails on a 6 ns clock, as it must"; else echo "flat timing check: did not fail on a 6 ns clock"; exit 1; fi
 
-project-checks: ci-floorplan check-floorplan-top check-feed-points curl-check whitebox test-whitebox test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final
+project-checks: ci-floorplan check-floorplan-top check-feed-points curl-check whitebox test-whitebox test-layout-checks test-flat-timing scan-flush-quad_engine scan-flush-helix_finder chains-quad_engine chains-helix_finder reset-sim-quad_engine reset-sim-helix_finder flat-timing withdrawn-final check-spares-quad_engine check-spares-helix_finder test-spare-check
 
 # both levels rebuilt to GDS, then the sign-off of each, one after the other, and the project's own checks
 SIGNOFF_OUT := $(B)/signoff
@@ -425,6 +425,24 @@ signoff: engine top views images
 # the checks above fail on bad inputs
 test-layout-checks: $(B)/quad_engine/final.odb
 	NETLIST_SIM="$(call netlist_sim_cmd)" MODELS="$(quad_engine_MODELS)" sh tests/test_layout_checks.sh $(B)/quad_engine
+
+# spare cells of each level against the plan and the layout of their insertion
+.PHONY: check-spares-quad_engine check-spares-helix_finder test-spare-check spare-tables
+spare_check_args = --plan flow/$(1)/spares.tcl --placed $(B)/$(1)/4_1_spares.def --level $(1) $(foreach lef,$($(1)_LEFS),--lef $(lef))
+
+check-spares-quad_engine check-spares-helix_finder: check-spares-%: $(B)/%/final.odb
+	python3 scripts/check_spares.py --def $(B)/$*/final.def $(call spare_check_args,$*) > $(B)/$*/spares_check.log 2>&1 || \
+	  { grep ': FAIL ' $(B)/$*/spares_check.log | head -20; tail -1 $(B)/$*/spares_check.log; exit 1; }
+	@tail -1 $(B)/$*/spares_check.log
+
+# on the placed engine, so that it needs no routing
+test-spare-check: $(B)/quad_engine/5_detail_place.odb
+	sh tests/test_check_spares.sh $(B)/quad_engine/5_detail_place.def $(B)/quad_engine/4_1_spares.def flow/quad_engine/spares.tcl \
+	  quad_engine $(foreach lef,$(quad_engine_LEFS),--lef $(lef))
+
+spare-tables: $(B)/quad_engine/final.odb $(B)/helix_finder/final.odb
+	python3 scripts/spare_tables.py --level quad_engine $(B)/quad_engine/final.def --level helix_finder $(B)/helix_finder/final.def \
+	  $(foreach lef,$(sort $(quad_engine_LEFS) $(helix_finder_LEFS)),--lef $(lef)) --run $(RUN) --out doc/spare_tables.rst
 
 # hand-off views of each level from its final database, outside CI (doc/integration.rst); each timing
 # view and each corner's constraints come from a session of their own, and every view is read back

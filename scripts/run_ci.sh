@@ -37,7 +37,7 @@ step withdrawn make test-withdrawn
 step whitebox make whitebox test-whitebox
 step engine_flow make ci-flow
 step engine_equiv make ci-equiv
-step floorplan make ci-floorplan
+step floorplan make ci-floorplan test-spare-check
 step early make ci-early
 
 echo "failed steps: ${failures[*]:-none}"
