@@ -6,6 +6,26 @@ set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 source flow/common/eco_route.tcl
 
+# loads over their limit once scaled to the capacitance that sign-off's slow corner reads, from the
+# worst rows of the capacitance check
+proc scaled_cap_violations {scale} {
+  set text [sta::with_output_to_variable report [list report_check_types -max_capacitance -max_count 2000 -digits 4]]
+  set count 0
+  set rows 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line - limit load]} {
+      incr rows
+      if {$load * $scale > $limit} {
+        incr count
+      }
+    }
+  }
+  if {$rows == 0} {
+    error "eco: no rows read from the capacitance check"
+  }
+  return $count
+}
+
 # timing and limits of the routed database on extracted wires
 proc extracted_timing {} {
   extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
@@ -14,6 +34,9 @@ proc extracted_timing {} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
+  if {[info exists ::eco_cap_scale]} {
+    set cap [scaled_cap_violations $::eco_cap_scale]
+  }
   puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $setup $hold $slew $cap]
   list $setup $hold [expr {$slew + $cap}]
 }

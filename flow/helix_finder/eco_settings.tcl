@@ -8,3 +8,6 @@ set eco_max_wire_length 1500
 # scan shift setup to keep in hand on the flow's extraction, which read 0.28 ns more than sign-off on
 # the test-mode reset to u_eng0 after the functional rounds had buffered it with the smallest cells
 set eco_shift_setup_margin 0.3
+# sign-off's slow corner reads 12% more capacitance than this extraction, so loads are held to their
+# limit at that scale
+set eco_cap_scale 1.12
