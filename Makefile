@@ -90,6 +90,7 @@ $(call pnr_stage,$(1),final,flow/common/fill.tcl,$(B)/$(1)/12_eco_shift.odb,flow
 endef
 
 $(eval $(call level_flow,quad_engine,))
+
 $(eval $(call level_flow,helix_finder,$(B)/quad_engine/quad_engine.lef $(B)/quad_engine/quad_engine_slow.lib $(B)/quad_engine/quad_engine_typ.lib $(B)/quad_engine/quad_engine_fast.lib))
 
 # synchroniser stages, for the chain ends
@@ -145,6 +146,17 @@ $(eval $(call level_gds,helix_finder))
 
 engine: $(B)/quad_engine/final.gds
 top: $(B)/helix_finder/final.gds
+
+# metal-only rehearsal on the engine's routed database, kept out of the release (doc/floorplan.rst)
+$(eval $(call pnr_stage,quad_engine,13_metal_eco,flow/common/metal_eco.tcl,$(B)/quad_engine/final.odb,flow/quad_engine/metal_eco.tcl flow/common/routed_report.tcl,mc))
+$(B)/quad_engine/13_metal_eco.gds: $(B)/quad_engine/13_metal_eco.odb scripts/def_to_gds.py $(quad_engine_GDS)
+	python3 scripts/def_to_gds.py --def $(B)/quad_engine/13_metal_eco.def --tech $(PLATFORM)/sg13g2.lyt \
+	  $(foreach lef,$(quad_engine_LEFS),--lef $(lef)) $(foreach gds,$(quad_engine_GDS),--gds $(gds)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(B)/quad_engine/13_metal_eco.gds.log 2>&1 || { tail -20 $(B)/quad_engine/13_metal_eco.gds.log; exit 1; }
+
+.PHONY: metal-eco
+metal-eco: $(B)/quad_engine/13_metal_eco.gds
+	signoff run signoff/quad_engine_metal_eco.toml --out $(SIGNOFF_OUT)/quad_engine_metal_eco
 
 # pictures of the placed levels, in the open layout viewer
 VIEWER := openroad
@@ -325,7 +337,7 @@ cells-by-unit: $(B)/quad_engine/synth.v $(B)/helix_finder/synth.v
 feed-points: $(B)/helix_finder/final.odb $(B)/quad_engine/final.odb
 	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 --toml signoff/helix_finder.toml
 	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 --block $(B)/quad_engine/final.def \
-	  --block-layer TopMetal1 --instance u_eng0 --toml signoff/quad_engine.toml
+	  --block-layer TopMetal1 --instance u_eng0 --toml signoff/quad_engine.common.toml
 
 # the feed points in the sign-off configurations are those of the final layouts
 .PHONY: check-feed-points
@@ -334,10 +346,11 @@ check-feed-points: $(B)/helix_finder/final.odb $(B)/quad_engine/final.odb
 	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 > $(B)/feed_points/helix_finder.toml
 	python3 scripts/feed_points.py --top $(B)/helix_finder/final.def --layer TopMetal2 --block $(B)/quad_engine/final.def \
 	  --block-layer TopMetal1 --instance u_eng0 > $(B)/feed_points/quad_engine.toml
-	@status=0; for level in helix_finder quad_engine; do \
-	  if grep '^sources\.' signoff/$$level.toml | cmp -s - $(B)/feed_points/$$level.toml; \
-	  then echo "feed points $$level: as in signoff/$$level.toml"; \
-	  else echo "feed points $$level: signoff/$$level.toml differs from the final layout (make feed-points)"; status=1; fi; \
+	@status=0; for entry in helix_finder:helix_finder quad_engine:quad_engine.common; do \
+	  level=$${entry%%:*}; toml=signoff/$${entry#*:}.toml; \
+	  if grep '^sources\.' $$toml | cmp -s - $(B)/feed_points/$$level.toml; \
+	  then echo "feed points $$level: as in $$toml"; \
+	  else echo "feed points $$level: $$toml differs from the final layout (make feed-points)"; status=1; fi; \
 	done; exit $$status
 
 # checks of the final layouts that sign-off leaves to the project
