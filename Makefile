@@ -539,8 +539,17 @@ handoff-quad_engine handoff-helix_finder: handoff-%: $(B)/%/final.gds $(foreach 
 RUN ?= unnamed
 handoff: handoff-quad_engine handoff-helix_finder
 	$(MAKE) test-handoff
+	$(MAKE) spare-tables RUN=$(RUN)
 	python3 scripts/handoff_tables.py --handoff $(HANDOFF) --run $(RUN) --out doc/handoff_tables.rst \
 	  $(foreach level,quad_engine helix_finder,--chains $(level)=$(B)/$(level)/scan_chains.tsv)
 
 test-handoff:
 	VIEWER=$(VIEWER) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_LIB_SLOW=$(KIT_LIB_slow) sh tests/test_handoff_checks.sh $(HANDOFF) $(SIGNOFF_OUT)
+
+# each level's hand-off abstract and floorplan against those of an earlier release's build folder
+.PHONY: compare-release
+compare-release:
+	@test -d "$(RELEASE_BUILD)" || { echo "compare-release: RELEASE_BUILD names no build folder"; exit 1; }
+	$(foreach level,quad_engine helix_finder,python3 scripts/compare_abstract.py --level $(level) \
+	  --old-lef $(RELEASE_BUILD)/handoff/$(level)/$(level).lef --new-lef $(HANDOFF)/$(level)/$(level).lef \
+	  --old-def $(RELEASE_BUILD)/$(level)/final.def --new-def $(B)/$(level)/final.def &&) true
