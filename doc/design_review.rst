@@ -451,7 +451,7 @@ Release reviews
 
 OL-1 and RL-1 concern releases 1.0 and 1.1. HB-1 was found by the floorplan
 check written for release 1.2, and was measured on release 1.1's layout
-too.
+too. SP-1 and LC-1 concern release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -502,4 +502,31 @@ too.
        the registers that launch and capture its bits, the longest
        1,437 um. A stage register moved 2 mm fails it, and so does one moved
        out of its band (``tests/test_check_floorplan_top.sh``).
+     - closed
+   * - SP-1
+     - medium
+     - Neither level carried spare cells, so a fault found after the base
+       layers are made, such as a wrong bit in a register field or a
+       missing term in the distributor's target masks, would need every
+       mask of the die again.
+     - Clusters of fifteen spare cells and four ties, 52 in the engine and
+       54 in the top's spine, are inserted after the scan stitch and placed
+       fixed, with every input tied low and the spare flops on the
+       ``clk_core`` tree, held in reset and outside the chains. The kinds,
+       the 315 um bound from the weakest kind's reach and the pitch are
+       derived in ``doc/floorplan.rst``.
+     - ``make check-spares-LEVEL`` in the project checks, with
+       ``tests/test_check_spares.sh`` (five bad inputs); ``make
+       metal-eco``, a spare buffer wired in as a repeater on the routed
+       engine, held by sign-off's ``[frozen]`` check to the base layers,
+       pins and outline
+     - closed
+   * - LC-1
+     - low
+     - The top's locked limits called the die-area goal's 76.8% a density
+       "of its free area". It is release 1.1's cells and macros over the
+       whole core. Cells over the spine's free area were about 24%.
+     - The locked comment names the figure as cells and macros over release
+       1.1's core. No bound changed.
+     - ``signoff lock`` (LOCK PASS)
      - closed

@@ -196,6 +196,182 @@ registers that launch and capture them, and fails on any that lies over
 is 1,437 um, from stage 1 to a head register of the distributor, whose
 target masks reach stage 1 through logic.
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused cells, so that a fault found after the
+base layers are made can be mended in the metal layers alone. The stage
+``4_1_spares`` (``flow/common/spares.tcl``) inserts them after the first
+global placement and the scan stitch, with the plan of each level in
+``flow/LEVEL/spares.tcl``. Synthesis, the outline and the starting
+utilisation are not changed by them.
+
+Every cluster holds the same fifteen cells, chosen from the kinds that the
+netlists use most and that a logic fix is most likely to need, at the drive
+strength that the netlists use most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Use in a fix
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, or an inverter pair as a repeater
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - repeater, or a stronger driver for a longer net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a missing term in a mask or a qualifier
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - the same without inversion
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a polarity or a compare bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a hold path for a spare flop
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register bit, the flop that the design uses everywhere
+
+Four ``sg13g2_tielo`` cells in each cluster hold every input low, each tie
+driving at most eight pins (the kit's fanout limit). A fix frees an input by
+cutting its wire to the tie, which is a metal change. The gates and ties are
+``dont_touch``, so that no repair sizes, buffers or removes them.
+
+The spare flops are clocked from the level's ``clk_core`` tree, which
+balances them with the flops around them, so that a fix needs no clock
+wiring. Their reset, data, scan data and scan enable are tied low, so they
+are held in reset with their output at 0 and draw only the clock's own
+power. They are inserted after the stitch and stay outside the scan chains,
+because a chain through them would have to be rewired by the same fix that
+uses them. The flops carry no ``dont_touch``, which would stop the clock
+tree builder, and their fixed placement keeps them in place.
+
+A cluster is two rows tall and 39.36 um wide, with the flops and their tie
+in the lower row and the gates and their three ties in the upper row. All
+its cells are placed fixed, so that legalisation, the tree, repair and fill
+move around them. The names give place and kind:
+``spare_xXXXXyYYYY_KIND_N``, with the cluster's lower left corner in whole
+um, the master's name without ``sg13g2_``, and a count within the cluster
+(``spare_x0927y0601_buf_4_0``). The tie nets are
+``spare_xXXXXyYYYY_tieN``.
+
+Reach
+~~~~~
+
+The pitch of the clusters is set from the longest wire that the weakest
+spare may drive at the slow corner without a buffer. ``scripts/spare_plan.py``
+finds it for each kind from the slow Liberty file. The far-end transition,
+the driver's own transition at the wire's load combined with ln 9 times the
+wire's Elmore delay, must stay within the kit's limit of 2.507 ns less the
+flow's repair margin of 25% (1.881 ns). The load must stay within the pin's
+``max_capacitance`` less the margin of 15%. The wire has the flow's 2.07 ohm
+and 0.173 fF per um, with the 12% more capacitance that sign-off's slow
+corner reads, and one input pin of 5.3 fF at its end. The input transition
+of the spare is taken at the same 1.881 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Reach
+     - Bound by
+   * - ``sg13g2_xnor2_1``
+     - 638 um
+     - transition
+   * - ``sg13g2_nor2_1``
+     - 645 um
+     - transition
+   * - ``sg13g2_xor2_1``
+     - 668 um
+     - transition
+   * - ``sg13g2_nand2_1``
+     - 876 um
+     - transition
+   * - ``sg13g2_inv_1``
+     - 1,215 um
+     - transition
+   * - the rest
+     - 1,288 um or more
+     - capacitance
+
+The weakest kind is ``sg13g2_xnor2_1``. Half its reach, 319 um, leaves a
+fix's wire room to run twice the straight distance around macros and
+other wiring, and the plan rounds it down to a bound of 315 um on the
+distance from any standard cell to the nearest spare of each kind. On a
+grid of pitches p_x and p_y the farthest point from a cluster is
+(p_x + p_y) / 2, so the pitches may add up to 630 um at most.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+The count is set at about 1.5% of each level's placed cells, 15 spares a
+cluster. The grid is laid over the engine's core and over the top's spine
+above the engines, no coarser than the plan's pitch. A grid point that falls
+on a macro moves to the nearest pair of free rows, at least 15 um from any
+macro, so that the rows beside the SRAM pins stay free for their buffers and
+hold cells. In the engine this places clusters in both SRAM channels, below
+each channel's kept row. A point that lands within half a pitch of a cluster
+already placed is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spares and ties
+     - Area
+     - Share of the placed cells
+   * - engine
+     - 8 x 7, 208.4 x 170.1 um
+     - 52
+     - 780 and 208
+     - 14,719 um2
+     - 1.51%
+   * - top
+     - 18 x 3, 378.3 x 209.2 um
+     - 54
+     - 810 and 216
+     - 15,285 um2
+     - 1.61%
+
+With the spares in, the floorplan check reads the placed engine at 60.9% of
+its core (60.1% in release 1.2), under its bar of 66%, and the routed engine
+holds 62.5%. The top's cells and macros fill 74.6% of its core once routed
+(74.5%). The farthest standard cell from the nearest spare of any kind is
+208.1 um away in the engine and 306.5 um in the top, both from an
+``sg13g2_mux2_1`` (run r26).
+
+The spare-cell check (``make check-spares-LEVEL``, in ``make
+project-checks``) lists each level's spares by kind and cluster, holds every
+spare and tie to the place, master and orientation of its insertion, fails a
+spare that is connected to anything but its ties and, for a flop, a clock
+net, and measures the farthest standard cell from the nearest spare of each
+kind against the bound. ``tests/test_check_spares.sh`` shows it failing on
+a cluster deleted, a spare moved 30 um, a spare's output joined to a net, a
+kind deleted and a bound below the measured distance.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+``make metal-eco`` rehearses a fix on a copy of the engine's routed layout
+(``flow/common/metal_eco.tcl``, stage ``13_metal_eco``). It takes the spare
+``sg13g2_buf_4`` nearest the core's middle, finds a net within 100 um of it
+whose driver has 2 ns of setup slack and whose loads have 0.3 ns of hold
+slack, and wires the spare into that net as a repeater for the loads nearer
+to it than to the driver. Only the touched nets are routed again: the net,
+the repeater's new net and the tie net that the spare's input leaves. The
+sign-off configuration ``signoff/quad_engine_metal_eco.toml`` holds the
+result to the routed engine with ``[frozen]`` on the base layers, the pins
+and the outline, and runs every other check of the engine. The rehearsal's
+layout is never part of a release.
+
 Clocking
 --------
 

@@ -234,6 +234,34 @@ through every chain of each level's final netlist (0 mismatches on 10 and 56
 chains, r25). There is no compressor and no test-pattern set; the chip's test
 generation treats the block as 56 scan chains behind its scan ports.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a fix in the metal layers alone
+(``doc/floorplan.rst``, section *Spare cells*). Each cluster holds two
+``sg13g2_inv_1``, one ``sg13g2_buf_1`` and one ``sg13g2_buf_4``, two
+``sg13g2_nand2_1`` and two ``sg13g2_nor2_1``, one each of ``sg13g2_and2_1``,
+``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1`` and
+``sg13g2_mux2_1``, and two ``sg13g2_sdfrbpq_1``, with four ``sg13g2_tielo``
+that hold every input low. The flops are clocked by the level's ``clk_core``
+tree and held in reset, and are in no scan chain. The engine's spares lie
+inside each engine, so the top holds four copies of them, one in each
+``u_engN``, with the same names under that instance.
+
+An instance is named ``spare_xXXXXyYYYY_KIND_N``, with its cluster's lower
+left corner in um in the level's own coordinates, so that a change script
+finds the nearest spare of a kind from the name alone. A fix frees an input
+by cutting its wire to the tie and routes the spare into the changed logic.
+The placements and masters of the spares must not change in any later
+step, and the spare-cell check (``make check-spares-LEVEL``) holds each one
+to its insertion. ``make metal-eco`` rehearses such a fix on the engine.
+
+The tables below (*generated*) come from ``doc/spare_tables.rst``, which
+``make handoff`` writes from each level's final layout
+(``scripts/spare_tables.py``).
+
+.. include:: spare_tables.rst
+
 Software
 --------
 
