@@ -411,5 +411,8 @@ What is not checked
   outcome is allowed.
 * Scan shift is not run by the benches. ``make signoff`` flushes a pattern
   through every chain of each level's final netlist instead.
+* No bench runs the spare cells, whose outputs drive nothing. The metal-only
+  rehearsal wires a spare buffer into a net without changing the function,
+  and is held to the synthesized netlist by sign-off's equivalence check.
 * The segment FIFO's two writes a cycle for five or six columns were run only
   on copies of the RTL with ``N_COL`` changed, in the four-state simulator.

@@ -31,3 +31,18 @@ quad_engine,setup_slack_ns,0.518236
 quad_engine,synth_cells,43878
 quad_engine,timed_endpoints,30171
 quad_engine,wire_length_um,2.42717e+06
+quad_engine_metal_eco,bench_cycles,13513
+quad_engine_metal_eco,bench_engine_band_found_pct,100
+quad_engine_metal_eco,cell_area_um2,867858
+quad_engine_metal_eco,core_area_um2,1.98494e+06
+quad_engine_metal_eco,die_area_um2,2.04721e+06
+quad_engine_metal_eco,excepted_endpoints,3672
+quad_engine_metal_eco,exceptions,6
+quad_engine_metal_eco,hold_slack_ns,0.120882
+quad_engine_metal_eco,max_delays_ns,8.695
+quad_engine_metal_eco,period_ns,8.695
+quad_engine_metal_eco,power_mw,34.8118
+quad_engine_metal_eco,setup_slack_ns,0.518236
+quad_engine_metal_eco,synth_cells,43878
+quad_engine_metal_eco,timed_endpoints,30171
+quad_engine_metal_eco,wire_length_um,2.42726e+06
