@@ -61,7 +61,7 @@ FLOW_COMMON := flow/common/libraries.tcl flow/common/open.tcl flow/common/timing
 define pnr_stage
 $(B)/$(1)/$(2).stamp: FORCE $(4) $(5)
 	@mkdir -p $(B)/$(1)
-	@STAMP_TEXT="$(THREADS) $(DONT_USE)" sh scripts/stamp.sh $$@ $(3) $(4) $(5) $(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_LEFS) $$($(1)_LIBS) $(if $(6),constraints/$(1).shift.sdc $$($(1)_FAST_LIBS))
+	@STAMP_TEXT="$(THREADS) $(DONT_USE)" sh scripts/stamp.sh $$@ $(3) $(4) $(5) $(FLOW_COMMON) flow/$(1)/settings.tcl $(wildcard flow/$(1)/scan_pins.tcl) constraints/$(1).func.sdc $$($(1)_LEFS) $$($(1)_LIBS) $(if $(6),constraints/$(1).shift.sdc $$($(1)_FAST_LIBS))
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
 	FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$(B)/$(1)/$(2) FLOW_SDC=constraints/$(1).func.sdc \

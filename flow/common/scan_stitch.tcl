@@ -210,9 +210,14 @@ dict for {clock units} $units_by_clock {
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
       error "scan stitch: no ports for chain $chain"
     }
-    # where the chain's pins follow it, it starts under the north edge above its flops
+    # a chain whose pins are held where a release put them starts under its input pin; where the
+    # chain's pins follow it, it starts under the north edge above its flops
     set die [$block getDieArea]
-    if {$scan_pins_follow_chains} {
+    set held [expr {[info exists scan_pin_places] && [dict exists $scan_pin_places "scan_in\[$chain\]"]}]
+    if {$held} {
+      set x [lindex [dict get $scan_pin_places "scan_in\[$chain\]"] 1]
+      set start [list [expr {round($x * [$block getDbUnitsPerMicron])}] [$die yMax]]
+    } elseif {$scan_pins_follow_chains} {
       set xs [lmap unit $group {lindex $unit 1}]
       set start [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [$die yMax]]
     } else {
@@ -274,8 +279,20 @@ dict for {clock units} $units_by_clock {
     $out_port connect $previous
     puts "scan stitch: chain $chain on $clock, $position flops"
 
+    # pins where the release put them, on the north edge
+    if {$held} {
+      set top [expr {double([$die yMax]) / [$block getDbUnitsPerMicron]}]
+      foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        if {![dict exists $scan_pin_places $port]} {
+          error "scan stitch: $port has no held place"
+        }
+        lassign [dict get $scan_pin_places $port] layer x
+        place_pin -pin_name $port -layer $layer -location [list $x $top] -force_to_die_boundary
+      }
+    }
+
     # pins on the north edge above the first and last flops
-    if {$scan_pins_follow_chains} {
+    if {!$held && $scan_pins_follow_chains} {
       set dbu [$block getDbUnitsPerMicron]
       set top [expr {double([$die yMax]) / $dbu}]
       set first [lindex [lindex [lindex $ordered 0] 0] 0]

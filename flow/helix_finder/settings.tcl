@@ -91,6 +91,8 @@ set scan_chains {clk_core {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54} pclk {5
 set scan_max_length 800
 # the top places its own chains' pins above their ends once they are stitched
 set scan_pins_follow_chains 1
+# the top's own scan pins stay where release 1.2 put them, since the chip's wiring to them is fixed
+source flow/helix_finder/scan_pins.tcl
 # chains start and end on registers without a clock gate, since a gated branch of the chaining
 # table clocked a chain's last register 0.51 ns after the mean of the port registers
 set scan_ends_ungated 1
