@@ -451,7 +451,7 @@ Release reviews
 
 OL-1 and RL-1 concern releases 1.0 and 1.1. HB-1 was found by the floorplan
 check written for release 1.2, and was measured on release 1.1's layout
-too. SP-1 and LC-1 concern release 1.2.
+too. SP-1, LC-1 and PN-1 concern release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -529,4 +529,19 @@ too. SP-1 and LC-1 concern release 1.2.
      - The locked comment names the figure as cells and macros over release
        1.1's core. No bound changed.
      - ``signoff lock`` (LOCK PASS)
+     - closed
+   * - PN-1
+     - medium
+     - The top's own 32 scan pins were placed above their chains' ends at
+       the stitch, so they followed the placement. With the engines' new
+       timing views of release 1.3 they moved by up to 814 um from release
+       1.2's places, a change of the top's pins that the chip's wiring
+       would not expect (release attempt r27).
+     - The stitch starts each of the top's chains under its input pin and
+       places both pins where release 1.2's abstract has them
+       (``flow/helix_finder/scan_pins.tcl``, written by
+       ``scripts/pin_places.py``).
+     - ``make compare-release`` against release 1.2's build: all 335 pins of
+       the top and 137 of the engine with the same shapes and layers, the
+       same size, core and macros (``runs/r28_release.rst``)
      - closed

@@ -159,6 +159,15 @@ grid, 1,840.86 um. The die is 6,829.44 x 1,863.54 um (12,726,935 um2),
 within the goal of 12,900,000 um2.
 Cells and macros fill 74.5% of the routed top's core (76.8% in release 1.1).
 
+The top's own scan chains (40 to 55) had their pins placed on the north edge
+above their ends once they were stitched, so a new placement moved them. From
+release 1.3 on they stay where release 1.2 put them: the stitch starts each
+of these chains under its input pin and places both pins from
+``flow/helix_finder/scan_pins.tcl``, which ``scripts/pin_places.py`` wrote
+from release 1.2's abstract. Every other pin is placed by the floorplan's pin
+groups, and ``make compare-release`` holds each level's size, pins, core and
+macros to an earlier release's.
+
 Hit bus, credits and segments run about 6 mm and are pipelined. The hit bus
 is registered at least every 1.5 mm: the distributor's bus registers
 (bus[0]), three stage registers (bus[1] to bus[3]) and the loads of each, the
@@ -193,8 +202,8 @@ The floorplan check (``make check-floorplan-top``) follows the bits of each
 stage register and of the distributor's bus registers through logic to the
 registers that launch and capture them, and fails on any that lies over
 1,500 um away (Manhattan), or on a banded cell outside its band. The longest
-is 1,437 um, from stage 1 to a head register of the distributor, whose
-target masks reach stage 1 through logic.
+is 1,457 um in release 1.3 (1,437 um in release 1.2), from stage 1 to a head
+register of the distributor, whose target masks reach stage 1 through logic.
 
 Spare cells
 -----------
