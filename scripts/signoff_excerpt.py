@@ -26,3 +26,9 @@ for key in ("clock_latency_ns", "clock_skew_ns", "port_skew_ns", "power_mw", "cl
     if key in figures:
         value = figures[key]
         print(f"  {key}: {value:.4g}" if isinstance(value, float) else f"  {key}: {value}")
+print("  checks of note:")
+for check in ("goals", "lock", "mutants"):
+    for item in report["checks"].get(check, {}).get("items", []):
+        print(f"    {check} {item['name']}: {item.get('text', '').split('; see ')[0][:160]}")
+if "record" in report["checks"]:
+    print(f"    record: {report['checks']['record'].get('status')}")
