@@ -546,6 +546,18 @@ handoff: handoff-quad_engine handoff-helix_finder
 test-handoff:
 	VIEWER=$(VIEWER) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_LIB_SLOW=$(KIT_LIB_slow) sh tests/test_handoff_checks.sh $(HANDOFF) $(SIGNOFF_OUT)
 
+# the kit's extra DRC rules, which sign-off leaves out above 10,000 cells, in a run of their own on a
+# copy of a level's final GDS (hours at the top; the top reads the engine as a black box whose own
+# sign-off in this build must have passed); the run's configuration is written beside it
+.PHONY: extra-drc-quad_engine extra-drc-helix_finder
+extra-drc-quad_engine extra-drc-helix_finder: extra-drc-%: $(B)/%/final.gds
+	rm -rf $(B)/extra/$* && mkdir -p $(B)/extra/$*
+	cp $(B)/$*/final.gds $(B)/extra/$*/final.gds
+	md5sum $(B)/$*/final.gds $(B)/extra/$*/final.gds
+	python3 scripts/extra_drc_config.py --level $* --config signoff/$*.toml --gds $(B)/extra/$*/final.gds \
+	  --out $(B)/extra/$*/$*_extra.toml
+	signoff run $(B)/extra/$*/$*_extra.toml --only drc --out $(B)/extra/$*/out -j 6
+
 # each level's hand-off abstract and floorplan against those of an earlier release's build folder
 .PHONY: compare-release
 compare-release:
