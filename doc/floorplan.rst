@@ -354,8 +354,8 @@ With the spares in, the floorplan check reads the placed engine at 60.9% of
 its core (60.1% in release 1.2), under its bar of 66%, and the routed engine
 holds 62.5%. The top's cells and macros fill 74.6% of its core once routed
 (74.5%). The farthest standard cell from the nearest spare of any kind is
-208.1 um away in the engine and 306.5 um in the top, both from an
-``sg13g2_mux2_1`` (run r26).
+208.1 um away in the engine and 307.3 um in the top, both from an
+``sg13g2_mux2_1`` (run r29).
 
 The spare-cell check (``make check-spares-LEVEL``, in ``make
 project-checks``) lists each level's spares by kind and cluster, holds every
@@ -364,7 +364,8 @@ spare that is connected to anything but its ties and, for a flop, a clock
 net, and measures the farthest standard cell from the nearest spare of each
 kind against the bound. ``tests/test_check_spares.sh`` shows it failing on
 a cluster deleted, a spare moved 30 um, a spare's output joined to a net, a
-kind deleted and a bound below the measured distance.
+kind deleted, a layout cut off before its nets and a bound below the
+measured distance.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -392,7 +393,7 @@ is up to 1.1 ns on A_DIN and 1.0 ns on A_ADDR in the slow table and is checked
 at every corner, with the delay cells in each channel's kept row.
 
 The top's tree drives the engines' clock pins and its own flops. The engines'
-insertion delay, 0.91 to 1.90 ns at the slow corner over the range of input
+insertion delay, 1.14 to 1.99 ns at the slow corner over the range of input
 transitions (``doc/handoff_tables.rst``), is taken from their timing views, and
 the top's tree is balanced to it so that flops on both sides of an engine
 port see the same clock (DR-17). Flat timing of the top with the engines'

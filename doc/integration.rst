@@ -6,9 +6,9 @@ copies of the hardened quadrant engine ``quad_engine``, two 256x32 SRAM
 macros and the shared logic, and is placed as one macro on the chip. These
 notes give what the chip team needs to place, connect, time and test it.
 
-The figures come from run r25, the build of release 1.2: ``make signoff``
-and then ``make handoff RUN=r25`` from a clean checkout of commit a64576a
-(``runs/r25_release.rst``). The tables in the sections marked
+The figures come from run r29, the build of release 1.3: ``make signoff``
+and then ``make handoff RUN=r29`` from a clean checkout of commit 43cfea0
+(``runs/r29_release.rst``). The tables in the sections marked
 *generated* come from ``doc/handoff_tables.rst``, which ``make handoff``
 writes from the views themselves (``scripts/handoff_tables.py``).
 
@@ -83,15 +83,15 @@ bad inputs (``tests/test_handoff_checks.sh``, 13 cases):
   agrees with the level's own timing on its netlist and parasitics within
   0.02 ns at every hit, track and APB port (engine: segment, hit and
   configuration ports) at every corner; the largest difference seen was
-  0.008 ns.
+  0.007 ns (r29).
 * Each timing model is held against the level's own sign-off timing: at no
   port of those groups may it read more than 0.02 ns more slack than the
   sign-off run's worst path from or to that port (sign-off's table lists one
   path for each endpoint, so the model may read less). At the top's slow
-  corner the model is within -0.403 to +0.004 ns of sign-off at the inputs
-  (the most at the hold of ``hit1_data[15]``), and 0.28 to 0.29 ns below it
-  at the hit-ready and track outputs (the common-path credit above); at the
-  fast corner within -0.157 to +0.003 ns and 0.12 to 0.13 ns below.
+  corner the model is within -0.200 to +0.003 ns of sign-off at the inputs,
+  and 0.25 to 0.26 ns below it at the hit-ready and track outputs (the
+  common-path credit above); at the fast corner within -0.094 to +0.001 ns
+  and 0.11 ns below (r29).
 
 The tolerance of 0.02 ns stands for the timing model's table interpolation
 and rounding; the model is never more than that above the block's own
@@ -126,8 +126,8 @@ joins the straps at their ends.
 
 The block's static IR-drop limit is 3% of the supply for each rail, measured
 from those feed points, shared as 1.5% for the top and 1.5% inside an engine.
-Sign-off measured 0.84% in the top and 0.07% in the engine (run r25), so
-the block drops at most 0.91% below the feed points. A chip budget
+Sign-off measured 0.87% in the top and 0.07% in the engine (run r29), so
+the block drops at most 0.94% below the feed points. A chip budget
 that counts the block for 1% of the supply leaves the rest to the chip's grid
 up to the feed points; one that counts it for its full 3% holds with the
 margin above.
@@ -141,8 +141,8 @@ synchroniser it needs. The clock trees inside the block are built and
 balanced; their insertion delay at each corner is in the table *Clock
 insertion delay and reference arrival* above, as the timing models state it
 (``min_clock_tree_path`` and ``max_clock_tree_path``). At the slow corner the
-top's ``clk_core`` reaches its registers 1.8 to 4.1 ns after the pin,
-``pclk`` 0.27 to 0.78 ns.
+top's ``clk_core`` reaches its registers 1.8 to 3.4 ns after the pin,
+``pclk`` 0.32 to 0.84 ns.
 
 Port budgets
 ------------
@@ -180,28 +180,29 @@ the stand-alone SDC writes it as numbers for each corner (the same table,
 
 For the budgets to hold, the chip's tree must deliver ``clk_core`` to the
 block's pin earlier than to the chip's own flops at the lanes and the track
-output by the block's reference arrival: 2.71 to 2.99 ns at the slow corner,
-1.72 to 1.90 ns at the typical and 1.16 to 1.28 ns at the fast (r25). The
+output by the block's reference arrival: 2.39 to 2.65 ns at the slow corner,
+1.52 to 1.69 ns at the typical and 1.03 to 1.14 ns at the fast (r29). The
 hit-ready flops sit at that mean, so balancing to the engines costs the lanes
 nothing (DR-38). The hand-off SDC, the timing model and flat timing of the
 block all carry it; a chip-level timer that reads the model with the chip's
 own latency at the pin times the ports correctly.
 
-In r25 the block's timing, flat with every engine's netlist and sign-off's
-parasitics at each corner, is +0.455 ns of setup at the slow corner and
-+0.127 ns of hold at the fast corner in ``func``, and +1.540 and +0.234 ns on
-paths across an engine's edge; +1.528 ns of setup in ``shift``. The smallest
-port slacks at sign-off are +0.393 ns of setup at ``hit0_data[15]`` (slow
-corner) and +0.216 ns of hold at ``apb_pwdata[16]`` (fast corner), in run
-r25.
+In r29 the block's timing, flat with every engine's netlist and sign-off's
+parasitics at each corner, is +0.366 ns of setup at the slow corner and
++0.130 ns of hold at the fast corner in ``func``, and +1.425 and +0.190 ns on
+paths across an engine's edge; +0.908 ns of setup in ``shift``. The smallest
+port slacks under the project's constraints, in the hand-off's timing of the
+final layout, are +0.210 ns of setup at ``hit1_data[15]`` (slow corner;
+sign-off reads +0.209 ns) and +0.207 ns of hold at ``apb_prdata[15]`` (fast
+corner), in run r29.
 
 Sign-off's port budgets at the outputs are credited with the clock path that
 the launching register shares with the reference register inside the block.
 The chip's capturing flops share no clock path with the block beyond its pin,
 so the stand-alone SDC takes no such credit (see Views). Under it the
-smallest output slacks of the top are +1.052 ns of setup at ``hit0_ready``
-(slow corner) and +0.183 ns of hold at ``scan_out[50]`` (fast corner), in run
-r25. The inputs read as at sign-off.
+smallest output slacks of the top are +1.181 ns of setup at ``hit1_ready``
+(slow corner) and +0.191 ns of hold at ``trk_data[14]`` (fast corner), in run
+r29. The inputs read as at sign-off.
 
 Resets
 ------
@@ -231,7 +232,7 @@ the top's ``clk_core`` chains (665 to 668 flops) and chain 55 its ``pclk``
 chain (83 flops). No chain crosses a clock or an engine's edge, and no chain
 ends on a synchroniser's first stage. ``make signoff`` shifts a pattern
 through every chain of each level's final netlist (0 mismatches on 10 and 56
-chains, r25). There is no compressor and no test-pattern set; the chip's test
+chains, r29). There is no compressor and no test-pattern set; the chip's test
 generation treats the block as 56 scan chains behind its scan ports.
 
 Spare cells
@@ -289,12 +290,15 @@ Open items and their effect on the chip
        (DR-34, DR-39; ``make curl-check`` fails as listed)
      - the trigger does not see them; the system's acceptance must allow for
        it
-   * - The timing models' outputs read the block 0.12 to 0.29 ns worse than
+   * - The timing models' outputs read the block 0.11 to 0.26 ns worse than
        sign-off (see Views)
      - pessimistic only: the chip may see less margin at the hit-ready and
        track outputs than the block has
-   * - The kit's extra DRC rules passed on the final layouts of both
-       levels in runs of their own, on the top's with the engines as black
-       boxes (``runs/extra_drc.txt``). Density was not checked
+   * - The kit's extra DRC rules passed on the engine's release 1.3 layout
+       in a run of their own. On the top's they are open: a first run timed
+       out in two of six parts, the other four logging 0 errors, and a
+       second with a longer limit was started (``runs/extra_drc.txt``).
+       Release 1.2's top passed them with the engines as black boxes.
+       Density was not checked
      - the chip's DRC of the merged GDS checks density and the block's
        surroundings

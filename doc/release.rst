@@ -1,6 +1,253 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of the helix finder is commit 43cfea0. It was built and checked
+in run r29 from a clean checkout of that commit in an empty build folder
+(``runs/r29_release.rst``). Its RTL, testbenches, constraints' figures and
+floorplan are those of release 1.2. It adds spare cells to both levels for
+a fix in the metal layers alone, and rehearses such a fix on the engine.
+
+Both levels give SIGNOFF PASS in the one ``make signoff`` run r29, with the
+lock check and their goals on ``die_area_um2``, and again under the release
+bars. The metal-only rehearsal gives SIGNOFF PASS with sign-off's frozen
+check on the base layers, pins and outline. Every project check passes but
+the curling-track check, the one row of ``signoff/pending``, so the design is
+not signed off against every requirement.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - a stage after the scan stitch places clusters of fifteen spare cells
+       and four ties, 52 in the engine and 54 in the top's spine, fixed in
+       place with their inputs tied low; the spare flops are on the
+       ``clk_core`` tree, held in reset and outside the chains (SP-1)
+     - ``flow/common/spares.tcl``, ``flow/*/spares.tcl``,
+       ``doc/floorplan.rst``
+   * - the pitch of the clusters comes from the longest wire the weakest
+       kind may drive at the slow corner within Liberty's slew limit (a
+       315 um bound)
+     - ``scripts/spare_plan.py``, ``doc/floorplan.rst``
+   * - the spare-cell check, among the project checks, with a test on six
+       bad inputs in CI
+     - ``scripts/check_spares.py``, ``tests/test_check_spares.sh``
+   * - ``make metal-eco``: a spare buffer wired into a net of the routed
+       engine as a repeater, only the touched nets routed again, and its own
+       sign-off configuration with ``[frozen]`` on base layers, pins and
+       outline
+     - ``flow/common/metal_eco.tcl``, ``signoff/quad_engine_metal_eco.toml``
+   * - the engine's checks stand in ``signoff/quad_engine.common.toml``,
+       which the engine's and the rehearsal's configurations include
+     - ``signoff/``
+   * - repair on the routed database counts a load over its limit once
+       scaled by the 12% more capacitance that sign-off's slow corner reads
+       (one engine net read 308.8 fF at sign-off for a limit of 300)
+     - ``flow/common/eco.tcl``, ``flow/*/eco_settings.tcl``
+   * - each level's hand-off abstract and floorplan compared with release
+       1.2's: size, every pin's layers and shapes, die, rows and macros
+     - ``make compare-release``, ``scripts/compare_abstract.py``
+   * - spare tables in the integration notes, and the spare clusters marked
+       in the layout pictures
+     - ``doc/spare_tables.rst``, ``scripts/save_image.tcl``
+   * - the top's own scan pins are held where release 1.2 put them, since a
+       new placement had moved 32 of them (PN-1)
+     - ``flow/common/scan_stitch.tcl``, ``flow/helix_finder/scan_pins.tcl``,
+       ``scripts/pin_places.py``
+   * - the top's locked limits name the die-area goal's 76.8% as cells and
+       macros over release 1.1's core (LC-1); no bound changed
+     - ``signoff/helix_finder.limits.toml``
+
+Run r29
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall clock
+     - Result
+   * - ``make THREADS=8 signoff``
+     - 82 min 49 s
+     - exit 2, from the listed curling-track check alone: engine SIGNOFF
+       PASS (30 checks), top SIGNOFF PASS (31 checks), every other project
+       check passes, the spare-cell check included; both GDS files byte for
+       byte those of the working build r26
+   * - ``make THREADS=8 handoff RUN=r29``
+     - 3 min 31 s
+     - exit 0: every view of both levels written and read back, every
+       timing model within 0.007 ns of its level's own timing, 13 of 13
+       checks on bad inputs fail as they must, spare tables written
+   * - ``make compare-release`` against release 1.2 built again
+     - 28 s
+     - exit 0: both levels' size, 137 and 335 pins with every shape and
+       layer, die, rows and macro places as in release 1.2
+   * - ``make THREADS=8 metal-eco``
+     - 25 min 46 s
+     - SIGNOFF PASS, 31 checks; frozen finds 0 changes to base layers,
+       pins and outline; 3 nets routed again
+   * - ``signoff run signoff/quad_engine.toml --release``
+     - 21 min 35 s
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/helix_finder.toml --release``
+     - 35 min 42 s
+     - SIGNOFF PASS, 31 checks
+
+The times are longer than release 1.2's since CI, the kit's extra DRC rules
+on the top and a rebuild of release 1.2 for the comparison ran beside the
+run. CI (``.ci/run``) on the same commit with an empty home folder: 10
+passed, 0 failed, in 42 min 3 s. Two earlier attempts, r27 and r28, are
+described in ``runs/r29_release.rst``.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are those of run r25, release 1.3's those of run r29,
+from the sign-off reports of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``quad_engine`` 1.2
+     - ``quad_engine`` 1.3
+     - ``helix_finder`` 1.2
+     - ``helix_finder`` 1.3
+   * - die area, um2
+     - 2,047,215
+     - 2,047,215
+     - 12,726,935
+     - 12,726,935
+   * - spare cells and ties
+     -
+     - 780 and 208 (1.51% of the placed cells)
+     -
+     - 810 and 216 (1.61%)
+   * - cells placed and routed
+     - 51,272
+     - 52,521
+     - 49,925
+     - 51,098
+   * - cell area, um2
+     - 849,410
+     - 867,858 (+2.2%)
+     - 1,049,540
+     - 1,066,579 (+1.6%)
+   * - routed utilisation, cells and macros
+     - 61.6%
+     - 62.5%
+     - 74.5%
+     - 74.6%
+   * - setup, slow corner
+     - +0.518 ns
+     - +0.518 ns
+     - +0.393 ns
+     - +0.209 ns
+   * - hold, fast corner
+     - +0.124 ns
+     - +0.121 ns
+     - +0.160 ns
+     - +0.152 ns
+   * - scan shift setup, slow corner
+     - +4.585 ns
+     - +3.944 ns
+     - +1.210 ns
+     - +1.175 ns
+   * - flat timing of the top, func setup / hold
+     -
+     -
+     - +0.455 / +0.127 ns
+     - +0.366 / +0.130 ns
+   * - flat timing of the top, shift setup
+     -
+     -
+     - +1.528 ns
+     - +0.908 ns
+   * - power on the bench workload
+     - 33.6 mW
+     - 34.8 mW
+     - 170.0 mW
+     - 176.1 mW
+   * - static IR drop, worst rail
+     - 0.07%
+     - 0.07%
+     - 0.84%
+     - 0.87%
+   * - wire length
+     - 2,403,249 um
+     - 2,427,169 um (+1.0%)
+     - 3,988,069 um
+     - 3,995,786 um (+0.2%)
+   * - clock latency, slow corner (mean at the port registers)
+     - 1.369 ns
+     - 1.462 ns
+     - 2.848 ns
+     - 2.520 ns
+
+The engine draws 1.2 mW more. The spares take 0.50 mW, mostly at the clock
+pins of their 104 flops, and the tree that clocks them has 67 more buffers
+(0.66 mW). The top's 6.1 mW are four engines' share and its own spares. The
+top's worst setup path runs from ``hit1_data[15]`` through the two hold delay
+cells of its input to the distributor's lane-1 register (+0.209 ns), where
+release 1.2's ran from ``hit0_data[15]`` into lane 0 (+0.393 ns). Repair on
+the routed database did not shorten it with a margin of 0.3 ns, since the
+delay cells hold the input's hold budget. The engine's worst shift path is the
+test-mode reset from ``rst_n`` to column 3 of the line search, whose buffer
+chain repair built anew around the clusters: +3.944 ns, 0.056 ns under the
+4 ns that the engine keeps for the top's distribution of the reset. The top's
+flat shift timing with the engines' netlists, which contains that
+distribution, passes with +0.908 ns (+1.528 ns in release 1.2) on the same
+path, ``rst_n`` to column 3 of engine 0's line search: the top loses there
+the engine's 0.641 ns. Flat ``func`` setup, +0.366 ns for +0.455, is the top's
+own worst path, ``hit1_data[15]`` into the distributor's lane-1 register.
+
+Mutants, coverage and bench figures are those of release 1.2, since the RTL
+and benches did not change.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - curling tracks and straight tracks above D = 330,000 are not found
+       (``make curl-check`` fails as listed)
+     - the requirement's rule of two missing layers excludes curling tracks
+       before the search sees them, and a bin holds four hits (DR-34, DR-39)
+   * - five or six columns run only outside sign-off (DR-25)
+     - this design has four columns, which one segment FIFO write a cycle
+       serves; five and six were run on copies of the RTL in the four-state
+       simulator only
+   * - the engine's shift slack on the test-mode reset, +3.944 ns at sign-off,
+       is 0.056 ns under the 4 ns kept for the top; the flow's own extraction
+       read 4.020 ns
+     - sign-off passes at both levels and in the top's flat shift timing;
+       the margin is a planning figure of the engine
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The release's sign-off runs leave the kit's extra DRC rules out above
+  10,000 cells, as they say. In runs of their own on the release GDS they
+  passed on the engine in 4,807 s. On the top they are open: a first run
+  passed nothing, since sign-off stopped its two longest parts at its
+  limit of 180 minutes while the release run went beside it (the other four
+  parts logged 0 errors), and a second run with a limit of 300 minutes
+  started at 17:17:10. Density was not checked
+  (``runs/extra_drc.txt``).
+* The metal-only rehearsal keeps the function. No functional change has been
+  made in the metal layers, and no spare has been simulated.
+* No gate-level simulation with timing (SDF) was run, no test patterns were
+  generated, and no chip-level run has read the hand-off views.
+
 Release 1.2
 -----------
 

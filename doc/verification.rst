@@ -147,13 +147,13 @@ Figures are from the sign-off command's runs named in each row.
      - 12 of 12 runs pass (15 items)
      - 98.9%, 97.4%
      - 29 of 30, 19 of 20
-     - ``make signoff`` of the release run r25 (commit a64576a, RTL of
-       commit bd10d40), the same as in r17 to r24
+     - ``make signoff`` of the release run r29 (commit 43cfea0, RTL of
+       commit bd10d40), the same as in r17 to r26
    * - top
      - 12 of 12 runs pass (16 items)
      - 98.8%, 97.6%
      - 26 of 30, 17 of 20
-     - ``make signoff`` of the release run r25, the same as in r21 to r24;
+     - ``make signoff`` of the release run r29, the same as in r21 to r26;
        25 of 30 in r18 to r20, before the ``room`` test
 
 Every run of both benches also passes from 29 random starts, all ones and

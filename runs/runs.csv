@@ -50,3 +50,10 @@ r23,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 0
 r24,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 4e4ccfd: make signoff 2060 s with engine and top SIGNOFF PASS and every project check but the listed curling-track check; make handoff 73 s; engine release run SIGNOFF PASS in 549 s; stopped in the top's release run once its layout was superseded (runs/r22_outline.rst steps 5 to 7)
 r25,quad_engine,bd10d40,final,0.711,0,0.138,0 (global route),0,849410,61.6,release 1.2: make signoff from a clean checkout of a64576a (2573 s with the top and the project checks); SIGNOFF PASS (30 checks with the die-area goal); --release PASS in 547 s; same GDS as r22 to r24
 r25,helix_finder,bd10d40,final,0.419,0,0.199,0 (global route),0,1049540,74.5,release 1.2: SIGNOFF PASS (31 checks with both goals); setup +0.393 ns hold +0.160 ns shift +1.210 ns IR 0.84%; make handoff 73 s with 13 of 13 bad inputs caught; --release PASS in 1103 s; CI 10 of 10 on the same commit; same GDS as the final layout of r22
+r26,quad_engine,bd10d40,final,0.682,0,0.138,0 (global route),0,867846,62.5,working build of release 1.3: 52 spare clusters (780 spares and 208 ties) after the scan stitch; routed-database repair holds loads to the limit at sign-off's 1.12 capacitance scale (one net at 308.8 fF of 300 before); SIGNOFF PASS with --record; setup +0.518 ns hold +0.121 ns shift +3.944 ns IR 0.07%; metal-only rehearsal SIGNOFF PASS (frozen base layers pins outline; 3 nets routed again); kit's extra DRC rules PASS in 4807 s
+r26,helix_finder,bd10d40,final,0.364,0,0.199,0 (global route),0,1065452,74.6,working build of release 1.3: 54 spare clusters (810 spares and 216 ties) on an 18 x 3 grid over the spine (a 17 x 3 grid left a cell 317.6 um from a spare mux); SIGNOFF PASS with --record; setup +0.312 ns hold +0.164 ns shift +1.592 ns IR 0.87%; flat func +0.471 / +0.130 ns shift +1.447 ns
+r26,helix_finder,bd10d40,final,0.175,0,0.197,0 (global route),0,1066579,74.6,working build of release 1.3 rebuilt with the top's own 32 scan pins held at release 1.2's places (commit ecfdac4; PN-1): SIGNOFF PASS with --record; setup +0.209 ns (hit1_data[15] through two hold delay cells into the distributor's lane-1 register) hold +0.152 ns shift +1.175 ns IR 0.87%; all 335 pins equal to release 1.2's
+r27,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 144489e: make signoff 2591 s with engine and top SIGNOFF PASS; make handoff 91 s; make compare-release failed on the top's own 32 scan pins (up to 814 um from release 1.2's places; PN-1); stopped in the metal-only rehearsal
+r28,quad_engine,bd10d40,final,,,,,,,,release attempt from a clean checkout of 43cfea0: engine SIGNOFF PASS in make signoff with both GDS files byte for byte those of r26; stopped when its machine was shut down during the top's sign-off; its build folder was lost
+r29,quad_engine,bd10d40,final,0.682,0,0.138,0 (global route),0,867858,62.5,release 1.3: make signoff from a clean checkout of 43cfea0 (4969 s with the top and the project checks; beside CI and the kit's extra DRC rules on the top); SIGNOFF PASS (30 checks with the die-area goal); same GDS as r26 (MD5 c034dfe0); make metal-eco 1546 s with its sign-off SIGNOFF PASS (frozen 0 changes to base layers pins outline; 3 nets routed again in 5 s); --release PASS in 1295 s
+r29,helix_finder,bd10d40,final,0.175,0,0.197,0 (global route),0,1066579,74.6,release 1.3: SIGNOFF PASS (31 checks with both goals); setup +0.209 ns hold +0.152 ns shift +1.175 ns IR 0.87%; flat func +0.366 / +0.130 ns shift +0.908 ns; make handoff 211 s with 13 of 13 bad inputs caught; make compare-release: size and all 335 top and 137 engine pins as in release 1.2; same GDS as r26 (MD5 0e1dfaca); --release PASS in 2142 s; CI 10 of 10 on the same commit in 2523 s

@@ -14,46 +14,55 @@ and an APB register file.
 
 ![helix_finder routed](doc/images/helix_finder_small.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit a64576a (`doc/release.rst`). It puts the engine at the
-requirement's starting utilisation of 53%: the core is the synthesized cells
-and macros over 0.53, 16% smaller than in release 1.1, and the top is 618 um
-narrower. Run r25 built and checked it from a clean checkout in an empty
-build folder: `make THREADS=8 signoff` (42 min 53 s), then
-`make THREADS=8 handoff RUN=r25` (1 min 13 s) and `signoff run --release`
-on both levels (9 min 7 s and 18 min 23 s). The run is recorded in
-`runs/r25_release.rst`. Every figure below
-comes from r25 at commit a64576a. The commits after it change documents, run
-records and two comments, and rebuild the same GDS files. RTL freeze is declared at commit bd10d40, the RTL of r17 to r25.
+Release 1.3 is commit 43cfea0 (`doc/release.rst`). It adds spare cells to
+both levels, so that a fault found after the base layers are made can be
+mended in the metal layers alone, and rehearses such a change on the engine.
+The RTL, testbenches, outline, pins and floorplan are those of release 1.2.
+Run r29 built and checked it from a clean checkout in an empty build folder:
+`make THREADS=8 signoff` (82 min 49 s, beside CI, the kit's extra DRC rules
+on the top and a rebuild of release 1.2 for the comparison), then `make
+THREADS=8 handoff RUN=r29` (3 min 31 s), `make compare-release` against
+release 1.2's build, `make metal-eco` (25 min 46 s, of which 24 min 52 s are
+its sign-off) and `signoff run --release` on both levels (21 min 35 s and 35
+min 42 s). The run is recorded in `runs/r29_release.rst`. Every figure below
+comes from r29 at commit 43cfea0. RTL freeze is declared at commit bd10d40,
+the RTL of r17 to r29. The commits after 43cfea0 change documents, run
+records and the excerpt script, and rebuild the same GDS files.
 
-**Both levels give SIGNOFF PASS** in the one `make signoff` run r25, with the
+**Both levels give SIGNOFF PASS** in the one `make signoff` run r29, with the
 lock check and both goals on `die_area_um2`, and again under the release
-bars. Every project check of that run passes but the curling-track check,
-so the design is not signed off against every requirement: `curl_check` is
-the one row of `signoff/pending`. `make curl-check` finds none of 32 curling
-tracks (24 of 24 band tracks), because the requirement's rule of two missing
-layers excludes them before the search (DR-34); straight tracks above
-D = 330,000 lose hits to full bins (DR-39). DR-25 (five or six columns run
-only outside sign-off) stays open in `doc/design_review.rst`.
+bars. The metal-only rehearsal gives SIGNOFF PASS with sign-off's frozen
+check on base layers, pins and outline. Every project check of that run
+passes but the curling-track check, so the design is not signed off against
+every requirement: `curl_check` is the one row of `signoff/pending`.
+`make curl-check` finds none of 32 curling tracks (24 of 24 band tracks),
+because the requirement's rule of two missing layers excludes them before
+the search (DR-34); straight tracks above D = 330,000 lose hits to full bins
+(DR-39). DR-25 (five or six columns run only outside sign-off) stays open in
+`doc/design_review.rst`.
 
-| Target | Limit | Engine (r25) | Top (r25) |
+| Target | Limit | Engine (r29) | Top (r29) |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
 | die area (goal) | engine 2,060,000 um2, top 12,900,000 um2 | 2,047,215 um2 | 12,726,935 um2 |
 | outline | engine about 1.4:1, channels at most 30 um | 1,687.20 x 1,213.38 um (1.39:1) | 6,829.44 x 1,863.54 um, 20.16 um channels |
-| starting utilisation, synthesized netlist with macros over the core | 53% | 53.0% (61.6% routed) |  |
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.518 ns | +0.393 ns |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.124 ns | +0.160 ns |
-| scan shift, 40 ns, slow corner | slack >= 0 | +4.585 ns | +1.210 ns |
-| flat timing of the top with the engines' netlists, sign-off's parasitics at each corner | slack >= 0 |  | func setup +0.455 ns, hold +0.127 ns (across engine edges +1.540 / +0.234 ns); shift setup +1.528 ns |
-| static IR drop, each rail | 1.5% a level | 0.07% | 0.84% |
-| port registers within 0.5 ns of their mean clock | 0.5 ns | 0.043 ns | 0.221 ns |
-| hit bus registered at least every 1.5 mm | 1,500 um between registers |  | longest 1,437 um |
+| outline and pins against release 1.2 | unchanged | same size, 137 pins, core and macros | same size, 335 pins, core and macros |
+| starting utilisation, synthesized netlist with macros over the core | 53% | 53.0% (60.9% placed, 62.5% routed) |  |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.518 ns | +0.209 ns |
+| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.121 ns | +0.152 ns |
+| scan shift, 40 ns, slow corner | slack >= 0 | +3.944 ns | +1.175 ns |
+| flat timing of the top with the engines' netlists, sign-off's parasitics at each corner | slack >= 0 |  | func setup +0.366 ns, hold +0.130 ns (across engine edges +1.425 / +0.190 ns); shift setup +0.908 ns |
+| static IR drop, each rail | 1.5% a level | 0.07% | 0.87% |
+| port registers within 0.5 ns of their mean clock | 0.5 ns | 0.066 ns | 0.292 ns |
+| hit bus registered at least every 1.5 mm | 1,500 um between registers |  | longest 1,457 um |
+| spare cells, about 1 to 2% of the placed cells | every cell within 315 um of a spare of each kind | 780 in 52 clusters (1.51%), farthest 208.1 um | 810 in 54 clusters (1.61%), farthest 307.3 um |
+| metal-only change on the routed engine | base layers, pins and outline unchanged | SIGNOFF PASS, 0 base-layer changes, 3 nets routed again |  |
 | throughput, both lanes offered every cycle | 2000 hits / 1,000 cycles |  | 2000 (top bench `+test=workload`) |
 | tracks of the band found (`+test=band`) | 100% | 100% (engine `band`) | 100% |
 | cells after synthesis | ceiling 54,000 / 45,000 (1.5 x 36,000 / 30,000) | 43,878 | 30,953 |
-| cells placed and routed |  | 51,272 | 49,925 |
+| cells placed and routed, spares and ties included |  | 52,521 | 51,098 |
 | conformal map latency | 17 cycles | 17, RTL assertion in every run |  |
 | scan chains | at most 800 flops, none across an engine | 10 chains, longest 645 | 56 chains, longest 668 |
 | scan flush and chain check | 0 mismatches, 0 faults | 0, 0 | 0, 0 |
@@ -61,8 +70,8 @@ only outside sign-off) stays open in `doc/design_review.rst`.
 | withdrawn 512x64 macro in any netlist or GDS | none | none | none |
 | coverage, lines / branches | 90% / 90% | 98.9% / 97.4% | 98.8% / 97.6% |
 | mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 86.7% / 85.0% |
-| power on the bench workload |  | 33.6 mW | 170.0 mW (engines by their Liberty) |
-| hand-off views read back, timing models against the level's own timing | all, within 0.02 ns | within 0.003 ns | within 0.008 ns |
+| power on the bench workload |  | 34.8 mW | 176.1 mW (engines by their Liberty) |
+| hand-off views read back, timing models against the level's own timing | all, within 0.02 ns | within 0.003 ns | within 0.007 ns |
 
 Excerpts: `runs/signoff_quad_engine.txt`, `runs/signoff_helix_finder.txt`,
 `runs/project_checks.txt`; the run table is `runs/runs.csv`, the recorded
@@ -79,6 +88,20 @@ a slice anywhere on the circle across the stated band and finds every one as
 exactly one track word. The band is D = 200,000 to 270,000 hit units for
 tracks with up to two layers missing, and 180,000 to 320,000 for complete
 tracks ("Track acceptance" in `doc/specification.rst`).
+
+Release 1.3 adds spare cells (SP-1, `doc/floorplan.rst`). A stage after the
+scan stitch places clusters of fifteen spares (inverters, buffers, two-input
+NAND, NOR, AND, OR, XOR and XNOR, a 2:1 mux and two reset flops) with four
+ties, fixed in place, on a grid over the engine's core, its SRAM channels
+included, and over the top's spine. Every input is tied low, and the spare
+flops are on the `clk_core` tree, held in reset and outside the scan chains.
+The pitch comes from the longest wire that the weakest kind may drive at the
+slow corner within Liberty's slew limit, which bounds every standard cell to
+315 um from a spare of each kind. The spare-cell check holds each spare to
+its insertion and that bound and is seen to fail on six bad inputs, and
+`make metal-eco` wires a spare buffer into a net of the routed engine as a
+repeater, which sign-off's frozen check finds with the base layers, pins and
+outline unchanged.
 
 Release 1.2 puts the engine at the requirement's starting utilisation
 (OL-1, `doc/floorplan.rst`). Its core is the synthesized cells and macros
@@ -112,16 +135,20 @@ LEF, netlist, Liberty and SPEF at three corners and stand-alone SDC of both
 modes at three corners, reads each back with the open tools and holds each
 timing model against its level's own timing and sign-off's. Flat timing
 reads sign-off's parasitics at each corner (DR-44). The kit's extra DRC
-rules, which sign-off leaves out above 10,000 cells, passed on the engine's
-new GDS in a run of their own (4,445 s), and on the top's final GDS, with
-the engines as black boxes, in 9,448 s (`runs/extra_drc.txt`).
+rules, which sign-off leaves out above 10,000 cells, pass on the engine's
+release 1.3 GDS in a run of their own (4,807 s). On the top's they are
+open: a first run passed nothing, since sign-off stopped its two longest
+parts at its limit of 180 minutes while the release run went beside it (the
+other four parts logged 0 errors); a second run with a limit of 300 minutes
+(`make extra-drc-helix_finder` writes its configuration) started at
+17:17:10 (`runs/extra_drc.txt`).
 
 ## Closed and open
 
 | Item | State | Where |
 |---|---|---|
-| specification, interface, floorplan, integration notes, release notes | done for release 1.2 | `doc/` |
-| design review DR-01 to DR-46, LS-1 to LS-5, OL-1, RL-1, HB-1 | closed but DR-25 (five or six columns run only outside sign-off), DR-34 and DR-39 (curling and straight tracks) | `doc/design_review.rst` |
+| specification, interface, floorplan, integration notes, release notes | done for release 1.3 | `doc/` |
+| design review DR-01 to DR-46, LS-1 to LS-5, OL-1, RL-1, HB-1, SP-1, LC-1 | closed but DR-25 (five or six columns run only outside sign-off), DR-34 and DR-39 (curling and straight tracks) | `doc/design_review.rst` |
 | RTL of both levels at full size, `N_COL` = 4 | frozen at bd10d40 | `rtl/` |
 | benches of both levels against the model, physical tracks, ready against the FIFO room rule | 15 and 16 runs pass; band 100% | `doc/verification.rst` |
 | white-box store and counter-carry checks | 13 of 13 runs pass; the four listed survivors applied to copies of the RTL are caught | `make whitebox`, `make test-whitebox` |
@@ -129,13 +156,16 @@ the engines as black boxes, in 9,448 s (`runs/extra_drc.txt`).
 | engine mutants | 29 of 30, control 19 of 20 | `doc/verification.rst` |
 | top mutants | 26 of 30, control 17 of 20 | `doc/verification.rst` |
 | curling-track check | fails: 0 of 32 curling tracks found, 24 of 24 band tracks found | `make curl-check`, `signoff/pending` |
-| engine outline at 53% starting utilisation, top narrowed with it | done: 53.0%, die goals met at both levels | `doc/floorplan.rst`, `runs/r22_outline.rst` |
-| flow, synthesis to GDS with functional and scan-shift engineering-change stages, both levels | done, no router violations | `runs/r22_outline.rst` |
-| `make signoff` from a clean checkout | on the release commit a64576a (r25): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r25_release.rst` |
-| `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r25_release.rst` |
-| project checks: floorplans of both levels, feed points, scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r25 | `runs/project_checks.txt` |
-| hand-off views and their checks | built and read back, r25 | `doc/integration.rst`, `doc/handoff_tables.rst` |
-| kit's extra DRC rules | pass on the release GDS of both levels (engine 4,445 s, top 9,448 s with the engines as black boxes); density not checked | `runs/extra_drc.txt` |
+| engine outline at 53% starting utilisation, top narrowed with it | done: 53.0%, die goals met at both levels; outline and pins unchanged in release 1.3 | `doc/floorplan.rst`, `make compare-release` |
+| spare cells in both levels, spare-cell check | done: 52 and 54 clusters, check passes and fails on six bad inputs | `doc/floorplan.rst`, `make check-spares-LEVEL` |
+| metal-only rehearsal on the engine | SIGNOFF PASS with frozen base layers, pins and outline | `make metal-eco`, `runs/r29_release.rst` |
+| flow, synthesis to GDS with spare insertion and functional and scan-shift engineering-change stages, both levels | done, no router violations | `runs/r29_release.rst` |
+| `make signoff` from a clean checkout | on the release commit 43cfea0 (r29): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r29_release.rst` |
+| `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r29_release.rst` |
+| project checks: floorplans of both levels, feed points, spare cells, scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r29 | `runs/project_checks.txt` |
+| hand-off views and their checks, spare tables | built and read back, r29 | `doc/integration.rst`, `doc/handoff_tables.rst`, `doc/spare_tables.rst` |
+| kit's extra DRC rules | engine: pass on the release 1.3 GDS (4,807 s); top: open, a first run timed out in two of six parts (0 errors in the other four), a second with a longer limit was started; density not checked | `runs/extra_drc.txt` |
+| engine's shift slack on the test-mode reset | +3.944 ns, 0.056 ns under the 4 ns the engine keeps for the top; the top's flat shift timing passes | `doc/release.rst` |
 | hit ids | stored, reach no port; the white-box store check compares them in every write | `doc/verification.rst` |
 | segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
@@ -151,10 +181,11 @@ white-box store and carry checks with their mutant test, the engine flow
 through global placement and scan stitch with its stage checks, the
 equivalence proof of that netlist against the RTL, the floorplan and scan
 target check (which also bars the engine's starting utilisation at 52.5%
-to 54.0%), and the early sign-off of both levels. It ends with a line
-`N passed, N failed`. It passed (10 passed, 0 failed, 29 minutes 3 seconds)
-on the release commit a64576a, beside the release run r25, in a clean work
-tree with an empty home folder and a new empty build folder.
+to 54.0%) with the spare-cell check's test on the placed engine, and the
+early sign-off of both levels. It ends with a line `N passed, N failed`.
+It passed (10 passed, 0 failed, 42 min 3 s) on the release commit 43cfea0,
+beside the release run r29 and the kit's extra DRC rules on the top, in a
+clean work tree with an empty home folder and a new empty build folder.
 
 ## Building
 
@@ -163,6 +194,9 @@ tree with an empty home folder and a new empty build folder.
     make handoff RUN=rNN   # each level's hand-off views from the final databases, read back
                            # and checked against sign-off, after make signoff (doc/integration.rst)
     make feed-points  # both levels' IR-drop feed points from the top's layout, into signoff/*.toml
+    make metal-eco    # metal-only rehearsal on the routed engine and its sign-off
+    make compare-release RELEASE_BUILD=DIR   # abstracts and floorplans against an earlier build
+    make extra-drc-LEVEL   # the kit's extra DRC rules on a copy of a level's GDS (hours at the top)
     make whitebox     # white-box store and counter-carry checks (make test-whitebox: on mutants)
     make curl-check   # curling tracks on the engine's RTL and the model
     python3 scripts/band_scan.py --missing 2   # acceptance band of the search
