@@ -516,7 +516,7 @@ too. SP-1, LC-1 and PN-1 concern release 1.2.
        the 315 um bound from the weakest kind's reach and the pitch are
        derived in ``doc/floorplan.rst``.
      - ``make check-spares-LEVEL`` in the project checks, with
-       ``tests/test_check_spares.sh`` (six bad inputs); ``make
+       ``tests/test_check_spares.sh`` (seven bad inputs); ``make
        metal-eco``, a spare buffer wired in as a repeater on the routed
        engine, held by sign-off's ``[frozen]`` check to the base layers,
        pins and outline

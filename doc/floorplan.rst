@@ -360,12 +360,16 @@ holds 62.5%. The top's cells and macros fill 74.6% of its core once routed
 The spare-cell check (``make check-spares-LEVEL``, in ``make
 project-checks``) lists each level's spares by kind and cluster, holds every
 spare and tie to the place, master and orientation of its insertion, fails a
-spare that is connected to anything but its ties and, for a flop, a clock
-net, and measures the farthest standard cell from the nearest spare of each
-kind against the bound. ``tests/test_check_spares.sh`` shows it failing on
-a cluster deleted, a spare moved 30 um, a spare's output joined to a net, a
-kind deleted, a layout cut off before its nets and a bound below the
-measured distance.
+spare that is connected to anything but its ties and, for a flop, a net of
+the ``clk_core`` tree (traced from the port through buffers, inverters,
+delay cells and clock gates), and measures the farthest standard cell from
+the nearest spare of each kind against the bound. ``tests/test_check_spares.sh``
+shows it failing on a cluster deleted, a spare moved 30 um, a spare's output
+joined to a net, a spare flop's clock pin on a clock net of its own, a kind
+deleted, a layout cut off before its nets and a bound below the measured
+distance. Up to commit 9ce6bf5 the check took any net marked as a clock for
+a spare flop's clock pin; the trace was run afterwards on r29's layouts
+(``runs/project_checks.txt``).
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~

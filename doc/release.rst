@@ -35,7 +35,7 @@ Changes since release 1.2
        kind may drive at the slow corner within Liberty's slew limit (a
        315 um bound)
      - ``scripts/spare_plan.py``, ``doc/floorplan.rst``
-   * - the spare-cell check, among the project checks, with a test on six
+   * - the spare-cell check, among the project checks, with a test on seven
        bad inputs in CI
      - ``scripts/check_spares.py``, ``tests/test_check_spares.sh``
    * - ``make metal-eco``: a spare buffer wired into a net of the routed

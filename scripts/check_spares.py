@@ -11,6 +11,8 @@ PREFIX = "sg13g2_"
 DIODE = "sg13g2_antennanp"
 FILLERS = ("sg13g2_fill_", "sg13g2_decap_")
 CLOCK_PIN = "CLK"
+# clock gates, which pass the clock from CLK to their one output
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 TILE = 40.0
 
 
@@ -337,8 +339,38 @@ def main():
             fault(f"{prefix} has no {tie_master}")
 
     # connections of every spare and tie
-    clock_nets = {net for net, pins in net_pins.items() if ("PIN", clock_port) in pins}
-    clock_nets |= {net for net, use in net_use.items() if use == "CLOCK"}
+    # the clock port's tree: its net and, in turn, the net that each buffer, inverter, delay cell or
+    # clock gate on a tree net drives from it; a spare flop on any other net, another clock's
+    # included, is a fault
+    def signal_pins(master, direction):
+        view = macros.get(master)
+        if view is None:
+            return []
+        return [pin for pin, pin_view in view["pins"].items()
+                if pin_view["use"] not in ("POWER", "GROUND") and pin_view["direction"] == direction]
+
+    component_nets = defaultdict(dict)
+    for net, pins in net_pins.items():
+        for component, pin in pins:
+            if component != "PIN":
+                component_nets[component][pin] = net
+    clock_nets = set()
+    frontier = [net for net, pins in net_pins.items() if ("PIN", clock_port) in pins]
+    if not frontier:
+        fault(f"no net joins the clock port {clock_port}")
+    while frontier:
+        net = frontier.pop()
+        if net in clock_nets:
+            continue
+        clock_nets.add(net)
+        for component, pin in net_pins[net]:
+            if component == "PIN" or component in spares or component not in components:
+                continue
+            master = components[component][0]
+            inputs, outputs = signal_pins(master, "INPUT"), signal_pins(master, "OUTPUT")
+            through = (inputs == [pin] and len(outputs) == 1) or (CLOCK_GATE.match(master) and pin == CLOCK_PIN)
+            if through and len(outputs) == 1 and outputs[0] in component_nets[component]:
+                frontier.append(component_nets[component][outputs[0]])
     pin_net = {}
     for net, pins in net_pins.items():
         for component, pin in pins:

@@ -94,6 +94,21 @@ elif mode == "join":
         return statement
 
     rewrite("NETS", join)
+elif mode == "reclock":
+    # the pin leaves its net for a clock net of its own, as if on another clock's tree
+    pin = f"( {sys.argv[4]} {sys.argv[5]} )"
+
+    def unhook(statement):
+        if pin in statement:
+            changed.append(name_of(statement))
+            return statement.replace(pin, "")
+        return statement
+
+    rewrite("NETS", unhook)
+    if changed:
+        rewrite("NETS", lambda statement: statement)
+        count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+        text = re.sub(r"^NETS \d+ ;\n", f"NETS {count + 1} ;\n- spare_test_other_clock {pin} + USE CLOCK ;\n", text, count=1, flags=re.M)
 if not changed:
     sys.exit(f"{mode}: nothing matched in {source}")
 open(target, "w").write(text)
@@ -132,6 +147,9 @@ case_def moved move "${cluster}_nand2_1_0" 30 &&
 
 case_def joined join "${cluster}_buf_4_0" X &&
   expect 1 joined "${cluster}_buf_4_0/X drives" "$plan" "$work/joined.def" "$@"
+
+case_def reclock reclock "${cluster}_sdfrbpq_1_0" CLK &&
+  expect 1 reclock "${cluster}_sdfrbpq_1_0/CLK is on spare_test_other_clock, not a clock net" "$plan" "$work/reclock.def" "$@"
 
 case_def kind drop 'spare_x[0-9]*y[0-9]*_xor2_1_[0-9]*' &&
   expect 1 kind "no sg13g2_xor2_1 in the layout" "$plan" "$work/kind.def" "$@"

@@ -98,7 +98,7 @@ flops are on the `clk_core` tree, held in reset and outside the scan chains.
 The pitch comes from the longest wire that the weakest kind may drive at the
 slow corner within Liberty's slew limit, which bounds every standard cell to
 315 um from a spare of each kind. The spare-cell check holds each spare to
-its insertion and that bound and is seen to fail on six bad inputs, and
+its insertion and that bound and is seen to fail on seven bad inputs, and
 `make metal-eco` wires a spare buffer into a net of the routed engine as a
 repeater, which sign-off's frozen check finds with the base layers, pins and
 outline unchanged.
@@ -157,7 +157,7 @@ other four parts logged 0 errors); a second run with a limit of 300 minutes
 | top mutants | 26 of 30, control 17 of 20 | `doc/verification.rst` |
 | curling-track check | fails: 0 of 32 curling tracks found, 24 of 24 band tracks found | `make curl-check`, `signoff/pending` |
 | engine outline at 53% starting utilisation, top narrowed with it | done: 53.0%, die goals met at both levels; outline and pins unchanged in release 1.3 | `doc/floorplan.rst`, `make compare-release` |
-| spare cells in both levels, spare-cell check | done: 52 and 54 clusters, check passes and fails on six bad inputs | `doc/floorplan.rst`, `make check-spares-LEVEL` |
+| spare cells in both levels, spare-cell check | done: 52 and 54 clusters, check passes and fails on seven bad inputs | `doc/floorplan.rst`, `make check-spares-LEVEL` |
 | metal-only rehearsal on the engine | SIGNOFF PASS with frozen base layers, pins and outline | `make metal-eco`, `runs/r29_release.rst` |
 | flow, synthesis to GDS with spare insertion and functional and scan-shift engineering-change stages, both levels | done, no router violations | `runs/r29_release.rst` |
 | `make signoff` from a clean checkout | on the release commit 43cfea0 (r29): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r29_release.rst` |
