@@ -29,7 +29,9 @@ its sign-off) and `signoff run --release` on both levels (21 min 35 s and 35
 min 42 s). The run is recorded in `runs/r29_release.rst`. Every figure below
 comes from r29 at commit 43cfea0. RTL freeze is declared at commit bd10d40,
 the RTL of r17 to r29. The commits after 43cfea0 change documents, run
-records and the excerpt script, and rebuild the same GDS files.
+records, the excerpt script, the spare-cell check and its test, and add
+`make extra-drc-LEVEL`; none changes a flow stage's script, setting or
+input.
 
 **Both levels give SIGNOFF PASS** in the one `make signoff` run r29, with the
 lock check and both goals on `die_area_um2`, and again under the release
@@ -184,8 +186,10 @@ target check (which also bars the engine's starting utilisation at 52.5%
 to 54.0%) with the spare-cell check's test on the placed engine, and the
 early sign-off of both levels. It ends with a line `N passed, N failed`.
 It passed (10 passed, 0 failed, 42 min 3 s) on the release commit 43cfea0,
-beside the release run r29 and the kit's extra DRC rules on the top, in a
-clean work tree with an empty home folder and a new empty build folder.
+beside the release run r29 and the kit's extra DRC rules on the top, and
+again (10 passed, 0 failed, 40 min 5 s) on d4a7054, whose spare-cell check
+traces the clock tree, each in a clean work tree with an empty home folder
+and a new empty build folder.
 
 ## Building
 
