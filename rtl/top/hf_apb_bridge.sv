@@ -50,7 +50,8 @@ module hf_apb_bridge (
   );
 
   // after presetn the acknowledge synchroniser needs a few edges to show
-  // the core's real acknowledge, so no request is raised before then
+  // the core's real acknowledge, so no request is raised before then; the
+  // core-in-reset flag has its own reset and is judged at once
   logic [2:0] settle;
   logic       settled;
 
@@ -94,7 +95,7 @@ module hf_apb_bridge (
       prdata <= '0;
       case (state)
         BR_IDLE: begin
-          if (setup && settled && !core_up) begin
+          if (setup && !core_up) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             state <= BR_DONE;
@@ -103,7 +104,7 @@ module hf_apb_bridge (
           end
         end
         BR_WAIT_IDLE: begin
-          if (settled && !core_up) begin
+          if (!core_up) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             state <= BR_DONE;

@@ -70,6 +70,22 @@ module hf_regfile
 
   assign access = req_seen && !ack && req_low_seen;
 
+  // the synchroniser shows its reset value for two edges after a reset, which
+  // is not a sample of the request, so the request counts as seen low only
+  // once both stages hold samples
+  logic [1:0] samples;
+  logic       sampled;
+
+  assign sampled = (samples == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples <= '0;
+    end else if (!sampled) begin
+      samples <= samples + 2'd1;
+    end
+  end
+
   // decode
   logic [9:0] word;
   logic       is_ctrl;
@@ -414,7 +430,7 @@ module hf_regfile
       ack_rdata <= '0;
       ack_err <= 1'b0;
     end else begin
-      if (!req_seen) begin
+      if (sampled && !req_seen) begin
         req_low_seen <= 1'b1;
       end
       if (access) begin
