@@ -72,9 +72,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n pres
 # the bound above stands in for the timing of the asynchronous resets, which have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # the engines' views are of the functional mode and hide their own test-mode reset paths, which take
-# up to 2.93 ns behind their rst_n pins at the slow corner (flat timing of run r12), so the top's share of
-# the bound ends at those pins with about 0.8 ns to spare
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_eng*/rst_n]
+# up to 4.751 ns behind their rst_n pins at the slow corner (the engine's sign-off, shift slack
+# +3.944 ns against the same bound), so the top's share of the bound ends at those pins with the rest
+set engine_reset_path 4.751
+set_max_delay [expr {$crossing_bound - $engine_reset_path}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_eng*/rst_n]
 
 # clock crossings
 # the chains never cross clocks, but the synchronisers and the clock-gate enables still see
