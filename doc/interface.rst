@@ -221,8 +221,10 @@ The frame of the slice carries the lane-missing flag when e2 > c, and the
 short flag when the second condition held at some edge before
 c_prev + ``SLICE_MIN``. A word accepted at edge c itself is taken before the
 close. Clearing ``CTRL.ENABLE`` forces the second condition from
-the edge at which the write takes effect in ``clk_core``, drops every held
-word (counted in ``CNT_STALE``), and leaves both lanes Open with no slice open.
+the edge at which the write takes effect in ``clk_core``. The close that
+follows drops every held word (counted in ``CNT_STALE``) and leaves both lanes
+Open with no slice open. Setting ``CTRL.ENABLE`` again before that close ends
+the forced condition.
 
 After a close, the next E is the older of the two lanes' first held tags
 (lane 0's when they are equal or 1024 apart, or when only lane 0 holds a
@@ -251,6 +253,8 @@ close of a slice follows every hit of that slice from both lanes, including a
 hit that a lane with no held word accepts at c itself. Stale words and markers
 are never sent to an engine. An engine stores the first four hits of a bin in
 this order and drops the others.
+
+.. _room-in-engine-fifos:
 
 Room in the engine FIFOs
 ------------------------
@@ -647,7 +651,8 @@ are ignored on write.
      - RO
      - [31:0]
      - 0
-     - slices closed by a lane time-out
+     - slices closed with the lane-missing flag, by the time-out or by
+       clearing ENABLE
    * - 0x0A4
      - CNT_SHORT
      - RO
@@ -668,7 +673,8 @@ are ignored on write.
      - 0
      - tracks sent
 
-Counters saturate at 0xFFFF_FFFF.
+Counters saturate at 0xFFFF_FFFF. Counters follow the events behind them by
+at most four ``clk_core`` cycles, and ``STATUS.BUSY`` by at most five.
 
 The column registers reset to the recommended setting of the specification's
 Line search, and the engines' own copies reset to the same values:
@@ -706,7 +712,8 @@ whose access phase starts at or before the first ``pclk`` edge after ``rst_n``
 rises ends with ``apb_pslverr``, one that starts at the fourth edge or later
 completes normally, and one in between may end either way, with no effect if
 it ends with ``apb_pslverr``. An access in the first ``pclk`` cycle after
-``presetn`` rises completes normally.
+``presetn`` rises completes normally, unless the rule for ``rst_n`` above ends
+it with ``apb_pslverr``.
 
 Requests that meet
 ------------------
@@ -718,15 +725,18 @@ Requests that meet
      - Outcome
    * - A counter's event and CTRL.CLEAR in the same cycle
      - The counter reads 0 afterwards. The event is not counted.
-   * - Several engines report the same event in one cycle
-     - The counter rises by the number of engines.
+   * - Several engines report the same event, or both lanes accept a hit, in
+       one cycle
+     - The counter rises by their number in one step.
    * - Write of ENABLE = 1 and a word offered on a lane
      - The lane accepts words from the cycle after the write takes effect
        in ``clk_core``.
    * - Write of ENABLE = 0 while lanes carry traffic
      - Both lanes stop accepting from the cycle after the write takes
-       effect. The open slice closes as by a time-out, held words are
-       dropped, and closed slices are finished and their frames sent.
+       effect. The open slice closes as by a time-out, that close drops the
+       held words, and closed slices are finished and their frames sent. If
+       ENABLE is set again before that close, the slice stays open with its
+       held words.
    * - Both lanes end a slice at the same edge
      - The slice closes at that edge, subject to ``SLICE_MIN``. Neither lane
        loses a cycle.

@@ -102,10 +102,13 @@ belongs to the closed slice. The held words belong to later slices.
 registered state there: the lane's own state, the other lane's state and the
 credits of the engine FIFOs. When both lanes end a slice at the same edge and
 ``SLICE_MIN`` has passed, neither lane loses a cycle. With slices
-``SLICE_MIN`` apart, both lanes ending together and hits spread in azimuth,
-both lanes are therefore accepted on every cycle (2000 hits per 1,000
-cycles). A lane that ends a slice before the other loses the cycles until the
-close.
+``SLICE_MIN`` apart, both lanes ending together and hits spread over the
+quadrants so that no engine's FIFOs fall below the room that ready needs (see
+:ref:`room-in-engine-fifos`), as when each lane's hits go to the quadrants in
+turn, both lanes are therefore accepted on every cycle (2000 hits per 1,000
+cycles). Hits at uniformly random azimuths can lose a few cycles to a burst
+into one engine. A lane that ends a slice before the other loses the cycles
+until the close.
 
 Disabling the block closes the open slice (see Configuration and enable).
 
@@ -648,8 +651,9 @@ The header and track words are given in :doc:`interface`.
 
 If a slice's tracks are not in the frame buffer when its frame is due, the
 frame goes out on time with the late flag, a track count of 0, 16 null slots
-and the segment-drop and chain-overflow flags at 0. The tracks of that slice
-are then discarded. The reset value of ``OUT_LAT``, 1100 cycles, covers the
+and the segment-drop, chain-overflow and bin-full flags at 0. Chaining still
+runs on that slice's list, and ``CNT_CHAIN_OVF`` counts its losses, but its
+tracks are discarded. The reset value of ``OUT_LAT``, 1100 cycles, covers the
 worst case of distribution, map, search, collection and chaining with a
 margin (see Latency budget). Up to four frames can be pending. Because the
 latency is fixed, the track words match the reference model cycle for cycle.
@@ -693,11 +697,13 @@ sent to all engines over ``cfg_*``.
 
 The block starts disabled. While disabled both ``hitN_ready`` are low and no
 hit is accepted. Clearing ``CTRL.ENABLE`` closes the open slice, if there is
-one, as a time-out would (see :doc:`interface`), and drops the lanes' held
-words. Frames of slices already closed are still sent. Configuration registers
-can be written only while the block is disabled and idle (``STATUS.BUSY`` low).
-A write to one of them otherwise ends with ``apb_pslverr`` and changes
-nothing, so no slice is processed with a mix of old and new values (DR-11).
+one, as a time-out would (see :doc:`interface`), and that close drops the
+lanes' held words. If ``CTRL.ENABLE`` is set again before that close, the
+slice stays open with its held words. Frames of slices already closed are
+still sent. Configuration registers can be written only while the block is
+disabled and idle (``STATUS.BUSY`` low). A write to one of them otherwise
+ends with ``apb_pslverr`` and changes nothing, so no slice is processed with a
+mix of old and new values (DR-11).
 
 Resets of one domain alone
 --------------------------
@@ -724,7 +730,9 @@ Resets of one domain alone
        either fully or not at all. The bridge's address and data holding
        registers have no reset, so the register file never sees a request
        with cleared address or data. The bridge's outputs are low during the
-       reset. An access in the first cycle after it ends completes normally.
+       reset. An access in the first cycle after it ends completes normally,
+       unless the rule for ``rst_n`` in :doc:`interface` ends it with
+       ``apb_pslverr``.
 
 No port accepts a transfer while the logic behind it is in reset.
 

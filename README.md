@@ -61,7 +61,7 @@ the search (DR-34); straight tracks above D = 330,000 lose hits to full bins
 | hit bus registered at least every 1.5 mm | 1,500 um between registers |  | longest 1,457 um |
 | spare cells, about 1 to 2% of the placed cells | every cell within 315 um of a spare of each kind | 780 in 52 clusters (1.51%), farthest 208.1 um | 810 in 54 clusters (1.61%), farthest 307.3 um |
 | metal-only change on the routed engine | base layers, pins and outline unchanged | SIGNOFF PASS, 0 base-layer changes, 3 nets routed again |  |
-| throughput, both lanes offered every cycle | 2000 hits / 1,000 cycles |  | 2000 (top bench `+test=workload`) |
+| throughput, both lanes offered every cycle, each lane's hits to the quadrants in turn | 2000 hits / 1,000 cycles |  | 2000 (top bench `+test=workload`) |
 | tracks of the band found (`+test=band`) | 100% | 100% (engine `band`) | 100% |
 | cells after synthesis | ceiling 54,000 / 45,000 (1.5 x 36,000 / 30,000) | 43,878 | 30,953 |
 | cells placed and routed, spares and ties included |  | 52,521 | 51,098 |
