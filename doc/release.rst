@@ -220,8 +220,11 @@ Open items
      - Reason
    * - curling tracks and straight tracks above D = 330,000 are not found
        (``make curl-check`` fails as listed)
-     - the requirement's rule of two missing layers excludes curling tracks
-       before the search sees them, and a bin holds four hits (DR-34, DR-39)
+     - of the 32 curling tracks, the 8 of D = 24,000 turn back before their
+       14th layer, which the rule of two missing layers excludes, and the 24
+       of D = 28,000 to 30,000 spread their first 14 layers over 48 to 72
+       bins against a window of seven (DR-34), and a bin holds four hits
+       (DR-39)
    * - five or six columns run only outside sign-off (DR-25)
      - this design has four columns, which one segment FIFO write a cycle
        serves; five and six were run on copies of the RTL in the four-state
@@ -427,8 +430,11 @@ Open items
      - Reason
    * - curling tracks and straight tracks above D = 330,000 are not found
        (``make curl-check`` fails as listed)
-     - the requirement's rule of two missing layers excludes curling tracks
-       before the search sees them, and a bin holds four hits (DR-34, DR-39)
+     - of the 32 curling tracks, the 8 of D = 24,000 turn back before their
+       14th layer, which the rule of two missing layers excludes, and the 24
+       of D = 28,000 to 30,000 spread their first 14 layers over 48 to 72
+       bins against a window of seven (DR-34), and a bin holds four hits
+       (DR-39)
    * - five or six columns run only outside sign-off (DR-25)
      - this design has four columns, which one segment FIFO write a cycle
        serves; five and six were run on copies of the RTL in the four-state
@@ -559,8 +565,11 @@ Open items
      - Reason
    * - curling tracks and straight tracks above D = 330,000 are not found
        (``make curl-check`` fails as listed)
-     - the requirement's rule of two missing layers excludes curling tracks
-       before the search sees them, and a bin holds four hits (DR-34, DR-39)
+     - of the 32 curling tracks, the 8 of D = 24,000 turn back before their
+       14th layer, which the rule of two missing layers excludes, and the 24
+       of D = 28,000 to 30,000 spread their first 14 layers over 48 to 72
+       bins against a window of seven (DR-34), and a bin holds four hits
+       (DR-39)
    * - the engine's starting utilisation is 44.4%, not 53%
      - the core was sized for 53% after scan, the tree and repair; the
        outline is kept for this release (``doc/floorplan.rst``)
@@ -746,8 +755,11 @@ Open items
        found no stimulus that shows it)
    * - curling tracks and straight tracks above D = 330,000 are not found
        (``make curl-check`` fails as listed)
-     - the requirement's rule of two missing layers excludes curling tracks
-       before the search sees them, and a bin holds four hits (DR-34, DR-39)
+     - of the 32 curling tracks, the 8 of D = 24,000 turn back before their
+       14th layer, which the rule of two missing layers excludes, and the 24
+       of D = 28,000 to 30,000 spread their first 14 layers over 48 to 72
+       bins against a window of seven (DR-34), and a bin holds four hits
+       (DR-39)
    * - the engine's views that the top was closed with were written on the
        router's parasitics (DR-45)
      - flat timing on sign-off's parasitics covers the engine edges with

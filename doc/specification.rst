@@ -542,8 +542,8 @@ about 48 to 72 bins. A search of that span would need a correction for each of
 some 60 windows for every hit, or an accumulator for each window, column and
 d-bin over the span, which is beyond the engine's intake rate and size.
 ``make curl-check`` shows this on the engine's RTL and on the reference model,
-with tracks below and within that range (LS-4). Tracks straighter than about
-330,000 are lost to full bins (DR-39). Both stay open.
+with 8 tracks below that range and 24 within it (LS-4). Tracks straighter
+than about 330,000 are lost to full bins (DR-39). Both stay open.
 
 Segment collector and memory
 ----------------------------

@@ -39,10 +39,12 @@ bars. The metal-only rehearsal gives SIGNOFF PASS with sign-off's frozen
 check on base layers, pins and outline. Every project check of that run
 passes but the curling-track check, so the design is not signed off against
 every requirement: `curl_check` is the one row of `signoff/pending`.
-`make curl-check` finds none of 32 curling tracks (24 of 24 band tracks),
-because the requirement's rule of two missing layers excludes them before
-the search (DR-34); straight tracks above D = 330,000 lose hits to full bins
-(DR-39). DR-25 (five or six columns run only outside sign-off) stays open in
+`make curl-check` finds none of 32 curling tracks (24 of 24 band tracks):
+the 8 of D = 24,000 turn back before their 14th layer, which the rule of two
+missing layers excludes, and the 24 of D = 28,000 to 30,000 spread their
+first 14 layers over 48 to 72 bins against a window of seven (DR-34);
+straight tracks above D = 330,000 lose hits to full bins (DR-39). DR-25
+(five or six columns run only outside sign-off) stays open in
 `doc/design_review.rst`.
 
 | Target | Limit | Engine (r29) | Top (r29) |
