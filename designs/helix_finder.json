@@ -76,7 +76,7 @@
       "+test=skew,timeout_resume",
       "+test=slices,early_close",
       "+test=flood,bin_order,room",
-      "+test=resets,reset_pulse,reset_order",
+      "+test=resets,reset_pulse,reset_order,reset_wait",
       "+test=apb,late",
       "+test=band",
       "+test=random +seed=1",
