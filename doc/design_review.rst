@@ -237,7 +237,7 @@ same rules. Its findings follow.
      - medium
      - A short rst_n pulse can go unseen by the bridge, and the core can carry out a write that was already ended with an error.
      - rst_n sets the pclk flag asynchronously. The core acts on a request only after seeing it low after reset. Outcome window stated.
-     - top ``resets``: short core reset during a write, access in the first cycle after
+     - top ``resets``: short core reset during a write, access in the first cycle after; ``reset_pulse`` (AR-1)
      - closed
    * - DR-28
      - low
@@ -451,7 +451,8 @@ Release reviews
 
 OL-1 and RL-1 concern releases 1.0 and 1.1. HB-1 was found by the floorplan
 check written for release 1.2, and was measured on release 1.1's layout
-too. SP-1, LC-1 and PN-1 concern release 1.2.
+too. SP-1, LC-1 and PN-1 concern release 1.2, AR-1, AR-2 and SB-1 release
+1.3.
 
 .. list-table::
    :header-rows: 1
@@ -544,4 +545,48 @@ too. SP-1, LC-1 and PN-1 concern release 1.2.
      - ``make compare-release`` against release 1.2's build: all 335 pins of
        the top and 137 of the engine with the same shapes and layers, the
        same size, core and macros (``runs/r28_release.rst``)
+     - closed
+   * - AR-1
+     - high
+     - A write that ended with ``apb_pslverr`` during a short ``rst_n``
+       pulse could be carried out after the reset. The register file took
+       its request synchroniser's reset value for a sample of the request
+       low, so a request still high from before the pulse was acted on by
+       the freshly reset core (``CTRL.ENABLE`` set, or a configuration
+       register written). DR-27's test cut the write with a reset two
+       ``clk_core`` periods long, which the bridge sees long before that
+       window.
+     - The register file counts the request as seen low only once both
+       stages of its synchroniser hold samples taken after its reset.
+     - top ``reset_pulse``: fails on the RTL before the fix (21 of 56
+       writes with errors) and passes after it
+     - closed
+   * - AR-2
+     - high
+     - After ``presetn``, an access that started while the core was in
+       reset could complete normally. The bridge judged the core-in-reset
+       flag only after its four-edge settle count, which exists for the
+       acknowledge synchroniser, so an access that arrived while it settled
+       waited unjudged and was carried out if the core had left reset by
+       then.
+     - The bridge judges the core-in-reset flag, which has its own
+       synchroniser and reset, at once. The settle count holds back only
+       the raising of the request.
+     - top ``reset_order``: fails on the RTL before the fix (9 of 36
+       writes completed without ``apb_pslverr``) and passes after it;
+       ``reset_wait``, a core reset while the bridge holds an access before
+       its request
+     - closed
+   * - SB-1
+     - medium
+     - The top's shift constraints gave the path from ``rst_n`` to the
+       engines' ``rst_n`` pins 5.0 ns, on an early figure of 2.93 ns behind
+       those pins, while the engine's worst test-mode reset path takes
+       4.751 ns. The two shares summed to 9.751 ns against the 8.695 ns
+       bound, and the top's sign-off, which times the engines by views that
+       hide those paths, would have passed any distribution up to 5.0 ns.
+     - The top's share is the bound less the engine's worst path, 3.944 ns
+       (``constraints/helix_finder.shift.sdc``).
+     - top sign-off, shift mode; flat timing of the top in shift mode
+       (TESTS_SB1)
      - closed

@@ -56,6 +56,21 @@ or radial columns, and the band runs keep the recommended reset values.
      - each reset alone in mid-traffic, an access in the first cycle after
        each, an access during core reset, a short core reset during a write,
        close-only words with zero coordinates (DR-05, DR-13, DR-27)
+   * - ``reset_pulse`` (in the ``resets`` run)
+     - 56 writes of ``CTRL`` with ``ENABLE`` = 1 or of a configuration
+       register, each cut by an ``rst_n`` pulse of 0.2 to 7 ns early in its
+       access cycle, at all eight ``clk_core`` phases that the ``pclk`` edges
+       take; each ends with ``apb_pslverr`` and every register reads its
+       reset value (AR-1)
+   * - ``reset_order`` (in the ``resets`` run)
+     - 36 writes with ``presetn`` pulsed while ``rst_n`` is low, their setup
+       sampled from two edges before to four after the rise of ``rst_n``,
+       judged by the rule of the interface's Registers and read back (AR-2)
+   * - ``reset_wait`` (in the ``resets`` run)
+     - 36 writes cut by an ``rst_n`` pulse of 0.2 to 20 ns while the bridge
+       holds them before raising its request: in the first access cycle, and
+       while it settles after ``presetn`` with the core up; each ends with
+       ``apb_pslverr`` and has no effect
    * - ``apb``
      - the register map, every ``apb_pslverr`` case, the refused
        configuration write, disable in mid-slice, counters and CLEAR
