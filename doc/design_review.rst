@@ -587,6 +587,7 @@ too. SP-1, LC-1 and PN-1 concern release 1.2, AR-1, AR-2 and SB-1 release
        hide those paths, would have passed any distribution up to 5.0 ns.
      - The top's share is the bound less the engine's worst path, 3.944 ns
        (``constraints/helix_finder.shift.sdc``).
-     - top sign-off, shift mode; flat timing of the top in shift mode
-       (TESTS_SB1)
+     - top sign-off in shift mode, which times the budget, and flat timing
+       of the top in shift mode, which times the whole path
+       (``runs/r31_release.rst``)
      - closed
