@@ -215,7 +215,10 @@ top's ``rst_n`` pin, not from its synchronised reset. After a reset the block
 is disabled until software sets ``CTRL.ENABLE``; what a reset of one domain
 alone does is in "Resets of one domain alone" in
 ``doc/specification.rst``. In test mode both resets reach the flops straight
-from the pins, bounded to one ``clk_core`` period.
+from the pins, bounded to one ``clk_core`` period (8.695 ns). Of it, the
+top's distribution of ``rst_n`` to the engines' pins may take 3.944 ns, and
+an engine's own test-mode reset paths behind its pin take up to 4.751 ns at
+the slow corner. The hand-off's ``shift`` SDC carries the top's share.
 
 Test
 ----
