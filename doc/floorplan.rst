@@ -177,7 +177,10 @@ loads in release 1.1 (3,905 um on the first layout at 53%), since on a chain
 of registers any position along the line gives the same wire length. Each
 stage therefore stands in a band of its own, at the height of the hit FIFOs
 (a quarter to 70% of the spine's region height), 1.1 to 1.25 mm apart from
-the east end of ``u_eng0``'s span to the track output:
+the east end of ``u_eng0``'s span to the track output. The track output's
+frame queue, the registers that take stage 3's close, stands in a band at
+the west end of ``u_eng3``'s span, since the placer may put it anywhere in
+the track output's region, up to 1.6 mm from stage 3:
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +200,9 @@ the east end of ``u_eng0``'s span to the track output:
    * - stage 3
      - ``u_eng2`` 0.91 to 0.97
      - 4,960 to 5,061
+   * - track output's frame queue, which takes stage 3's close
+     - ``u_eng3`` 0.00 to 0.06
+     - 5,132 to 5,233
 
 The floorplan check (``make check-floorplan-top``) follows the bits of each
 stage register and of the distributor's bus registers through logic to the

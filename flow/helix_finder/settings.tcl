@@ -27,12 +27,15 @@ set free_share 0.4
 # the hit bus is registered at least every 1.5 mm: the distributor's bus registers at the east end of
 # u_eng0's span and the three stage registers in bands spaced evenly from there to the track output by
 # the east pins, about 1.1 mm apart, at the height of the engines' hit FIFOs (doc/floorplan.rst)
+# the track output's frame queue takes stage 3's close, so it stands in a band at the west end of
+# u_eng3's span; left free in that region it was placed up to 1,598 um from stage 3
 set spine_units {
   free   {-      0.0  1.0  0.0  1.0}  {g_port*.g_far_east.*}
   bus0   {u_eng0 0.85 0.97 0.25 0.70} {u_distributor.bus_* u_distributor.head_forward* u_distributor.head_route*}
   stage1 {u_eng1 0.60 0.65 0.25 0.70} {g_bus_stage?1?.*}
   stage2 {u_eng2 0.25 0.30 0.25 0.70} {g_bus_stage?2?.*}
   stage3 {u_eng2 0.91 0.97 0.25 0.70} {g_bus_stage?3?.*}
+  frameq {u_eng3 0.0  0.06 0.25 0.70} {u_track_out.fq_*}
   u_eng3 {u_eng3 0.0  1.0  0.0  1.0}  {u_collector.* u_chain.* u_track_out.* g_port?3?.*}
   u_eng0 {u_eng0 0.0  1.0  0.0  1.0}  {u_distributor.* g_port?0?.*}
   u_eng1 {u_eng1 0.0  1.0  0.0  1.0}  {g_port?1?.*}
