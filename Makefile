@@ -79,7 +79,7 @@ $(call pnr_stage,$(1),3_global_place,flow/common/global_place.tcl,$(B)/$(1)/2_sc
 $(call pnr_stage,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(B)/$(1)/3_global_place.odb,$(B)/$(1)/synth/syncs.txt flow/common/buffer_tree.tcl)
 $(call pnr_stage,$(1),4_1_spares,flow/common/spares.tcl,$(B)/$(1)/4_scan_stitch.odb,flow/$(1)/spares.tcl)
 $(call pnr_stage,$(1),5_detail_place,flow/common/detail_place.tcl,$(B)/$(1)/4_1_spares.odb,flow/common/adopt_buffers.tcl flow/common/report.tcl flow/common/buffer_tree.tcl flow/common/reset_paths.tcl)
-$(call pnr_stage,$(1),6_clock_tree,flow/common/clock_tree.tcl,$(B)/$(1)/5_detail_place.odb,flow/common/report.tcl flow/common/sram_clock.tcl flow/common/port_buffers.tcl flow/common/reset_paths.tcl tools/hooks/clock_tree_args.tcl,mc)
+$(call pnr_stage,$(1),6_clock_tree,flow/common/clock_tree.tcl,$(B)/$(1)/5_detail_place.odb,flow/common/report.tcl flow/common/clock_drivers.tcl flow/common/sram_clock.tcl flow/common/port_buffers.tcl flow/common/reset_paths.tcl tools/hooks/clock_tree_args.tcl,mc)
 $(call pnr_stage,$(1),7_shift_repair,flow/common/shift_repair.tcl,$(B)/$(1)/6_clock_tree.odb,flow/common/reset_paths.tcl flow/common/port_buffers.tcl,mc)
 $(call pnr_stage,$(1),8_global_route,flow/common/global_route.tcl,$(B)/$(1)/7_shift_repair.odb,flow/common/report.tcl flow/common/sram_inputs.tcl $(wildcard flow/$(1)/antenna_cells.tcl),mc)
 $(call pnr_stage,$(1),9_detail_route,flow/common/detail_route.tcl,$(B)/$(1)/8_global_route.odb,flow/common/report.tcl flow/common/routed_report.tcl,mc)

@@ -66,6 +66,10 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 repair_parasitics
 constraints_on_parasitics $::env(FLOW_SDC) repair_parasitics
 repair_routes start
+if {[info exists cts_driver_slew]} {
+  source flow/common/clock_drivers.tcl
+  size_clock_drivers $cts_driver_slew
+}
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

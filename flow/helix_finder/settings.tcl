@@ -106,6 +106,9 @@ set scan_en_buffer sg13g2_buf_4
 # Liberty's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
 set cts_max_skew 0.2
+# a buf_1 that the tree left on a 570 um wire clocked one of engine 2's configuration registers 0.51 ns
+# after the mean of the port registers at sign-off
+set cts_driver_slew 0.25
 # inverters too: kept to buffers alone, the tree put the registers about 0.3 ns later, which the
 # test-mode reset paths from rst_n pay for
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
