@@ -451,8 +451,8 @@ Release reviews
 
 OL-1 and RL-1 concern releases 1.0 and 1.1. HB-1 was found by the floorplan
 check written for release 1.2, and was measured on release 1.1's layout
-too. SP-1, LC-1 and PN-1 concern release 1.2, AR-1, AR-2 and SB-1 release
-1.3.
+too. SP-1, LC-1 and PN-1 concern release 1.2, AR-1, AR-2, SB-1 and HB-2
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -589,5 +589,16 @@ too. SP-1, LC-1 and PN-1 concern release 1.2, AR-1, AR-2 and SB-1 release
        (``constraints/helix_finder.shift.sdc``).
      - top sign-off in shift mode, which times the budget, and flat timing
        of the top in shift mode, which times the whole path
-       (``runs/r31_release.rst``)
+       (``runs/r32_release.rst``)
+     - closed
+   * - HB-2
+     - medium
+     - The bands of HB-1 held the stage registers but not the track output's
+       frame queue, which takes stage 3's close. In the layout of the
+       mended top (run r31) the placer put ``fq_info[1]`` 1,598 um from
+       stage 3, and the floorplan check failed.
+     - The frame queue stands in a band of its own at the west end of
+       ``u_eng3``'s span (``doc/floorplan.rst``).
+     - ``make check-floorplan-top`` in ``make signoff``
+       (``runs/r32_release.rst``)
      - closed

@@ -407,7 +407,11 @@ insertion delay, 1.14 to 1.99 ns at the slow corner over the range of input
 transitions (``doc/handoff_tables.rst``), is taken from their timing views, and
 the top's tree is balanced to it so that flops on both sides of an engine
 port see the same clock (DR-17). Flat timing of the top with the engines'
-netlists and parasitics checks the result.
+netlists and parasitics checks the result. The top's tree buffers stand
+outside the spine's regions, so some drive long wires into them: every
+clock buffer or inverter whose output slew on the global routes exceeds
+0.25 ns is then given the next drive strength, which keeps the port
+registers within the 0.5 ns of their mean that the port budgets assume.
 
 ``pclk`` reaches only the APB bridge and its synchronisers. The two clocks are
 asynchronous, and every crossing is bounded to one ``clk_core`` period.
