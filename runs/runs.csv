@@ -57,3 +57,8 @@ r27,helix_finder,bd10d40,final,,,,,,,,release attempt from a clean checkout of 1
 r28,quad_engine,bd10d40,final,,,,,,,,release attempt from a clean checkout of 43cfea0: engine SIGNOFF PASS in make signoff with both GDS files byte for byte those of r26; stopped when its machine was shut down during the top's sign-off; its build folder was lost
 r29,quad_engine,bd10d40,final,0.682,0,0.138,0 (global route),0,867858,62.5,release 1.3: make signoff from a clean checkout of 43cfea0 (4969 s with the top and the project checks; beside CI and the kit's extra DRC rules on the top); SIGNOFF PASS (30 checks with the die-area goal); same GDS as r26 (MD5 c034dfe0); make metal-eco 1546 s with its sign-off SIGNOFF PASS (frozen 0 changes to base layers pins outline; 3 nets routed again in 5 s); --release PASS in 1295 s
 r29,helix_finder,bd10d40,final,0.175,0,0.197,0 (global route),0,1066579,74.6,release 1.3: SIGNOFF PASS (31 checks with both goals); setup +0.209 ns hold +0.152 ns shift +1.175 ns IR 0.87%; flat func +0.366 / +0.130 ns shift +0.908 ns; make handoff 211 s with 13 of 13 bad inputs caught; make compare-release: size and all 335 top and 137 engine pins as in release 1.2; same GDS as r26 (MD5 0e1dfaca); --release PASS in 2142 s; CI 10 of 10 on the same commit in 2523 s
+r30,helix_finder,4dfb982,final,0.226,0,0.157,7 gcells over by 1 (global route),0,1058327,74.6,working build of release 1.4 with the mended bridge and register file and the top's rst_n budget of 3.944 ns to the engines' pins (SB-1): shift repair took the placed budget from -1.002 ns to +0.253 ns; sign-off passed all but DRC (KLayout stopped by the out-of-memory killer beside CI and the extra DRC rules) and LVS and levels (the engine's report was not in place) before --record; figures as r31 (the same GDS)
+r31,helix_finder,4dfb982,final,0.226,0,0.157,7 gcells over by 1 (global route),0,1058327,74.6,release attempt from a clean checkout of e5a5bdd: make signoff 3817 s with engine SIGNOFF PASS (30) and top SIGNOFF PASS (31); top GDS that of r30 (MD5 48cb878f); the top's floorplan check failed: hit-bus connection of 1598 um from g_bus_stage[3] bit 105 to u_track_out.fq_info[1] (HB-2); curl-check fails as listed; top mutants 27 of 30
+r32w,helix_finder,4dfb982,final,0.071,0,0.144,19 gcells over by 1 (global route),0,1061302,74.6,working build with the track output's frame queue in a band (HB-2) and clock drivers over 0.25 ns of slew sized up (9 drivers): SIGNOFF PASS with --record (1698 s); setup +0.071 ns (hit1_data[31] through hold delay cells into the distributor's lane-1 register) shift +0.955 ns port skew 0.228 ns; longest hit-bus connection 1412 um; flat func +0.265 / +0.130 ns shift +1.586 ns; an earlier layout with the band alone failed port skew (0.514 ns at g_port[2].u_port.cfg_wdata[0]) in a sign-off that a rebuild at 4 threads overlapped
+r32,quad_engine,4dfb982,final,0.518,0,0.121,0 (global route),0,867858,62.5,release 1.4: make signoff from a clean checkout of 5489dba (3565 s with the top and the project checks; beside CI); SIGNOFF PASS (30 checks with the die-area goal); same GDS as release 1.3 (MD5 c034dfe0); --release PASS in 1372 s; make compare-release: size and all 137 pins as in release 1.3
+r32,helix_finder,4dfb982,final,0.071,0,0.144,19 gcells over by 1 (global route),0,1061302,74.6,release 1.4: SIGNOFF PASS (31 checks with both goals); same GDS as r32w (MD5 8516f5cc); setup +0.071 ns hold +0.144 ns shift +0.955 ns IR 0.87% port skew 0.228 ns; flat func +0.265 / +0.130 ns shift +1.586 ns; every project check passes but the listed curl-check; make handoff 166 s with 13 of 13 bad inputs caught and models within 0.005 ns; make compare-release fails: 212 of 335 top pins moved along their edges from release 1.3's places; --release PASS in 2110 s; CI 10 of 10 on the same commit in 1719 s
