@@ -208,7 +208,7 @@ The floorplan check (``make check-floorplan-top``) follows the bits of each
 stage register and of the distributor's bus registers through logic to the
 registers that launch and capture them, and fails on any that lies over
 1,500 um away (Manhattan), or on a banded cell outside its band. The longest
-is 1,457 um in release 1.3 (1,437 um in release 1.2), from stage 1 to a head
+is 1,412 um in release 1.4 (1,457 um in release 1.3), from stage 1 to a head
 register of the distributor, whose target masks reach stage 1 through logic.
 
 Spare cells

@@ -162,19 +162,21 @@ Figures are from the sign-off command's runs named in each row.
      - 12 of 12 runs pass (15 items)
      - 98.9%, 97.4%
      - 29 of 30, 19 of 20
-     - ``make signoff`` of the release run r29 (commit 43cfea0, RTL of
-       commit bd10d40), the same as in r17 to r26
+     - ``make signoff`` of the release run r32 (RTL of commit 4dfb982),
+       the same as in r17 to r31
    * - top
      - 12 of 12 runs pass (16 items)
-     - 98.8%, 97.6%
-     - 26 of 30, 17 of 20
-     - ``make signoff`` of the release run r29, the same as in r21 to r26;
-       25 of 30 in r18 to r20, before the ``room`` test
+     - 99.2%, 97.8%
+     - 27 of 30, 17 of 20
+     - ``make signoff`` of the release run r32, the same as in r31; the
+       mended bridge and register file and the three reset tests changed
+       the draw (26 of 30 in r21 to r29)
 
-Every run of both benches also passes from 29 random starts, all ones and
-zeros with assertions on (31 of 31 each, RTL in Verilator), and the sign-off
-command's gate-level runs from three random starts and all ones pass on both
-netlists of both levels.
+Every run of release 1.3's benches also passed from 29 random starts, all
+ones and zeros with assertions on (31 of 31 each, RTL in Verilator); this
+was not repeated with the reset tests of release 1.4. The sign-off command's
+gate-level runs from three random starts and all ones pass on both netlists
+of both levels in r32.
 
 Seven tests share a run with an older one, since the sign-off command takes
 at most 12 runs a bench. Each new check was seen to fail on a bad input: the
@@ -229,8 +231,9 @@ is found, and reports itself broken when no band track is found (seen with
 Surviving mutants
 -----------------
 
-Each survivor was examined. None was removed by changing the design or the
-draw.
+The survivors are those of the release run r32: mutants 6 and 99 of the
+engine's draw, and 1, 15, 19, 94, 97 and 100 of the top's. Each was
+examined, and none was removed by changing the design or the draw.
 
 .. list-table::
    :header-rows: 1
@@ -238,38 +241,38 @@ draw.
    * - Level
      - Mutant
      - Finding
+   * - engine
+     - bit 25 of the write slot ``(write_ptr + PUSHES) % STORE`` in
+       ``qe_seg_fifo`` (mutant 6)
+     - The result is below ``STORE`` for every pointer, so the bit is 0 in
+       the design too.
+   * - engine
+     - read enable of the macro of buffer 1, odd bins, held at 1 in
+       ``qe_store`` (mutant 99)
+     - The store is double-buffered: that macro is written while the search
+       reads buffer 0, when the read mux takes the odd field from the other
+       macro, or in a slice's close beat, when no search runs, so a read in
+       its write cycles is never taken.
    * - top
-     - hit index in ``hf_lane``
+     - hit index in ``hf_lane`` (mutant 1)
      - The hit id is written into bits 63:52 of the store entry, and the
        search reads back only U, V and the layer, so no port shows it. The
        white-box store check catches it (``make test-whitebox``), outside the
        sign-off command.
    * - top
-     - first row of the azimuth bin's divider (``qe_div_step`` in ``u_map``)
+     - first row of the azimuth bin's divider (``qe_div_step`` in ``u_map``,
+       mutant 19)
      - Row 0's difference is used only when the first quotient bit is 1, so
        p >= 2048 and k = 56 whatever the lower bits are, since every
        threshold is at most 2048. The bin never changes; a C program checked
        all 1,610,694,656 pairs (a, s) of the divider's range.
    * - top
-     - upper bytes of 32-bit counters (three mutants)
+     - upper bytes of 32-bit counters (mutants 15, 94 and 100)
      - They change only after 2^21 or more events, beyond the bench's time.
        The white-box carry check, which presets the counters, catches all
        three (``make test-whitebox``), outside the sign-off command.
    * - top
-     - room check of one engine FIFO (``hf_distributor``)
-     - Now caught by the ready check of the ``room`` test. It changes no
-       hit or frame, only the cycles at which ``hit1_ready`` is high in a
-       throttled burst, and the check sees ``hit1_ready`` high while F(2, 1)
-       is below four in the flood of engine 2. It was mutant 12 of the draw,
-       caught by the ``flood`` run in a mutants-only run of the sign-off
-       command at commit f940fee.
-   * - top
-     - bridge capture while busy (``hf_apb_bridge``)
-     - Outside idle, ``psel`` is high only inside a transfer, where APB3
-       holds the address, direction and write data stable, so the capture
-       stores the same values.
-   * - top
-     - intake hold path of an engine (``qe_intake``)
+     - intake hold path of an engine (``qe_intake``, mutant 97)
      - It needs two closes less than 524 cycles apart at an engine. Closes
        are 560 apart at the top and the FIFO delay differs by about 34 cycles
        at most, so the ports cannot reach it.
