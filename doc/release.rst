@@ -1,6 +1,242 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of the helix finder is commit 5489dba. It was built and checked
+in run r32 from a clean checkout of that commit in an empty build folder
+(``runs/r32_release.rst``). It mends two faults of the APB crossing at core
+resets in the top's RTL and the top's test-mode budget for ``rst_n`` to the
+engines' pins. The engine's RTL, constraints and layout are those of
+release 1.3, and its GDS is byte for byte release 1.3's. The top was laid
+out again from its synthesis, since its RTL and constraints changed, with
+release 1.3's outline, core and macros; 212 of its 335 pins moved along
+their edges with the new placement.
+
+Both levels give SIGNOFF PASS in the one ``make signoff`` run r32, with the
+lock check and their goals on ``die_area_um2``, and again under the release
+bars. Every project check passes but the curling-track check, the one row
+of ``signoff/pending``, so the design is not signed off against every
+requirement.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - the register file takes the request as seen low only once both
+       stages of its synchroniser hold samples taken after its reset, so a
+       write that ends with ``apb_pslverr`` during a short ``rst_n`` pulse
+       is never carried out (AR-1)
+     - ``rtl/top/hf_regfile.sv``
+   * - the bridge judges the core-in-reset flag at once, in its idle state
+       and while it waits, and its ``presetn`` settle count holds back only
+       the raising of the request (AR-2)
+     - ``rtl/top/hf_apb_bridge.sv``
+   * - the top's shift budget from ``rst_n`` to the engines' pins is the
+       8.695 ns bound less the engine's worst test-mode reset path,
+       3.944 ns where it was 5.0 ns (SB-1)
+     - ``constraints/helix_finder.shift.sdc``, ``doc/integration.rst``
+   * - top bench tests ``reset_pulse``, ``reset_order`` and ``reset_wait``
+       in the ``resets`` run
+     - ``tb/helix_finder_tb_tests.svh``, ``doc/verification.rst``
+   * - the track output's frame queue, which takes the hit bus's stage-3
+       close, stands in a band at the west end of ``u_eng3``'s span (HB-2)
+     - ``flow/helix_finder/settings.tcl``, ``doc/floorplan.rst``
+   * - after the top's clock tree, every clock buffer or inverter whose
+       output slew on the global routes exceeds 0.25 ns takes the next
+       drive strength
+     - ``flow/common/clock_drivers.tcl``, ``flow/helix_finder/settings.tcl``
+   * - the specification and interface state the late frame's flags, the
+       chaining of a late slice, ``ENABLE`` set again before a forced close,
+       what ``CNT_TIMEOUT`` counts, the two reset rules where they meet, the
+       delays of the counters and ``STATUS.BUSY``, both lanes' hits in one
+       edge and the condition of the throughput promise, and the
+       curling-track miss is given with both of its causes
+     - ``doc/specification.rst``, ``doc/interface.rst``, ``README.md``
+
+Run r32
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall clock
+     - Result
+   * - ``make THREADS=8 signoff``
+     - 59 min 25 s
+     - exit 2, from the listed curling-track check alone: engine SIGNOFF
+       PASS (30 checks), top SIGNOFF PASS (31 checks), every other project
+       check passes; both GDS files byte for byte those of the working
+       build r32w, and the engine's those of release 1.3
+   * - ``make THREADS=8 handoff RUN=r32``
+     - 2 min 46 s
+     - exit 0: every view of both levels written and read back, every
+       timing model within 0.005 ns of its level's own timing, 13 of 13
+       checks on bad inputs fail as they must, spare tables written
+   * - ``make compare-release`` against release 1.3 built again
+     - 52 s
+     - exit 2: the engine's size, 137 pins, die, rows and macros as in
+       release 1.3; the top's size, core and macros as well, but 212 of its
+       335 pins stand elsewhere along their edges
+   * - ``signoff run signoff/quad_engine.toml --release``
+     - 22 min 52 s
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/helix_finder.toml --release``
+     - 35 min 10 s
+     - SIGNOFF PASS, 31 checks
+
+CI (``.ci/run``) on the same commit with an empty home folder, beside the
+run: 10 passed, 0 failed, in 28 min 39 s. The attempt r31 and the working
+build r32w that led to this layout are described in
+``runs/r32_release.rst``.
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are those of run r29, release 1.4's those of run r32,
+from the sign-off reports of ``make signoff``. The engine's are the same in
+both, since its layout is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``quad_engine`` 1.3 and 1.4
+     - ``helix_finder`` 1.3
+     - ``helix_finder`` 1.4
+   * - die area, um2
+     - 2,047,215
+     - 12,726,935
+     - 12,726,935
+   * - cells after synthesis
+     - 43,878
+     - 30,953
+     - 30,986
+   * - cells placed and routed
+     - 52,521
+     - 51,098
+     - 50,841
+   * - cell area, um2
+     - 867,858
+     - 1,066,579
+     - 1,061,302
+   * - routed utilisation, cells and macros
+     - 62.5%
+     - 74.6%
+     - 74.6%
+   * - setup, slow corner
+     - +0.518 ns
+     - +0.209 ns
+     - +0.071 ns
+   * - hold, fast corner
+     - +0.121 ns
+     - +0.152 ns
+     - +0.144 ns
+   * - scan shift setup, slow corner
+     - +3.944 ns
+     - +1.175 ns
+     - +0.955 ns
+   * - port registers from their mean clock
+     - 0.066 ns
+     - 0.292 ns
+     - 0.228 ns
+   * - flat timing of the top, func setup / hold
+     -
+     - +0.366 / +0.130 ns
+     - +0.265 / +0.130 ns
+   * - flat timing of the top, shift setup
+     -
+     - +0.908 ns
+     - +1.586 ns
+   * - power on the bench workload
+     - 34.8 mW
+     - 176.1 mW
+     - 175.9 mW
+   * - static IR drop, worst rail
+     - 0.07%
+     - 0.87%
+     - 0.87%
+   * - wire length
+     - 2,427,169 um
+     - 3,995,786 um
+     - 3,982,228 um
+   * - clock latency, slow corner (mean at the port registers)
+     - 1.462 ns
+     - 2.520 ns
+     - 2.596 ns
+   * - mutants, top (all, control)
+     -
+     - 26 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - coverage, top (lines, branches)
+     -
+     - 98.8%, 97.6%
+     - 99.2%, 97.8%
+
+The top's setup slack is +0.071 ns, against +0.209 ns in release 1.3, on
+the same kind of path: ``hit1_data[31]`` through the hold delay cells of its
+input and of the lane register's input into the distributor's lane-1
+register. Repair on the routed database, which aims at 0.1 ns on its own
+extraction, reached +0.053 ns there and could not shorten the path without
+giving up the input's hold budget. The top's shift slack, +0.955 ns, is on
+the path from ``rst_n`` to ``u_eng0``'s pin under the 3.944 ns budget. Flat
+shift timing with the engines' netlists, which holds the whole test-mode
+reset path to the 8.695 ns bound, passes with +1.586 ns, on the path from
+``rst_n`` to a lane register of the top (+0.908 ns in release 1.3, into
+engine 0's line search). The mended register file and bridge add 33 cells
+after synthesis.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - curling tracks and straight tracks above D = 330,000 are not found
+       (``make curl-check`` fails as listed)
+     - of the 32 curling tracks, the 8 of D = 24,000 turn back before their
+       14th layer, which the rule of two missing layers excludes, and the 24
+       of D = 28,000 to 30,000 spread their first 14 layers over 48 to 72
+       bins against a window of seven (DR-34), and a bin holds four hits
+       (DR-39)
+   * - 212 of the top's 335 pins stand elsewhere along their edges than in
+       release 1.3 (``make compare-release`` fails)
+     - the pin groups let the new placement choose each pin's place within
+       its edge's span; only the top's scan pins are held at released
+       places, so a chip wired to release 1.3's abstract must follow this
+       one, or the flow must hold every pin as it holds the scan pins
+   * - five or six columns run only outside sign-off (DR-25)
+     - this design has four columns, which one segment FIFO write a cycle
+       serves; five and six were run on copies of the RTL in the four-state
+       simulator only
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
+  were not run on the top's release 1.4 GDS. A run on the top of the
+  working build r30, beside its sign-off and CI, lost parts of up to 15 GB
+  each to the machine's out-of-memory killer, and a run alone takes about
+  three hours. On the engine's GDS, which is release 1.3's, they passed in
+  4,807 s (``runs/extra_drc.txt``). Density was not checked.
+* ``make metal-eco`` was not run again. It ran at commit 43cfea0 (r29) on
+  the engine that this release keeps byte for byte. No functional change
+  has been made in the metal layers, and no spare has been simulated.
+* The reset tests cover eight ``clk_core`` phases of the ``pclk`` edge. A
+  ``presetn`` that rises one ``pclk`` edge before an access's setup, and a
+  core reset while the bridge waits for the acknowledge to fall, are not
+  tested.
+* No gate-level simulation with timing (SDF) was run, no test patterns were
+  generated, and no chip-level run has read the hand-off views.
+
 Release 1.3
 -----------
 
