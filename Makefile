@@ -61,7 +61,7 @@ FLOW_COMMON := flow/common/libraries.tcl flow/common/open.tcl flow/common/timing
 define pnr_stage
 $(B)/$(1)/$(2).stamp: FORCE $(4) $(5)
 	@mkdir -p $(B)/$(1)
-	@STAMP_TEXT="$(THREADS) $(DONT_USE)" sh scripts/stamp.sh $$@ $(3) $(4) $(5) $(FLOW_COMMON) flow/$(1)/settings.tcl $(wildcard flow/$(1)/scan_pins.tcl) constraints/$(1).func.sdc $$($(1)_LEFS) $$($(1)_LIBS) $(if $(6),constraints/$(1).shift.sdc $$($(1)_FAST_LIBS))
+	@STAMP_TEXT="$(THREADS) $(DONT_USE)" sh scripts/stamp.sh $$@ $(3) $(4) $(5) $(FLOW_COMMON) flow/$(1)/settings.tcl $(wildcard flow/$(1)/pin_places.tcl) constraints/$(1).func.sdc $$($(1)_LEFS) $$($(1)_LIBS) $(if $(6),constraints/$(1).shift.sdc $$($(1)_FAST_LIBS))
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
 	FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$(B)/$(1)/$(2) FLOW_SDC=constraints/$(1).func.sdc \
@@ -557,6 +557,23 @@ extra-drc-quad_engine extra-drc-helix_finder: extra-drc-%: $(B)/%/final.gds
 	python3 scripts/extra_drc_config.py --level $* --config signoff/$*.toml --gds $(B)/extra/$*/final.gds \
 	  --out $(B)/extra/$*/$*_extra.toml
 	signoff run $(B)/extra/$*/$*_extra.toml --only drc --out $(B)/extra/$*/out -j 6
+
+# the top's held pin places (flow/helix_finder/pin_places.tcl) from the abstract in an earlier
+# release's build folder; PIN_SOURCE names that release for the table's first line
+.PHONY: pin-places
+pin-places:
+	@test -f "$(RELEASE_BUILD)/handoff/helix_finder/helix_finder.lef" || { echo "pin-places: RELEASE_BUILD holds no abstract of helix_finder"; exit 1; }
+	@test -n "$(PIN_SOURCE)" || { echo "pin-places: PIN_SOURCE names no release"; exit 1; }
+	python3 scripts/pin_places.py --level helix_finder --lef $(RELEASE_BUILD)/handoff/helix_finder/helix_finder.lef \
+	  --source "$(PIN_SOURCE)" --out flow/helix_finder/pin_places.tcl
+
+# the generator of the held pin places, and the top's floorplan on the committed table and on bad
+# ones, run in a copy of flow/ (in CI on the views of the placed engine, as ci-early)
+.PHONY: test-pin-places
+test-pin-places: $(B)/helix_finder/synth.v views
+	PNR_STAGE='FLOW_LEVEL=helix_finder FLOW_IN=$(abspath $(B)/helix_finder/synth.v) FLOW_SDC=$(CURDIR)/constraints/helix_finder.func.sdc \
+	  FLOW_THREADS=$(THREADS) FLOW_LEFS="$(abspath $(helix_finder_LEFS))" FLOW_LIBS="$(abspath $(helix_finder_LIBS))" \
+	  FLOW_PLATFORM=$(PLATFORM) FLOW_DONT_USE="$(DONT_USE)" $(call pnr_run,flow/helix_finder/floorplan.tcl)' sh tests/test_pin_places.sh
 
 # each level's hand-off abstract and floorplan against those of an earlier release's build folder
 .PHONY: compare-release

@@ -39,6 +39,7 @@ step engine_flow make ci-flow
 step engine_equiv make ci-equiv
 step floorplan make ci-floorplan test-spare-check
 step early make ci-early
+step pins make test-pin-places ENGINE_VIEWS_FROM=build/quad_engine/5_detail_place.odb
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -130,23 +130,6 @@ proc order_units {units start} {
   return $ordered
 }
 
-# whether a pin other than port lies within two tracks of x on the north edge
-proc pin_taken {block port x pitch} {
-  set dbu [$block getDbUnitsPerMicron]
-  set top [[$block getDieArea] yMax]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq $port} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box yMax] == $top && abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) < 2 * $pitch} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 proc net_of {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -210,19 +193,8 @@ dict for {clock units} $units_by_clock {
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
       error "scan stitch: no ports for chain $chain"
     }
-    # a chain whose pins are held where a release put them starts under its input pin; where the
-    # chain's pins follow it, it starts under the north edge above its flops
-    set die [$block getDieArea]
-    set held [expr {[info exists scan_pin_places] && [dict exists $scan_pin_places "scan_in\[$chain\]"]}]
-    if {$held} {
-      set x [lindex [dict get $scan_pin_places "scan_in\[$chain\]"] 1]
-      set start [list [expr {round($x * [$block getDbUnitsPerMicron])}] [$die yMax]]
-    } elseif {$scan_pins_follow_chains} {
-      set xs [lmap unit $group {lindex $unit 1}]
-      set start [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [$die yMax]]
-    } else {
-      set start [list [[$in_port getBBox] xMin] [[$in_port getBBox] yMin]]
-    }
+    # a chain starts at its input pin, which the floorplan placed
+    set start [list [[$in_port getBBox] xMin] [[$in_port getBBox] yMin]]
     set ordered [order_units $group $start]
     # both ends are port registers: behind a clock gate, a branch's own tree can clock them far
     # from the others, so where a level asks for it the chain starts and ends on ungated registers
@@ -278,35 +250,6 @@ dict for {clock units} $units_by_clock {
     }
     $out_port connect $previous
     puts "scan stitch: chain $chain on $clock, $position flops"
-
-    # pins where the release put them, on the north edge
-    if {$held} {
-      set top [expr {double([$die yMax]) / [$block getDbUnitsPerMicron]}]
-      foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-        if {![dict exists $scan_pin_places $port]} {
-          error "scan stitch: $port has no held place"
-        }
-        lassign [dict get $scan_pin_places $port] layer x
-        place_pin -pin_name $port -layer $layer -location [list $x $top] -force_to_die_boundary
-      }
-    }
-
-    # pins on the north edge above the first and last flops
-    if {!$held && $scan_pins_follow_chains} {
-      set dbu [$block getDbUnitsPerMicron]
-      set top [expr {double([$die yMax]) / $dbu}]
-      set first [lindex [lindex [lindex $ordered 0] 0] 0]
-      set last [lindex [lindex [lindex $ordered end] 0] end]
-      foreach {port inst} [list "scan_in\[$chain\]" $first "scan_out\[$chain\]" $last] {
-        set x [expr {double([lindex [location $inst] 0]) / $dbu}]
-        # the next free track along the edge, where another pin already stands there
-        set pitch [expr {double([[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]) / $dbu}]
-        while {[pin_taken $block $port $x $pitch]} {
-          set x [expr {$x + 2 * $pitch}]
-        }
-        place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $top] -force_to_die_boundary
-      }
-    }
   }
 }
 close $report

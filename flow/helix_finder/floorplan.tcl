@@ -183,39 +183,48 @@ foreach {band home} $band_drivers {
 }
 source flow/common/adopt_buffers.tcl
 
-# pins: hit lanes west, track output east, the rest north
+# pins: every port where the table of held places has it (flow/helix_finder/pin_places.tcl, from
+# a release's abstract), since the chip's wiring to the pins is fixed; a port that the table does
+# not hold, or a held place that is no port, stops the floorplan, and so does a pin that comes out
+# anywhere but on the table's shape
 set_routing_layers -signal $signal_layers
-foreach {edge share patterns} $pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
+set held_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $pin_places $name]} {
+    error "floorplan: port $name has no held place in the pin table"
   }
-  if {$edge eq "north"} {
-    set span $die_width
-    set side top
-  } elseif {$edge eq "west"} {
-    set span $die_height
-    set side left
-  } else {
-    set span $die_height
-    set side right
-  }
-  # hit and track pins sit beside the spine, above the engines
-  if {$edge ne "north"} {
-    set low [expr {$core_y + $engine_height + $engine_halo}]
-    set from [expr {$low + [lindex $share 0] * ($die_height - $low)}]
-    set to [expr {$low + [lindex $share 1] * ($die_height - $low)}]
-  } else {
-    set from [expr {[lindex $share 0] * $span}]
-    set to [expr {[lindex $share 1] * $span}]
-  }
-  set_io_pin_constraint -pin_names $names -region $side:$from-$to
+  lappend held_ports $name
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+dict for {name place} $pin_places {
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: the pin table holds a place for $name, which is no port"
+  }
+  lassign $place layer edge x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+foreach name $held_ports {
+  lassign [dict get $pin_places $name] layer edge x y width height
+  set bpins [[$block findBTerm $name] getBPins]
+  if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+    error "floorplan: port $name has [llength $bpins] pins, not one shape"
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set want [lmap value [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]] {
+    expr {round($value * $dbu)}
+  }]
+  set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$want ne $have || [[$box getTechLayer] getName] ne $layer} {
+    error "floorplan: port $name stands at $have on [[$box getTechLayer] getName], not at $want on $layer"
+  }
+  set outer [dict get [dict create west [$box xMin] east [$box xMax] south [$box yMin] north [$box yMax]] $edge]
+  set boundary [dict get [dict create west 0 east [expr {round($die_width * $dbu)}] south 0 north [expr {round($die_height * $dbu)}]] $edge]
+  if {$outer != $boundary} {
+    error "floorplan: port $name ends at $outer, not on the $edge edge of the die ($boundary)"
+  }
+}
+puts "floorplan: [llength $held_ports] ports at their held places"
 
 source flow/helix_finder/grid.tcl
 

@@ -47,19 +47,10 @@ set band_drivers {stage1 bus0}
 set bus_registers {g_bus_stage* u_distributor.bus_*}
 
 set signal_layers Metal2-TopMetal1
-set pin_layer_vertical Metal4
-set pin_layer_horizontal Metal3
-# each engine's eight chains have their pins over the engine's own scan pins (the middle fifth of
-# its north edge, at the present outline); the top's own chains move above their ends at the stitch
-set pin_groups {
-  west  {0.10 0.90} {hit0_* hit1_*}
-  east  {0.10 0.90} {trk_*}
-  north {0.30 0.70} {clk_core rst_n pclk presetn apb_* scan_en test_mode {scan_in\[4?\]} {scan_in\[5?\]} {scan_out\[4?\]} {scan_out\[5?\]}}
-  north {0.10 0.15} {{scan_in\[[0-9]\]} {scan_out\[[0-9]\]}}
-  north {0.35 0.40} {{scan_in\[1?\]} {scan_out\[1?\]}}
-  north {0.60 0.65} {{scan_in\[2?\]} {scan_out\[2?\]}}
-  north {0.85 0.90} {{scan_in\[3?\]} {scan_out\[3?\]}}
-}
+# every port stands where the abstract of release 1.3 has it: the hit lanes on the west edge and
+# the track output on the east edge, beside the spine above the engines, and the clocks, resets,
+# APB, test controls and scan pins on the north edge, each engine's chains over its own scan pins
+source flow/helix_finder/pin_places.tcl
 
 # power grid
 set rail_width 0.44
@@ -92,10 +83,6 @@ set reset_syncs_under_pins {rst_n u_core_reset.*}
 # scan
 set scan_chains {clk_core {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54} pclk {55}}
 set scan_max_length 800
-# the top places its own chains' pins above their ends once they are stitched
-set scan_pins_follow_chains 1
-# the top's own scan pins stay where release 1.2 put them, since the chip's wiring to them is fixed
-source flow/helix_finder/scan_pins.tcl
 # chains start and end on registers without a clock gate, since a gated branch of the chaining
 # table clocked a chain's last register 0.51 ns after the mean of the port registers
 set scan_ends_ungated 1

@@ -46,7 +46,6 @@ set place_density 0.62
 # scan
 set scan_chains {clk_core {0 1 2 3 4 5 6 7 8 9}}
 set scan_max_length 800
-set scan_pins_follow_chains 0
 set scan_en_fanout 8
 set scan_en_buffer sg13g2_buf_4
 
