@@ -452,7 +452,7 @@ Release reviews
 OL-1 and RL-1 concern releases 1.0 and 1.1. HB-1 was found by the floorplan
 check written for release 1.2, and was measured on release 1.1's layout
 too. SP-1, LC-1 and PN-1 concern release 1.2, AR-1, AR-2, SB-1 and HB-2
-release 1.3.
+release 1.3, and PN-2 release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -538,13 +538,12 @@ release 1.3.
        timing views of release 1.3 they moved by up to 814 um from release
        1.2's places, a change of the top's pins that the chip's wiring
        would not expect (release attempt r27).
-     - The stitch starts each of the top's chains under its input pin and
-       places both pins where release 1.2's abstract has them
-       (``flow/helix_finder/scan_pins.tcl``, written by
-       ``scripts/pin_places.py``).
+     - The stitch started each of the top's chains under its input pin and
+       placed both pins where release 1.2's abstract had them. PN-2 holds
+       every pin of the top in the floorplan in the same way.
      - ``make compare-release`` against release 1.2's build: all 335 pins of
        the top and 137 of the engine with the same shapes and layers, the
-       same size, core and macros (``runs/r28_release.rst``)
+       same size, core and macros (``runs/r29_release.rst``)
      - closed
    * - AR-1
      - high
@@ -601,4 +600,25 @@ release 1.3.
        ``u_eng3``'s span (``doc/floorplan.rst``).
      - ``make check-floorplan-top`` in ``make signoff``
        (``runs/r32_release.rst``)
+     - closed
+   * - PN-2
+     - medium
+     - Only the top's scan pins were held at released places. Every other
+       pin had a span of its edge from the floorplan's pin groups, and the
+       pin placer chose its place in it, so the new layout of release 1.4
+       put 212 of the top's 335 pins up to 90 um from release 1.3's places
+       on the same edges and layers (``trk_sof`` at y 1,388.2 um for
+       1,478.4 um), and ``make compare-release`` against release 1.3 failed.
+     - The floorplan places each of the top's 333 signal ports with its
+       layer and shape where release 1.3's abstract has it
+       (``flow/helix_finder/pin_places.tcl``, which ``make pin-places``
+       writes with ``scripts/pin_places.py``), and stops on a port without
+       a held place, a held place for no port, and a pin off its shape or
+       its edge. The stitch starts each chain at its placed input pin and
+       places no pin.
+     - ``make compare-release`` against release 1.3 built again: all 335
+       pins of the top with the same shapes and layers
+       (``runs/r33_release.rst``); ``make test-pin-places`` in CI: the
+       generator on three small abstracts and the floorplan on the
+       committed table and three bad ones (``tests/test_pin_places.sh``)
      - closed

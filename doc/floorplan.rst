@@ -159,14 +159,20 @@ grid, 1,840.86 um. The die is 6,829.44 x 1,863.54 um (12,726,935 um2),
 within the goal of 12,900,000 um2.
 Cells and macros fill 74.5% of the routed top's core (76.8% in release 1.1).
 
-The top's own scan chains (40 to 55) had their pins placed on the north edge
-above their ends once they were stitched, so a new placement moved them. From
-release 1.3 on they stay where release 1.2 put them: the stitch starts each
-of these chains under its input pin and places both pins from
-``flow/helix_finder/scan_pins.tcl``, which ``scripts/pin_places.py`` wrote
-from release 1.2's abstract. Every other pin is placed by the floorplan's pin
-groups, and ``make compare-release`` holds each level's size, pins, core and
-macros to an earlier release's.
+Every signal pin of the top stands where release 1.3's abstract has it, since
+the chip's wiring to the pins is fixed: the hit lanes on the west edge and
+the track output on the east edge on Metal3, beside the spine above the
+engines, and the clocks, resets, APB, test controls and scan ports on the
+north edge on Metal4, each engine's eight chains over the engine's own scan
+pins. The floorplan places each of the 333 ports with its layer and shape
+from ``flow/helix_finder/pin_places.tcl``, which ``make pin-places`` writes
+from a release's abstract (``scripts/pin_places.py``), and stops on a port
+that the table does not hold, a held place for no port, and a pin off its
+shape or its edge. A new port needs a place written into the table. Each of
+the top's own scan chains (40 to 55) starts at its placed input pin. ``make
+compare-release`` holds each level's size, pins, core and macros to an
+earlier release's. The engine's pins are placed by its floorplan's pin
+groups; its layout has been the same since release 1.3.
 
 Hit bus, credits and segments run about 6 mm and are pipelined. The hit bus
 is registered at least every 1.5 mm: the distributor's bus registers
@@ -208,7 +214,7 @@ The floorplan check (``make check-floorplan-top``) follows the bits of each
 stage register and of the distributor's bus registers through logic to the
 registers that launch and capture them, and fails on any that lies over
 1,500 um away (Manhattan), or on a banded cell outside its band. The longest
-is 1,412 um in release 1.4 (1,457 um in release 1.3), from stage 1 to a head
+is 1,390 um in release 1.5 (1,412 um in release 1.4), from stage 1 to a head
 register of the distributor, whose target masks reach stage 1 through logic.
 
 Spare cells
@@ -360,8 +366,8 @@ With the spares in, the floorplan check reads the placed engine at 60.9% of
 its core (60.1% in release 1.2), under its bar of 66%, and the routed engine
 holds 62.5%. The top's cells and macros fill 74.6% of its core once routed
 (74.5%). The farthest standard cell from the nearest spare of any kind is
-208.1 um away in the engine and 307.3 um in the top, both from an
-``sg13g2_mux2_1`` (run r29).
+208.1 um away in the engine and 306.3 um in the top, both from an
+``sg13g2_mux2_1`` (run r33; 307.3 um in the top of r29 and r32).
 
 The spare-cell check (``make check-spares-LEVEL``, in ``make
 project-checks``) lists each level's spares by kind and cluster, holds every

@@ -6,9 +6,9 @@ copies of the hardened quadrant engine ``quad_engine``, two 256x32 SRAM
 macros and the shared logic, and is placed as one macro on the chip. These
 notes give what the chip team needs to place, connect, time and test it.
 
-The figures come from run r32, the build of release 1.4: ``make signoff``
-and then ``make handoff RUN=r32`` from a clean checkout of commit 5489dba
-(``runs/r32_release.rst``). The tables in the sections marked
+The figures come from run r33, the build of release 1.5: ``make signoff``
+and then ``make handoff RUN=r33`` from a clean checkout of commit 36dd83b
+(``runs/r33_release.rst``). The tables in the sections marked
 *generated* come from ``doc/handoff_tables.rst``, which ``make handoff``
 writes from the views themselves (``scripts/handoff_tables.py``).
 
@@ -75,23 +75,23 @@ bad inputs (``tests/test_handoff_checks.sh``, 13 cases):
   extent, and no cell of the withdrawn 512x64 SRAM.
 * Each stand-alone SDC is held against the project's SDC on the final
   netlist and parasitics, port by port: inputs agree within 0.002 ns, and no
-  port reads more slack alone. Outputs read up to 0.198 ns less at the top's
-  slow corner (0.056 ns at the engine's), the credit for the clock path that
+  port reads more slack alone. Outputs read up to 0.173 ns less at the top's
+  slow corner (0.097 ns at the engine's), the credit for the clock path that
   the reference register shares with the launching one, which a number
   cannot carry.
 * Each timing model, timed alone under its stand-alone SDC's port budgets,
   agrees with the level's own timing on its netlist and parasitics within
   0.02 ns at every hit, track and APB port (engine: segment, hit and
   configuration ports) at every corner; the largest difference seen was
-  0.005 ns (r32).
+  0.012 ns (r33).
 * Each timing model is held against the level's own sign-off timing: at no
   port of those groups may it read more than 0.02 ns more slack than the
   sign-off run's worst path from or to that port (sign-off's table lists one
   path for each endpoint, so the model may read less). At the top's slow
-  corner the model is within -0.223 to +0.002 ns of sign-off at the inputs,
-  and 0.257 to 0.266 ns below it at the hit-ready and track outputs (the
-  common-path credit above); at the fast corner within -0.094 to +0.001 ns
-  and 0.112 to 0.116 ns below (r32).
+  corner the model is within -0.154 to +0.006 ns of sign-off at the
+  inputs, and 0.245 to 0.263 ns below it at the hit-ready and track outputs
+  (the common-path credit above); at the fast corner within -0.065 to
+  +0.005 ns and 0.111 to 0.123 ns below (r33).
 
 The tolerance of 0.02 ns stands for the timing model's table interpolation
 and rounding; the model is never more than that above the block's own
@@ -107,6 +107,9 @@ edge, with their layers and the span of their centres along the edge. At the
 top, the hit lanes enter on the west edge on Metal3, the track output leaves
 on the east edge on Metal3, and the clocks, resets, test controls, APB and
 scan ports stand on the north edge on Metal4. The south edge has no pins.
+Every pin stands where release 1.3's abstract has it, with the same shape
+and layer, and the flow holds it there (``make compare-release`` against
+release 1.3 passes at both levels in r33).
 
 Supply, routing layers and IR drop
 ----------------------------------
@@ -126,7 +129,7 @@ joins the straps at their ends.
 
 The block's static IR-drop limit is 3% of the supply for each rail, measured
 from those feed points, shared as 1.5% for the top and 1.5% inside an engine.
-Sign-off measured 0.87% in the top and 0.07% in the engine (run r32), so
+Sign-off measured 0.87% in the top and 0.07% in the engine (run r33), so
 the block drops at most 0.94% below the feed points. A chip budget
 that counts the block for 1% of the supply leaves the rest to the chip's grid
 up to the feed points; one that counts it for its full 3% holds with the
@@ -141,8 +144,8 @@ synchroniser it needs. The clock trees inside the block are built and
 balanced; their insertion delay at each corner is in the table *Clock
 insertion delay and reference arrival* above, as the timing models state it
 (``min_clock_tree_path`` and ``max_clock_tree_path``). At the slow corner the
-top's ``clk_core`` reaches its registers 1.8 to 3.4 ns after the pin,
-``pclk`` 0.32 to 0.84 ns.
+top's ``clk_core`` reaches its registers 1.89 to 3.19 ns after the pin,
+``pclk`` 0.26 to 0.76 ns (r33).
 
 Port budgets
 ------------
@@ -180,27 +183,26 @@ the stand-alone SDC writes it as numbers for each corner (the same table,
 
 For the budgets to hold, the chip's tree must deliver ``clk_core`` to the
 block's pin earlier than to the chip's own flops at the lanes and the track
-output by the block's reference arrival: 2.39 to 2.65 ns at the slow corner,
-1.52 to 1.69 ns at the typical and 1.03 to 1.14 ns at the fast (r29; the
-table above gives r32's). The
+output by the block's reference arrival: 2.38 to 2.63 ns at the slow corner,
+1.57 to 1.73 ns at the typical and 1.10 to 1.22 ns at the fast (r33). The
 hit-ready flops sit at that mean, so balancing to the engines costs the lanes
 nothing (DR-38). The hand-off SDC, the timing model and flat timing of the
 block all carry it; a chip-level timer that reads the model with the chip's
 own latency at the pin times the ports correctly.
 
-In r32 the block's timing, flat with every engine's netlist and sign-off's
-parasitics at each corner, is +0.265 ns of setup at the slow corner and
-+0.130 ns of hold at the fast corner in ``func``, and +1.497 and +0.234 ns on
-paths across an engine's edge; +1.586 ns of setup in ``shift``. The smallest
-port slack under the project's constraints at sign-off is +0.071 ns of
-setup at ``hit1_data[31]`` (slow corner), in run r32.
+In r33 the block's timing, flat with every engine's netlist and sign-off's
+parasitics at each corner, is +0.518 ns of setup at the slow corner and
++0.130 ns of hold at the fast corner in ``func``, and +1.652 and +0.222 ns on
+paths across an engine's edge; +1.675 ns of setup in ``shift``. The smallest
+port slack under the project's constraints at sign-off is +0.413 ns of
+setup at ``hit0_data[31]`` (slow corner), in run r33.
 
 Sign-off's port budgets at the outputs are credited with the clock path that
 the launching register shares with the reference register inside the block.
 The chip's capturing flops share no clock path with the block beyond its pin,
 so the stand-alone SDC takes no such credit (see Views). Under it the
-outputs read 0.257 to 0.266 ns less than at sign-off at the slow corner
-(r32). The inputs read as at sign-off.
+outputs read 0.245 to 0.263 ns less than at sign-off at the slow corner
+(r33). The inputs read as at sign-off.
 
 Resets
 ------
@@ -233,7 +235,7 @@ the top's ``clk_core`` chains (665 to 668 flops) and chain 55 its ``pclk``
 chain (83 flops). No chain crosses a clock or an engine's edge, and no chain
 ends on a synchroniser's first stage. ``make signoff`` shifts a pattern
 through every chain of each level's final netlist (0 mismatches on 10 and 56
-chains, r32). There is no compressor and no test-pattern set; the chip's test
+chains, r33). There is no compressor and no test-pattern set; the chip's test
 generation treats the block as 56 scan chains behind its scan ports.
 
 Spare cells
@@ -296,13 +298,9 @@ Open items and their effect on the chip
      - pessimistic only: the chip may see less margin at the hit-ready and
        track outputs than the block has
    * - The kit's extra DRC rules passed on the engine's layout, the same
-       in releases 1.3 and 1.4, in a run of their own. On the top's release
-       1.4 layout they were not run (``runs/extra_drc.txt``). Release 1.2's
-       top passed them with the engines as black boxes. Density was not
-       checked
+       in releases 1.3 to 1.5, in a run of their own. On the top's release
+       1.5 layout they have not passed (``runs/extra_drc.txt``). Release
+       1.2's top passed them with the engines as black boxes. Density was
+       not checked
      - the chip's DRC of the merged GDS checks density and the block's
        surroundings
-   * - 212 of the top's 335 pins stand elsewhere along their edges than in
-       release 1.3 (``make compare-release``)
-     - a chip wired to release 1.3's abstract must follow release 1.4's;
-       the outline, core and macros are unchanged

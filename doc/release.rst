@@ -1,6 +1,195 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of the helix finder is commit 36dd83b. It was built and checked
+in run r33 from a clean checkout of that commit in an empty build folder
+(``runs/r33_release.rst``). It puts every pin of the top back where release
+1.3's abstract has it, which release 1.4 had not done (PN-2), and holds it
+there for every later layout. RTL, testbenches and constraints are those of
+release 1.4. The engine's layout is release 1.3's, and its GDS byte for byte
+release 1.3's. The top was laid out again from its floorplan with release
+1.3's outline, core, macros and pins.
+
+Both levels give SIGNOFF PASS in the one ``make signoff`` run r33, with the
+lock check (seven files) and their goals on ``die_area_um2``, and again
+under the release bars. ``make compare-release`` against release 1.3 passes
+at both levels. Every project check passes but the curling-track check, the
+one row of ``signoff/pending``, so the design is not signed off against
+every requirement.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - the floorplan places each of the top's 333 signal ports with its
+       layer and shape where release 1.3's abstract has it, and stops on a
+       port without a held place, a held place for no port, and a pin off
+       its shape or its edge (PN-2); the pin groups that let the pin placer
+       choose are gone from the top
+     - ``flow/helix_finder/floorplan.tcl``, ``flow/helix_finder/settings.tcl``,
+       ``flow/helix_finder/pin_places.tcl``
+   * - ``make pin-places`` writes the table of held places from a release's
+       abstract
+     - ``scripts/pin_places.py``, ``Makefile``
+   * - the scan stitch starts each chain at its placed input pin and places
+       no pin
+     - ``flow/common/scan_stitch.tcl``
+   * - the generator and the floorplan's stops are tested on three small
+       abstracts and three bad tables, a new CI step
+     - ``tests/test_pin_places.sh``, ``make test-pin-places``
+
+Run r33
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall clock
+     - Result
+   * - ``make THREADS=8 signoff``
+     - 31 min 34 s
+     - exit 2, from the listed curling-track check alone: engine SIGNOFF
+       PASS (30 checks), top SIGNOFF PASS (31 checks), every other project
+       check passes; both GDS files byte for byte those of the working
+       build r33w, and the engine's those of release 1.3
+   * - ``make THREADS=8 handoff RUN=r33``
+     - 1 min 9 s
+     - exit 0: every view of both levels written and read back, every
+       timing model within 0.012 ns of its level's own timing, 13 of 13
+       checks on bad inputs fail as they must, spare tables written
+   * - ``make compare-release`` against release 1.3 built again
+     - 11 s
+     - exit 0: both levels' size, every pin with its shapes and layers,
+       die, rows and macros as in release 1.3
+   * - ``signoff run signoff/quad_engine.toml --release``
+     - about 8 min 36 s
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/helix_finder.toml --release``
+     - 14 min 47 s
+     - SIGNOFF PASS, 31 checks; the two ran side by side
+
+CI (``.ci/run``) on the same commit with an empty home folder, beside the
+run: 11 passed, 0 failed, in 22 min 5 s.
+
+Figures against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's figures are those of run r32, release 1.5's those of run r33,
+from the sign-off reports of ``make signoff``. The engine's are the same in
+both, since its layout is (see release 1.4's table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``helix_finder`` 1.4
+     - ``helix_finder`` 1.5
+   * - pins against release 1.3
+     - 212 of 335 moved
+     - all 335 in place
+   * - cells placed and routed
+     - 50,841
+     - 50,897
+   * - cell area, um2
+     - 1,061,302
+     - 1,059,804
+   * - routed utilisation, cells and macros
+     - 74.6%
+     - 74.6%
+   * - setup, slow corner
+     - +0.071 ns
+     - +0.413 ns
+   * - hold, fast corner
+     - +0.144 ns
+     - +0.154 ns
+   * - scan shift setup, slow corner
+     - +0.955 ns
+     - +0.849 ns
+   * - port registers from their mean clock
+     - 0.228 ns
+     - 0.212 ns
+   * - flat timing of the top, func setup / hold
+     - +0.265 / +0.130 ns
+     - +0.518 / +0.130 ns
+   * - flat timing of the top, shift setup
+     - +1.586 ns
+     - +1.675 ns
+   * - longest hit-bus connection
+     - 1,412 um
+     - 1,390 um
+   * - spare cells, farthest cell from a spare of its kind
+     - 307.3 um
+     - 306.3 um
+   * - power on the bench workload
+     - 175.9 mW
+     - 175.8 mW
+   * - static IR drop, worst rail
+     - 0.87%
+     - 0.87%
+   * - wire length
+     - 3,982,228 um
+     - 3,972,735 um
+   * - clock latency, slow corner (mean at the port registers)
+     - 2.596 ns
+     - 2.504 ns
+
+The top's setup slack is +0.413 ns, on the same kind of path as before:
+``hit0_data[31]`` through a hold delay cell of its input and one of the lane
+register's input into the distributor's lane-0 register. The shift slack,
++0.849 ns, is on the path from ``rst_n`` to ``u_eng0``'s pin under the
+3.944 ns budget; flat shift timing with the engines' netlists passes with
++1.675 ns.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - curling tracks and straight tracks above D = 330,000 are not found
+       (``make curl-check`` fails as listed)
+     - of the 32 curling tracks, the 8 of D = 24,000 turn back before their
+       14th layer, which the rule of two missing layers excludes, and the 24
+       of D = 28,000 to 30,000 spread their first 14 layers over 48 to 72
+       bins against a window of seven (DR-34), and a bin holds four hits
+       (DR-39)
+   * - five or six columns run only outside sign-off (DR-25)
+     - this design has four columns, which one segment FIFO write a cycle
+       serves; five and six were run on copies of the RTL in the four-state
+       simulator only
+   * - the engine's pins are placed by its floorplan's pin groups, not held
+       from a table
+     - the engine's layout and pins have not changed since release 1.3, and
+       ``make compare-release`` holds them; a new placement of the engine
+       would need its pins held as the top's are
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
+  have not passed on the top's release 1.5 GDS (``runs/extra_drc.txt``). On
+  the engine's GDS, which is release 1.3's, they passed in 4,807 s. Density
+  was not checked.
+* ``make metal-eco`` was not run again. It ran at commit 43cfea0 (r29) on
+  the engine that this release keeps byte for byte. No functional change
+  has been made in the metal layers, and no spare has been simulated.
+* The reset tests cover eight ``clk_core`` phases of the ``pclk`` edge. A
+  ``presetn`` that rises one ``pclk`` edge before an access's setup, and a
+  core reset while the bridge waits for the acknowledge to fall, are not
+  tested.
+* No gate-level simulation with timing (SDF) was run, no test patterns were
+  generated, and no chip-level run has read the hand-off views.
+
 Release 1.4
 -----------
 

@@ -162,13 +162,14 @@ Figures are from the sign-off command's runs named in each row.
      - 12 of 12 runs pass (15 items)
      - 98.9%, 97.4%
      - 29 of 30, 19 of 20
-     - ``make signoff`` of the release run r32 (RTL of commit 4dfb982),
-       the same as in r17 to r31
+     - ``make signoff`` of the release run r33 (RTL of commit 4dfb982),
+       the same as in r17 to r32
    * - top
      - 12 of 12 runs pass (16 items)
      - 99.2%, 97.8%
      - 27 of 30, 17 of 20
-     - ``make signoff`` of the release run r32, the same as in r31; the
+     - ``make signoff`` of the release run r33, the same as in r31 and
+       r32; the
        mended bridge and register file and the three reset tests changed
        the draw (26 of 30 in r21 to r29)
 
@@ -176,7 +177,7 @@ Every run of release 1.3's benches also passed from 29 random starts, all
 ones and zeros with assertions on (31 of 31 each, RTL in Verilator); this
 was not repeated with the reset tests of release 1.4. The sign-off command's
 gate-level runs from three random starts and all ones pass on both netlists
-of both levels in r32.
+of both levels in r33.
 
 Seven tests share a run with an older one, since the sign-off command takes
 at most 12 runs a bench. Each new check was seen to fail on a bad input: the
@@ -231,7 +232,8 @@ is found, and reports itself broken when no band track is found (seen with
 Surviving mutants
 -----------------
 
-The survivors are those of the release run r32: mutants 6 and 99 of the
+The survivors are those of the release run r33, the same as in r32:
+mutants 6 and 99 of the
 engine's draw, and 1, 15, 19, 94, 97 and 100 of the top's. Each was
 examined, and none was removed by changing the design or the draw.
 

@@ -62,3 +62,7 @@ r31,helix_finder,4dfb982,final,0.226,0,0.157,7 gcells over by 1 (global route),0
 r32w,helix_finder,4dfb982,final,0.071,0,0.144,19 gcells over by 1 (global route),0,1061302,74.6,working build with the track output's frame queue in a band (HB-2) and clock drivers over 0.25 ns of slew sized up (9 drivers): SIGNOFF PASS with --record (1698 s); setup +0.071 ns (hit1_data[31] through hold delay cells into the distributor's lane-1 register) shift +0.955 ns port skew 0.228 ns; longest hit-bus connection 1412 um; flat func +0.265 / +0.130 ns shift +1.586 ns; an earlier layout with the band alone failed port skew (0.514 ns at g_port[2].u_port.cfg_wdata[0]) in a sign-off that a rebuild at 4 threads overlapped
 r32,quad_engine,4dfb982,final,0.518,0,0.121,0 (global route),0,867858,62.5,release 1.4: make signoff from a clean checkout of 5489dba (3565 s with the top and the project checks; beside CI); SIGNOFF PASS (30 checks with the die-area goal); same GDS as release 1.3 (MD5 c034dfe0); --release PASS in 1372 s; make compare-release: size and all 137 pins as in release 1.3
 r32,helix_finder,4dfb982,final,0.071,0,0.144,19 gcells over by 1 (global route),0,1061302,74.6,release 1.4: SIGNOFF PASS (31 checks with both goals); same GDS as r32w (MD5 8516f5cc); setup +0.071 ns hold +0.144 ns shift +0.955 ns IR 0.87% port skew 0.228 ns; flat func +0.265 / +0.130 ns shift +1.586 ns; every project check passes but the listed curl-check; make handoff 166 s with 13 of 13 bad inputs caught and models within 0.005 ns; make compare-release fails: 212 of 335 top pins moved along their edges from release 1.3's places; --release PASS in 2110 s; CI 10 of 10 on the same commit in 1719 s
+r29b,helix_finder,43cfea0,final,0.209,0,0.152,13 gcells over by 1 (global route),0,1066579,74.6,release 1.3 built again from a clean checkout of 43cfea0 for make compare-release and make pin-places: make signoff and make handoff; engine and top GDS byte for byte r29's (MD5 c034dfe0 and 0e1dfaca); sign-off fails at both levels on the lock check alone (and the top's level check) since the lock now holds release 1.4's top bench; hand-off exit 0
+r33w,helix_finder,4dfb982,final,0.413,0,0.154,14 gcells over by 1 (global route),0,1059804,74.6,working build of f06e0b9 with every top pin held at release 1.3's place (333 ports from flow/helix_finder/pin_places.tcl): sign-off passes all but the record check (recorded setup +0.071 ns); --record then SIGNOFF PASS; compare with r29b's abstract and floorplan passes; project checks pass but the listed curl-check; engine GDS release 1.3's (c034dfe0)
+r33,quad_engine,4dfb982,final,0.518,0,0.121,0 (global route),0,867858,62.5,release 1.5: make signoff from a clean checkout of 36dd83b (1894 s with the top and the project checks; beside CI); SIGNOFF PASS (30 checks with the die-area goal); same GDS as release 1.3 (MD5 c034dfe0); make compare-release: size and all 137 pins as in release 1.3
+r33,helix_finder,4dfb982,final,0.413,0,0.154,14 gcells over by 1 (global route),0,1059804,74.6,release 1.5: SIGNOFF PASS (31 checks with both goals); same GDS as r33w (MD5 1936c438); setup +0.413 ns (hit0_data[31] through hold delay cells into the distributor's lane-0 register) hold +0.154 ns shift +0.849 ns IR 0.87% port skew 0.212 ns; flat func +0.518 / +0.130 ns shift +1.675 ns; hit bus longest 1390 um; every project check passes but the listed curl-check; make handoff 69 s with 13 of 13 bad inputs caught and models within 0.012 ns; make compare-release against r29b passes: all 335 top pins with the same shapes and layers; CI 11 of 11 on the same commit in 1325 s

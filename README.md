@@ -14,24 +14,30 @@ and an APB register file.
 
 ![helix_finder routed](doc/images/helix_finder_small.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 5489dba (`doc/release.rst`). It mends two faults of
-the APB crossing at core resets and the top's test-mode budget for `rst_n`
-to the engines' pins (AR-1, AR-2 and SB-1 in `doc/design_review.rst`), and
-lays the top out again. The engine's RTL, constraints and layout are
-release 1.3's, and its GDS is byte for byte release 1.3's. The top keeps
-release 1.3's outline, core and macros, but 212 of its 335 pins moved along
-their edges with the new placement, which is open. Its floorplan adds a band for the
-track output's frame queue (HB-2), and its clock tree sizes up weak
-drivers. Run r32 built and checked it from a clean checkout in an empty
-build folder: `make THREADS=8 signoff` (59 min 25 s, beside CI), then `make THREADS=8 handoff RUN=r32` (2 min 46 s), `make compare-release` against a rebuild of release 1.3, and `signoff run --release` on both levels (22 min 52 s and 35 min 10 s, side by side). The run is recorded in `runs/r32_release.rst`.
-Every figure below comes from r32 at commit 5489dba. RTL freeze is declared
-at commit 4dfb982, the RTL of r30 to r32. `make metal-eco`, the metal-only
-rehearsal on the engine, ran at commit 43cfea0 (r29) and was not run
-again, since the engine is unchanged. The commits after 5489dba change documents, run records, report excerpts, the pictures and the generated tables; none changes a flow stage's script, setting or input.
+Release 1.5 is commit 36dd83b (`doc/release.rst`). It puts every pin of
+the top back where release 1.3's abstract has it and holds it there for any
+later layout (PN-2 in `doc/design_review.rst`): release 1.4's new placement
+of the top had moved 212 of its 335 pins along their edges. RTL,
+testbenches and constraints are release 1.4's; the engine's layout is
+release 1.3's, and its GDS byte for byte release 1.3's. The top was laid
+out again from its floorplan with release 1.3's outline, core, macros and
+pins. Run r33 built and checked it from a clean checkout in an empty build
+folder: `make THREADS=8 signoff` (31 min 34 s, beside CI), then
+`make THREADS=8 handoff RUN=r33` (1 min 9 s), `make compare-release`
+against a rebuild of release 1.3 (passes at both levels), and
+`signoff run --release` on both levels (8 min 36 s and 14 min 47 s, side
+by side). The run is recorded in
+`runs/r33_release.rst`. Every figure below comes from r33 at commit
+36dd83b. RTL freeze is declared at commit 4dfb982, the RTL of r30 to r33.
+`make metal-eco`, the metal-only rehearsal on the engine, ran at commit
+43cfea0 (r29) and was not run again, since the engine is unchanged. The
+commits after 36dd83b change documents, run records, report excerpts, the
+pictures and the generated tables; none changes a flow stage's script,
+setting or input.
 
-**Both levels give SIGNOFF PASS** in the one `make signoff` run r32, with
+**Both levels give SIGNOFF PASS** in the one `make signoff` run r33, with
 the lock check and both goals on `die_area_um2`, and again under the
 release bars. Every project check of that run passes but the
 curling-track check, so the design is not signed off against every
@@ -44,26 +50,26 @@ straight tracks above D = 330,000 lose hits to full bins (DR-39). DR-25
 (five or six columns run only outside sign-off) stays open in
 `doc/design_review.rst`.
 
-| Target | Limit | Engine (r32) | Top (r32) |
+| Target | Limit | Engine (r33) | Top (r33) |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
 | die area (goal) | engine 2,060,000 um2, top 12,900,000 um2 | 2,047,215 um2 | 12,726,935 um2 |
 | outline | engine about 1.4:1, channels at most 30 um | 1,687.20 x 1,213.38 um (1.39:1) | 6,829.44 x 1,863.54 um, 20.16 um channels |
-| outline and pins against release 1.3 | unchanged | same size, 137 pins, core and macros | same size, core, rows and macros; 212 of 335 pins moved along their edges (fails, open) |
+| outline and pins against release 1.3 | unchanged | same size, 137 pins, core and macros | same size, all 335 pins with their shapes and layers, core, rows and macros |
 | starting utilisation, synthesized netlist with macros over the core | 53% | 53.0% (60.9% placed, 62.5% routed) |  |
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.518 ns | +0.071 ns |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.121 ns | +0.144 ns |
-| scan shift, 40 ns, slow corner | slack >= 0 | +3.944 ns | +0.955 ns |
-| flat timing of the top with the engines' netlists, sign-off's parasitics at each corner | slack >= 0 |  | func setup +0.265 ns, hold +0.130 ns (across engine edges +1.497 / +0.234 ns); shift setup +1.586 ns |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack >= 0 | +0.518 ns | +0.413 ns |
+| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.121 ns | +0.154 ns |
+| scan shift, 40 ns, slow corner | slack >= 0 | +3.944 ns | +0.849 ns |
+| flat timing of the top with the engines' netlists, sign-off's parasitics at each corner | slack >= 0 |  | func setup +0.518 ns, hold +0.130 ns (across engine edges +1.652 / +0.222 ns); shift setup +1.675 ns |
 | static IR drop, each rail | 1.5% a level | 0.07% | 0.87% |
-| port registers within 0.5 ns of their mean clock | 0.5 ns | 0.066 ns | 0.228 ns |
-| hit bus registered at least every 1.5 mm | 1,500 um between registers |  | longest 1,412 um |
-| spare cells, about 1 to 2% of the placed cells | every cell within 315 um of a spare of each kind | 780 in 52 clusters (1.51%), farthest 208.1 um | 810 in 54 clusters (1.59%), farthest 307.3 um |
+| port registers within 0.5 ns of their mean clock | 0.5 ns | 0.066 ns | 0.212 ns |
+| hit bus registered at least every 1.5 mm | 1,500 um between registers |  | longest 1,390 um |
+| spare cells, about 1 to 2% of the placed cells | every cell within 315 um of a spare of each kind | 780 in 52 clusters (1.51%), farthest 208.1 um | 810 in 54 clusters (1.59%), farthest 306.3 um |
 | metal-only change on the routed engine | base layers, pins and outline unchanged | SIGNOFF PASS at 43cfea0 (r29), not run again on the same engine |  |
 | throughput, both lanes offered every cycle, each lane's hits to the quadrants in turn | 2000 hits / 1,000 cycles |  | 2000 (top bench `+test=workload`) |
 | tracks of the band found (`+test=band`) | 100% | 100% (engine `band`) | 100% |
 | cells after synthesis | ceiling 54,000 / 45,000 (1.5 x 36,000 / 30,000) | 43,878 | 30,986 |
-| cells placed and routed, spares and ties included |  | 52,521 | 50,841 |
+| cells placed and routed, spares and ties included |  | 52,521 | 50,897 |
 | conformal map latency | 17 cycles | 17, RTL assertion in every run |  |
 | scan chains | at most 800 flops, none across an engine | 10 chains, longest 645 | 56 chains, longest 668 |
 | scan flush and chain check | 0 mismatches, 0 faults | 0, 0 | 0, 0 |
@@ -71,8 +77,8 @@ straight tracks above D = 330,000 lose hits to full bins (DR-39). DR-25
 | withdrawn 512x64 macro in any netlist or GDS | none | none | none |
 | coverage, lines / branches | 90% / 90% | 98.9% / 97.4% | 99.2% / 97.8% |
 | mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 90.0% / 85.0% |
-| power on the bench workload |  | 34.8 mW | 175.9 mW (engines by their Liberty) |
-| hand-off views read back, timing models against the level's own timing | all, within 0.02 ns | within 0.003 ns | within 0.005 ns |
+| power on the bench workload |  | 34.8 mW | 175.8 mW (engines by their Liberty) |
+| hand-off views read back, timing models against the level's own timing | all, within 0.02 ns | within 0.003 ns | within 0.012 ns |
 
 Excerpts: `runs/signoff_quad_engine.txt`, `runs/signoff_helix_finder.txt`,
 `runs/project_checks.txt`; the run table is `runs/runs.csv`, the recorded
@@ -89,6 +95,13 @@ a slice anywhere on the circle across the stated band and finds every one as
 exactly one track word. The band is D = 200,000 to 270,000 hit units for
 tracks with up to two layers missing, and 180,000 to 320,000 for complete
 tracks ("Track acceptance" in `doc/specification.rst`).
+
+Release 1.5 holds every pin of the top at release 1.3's place. The
+floorplan places each of the 333 signal ports with its layer and shape from
+a table that `make pin-places` writes from a release's abstract, and stops
+on a port without a held place, a held place for no port, and a pin off its
+shape or edge; a CI step sees it stop on three bad tables (PN-2). Release
+1.4's pin groups had let each new placement choose the pins' places.
 
 Release 1.4 mends the APB crossing at core resets. The register file takes
 its request as seen low only after both stages of its synchroniser hold
@@ -153,17 +166,18 @@ modes at three corners, reads each back with the open tools and holds each
 timing model against its level's own timing and sign-off's. Flat timing
 reads sign-off's parasitics at each corner (DR-44). The kit's extra DRC
 rules, which sign-off leaves out above 10,000 cells, pass on the engine's
-GDS, release 1.3's and 1.4's, in a run of their own (4,807 s). They have not
-passed on any top with spare cells: release 1.3's runs were cut off or
-stopped, and release 1.4's top was not run (`runs/extra_drc.txt`;
-`make extra-drc-helix_finder` writes the configuration).
+GDS, the same in releases 1.3 to 1.5, in a run of their own (4,807 s). They
+have not passed on any top with spare cells: release 1.3's runs were cut
+off or stopped, release 1.4's top was not run, and release 1.5's has no
+result yet (`runs/extra_drc.txt`; `make extra-drc-helix_finder` writes the
+configuration).
 
 ## Closed and open
 
 | Item | State | Where |
 |---|---|---|
-| specification, interface, floorplan, integration notes, release notes | done for release 1.4 | `doc/` |
-| design review DR-01 to DR-46, LS-1 to LS-5, OL-1, RL-1, HB-1, SP-1, LC-1, PN-1, AR-1, AR-2, SB-1, HB-2 | closed but DR-25 (five or six columns run only outside sign-off), DR-34 and DR-39 (curling and straight tracks) | `doc/design_review.rst` |
+| specification, interface, floorplan, integration notes, release notes | done for release 1.5 | `doc/` |
+| design review DR-01 to DR-46, LS-1 to LS-5, OL-1, RL-1, HB-1, SP-1, LC-1, PN-1, AR-1, AR-2, SB-1, HB-2, PN-2 | closed but DR-25 (five or six columns run only outside sign-off), DR-34 and DR-39 (curling and straight tracks) | `doc/design_review.rst` |
 | RTL of both levels at full size, `N_COL` = 4 | frozen at 4dfb982 | `rtl/` |
 | benches of both levels against the model, physical tracks, ready against the FIFO room rule | 12 runs each, 15 and 16 items pass, the top's reset tests included; band 100% | `doc/verification.rst` |
 | white-box store and counter-carry checks | 13 of 13 runs pass; the four listed survivors applied to copies of the RTL are caught | `make whitebox`, `make test-whitebox` |
@@ -171,17 +185,17 @@ stopped, and release 1.4's top was not run (`runs/extra_drc.txt`;
 | engine mutants | 29 of 30, control 19 of 20 | `doc/verification.rst` |
 | top mutants | 27 of 30, control 17 of 20 | `doc/verification.rst` |
 | curling-track check | fails: 0 of 32 curling tracks found, 24 of 24 band tracks found | `make curl-check`, `signoff/pending` |
-| engine outline at 53% starting utilisation, top narrowed with it | done: 53.0%, die goals met at both levels; outline and pins unchanged since release 1.2 | `doc/floorplan.rst`, `make compare-release` |
+| engine outline at 53% starting utilisation, top narrowed with it | done: 53.0%, die goals met at both levels; outline and pins as in releases 1.2 and 1.3 | `doc/floorplan.rst`, `make compare-release` |
 | spare cells in both levels, spare-cell check | done: 52 and 54 clusters, check passes and fails on seven bad inputs | `doc/floorplan.rst`, `make check-spares-LEVEL` |
-| metal-only rehearsal on the engine | SIGNOFF PASS with frozen base layers, pins and outline, at 43cfea0 (r29) on the engine that release 1.4 keeps | `make metal-eco`, `runs/r29_release.rst` |
-| flow, synthesis to GDS with spare insertion and functional and scan-shift engineering-change stages, both levels | done, no router violations | `runs/r32_release.rst` |
-| `make signoff` from a clean checkout | on the release commit 5489dba (r32): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r32_release.rst` |
-| `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r32_release.rst` |
-| project checks: floorplans of both levels, feed points, spare cells, scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r32 | `runs/project_checks.txt` |
-| hand-off views and their checks, spare tables | built and read back, r32 | `doc/integration.rst`, `doc/handoff_tables.rst`, `doc/spare_tables.rst` |
-| kit's extra DRC rules | engine: pass on its GDS, the same in releases 1.3 and 1.4 (4,807 s); top: not run on release 1.4's GDS, and release 1.3's runs were cut off or stopped; density not checked | `runs/extra_drc.txt` |
-| test-mode `rst_n` budget across the hierarchy | the top's share is the 8.695 ns bound less the engine's worst path, 3.944 ns (SB-1); top shift +0.955 ns, flat shift +1.586 ns | `constraints/helix_finder.shift.sdc`, `doc/integration.rst` |
-| top's pins against release 1.3 | open: the new placement moved 212 of 335 pins along their edges (the hit lanes, track output, APB and some controls); only the scan pins are held at released places, so a chip wired to release 1.3's abstract must follow release 1.4's | `make compare-release`, `runs/r32_release.rst` |
+| metal-only rehearsal on the engine | SIGNOFF PASS with frozen base layers, pins and outline, at 43cfea0 (r29) on the engine that release 1.5 keeps | `make metal-eco`, `runs/r29_release.rst` |
+| flow, synthesis to GDS with spare insertion and functional and scan-shift engineering-change stages, both levels | done, no router violations | `runs/r33_release.rst` |
+| `make signoff` from a clean checkout | on the release commit 36dd83b (r33): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r33_release.rst` |
+| `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS, on r33 | `runs/r33_release.rst` |
+| project checks: floorplans of both levels, feed points, spare cells, scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r33 | `runs/project_checks.txt` |
+| hand-off views and their checks, spare tables | built and read back, r33 | `doc/integration.rst`, `doc/handoff_tables.rst`, `doc/spare_tables.rst` |
+| kit's extra DRC rules | engine: pass on its GDS, the same in releases 1.3 to 1.5 (4,807 s); top: no pass on release 1.5's GDS yet, release 1.4's not run, release 1.3's runs cut off or stopped; density not checked | `runs/extra_drc.txt` |
+| test-mode `rst_n` budget across the hierarchy | the top's share is the 8.695 ns bound less the engine's worst path, 3.944 ns (SB-1); top shift +0.849 ns, flat shift +1.675 ns | `constraints/helix_finder.shift.sdc`, `doc/integration.rst` |
+| top's pins against release 1.3 | done: all 335 in place, every pin held from a table in the floorplan (PN-2) | `make compare-release`, `make test-pin-places`, `runs/r33_release.rst` |
 | hit ids | stored, reach no port; the white-box store check compares them in every write | `doc/verification.rst` |
 | segments dropped in a flood of more than 15 from one engine | which ones is left free | DR-26 |
 
@@ -198,10 +212,12 @@ through global placement and scan stitch with its stage checks, the
 equivalence proof of that netlist against the RTL, the floorplan and scan
 target check (which also bars the engine's starting utilisation at 52.5%
 to 54.0%) with the spare-cell check's test on the placed engine, and the
-early sign-off of both levels. It ends with a line `N passed, N failed`.
-It passed (10 passed, 0 failed, 28 min 39 s) on 5489dba, the commit of the
-release run r32, beside that run, in a clean work tree with an empty home
-folder and a new empty build folder.
+early sign-off of both levels, and the held pin places of the top: the
+table's generator on small abstracts and the top's floorplan on the
+committed table and three bad ones. It ends with a line `N passed, N
+failed`. It passed (11 passed, 0 failed, 22 min 5 s) on 36dd83b, the commit
+of the release run r33, beside that run, in a clean work tree with an empty
+home folder and a new empty build folder.
 
 ## Building
 
@@ -212,6 +228,7 @@ folder and a new empty build folder.
     make feed-points  # both levels' IR-drop feed points from the top's layout, into signoff/*.toml
     make metal-eco    # metal-only rehearsal on the routed engine and its sign-off
     make compare-release RELEASE_BUILD=DIR   # abstracts and floorplans against an earlier build
+    make pin-places RELEASE_BUILD=DIR PIN_SOURCE="..."   # the top's held pin places from its abstract
     make extra-drc-LEVEL   # the kit's extra DRC rules on a copy of a level's GDS (hours at the top)
     make whitebox     # white-box store and counter-carry checks (make test-whitebox: on mutants)
     make curl-check   # curling tracks on the engine's RTL and the model
