@@ -298,9 +298,8 @@ Open items and their effect on the chip
      - pessimistic only: the chip may see less margin at the hit-ready and
        track outputs than the block has
    * - The kit's extra DRC rules passed on the engine's layout, the same
-       in releases 1.3 to 1.5, in a run of their own. On the top's release
-       1.5 layout they have not passed (``runs/extra_drc.txt``). Release
-       1.2's top passed them with the engines as black boxes. Density was
-       not checked
+       in releases 1.3 to 1.5, and on the top's release 1.5 layout with the
+       engines as black boxes, each in a run of its own
+       (``runs/extra_drc.txt``). Density was not checked
      - the chip's DRC of the merged GDS checks density and the block's
        surroundings

@@ -75,6 +75,11 @@ Run r33
    * - ``signoff run signoff/helix_finder.toml --release``
      - 14 min 47 s
      - SIGNOFF PASS, 31 checks; the two ran side by side
+   * - ``make THREADS=8 extra-drc-helix_finder``, the kit's extra DRC rules
+       on a copy of the top's GDS (MD5 1936c438...)
+     - 100 min 26 s
+     - PASS drc, 3 of 3 items, 6,017 s; engines and SRAMs as black boxes,
+       density not checked
 
 CI (``.ci/run``) on the same commit with an empty home folder, beside the
 run: 11 passed, 0 failed, in 22 min 5 s.
@@ -176,13 +181,13 @@ Open items
 What was not run
 ~~~~~~~~~~~~~~~~
 
-* The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
-  have not passed on the top's release 1.5 GDS (``runs/extra_drc.txt``). On
-  the engine's GDS, which is release 1.3's, they passed in 4,807 s. Density
-  was not checked.
-* ``make metal-eco`` was not run again. It ran at commit 43cfea0 (r29) on
-  the engine that this release keeps byte for byte. No functional change
-  has been made in the metal layers, and no spare has been simulated.
+* Density was not checked by the kit's extra DRC rules, which otherwise
+  passed on the top's release 1.5 GDS, with the engines as black boxes, in
+  6,017 s, and on the engine's GDS, release 1.3's, in 4,807 s
+  (``runs/extra_drc.txt``).
+* No functional change has been made in the metal layers, and no spare has
+  been simulated. ``make metal-eco`` repeated its rehearsal (a spare buffer
+  as a repeater) on the working build r33w with SIGNOFF PASS.
 * The reset tests cover eight ``clk_core`` phases of the ``pclk`` edge. A
   ``presetn`` that rises one ``pclk`` edge before an access's setup, and a
   core reset while the bridge waits for the acknowledge to fall, are not

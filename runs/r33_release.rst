@@ -175,7 +175,32 @@ On release 1.4 (r32) the same comparison failed on 212 of the top's pins.
 What was not run
 ----------------
 
-The kit's extra DRC rules had not ended on the top's GDS of this run when
-this record was written (``runs/extra_drc.txt``).
-``make metal-eco`` was not run again; it ran at 43cfea0 (r29) on the same
-engine. No gate-level simulation with timing was run.
+No gate-level simulation with timing was run, and density was not
+checked.
+
+After the release run
+---------------------
+
+* ``make THREADS=8 extra-drc-helix_finder`` in r33's build folder, on a
+  copy of the top's GDS (MD5 1936c4385be7286eee651d9d57c88090 on both),
+  from 17:37:16 to 19:17:42 (6,026 s, exit 0): PASS drc, 3 of 3 items,
+  6,017 s, with the engines and SRAMs as black boxes (the engine's own
+  sign-off in that build passed). All six parts logged "Number of DRC
+  errors for maximum rule set: 0"; parts 0 and 4 ran longest. CI on
+  dfd907d (18:40 to 19:00) and ``make metal-eco`` (19:07 to 19:17) ran
+  beside the last part of it.
+* CI (``.ci/run``) on dfd907d, the commit of the release documents, with an
+  empty home folder: 11 passed, 0 failed, in 1,179 s.
+* ``make THREADS=8 metal-eco`` on the working build r33w, whose flow
+  inputs are those of 36dd83b (600 s, exit 0): only the stage
+  ``13_metal_eco`` ran. ``spare_x0927y0601_buf_4_0`` repeats one load of
+  ``u_search.g_col[0].u_column._01944_``; three nets were routed again in
+  2 s, with setup +0.682 ns and hold +0.138 ns before and after on the
+  router's timing. ``signoff/quad_engine_metal_eco.toml``: SIGNOFF PASS,
+  31 checks; frozen: 0 changes to base layers, pins and outline; equiv: 35
+  of 35 outputs and 6,442 of 6,442 registers proved equal.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6017 s
+   SIGNOFF PASS quad_engine_metal_eco: 31 passed; not applicable: rebuilt, levels, faults

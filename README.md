@@ -31,8 +31,9 @@ against a rebuild of release 1.3 (passes at both levels), and
 by side). The run is recorded in
 `runs/r33_release.rst`. Every figure below comes from r33 at commit
 36dd83b. RTL freeze is declared at commit 4dfb982, the RTL of r30 to r33.
-`make metal-eco`, the metal-only rehearsal on the engine, ran at commit
-43cfea0 (r29) and was not run again, since the engine is unchanged. The
+`make metal-eco`, the metal-only rehearsal on the engine, ran again on
+the working build r33w of the same flow (SIGNOFF PASS with sign-off's
+frozen check), outside `make signoff`, as before. The
 commits after 36dd83b change documents, run records, report excerpts, the
 pictures and the generated tables; none changes a flow stage's script,
 setting or input.
@@ -65,7 +66,7 @@ straight tracks above D = 330,000 lose hits to full bins (DR-39). DR-25
 | port registers within 0.5 ns of their mean clock | 0.5 ns | 0.066 ns | 0.212 ns |
 | hit bus registered at least every 1.5 mm | 1,500 um between registers |  | longest 1,390 um |
 | spare cells, about 1 to 2% of the placed cells | every cell within 315 um of a spare of each kind | 780 in 52 clusters (1.51%), farthest 208.1 um | 810 in 54 clusters (1.59%), farthest 306.3 um |
-| metal-only change on the routed engine | base layers, pins and outline unchanged | SIGNOFF PASS at 43cfea0 (r29), not run again on the same engine |  |
+| metal-only change on the routed engine | base layers, pins and outline unchanged | SIGNOFF PASS (31 checks) on r33w, frozen: 0 changes |  |
 | throughput, both lanes offered every cycle, each lane's hits to the quadrants in turn | 2000 hits / 1,000 cycles |  | 2000 (top bench `+test=workload`) |
 | tracks of the band found (`+test=band`) | 100% | 100% (engine `band`) | 100% |
 | cells after synthesis | ceiling 54,000 / 45,000 (1.5 x 36,000 / 30,000) | 43,878 | 30,986 |
@@ -166,11 +167,10 @@ modes at three corners, reads each back with the open tools and holds each
 timing model against its level's own timing and sign-off's. Flat timing
 reads sign-off's parasitics at each corner (DR-44). The kit's extra DRC
 rules, which sign-off leaves out above 10,000 cells, pass on the engine's
-GDS, the same in releases 1.3 to 1.5, in a run of their own (4,807 s). They
-have not passed on any top with spare cells: release 1.3's runs were cut
-off or stopped, release 1.4's top was not run, and release 1.5's has no
-result yet (`runs/extra_drc.txt`; `make extra-drc-helix_finder` writes the
-configuration).
+GDS, the same in releases 1.3 to 1.5, in a run of their own (4,807 s), and
+on the top's release 1.5 GDS with the engines as black boxes (6,017 s;
+`runs/extra_drc.txt`; `make extra-drc-helix_finder` writes the
+configuration). Density was not checked.
 
 ## Closed and open
 
@@ -187,13 +187,13 @@ configuration).
 | curling-track check | fails: 0 of 32 curling tracks found, 24 of 24 band tracks found | `make curl-check`, `signoff/pending` |
 | engine outline at 53% starting utilisation, top narrowed with it | done: 53.0%, die goals met at both levels; outline and pins as in releases 1.2 and 1.3 | `doc/floorplan.rst`, `make compare-release` |
 | spare cells in both levels, spare-cell check | done: 52 and 54 clusters, check passes and fails on seven bad inputs | `doc/floorplan.rst`, `make check-spares-LEVEL` |
-| metal-only rehearsal on the engine | SIGNOFF PASS with frozen base layers, pins and outline, at 43cfea0 (r29) on the engine that release 1.5 keeps | `make metal-eco`, `runs/r29_release.rst` |
+| metal-only rehearsal on the engine | SIGNOFF PASS with frozen base layers, pins and outline, on r33w (flow of 36dd83b; first at 43cfea0, r29) | `make metal-eco`, `runs/r33_release.rst` |
 | flow, synthesis to GDS with spare insertion and functional and scan-shift engineering-change stages, both levels | done, no router violations | `runs/r33_release.rst` |
 | `make signoff` from a clean checkout | on the release commit 36dd83b (r33): engine SIGNOFF PASS, top SIGNOFF PASS | `runs/r33_release.rst` |
 | `signoff run --release` | engine SIGNOFF PASS, top SIGNOFF PASS, on r33 | `runs/r33_release.rst` |
 | project checks: floorplans of both levels, feed points, spare cells, scan flush, chains, four-state reset run, flat timing, withdrawn macro, white-box checks | pass, r33 | `runs/project_checks.txt` |
 | hand-off views and their checks, spare tables | built and read back, r33 | `doc/integration.rst`, `doc/handoff_tables.rst`, `doc/spare_tables.rst` |
-| kit's extra DRC rules | engine: pass on its GDS, the same in releases 1.3 to 1.5 (4,807 s); top: no pass on release 1.5's GDS yet, release 1.4's not run, release 1.3's runs cut off or stopped; density not checked | `runs/extra_drc.txt` |
+| kit's extra DRC rules | pass: engine on its GDS, the same in releases 1.3 to 1.5 (4,807 s); top on release 1.5's GDS, engines as black boxes (6,017 s, r33); density not checked | `runs/extra_drc.txt` |
 | test-mode `rst_n` budget across the hierarchy | the top's share is the 8.695 ns bound less the engine's worst path, 3.944 ns (SB-1); top shift +0.849 ns, flat shift +1.675 ns | `constraints/helix_finder.shift.sdc`, `doc/integration.rst` |
 | top's pins against release 1.3 | done: all 335 in place, every pin held from a table in the floorplan (PN-2) | `make compare-release`, `make test-pin-places`, `runs/r33_release.rst` |
 | hit ids | stored, reach no port; the white-box store check compares them in every write | `doc/verification.rst` |
@@ -217,7 +217,8 @@ table's generator on small abstracts and the top's floorplan on the
 committed table and three bad ones. It ends with a line `N passed, N
 failed`. It passed (11 passed, 0 failed, 22 min 5 s) on 36dd83b, the commit
 of the release run r33, beside that run, in a clean work tree with an empty
-home folder and a new empty build folder.
+home folder and a new empty build folder, and again on dfd907d, the commit
+of the release documents (11 passed, 0 failed, 19 min 39 s).
 
 ## Building
 
