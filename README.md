@@ -30,7 +30,7 @@ against a rebuild of release 1.3 (passes at both levels), and
 `signoff run --release` on both levels (8 min 36 s and 14 min 47 s, side
 by side). The run is recorded in
 `runs/r33_release.rst`. Every figure below comes from r33 at commit
-36dd83b. RTL freeze is declared at commit 4dfb982, the RTL of r30 to r33.
+36dd83b but the metal-only row's, which comes from r33w. RTL freeze is declared at commit 4dfb982, the RTL of r30 to r33.
 `make metal-eco`, the metal-only rehearsal on the engine, ran again on
 the working build r33w of the same flow (SIGNOFF PASS with sign-off's
 frozen check), outside `make signoff`, as before. The
